@@ -1,0 +1,25 @@
+# ============================================================================
+# Makefile : Frogfish-FTQ build, from RTL to hand-off views
+# ============================================================================
+
+TOP       := frogfish
+BUILD     := build
+RUN       := $(BUILD)/$(TOP)
+RAS_DEPTH ?= 16
+THREADS   ?= 4
+
+RTL_FILES := rtl/frogfish_pkg.sv $(filter-out rtl/frogfish_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS := $(sort $(wildcard model/macros/*.v))
+
+.PHONY: all model sim synth tech floorplan place cts route final signoff views ci clean
+all: place
+
+# ---------------------------------------------------------------- tool rules
+include $(sort $(wildcard tools/*.mk))
+-include model/model.mk
+
+clean:
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/tech $(BUILD)/sim $(BUILD)/signoff
+
+ci:
+	bash .ci/steps
