@@ -43,4 +43,22 @@ package frogfish_pkg;
   localparam int BTB_TYPE_LSB   = 61;
   localparam int BTB_VALID_BIT  = 63;
 
+  // ---------------------------------------------------------------- derived sizes
+  localparam int QUEUE_POINTER_BITS = ENTRY_BITS + 1;
+  localparam int HANDOVER_LIMIT     = QUEUE_ENTRIES - 1;
+  localparam int COUNTER_BITS       = 2;
+  localparam int GROUP_BITS         = SLOTS * COUNTER_BITS;
+  localparam int ROW_GROUPS         = 8;
+  localparam int ROW_BITS           = ROW_GROUPS * GROUP_BITS;
+  localparam int ENTRY_WIDTH        = 128;
+  localparam int BTB_ENTRY_WIDTH    = 64;
+
+  // ---------------------------------------------------------------- fetch payload, 107 bits
+  localparam int PAYLOAD_START_LSB  = 0;
+  localparam int PAYLOAD_TARGET_LSB = 46;
+  localparam int PAYLOAD_MASK_LSB   = 92;
+  localparam int PAYLOAD_TAKEN_BIT  = 100;
+  localparam int PAYLOAD_INDEX_LSB  = 101;
+  localparam int PAYLOAD_BITS       = 107;
+
 endpackage
