@@ -480,6 +480,7 @@ module frogfish
     .stage_entry          (update_stage_entry),
     .read_slot_request    (read_slot_request),
     .read_slot_grant      (slot_update_read),
+    .decide_slot          (p2_update),
     .write_slot_request   (write_slot_request),
     .slot_address         (update_address),
     .slot_history         (update_history),

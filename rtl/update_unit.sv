@@ -41,6 +41,7 @@ module update_unit
   // ---------------------------------------------------------------- table slots
   output logic                          read_slot_request,
   input  logic                          read_slot_grant,
+  input  logic                          decide_slot,
   output logic                          write_slot_request,
   output logic [32:5]                   slot_address,
   output logic [HISTORY_BITS-1:0]       slot_history,
@@ -74,7 +75,6 @@ module update_unit
   logic                          read_conflict;
   logic                          data_arriving;
   logic                          slot_waiting;
-  logic [2:0]                    write_shift;
   logic [32:5]                   entry_start;
   logic [HISTORY_BITS-1:0]       entry_history;
   logic [32:5]                   start;
@@ -143,15 +143,15 @@ module update_unit
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      read_waiting  <= 1'b0;
-      data_arriving <= 1'b0;
-      slot_waiting  <= 1'b0;
-      write_shift   <= '0;
+      read_waiting       <= 1'b0;
+      data_arriving      <= 1'b0;
+      slot_waiting       <= 1'b0;
+      write_slot_request <= 1'b0;
     end else begin
-      read_waiting  <= (trained | read_waiting) & read_conflict;
-      data_arriving <= queue_read_valid & (trained | read_waiting);
-      slot_waiting  <= read_slot_request & ~read_slot_grant;
-      write_shift   <= {write_shift[1:0], read_slot_grant};
+      read_waiting       <= (trained | read_waiting) & read_conflict;
+      data_arriving      <= queue_read_valid & (trained | read_waiting);
+      slot_waiting       <= read_slot_request & ~read_slot_grant;
+      write_slot_request <= decide_slot;
     end
   end
 
@@ -166,9 +166,9 @@ module update_unit
     end
   end
 
-  assign read_slot_request  = data_arriving | slot_waiting;
-  assign write_slot_request = write_shift[2];
-  assign slot_address       = data_arriving ? entry_start : start;
-  assign slot_history       = data_arriving ? entry_history : history;
+  // The write slot follows the read slot by three cycles, once the ways to write are decided in u4.
+  assign read_slot_request = data_arriving | slot_waiting;
+  assign slot_address      = data_arriving ? entry_start : start;
+  assign slot_history      = data_arriving ? entry_history : history;
 
 endmodule
