@@ -174,7 +174,6 @@ module frogfish
   logic                          update_read_valid;
   logic [ENTRY_BITS-1:0]         update_stage_entry;
   logic                          read_slot_request;
-  logic                          read_slot_urgent;
   logic                          write_slot_request;
   logic [32:5]                   update_address;
   logic [HISTORY_BITS-1:0]       update_history;
@@ -218,7 +217,6 @@ module frogfish
     .redirect_apply       (flush_apply),
     .redirect_thread      (flush_thread),
     .update_read_request  (read_slot_request),
-    .update_read_urgent   (read_slot_urgent),
     .update_write_request (write_slot_request),
     .update_address       (update_address),
     .update_history       (update_history),
@@ -481,7 +479,6 @@ module frogfish
     .queue_read_valid     (update_read_valid),
     .stage_entry          (update_stage_entry),
     .read_slot_request    (read_slot_request),
-    .read_slot_urgent     (read_slot_urgent),
     .read_slot_grant      (slot_update_read),
     .decide_slot          (p2_update),
     .write_slot_request   (write_slot_request),

@@ -21,7 +21,6 @@ module thread_arbiter
 
   // ---------------------------------------------------------------- training update slots
   input  logic                    update_read_request,
-  input  logic                    update_read_urgent,
   input  logic                    update_write_request,
   input  logic [32:5]             update_address,
   input  logic [HISTORY_BITS-1:0] update_history,
@@ -115,11 +114,10 @@ module thread_arbiter
   end
 
   // ---------------------------------------------------------------- slot priority
-  // A training read slot that would otherwise miss its bound goes ahead of restored threads.
   assign slot_sweep        = ~tables_ready;
   assign slot_update_write = tables_ready & update_write_request;
-  assign restore_win       = tables_ready & ~update_write_request & ~update_read_urgent & restore_found;
-  assign slot_update_read  = tables_ready & ~update_write_request & (update_read_urgent | (~restore_found & update_read_request));
+  assign restore_win       = tables_ready & ~update_write_request & restore_found;
+  assign slot_update_read  = tables_ready & ~update_write_request & ~restore_found & update_read_request;
   assign round_robin_win   = tables_ready & ~update_write_request & ~restore_found & ~update_read_request & round_robin_found;
   assign slot_predict      = restore_win | round_robin_win;
   assign slot_thread       = restore_found ? restore_thread : round_robin_thread;

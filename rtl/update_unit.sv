@@ -40,7 +40,6 @@ module update_unit
 
   // ---------------------------------------------------------------- table slots
   output logic                          read_slot_request,
-  output logic                          read_slot_urgent,
   input  logic                          read_slot_grant,
   input  logic                          decide_slot,
   output logic                          write_slot_request,
@@ -78,7 +77,6 @@ module update_unit
   logic                          slot_waiting;
   logic [32:5]                   entry_start;
   logic [HISTORY_BITS-1:0]       entry_history;
-  logic [2:0]                    age;
   logic [32:5]                   start;
   logic [HISTORY_BITS-1:0]       history;
 
@@ -168,19 +166,8 @@ module update_unit
     end
   end
 
-  // ---------------------------------------------------------------- u2 table read slot
-  // The read slot yields to restored threads until the write slot three cycles
-  // later would fall past the ninth cycle after the handshake, and then goes first.
-  always_ff @(posedge clock) begin
-    if (handshake) begin
-      age <= '0;
-    end else if (age != 3'd7) begin
-      age <= age + 1'b1;
-    end
-  end
-
+  // The write slot follows the read slot by three cycles, once the ways to write are decided in u4.
   assign read_slot_request = data_arriving | slot_waiting;
-  assign read_slot_urgent  = read_slot_request & (age >= 3'd5);
   assign slot_address      = data_arriving ? entry_start : start;
   assign slot_history      = data_arriving ? entry_history : history;
 
