@@ -333,10 +333,11 @@ counter group as a prediction does. For each present branch *N*, in order
 * A branch that is not taken changes no BTB entry.
 
 The tables are read at the update's read slot and written at its write slot,
-three cycles later. The write slot falls no earlier than five cycles and no
-later than nine cycles after the update's handshake, and ``update_ready``
-rises in the cycle after it. A prediction that reads a row in or before the
-write slot sees the old contents.
+three cycles later. The write slot falls no earlier than five cycles after the
+update's handshake, and ``update_ready`` rises in the cycle after it. Threads
+restored by a redirect go ahead of the read slot, so a stream of redirects
+can delay it. A prediction that reads a row in or before the write slot sees
+the old contents.
 
 Requests that meet
 ==================
@@ -384,7 +385,9 @@ is not between the thread's retire pointer and its last handed-over entry,
 inclusive, after any redirect accepted in the same cycle. An update to an idle
 thread is also a violation. The block accepts the request, changes no pointer,
 history or table, and sets the thread's bit in ``STATUS.REDIRECT_ERROR`` or
-``STATUS.UPDATE_ERROR``.
+``STATUS.UPDATE_ERROR``. A violating redirect still withdraws the thread's
+presented entry in r1, and the entry is presented again from r2. A violating
+training update holds ``update_ready`` low for one cycle only.
 
 Reset
 =====
