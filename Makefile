@@ -5,7 +5,7 @@
 TOP       := frogfish
 BUILD     := build
 RUN       := $(BUILD)/$(TOP)
-RAS_DEPTH ?= 16
+RAS_DEPTH ?= 24
 THREADS   ?= 4
 
 RTL_FILES := rtl/frogfish_pkg.sv $(filter-out rtl/frogfish_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -4,7 +4,7 @@
 module frogfish
   import frogfish_pkg::*;
 #(
-  parameter int RAS_DEPTH = 16
+  parameter int RAS_DEPTH = 24
 ) (
   // ---------------------------------------------------------------- clocks and resets
   input  logic                     core_clk,

@@ -22,7 +22,23 @@ module reset_sync (
     end
   end
 
+  // ---------------------------------------------------------------- test bypass
   // Test mode takes reset straight from the pin so that the tester controls it.
-  assign reset_out_n = test_mode ? reset_in_n : stage_second;
+  // The select is built from cells, because synthesis folded a plain mux into a
+  // gate whose redundant term let the pin reach the registers with test_mode low.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_reset_select (
+    .A1 (test_mode),
+    .A2 (reset_in_n),
+    .B1 (test_mode_n),
+    .B2 (stage_second),
+    .Y  (reset_out_n)
+  );
 
 endmodule
