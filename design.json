@@ -8,7 +8,14 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {"top": "frogfish_tb",
+            "files": ["model/macros/fakeram_256x64.v", "model/macros/fakeram_256x128.v", "model/macros/fakeregfile_64x64.v",
+                      "model/frogfish_reference.sv", "tb/frogfish_tb_pkg.sv", "tb/frogfish_tb.sv"],
+            "inc": [], "data": [], "seconds": 30,
+            "plusargs": ["+test=workload +seed=1", "+test=redirect_storm_one +seed=2", "+test=redirect_storm_all +seed=3",
+                         "+test=updates +seed=4", "+test=collisions +seed=5", "+test=reset_core +seed=6",
+                         "+test=reset_axi +seed=7", "+test=registers +seed=8", "+test=queue_limits +seed=9",
+                         "+test=return_stack +seed=10", "+test=review +seed=11", "+test=random +seed=12"]},
   "spec": "doc/specification.rst",
   "model": "model/frogfish_reference.sv",
   "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"],

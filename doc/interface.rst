@@ -239,8 +239,9 @@ next free entry. A push writes entry ``p`` and then advances ``p``, wrapping
 from ``RAS_DEPTH - 1`` to 0, so that an overflow overwrites the oldest
 return address. A pop moves ``p`` back by one, wrapping from 0 to
 ``RAS_DEPTH - 1``, and returns the entry that ``p`` then names, so that an
-underflow returns whatever that entry holds. Every entry is zero after
-``core_rst_n``. A redirect restores the pointer but not the entries, so an
+underflow returns whatever that entry holds. The entries are not reset, so a
+return that pops an entry never pushed since ``core_rst_n`` gives an undefined
+target. A redirect restores the pointer but not the entries, so an
 entry at or above the restored pointer may hold an address pushed by a
 squashed prediction.
 
@@ -398,7 +399,7 @@ a two-flop synchronizer in that domain.
 While ``core_rst_n`` is asserted, ``fetch_valid``, ``redirect_ready`` and
 ``update_ready`` are low. After release the block clears the tables in a sweep
 of 256 cycles, with both ready outputs still low. Every thread is then idle,
-every queue is empty, the return stacks are zero, and the event counters and
+every queue is empty, every return-stack pointer is zero, and the event counters and
 the status error bits are zero. A reset of the core domain alone leaves the
 AXI4-Lite slave and ``CONTROL`` running, and reads of counters return zero
 while the core domain is in reset.
