@@ -17,6 +17,7 @@ all: place
 # ---------------------------------------------------------------- tool rules
 include $(sort $(wildcard tools/*.mk))
 -include model/model.mk
+include checks/checks.mk
 
 clean:
 	rm -rf $(BUILD)/$(TOP) $(BUILD)/tech $(BUILD)/sim $(BUILD)/signoff

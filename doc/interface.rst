@@ -233,7 +233,7 @@ becomes ``{h[20:0], taken}``.
 Return stack
 ------------
 
-Each thread's return stack has ``RAS_DEPTH`` entries (8 to 24, 16 by default)
+Each thread's return stack has ``RAS_DEPTH`` entries (8 to 24, 24 by default)
 of 46 bits and a pointer ``p`` from 0 to ``RAS_DEPTH - 1`` that names the
 next free entry. A push writes entry ``p`` and then advances ``p``, wrapping
 from ``RAS_DEPTH - 1`` to 0, so that an overflow overwrites the oldest
@@ -330,7 +330,8 @@ counter group as a prediction does. For each present branch *N*, in order
   invalid way, or, when all four are valid, the way named by a two-bit victim
   counter, which then advances by one. The victim counter is shared by all
   sets and is zero after reset. When the allocated way is also the matching
-  way of the other branch, the allocation wins.
+  way of the other branch, the allocation wins. When both branches match one
+  way (two branches in one slot), branch 1's fields are written.
 * A branch that is not taken changes no BTB entry.
 
 The tables are read at the update's read slot and written at its write slot,
