@@ -150,7 +150,8 @@ table sweep that follows it, and high at all other times.
 ``update_ready`` is low while ``core_rst_n`` is asserted, during the table
 sweep, and from the cycle after a training update is accepted until that
 update has written the tables. It is high at all other times, so updates
-without the train flag are accepted in every cycle.
+without the train flag are accepted one per cycle while no training update is
+in flight.
 
 The AXI4-Lite slave accepts one write (address and data together) and one
 read at a time. ``axi_awready`` and ``axi_wready`` rise together when both
@@ -271,8 +272,10 @@ Each thread has a retire pointer (oldest unretired entry), a fetch pointer
 (next entry to hand over) and a write pointer (next entry to write). The fetch
 port hands over a thread's entries in queue order. The order between threads
 is free, and the bench must accept any interleaving. The fetch port never
-holds more than 63 handed-over, unretired entries of one thread. A thread
-whose queue holds 64 unretired entries is not predicted.
+holds more than 63 handed-over, unretired entries of one thread, and an entry
+is presented only while its thread has fewer than 63 such entries, so that a
+presented entry can always be taken. A thread whose queue holds 64 unretired
+entries is not predicted.
 
 An entry can be presented no earlier than the third cycle after the cycle in
 which it is written. With ``fetch_ready`` high and entries waiting in every
@@ -292,8 +295,11 @@ address. Counting the handshake cycle as r0:
   ``{hist[20:0], redirect_taken}`` and return-stack pointer ``ptr``, both taken
   from entry *R*.
 * The first entry from the new address, at index *R* + 1, is written no later
-  than the end of r6 when *T* is enabled. With ``fetch_ready`` held high from
-  r0, it is presented no later than r13.
+  than the end of r6 when *T*'s enable bit in ``CONTROL`` is set in every
+  cycle from r0 to r6. Under the same condition, and with ``fetch_ready`` held
+  high from r0, it is presented no later than r13. A thread that is disabled
+  after r0 loses this bound and is predicted in turn with the other threads
+  once it is enabled again.
 
 A redirect to an idle thread reads no entry. It starts the thread at
 ``redirect_target`` with zero history and a zero return-stack pointer, and sets
@@ -371,6 +377,19 @@ or resource.
      - The prediction sees the old contents.
    * - AXI write and read of one register in one cycle
      - The read returns the value from before the write.
+   * - AXI read accepted after a write to the same register and no later
+       than the write's response
+     - The read returns the value from before or after the write. The order
+       is free.
+   * - W1C write and a violation setting the same ``STATUS`` bit in one
+       ``core_clk`` cycle
+     - The bit ends set.
+   * - ``COUNTER_CLEAR`` taking effect in the cycle of a counted event
+     - The event is counted or lost. The order is free.
+   * - Counter or ``STATUS`` read and a reset of the core domain alone
+     - A read whose address handshake falls while the core domain is in
+       reset returns zero in the counters and in the core's ``STATUS``
+       fields.
    * - First access after ``core_rst_n`` is released
      - No redirect or update is accepted until the table sweep ends, 256 to
        262 cycles after release. A request held from the first cycle is
@@ -387,7 +406,9 @@ is not between the thread's retire pointer and its last handed-over entry,
 inclusive, after any redirect accepted in the same cycle. An update to an idle
 thread is also a violation. The block accepts the request, changes no pointer,
 history or table, and sets the thread's bit in ``STATUS.REDIRECT_ERROR`` or
-``STATUS.UPDATE_ERROR``. A violating redirect still withdraws the thread's
+``STATUS.UPDATE_ERROR``. An entry handed over in the cycle of a redirect's or
+update's handshake counts as handed over for that request. A violating
+redirect still withdraws the thread's
 presented entry in r1, and the entry is presented again from r2. A violating
 training update holds ``update_ready`` low for one cycle only.
 
@@ -397,7 +418,8 @@ Reset
 Each domain has its own reset, asserted asynchronously and released through
 a two-flop synchronizer in that domain.
 
-While ``core_rst_n`` is asserted, ``fetch_valid``, ``redirect_ready`` and
+From the assertion of ``core_rst_n``, without waiting for a clock edge, and
+while it stays asserted, ``fetch_valid``, ``redirect_ready`` and
 ``update_ready`` are low. After release the block clears the tables in a sweep
 of 256 cycles, with both ready outputs still low. Every thread is then idle,
 every queue is empty, every return-stack pointer is zero, and the event counters and
@@ -405,7 +427,8 @@ the status error bits are zero. A reset of the core domain alone leaves the
 AXI4-Lite slave and ``CONTROL`` running, and reads of counters return zero
 while the core domain is in reset.
 
-While ``axi_rst_n`` is asserted, ``axi_awready``, ``axi_wready``,
+From the assertion of ``axi_rst_n``, without waiting for a clock edge, and
+while it stays asserted, ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low, and a response that
 was waiting is lost. ``CONTROL`` returns to its reset value, so every thread
 is enabled. A reset of the AXI domain alone leaves prediction, the queues and
@@ -451,3 +474,11 @@ later flushed. A counter read while traffic runs returns a value between the
 count at the read's address handshake and the count at its data handshake. A
 clear or a W1C write is seen by every read whose address handshake follows
 the write's response.
+
+Return from test
+================
+
+``test_mode`` bypasses both reset synchronizers, and scan shift leaves every
+register with shifted data. Functional operation therefore starts with both
+resets asserted, and ``test_mode`` must be low for at least two cycles of each
+clock before either reset is released.
