@@ -1,0 +1,225 @@
+==================================
+Frogfish-FTQ design review
+==================================
+
+.. sectnum::
+
+Review table
+============
+
+The architecture plan was reviewed against the requirements before design
+work, by working concrete cases through it. Rows DR-1 to DR-8 come from that
+review. Rows PR-1 onward come from the project's own review of the areas it
+did not reach (AXI collisions, the counters across a core-only reset, the
+return from scan shift, the IR-drop figure, the SLVT share, and hold and scan
+buffers against the instance estimate) and from the protocol models. A
+serious fault breaks function, a bound or a limit. A minor one leaves a
+document wrong or a figure open. Cases marked *new* in the last column are
+not yet in the testbench. The table lists the cover and makes no claim that
+it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A redirect held from the first cycle after ``core_rst_n`` is released
+       is accepted during the table sweep. Its P0 in r2 reads uncleared rows,
+       or waits for the sweep and misses the seven-cycle bound.
+     - serious
+     - ``redirect_ready`` and ``update_ready`` stay low until the sweep ends.
+     - dr1_redirect_at_release (test=review), test=reset_core
+   * - DR-2
+     - The first redirect of an idle thread names entry 63. Step r1 reads an
+       entry never written, so history and return-stack pointer are unknown,
+       and with the retire pointer at 0 the queue looks full.
+     - serious
+     - A redirect to an idle thread reads no entry, starts from zero history
+       and pointer, and sets all three queue pointers to R + 1.
+     - dr2_first_redirect_idle (test=review), the four-state simulation,
+       queue protocol model (variant 5)
+   * - DR-3
+     - The redirect names entry 10 while entry 12 sits in the output register
+       and the read of 13 returns in r1. Both wrong-path entries are handed
+       over after r0, and 12 and 13 later appear twice.
+     - serious
+     - Step r1 squashes every entry of the thread not yet handed over,
+       wherever it is. From r1 no entry of the thread is presented until the
+       new ones.
+     - dr3_squash_output_and_readahead (test=review), queue protocol model
+       (variants 1 to 3, 8)
+   * - DR-4
+     - Retire is stalled with 64 entries handed over, and the youngest
+       mispredicts. The flush frees nothing, so the thread waits for a
+       retire or overwrites a live entry.
+     - serious
+     - The fetch port holds at most 63 handed-over, unretired entries of a
+       thread, so a redirect always leaves one free entry.
+     - dr4_full_queue_youngest (test=review), test=queue_limits, queue
+       protocol model (variant 4)
+   * - DR-5
+     - Two training updates in flight put write slots in r2 and r3, or a
+       write slot and two restored threads served out of order, so the first
+       new entry is written at the end of r7.
+     - serious
+     - One training update in flight. Arbiter order: update write slot,
+       restored threads in handshake order, update read slot, round-robin.
+     - dr5_updates_then_two_redirects (test=review), the testbench's
+       seven-cycle assertion in every run, prediction pipeline model
+       (variants 2 and 3)
+   * - DR-6
+     - The floorplan text put macro pins on a short side and an 84 um counter
+       macro in a 63 um north half.
+     - minor
+     - Counter macros as full-height columns at the west and east edges,
+       BTB columns inboard, queue row 14 to 42 um above the south edge.
+     - floorplan check (make check-floorplan)
+   * - DR-7
+     - Macro area taken from Liberty (7,339 um2) instead of the LEF
+       footprints (7,491 um2) that placement counts.
+     - minor
+     - The LEF figure is used, which gives a 53% core of about 25,450 um2.
+     - floorplan check (make check-floorplan)
+   * - DR-8
+     - Raising ``RAS_DEPTH`` from 16 to 24 adds about 3,840 instances only to
+       approach the estimate.
+     - minor
+     - Not adopted. The return-stack depth is the sizing parameter the
+       requirements name, it is real function, and it stays within 8 to 24.
+     - synthesis record of the instance count at each depth tried
+   * - PR-1
+     - An AXI read of a register is accepted one ``axi_clk`` cycle after a
+       write to it and before the write response. The specification gives
+       the outcome for the same cycle and for reads after the response only.
+     - minor
+     - State that such a read returns the value from before or after the
+       write, the order being free.
+     - test=collisions, new case axi_read_before_write_response
+   * - PR-2
+     - A W1C write clears ``STATUS.REDIRECT_ERROR[t]`` in the core cycle in
+       which a new violation of thread t sets it. Whether the bit ends set is
+       not specified, and a clear that wins loses the violation.
+     - minor
+     - State that the bit ends set (set wins over clear).
+     - test=registers, new case w1c_meets_violation
+   * - PR-3
+     - ``COUNTER_CLEAR`` takes effect in the core cycle of a counted event.
+       The counter may read 0 or 1 afterwards.
+     - minor
+     - State that an event in the cycle in which the clear takes effect is
+       counted after the clear.
+     - test=registers, new case clear_meets_event
+   * - PR-4
+     - A counter read is accepted just before ``core_rst_n`` asserts and
+       answered while the core is in reset. The rule for reads in traffic
+       gives a value between the old count and zero, and the reset rule
+       demands zero.
+     - minor
+     - State that a counter or ``STATUS`` read whose address handshake falls
+       while the core domain is in reset returns zero, and one accepted
+       before the assertion returns its count at the handshake or zero.
+     - test=reset_core, new case counter_read_at_core_reset
+   * - PR-5
+     - ``core_rst_n`` asserts shortly after a ``core_clk`` edge while
+       ``fetch_valid`` and ``fetch_ready`` are high. The synchronized reset
+       is used synchronously, so ``fetch_valid`` stays high until the next
+       edge and a hand-over completes in reset. ``redirect_ready``,
+       ``update_ready`` and the AXI ready and valid outputs behave alike.
+     - serious
+     - Gate each of these outputs after its register with the asynchronously
+       asserted synchronized reset of its domain.
+     - test=reset_core and test=reset_axi, with assertion at random phase
+       in traffic
+   * - PR-6
+     - After scan shift, ``scan_en`` and ``test_mode`` fall and functional
+       clocks start with no reset. Pointers and state machines hold shifted
+       data, the macros hold unknown rows, and ``fetch_valid`` can rise with
+       unknown fields. Releasing a reset while ``test_mode`` is high bypasses
+       its synchronizer, so registers can leave reset in different cycles.
+     - serious
+     - State that functional operation after scan starts with both resets
+       asserted, and that ``test_mode`` is low for at least two cycles of
+       each clock before either reset is released.
+     - none yet, new case at the end of the scan shift simulation
+   * - PR-7
+     - The offset of the 50 um bump grid from the core origin is not stated.
+       Depending on it, 8 to 15 VDD bumps fall over the 202 x 126 um core,
+       and the south edge lies anywhere from 0 to 49 um from the nearest bump
+       row, so an IR run at one offset does not bound the others.
+     - minor
+     - Fix the bump grid offset in the integration notes, or judge the drop
+       at the worst offset (two rows of four bumps).
+     - layout run (static IR drop at the stated offset)
+   * - PR-8
+     - The 28% SLVT cap has no stated denominator. Taps and endcaps alone are
+       about 5,000 cells (466 rows of 0.27 um, a tap every 25 um, endcaps at
+       every row segment beside a macro), so counting them lets about 1,400
+       more SLVT cells through, and filler cells more again.
+     - minor
+     - Count the share over standard-cell instances less tap, endcap, filler
+       and decap cells.
+     - layout run (SLVT share of the routed netlist)
+   * - PR-9
+     - ``RAS_DEPTH`` is set from the synthesized instance count, which has
+       no hold buffers, scan hold buffers or ``scan_en`` tree. For some 6,500
+       scan flops (3,100 of them in the return stacks) these are estimated
+       at 1,000 to 3,000 instances, a ``scan_en`` tree of about 400 buffers
+       and hold buffers on a share of the scan links and short paths. That
+       is worth two to six return-stack entries.
+     - minor
+     - Record that the 48,000 figure is a synthesis count, and report the
+       routed count beside it.
+     - layout run (instance count after hold repair and scan stitching)
+   * - PR-10
+     - A training update of thread 0 in u0, with redirects alternating
+       between threads 1 and 0 in u0 to u4. Restored threads take every P0
+       slot ahead of the update's read slot, so its write slot falls at u10,
+       past the specified u9. With four threads redirected in turn, no
+       arbiter fits a read slot and the write slot three cycles later
+       without missing a redirect bound, unless ``redirect_ready`` falls.
+     - serious
+     - Restate the bound: the write slot falls at u5, one cycle later for
+       each redirect accepted from the cycle before the handshake to the
+       fourth cycle before the write slot.
+     - test=collisions, new case model_update_redirect_run, prediction
+       pipeline model (the restated bound, and variant 5)
+   * - PR-11
+     - A redirect and a training update of one thread share a cycle, and the
+       thread is disabled in r1 and r2. Kept in the restored order, it takes
+       P0 in r3 ahead of the update's read slot, which puts the write slot at
+       u7, one cycle past the bound of PR-10.
+     - minor
+     - A restored thread that is disabled leaves the restored order and is
+       served round-robin once enabled again. Its bound no longer applies.
+     - test=collisions, new case model_update_after_reenable, prediction
+       pipeline model (variant 6)
+   * - PR-12
+     - The seven-cycle bound is owed "when T is enabled". A thread enabled at
+       r0 and disabled from r2 to r4 writes its first entry after r6.
+     - minor
+     - State that the bound holds when T is enabled in every cycle from r0
+       to r6.
+     - the testbench's seven-cycle assertion, prediction pipeline model
+   * - PR-13
+     - The hand-over limit is checked at the fetch handshake. Thread T has 63
+       entries handed over and its next entry already sits in the output
+       register. A presented entry must stay until taken, so the port either
+       hands over a 64th entry or blocks every other thread until T retires.
+     - minor
+     - An entry enters the output register only while its thread has fewer
+       than 63 handed-over, unretired entries.
+     - test=queue_limits, new case model_limit_presented_entry, queue
+       protocol model (variant 9)
+   * - PR-14
+     - "Updates without the train flag are accepted in every cycle" reads as
+       if they were never held, but ``update_ready`` is low for five or more
+       cycles after a training update.
+     - minor
+     - Reword as a run of untrained updates being accepted one per cycle
+       while no training update is in flight.
+     - test=queue_limits, update stream checks
