@@ -1,0 +1,605 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : floorplan, pin and scan rules on a placed DEF
+# ============================================================================
+"""Usage: check_floorplan.py --def PLACED.def --netlist SYNTH.v --tech TECH.tcl
+                          --setup SETUP.tcl --rtl TOP.sv --package PKG.sv
+
+Prints PASS or FAIL for each check and exits 1 on any FAIL, 2 when an input
+cannot be read.
+"""
+
+import argparse
+import math
+import re
+import sys
+
+
+class InputError(Exception):
+    pass
+
+
+SITES = {}
+
+
+# ---------------------------------------------------------------- readers
+def read_text(path):
+    try:
+        with open(path) as stream:
+            return stream.read()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}")
+
+
+def tcl_settings(path):
+    """Plain 'set name value' lines of a Tcl file, braces stripped."""
+    settings = {}
+    for line in read_text(path).splitlines():
+        match = re.match(r"\s*set\s+(\S+)\s+(.*?)\s*$", line)
+        if match and not match.group(2).endswith("\\"):
+            value = match.group(2)
+            if value.startswith("{") and value.endswith("}"):
+                value = value[1:-1]
+            settings[match.group(1)] = value
+    return settings
+
+
+def lef_files(tech_path):
+    files = []
+    for line in read_text(tech_path).splitlines():
+        match = re.match(r"\s*set\s+tech_(technology_lef|cell_lef\(\w+\)|macro_lef\(\w+\))\s+(\S+)", line)
+        if match:
+            files.append(match.group(2))
+    if not files:
+        raise InputError(f"no LEF files named in {tech_path}")
+    return files
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        text = read_text(path)
+        for match in re.finditer(r"^SITE\s+(\S+)(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                SITES[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+([A-Z ]+?)\s*;", body)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                pins[pin.group(1)] = (direction.group(1) if direction else "INPUT",
+                                      use.group(1) if use else "SIGNAL")
+            if not size or not kind:
+                raise InputError(f"LEF macro {name} in {path} has no SIZE or CLASS")
+            masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
+                             "class": kind.group(1), "pins": pins}
+    return masters
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def statements(section):
+    """Splits a DEF section body into statements that start with '-'."""
+    return [part.strip() for part in re.split(r";\s*\n", section) if part.strip().startswith("-")]
+
+
+def def_section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = read_text(path)
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise InputError(f"{path}: no UNITS or DIEAREA")
+    dbu = float(units.group(1))
+    design = {"dbu": dbu, "die": [int(value) / dbu for value in die.groups()]}
+
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                             text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        rows.append((site, int(x) / dbu, int(y) / dbu, int(count_x), int(step_x) / dbu,
+                     int(count_y), int(step_y) / dbu))
+    if not rows:
+        raise InputError(f"{path}: no ROW statements")
+    design["rows"] = rows
+
+    components = {}
+    for statement in statements(def_section(text, "COMPONENTS")):
+        head = re.match(r"-\s+(\S+)\s+(\S+)", statement)
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", statement)
+        components[unescape(head.group(1))] = {
+            "master": head.group(2),
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / dbu if place else None,
+            "y": int(place.group(3)) / dbu if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": [int(value) / dbu for value in halo.groups()] if halo else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for statement in statements(def_section(text, "PINS")):
+        head = re.match(r"-\s+(\S+)", statement)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", statement)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", statement)
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        use = re.search(r"\+\s+USE\s+(\w+)", statement)
+        pins[unescape(head.group(1))] = {
+            "direction": direction.group(1) if direction else None,
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) / dbu if place else None,
+            "y": int(place.group(3)) / dbu if place else None,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+    design["pins"] = pins
+
+    blockages = []
+    for match in re.finditer(r"-\s+PLACEMENT\s+([^;]*?)RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             def_section(text, "BLOCKAGES")):
+        box = [int(value) / dbu for value in match.groups()[1:]]
+        blockages.append({"soft": "SOFT" in match.group(1), "box": box})
+    design["blockages"] = blockages
+
+    nets = {}
+    net_layers = set()
+    for statement in statements(def_section(text, "NETS")):
+        head = re.match(r"-\s+(\S+)", statement)
+        terminals = re.findall(r"\(\s*(\S+)\s+(\S+?)\s*\)", statement.split("+")[0])
+        nets[unescape(head.group(1))] = [(unescape(comp), pin) for comp, pin in terminals]
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement):
+            net_layers.add(layer)
+    design["nets"] = nets
+    design["net_layers"] = net_layers
+
+    special = {}
+    for statement in statements(def_section(text, "SPECIALNETS")):
+        head = re.match(r"-\s+(\S+)", statement)
+        use = re.search(r"\+\s+USE\s+(\w+)", statement)
+        special[unescape(head.group(1))] = use.group(1) if use else None
+    design["special"] = special
+    return design
+
+
+def read_netlist_masters(path):
+    text = read_text(path)
+    body = re.search(r"\bmodule\b.*?\bendmodule\b", text, re.S)
+    if not body:
+        raise InputError(f"{path}: no module")
+    found = re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(", body.group(0), re.M)
+    return [name for name in found if name != "module"]
+
+
+def read_ports(top_path, package_path):
+    constants = {name: int(value) for name, value in
+                 re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", read_text(package_path))}
+
+    def bound(text):
+        expression = re.sub(r"\b[A-Za-z_]\w*\b", lambda m: str(constants[m.group(0)])
+                            if m.group(0) in constants else m.group(0), text)
+        if not re.fullmatch(r"[\d+\-*() ]+", expression):
+            raise InputError(f"cannot evaluate bus bound {text}")
+        return int(eval(expression))
+
+    ports = []
+    for line in read_text(top_path).splitlines():
+        line = re.sub(r"//.*", "", line)
+        match = re.match(r"\s*(input|output|inout)\s+(?:logic|wire)?\s*(\[[^\]]+\])?\s*(\w+)\s*,?\s*$", line)
+        if not match:
+            continue
+        direction, width, name = match.groups()
+        if not width:
+            ports.append(name)
+            continue
+        msb, lsb = [bound(part) for part in width[1:-1].split(":")]
+        step = 1 if msb >= lsb else -1
+        ports.extend(f"{name}[{bit}]" for bit in range(lsb, msb + step, step))
+    if not ports:
+        raise InputError(f"no ports in {top_path}")
+    return ports
+
+
+# ---------------------------------------------------------------- geometry
+def macro_box(component, master):
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
+
+
+def grow(box, margins):
+    left, bottom, right, top = margins
+    return [box[0] - left, box[1] - bottom, box[2] + right, box[3] + top]
+
+
+def thread_groups(names):
+    """Groups the queue macros by the index in their names that takes four
+    values with two macros each."""
+    numbers = [re.findall(r"\d+", name) for name in names]
+    for position in range(min(len(entry) for entry in numbers)):
+        values = [entry[position] for entry in numbers]
+        distinct = sorted(set(values), key=int)
+        if len(distinct) == 4 and all(values.count(value) == 2 for value in distinct):
+            return {name: distinct.index(value) for name, value in zip(names, values)}
+    return None
+
+
+# ---------------------------------------------------------------- checks
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def run(arguments):
+    settings = tcl_settings(arguments.setup)
+    required = ["target_utilization", "aspect_ratio", "macro_halo", "macro_edge_gap",
+                "signal_layers", "scan_chain_limit", "scan_chain_ports"]
+    missing = [name for name in required if name not in settings]
+    if missing:
+        raise InputError(f"{arguments.setup} lacks {', '.join(missing)}")
+    masters = read_lefs(lef_files(arguments.tech))
+    design = read_def(arguments.def_file)
+    ports = read_ports(arguments.rtl, arguments.package)
+    report = Report()
+
+    # ---- outline
+    die = design["die"]
+    site_height = masters_site_height(masters, design)
+    core = [min(row[1] for row in design["rows"]), min(row[2] for row in design["rows"]),
+            max(row[1] + row[3] * row[4] for row in design["rows"]),
+            max(row[2] + (row[5] - 1) * row[6] + site_height for row in design["rows"])]
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    aspect = core_width / core_height
+    target_aspect = float(settings["aspect_ratio"])
+    report.check("outline_aspect", abs(aspect / target_aspect - 1) <= 0.02,
+                 f"core {core_width:.2f} x {core_height:.2f} um, {aspect:.3f}:1 against {target_aspect}:1 within 2%")
+    report.check("outline_long_edge", core_width > core_height, "long edge south (width over height)")
+    margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+    report.check("die_margin", all(0 <= margin <= 5.0 for margin in margins),
+                 "die to core " + " ".join(f"{margin:.2f}" for margin in margins) + " um, 0 to 5 um")
+
+    # ---- utilization at the start, from the netlist's LEF footprints
+    cell_area = 0.0
+    macro_area = 0.0
+    unknown = set()
+    for master_name in read_netlist_masters(arguments.netlist):
+        master = masters.get(master_name)
+        if master is None:
+            unknown.add(master_name)
+            continue
+        area = master["width"] * master["height"]
+        if master["class"].startswith("BLOCK"):
+            macro_area += area
+        else:
+            cell_area += area
+    if unknown:
+        raise InputError(f"netlist masters without LEF: {', '.join(sorted(unknown)[:5])}")
+    utilization = (cell_area + macro_area) / (core_width * core_height)
+    target = float(settings["target_utilization"])
+    report.check("start_utilization", abs(utilization - target) <= 0.015,
+                 f"({cell_area:.0f} + {macro_area:.0f}) um2 / {core_width * core_height:.0f} um2 = "
+                 f"{utilization:.3f} against {target} within 0.015")
+
+    # ---- macros
+    components = design["components"]
+    macros = {name: comp for name, comp in components.items()
+              if masters.get(comp["master"], {}).get("class", "").startswith("BLOCK")}
+    report.check("macro_count", len(macros) == 14, f"{len(macros)} macros, 14 expected")
+    boxes = {}
+    for name, comp in sorted(macros.items()):
+        if comp["x"] is None:
+            report.check("macro_placed", False, f"{name} is not placed")
+            continue
+        boxes[name] = macro_box(comp, masters[comp["master"]])
+    unfixed = [name for name, comp in macros.items() if comp["status"] not in ("FIXED", "FIRM")]
+    report.check("macro_fixed", not unfixed, f"{len(unfixed)} macros not fixed" + (f": {unfixed[0]}" if unfixed else ""))
+    turned = [f"{name} {comp['orient']}" for name, comp in macros.items() if comp["orient"] not in ("N", "FN")]
+    report.check("macro_orientation", not turned,
+                 "all R0 or MY" if not turned else f"{len(turned)} turned: {', '.join(sorted(turned)[:4])}")
+
+    gap = float(settings["macro_edge_gap"])
+    edge_misses = []
+    outside = []
+    for name, box in boxes.items():
+        if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
+            outside.append(name)
+        distances = [box[0] - core[0], box[1] - core[1], core[2] - box[2], core[3] - box[3]]
+        for side, distance in zip(("west", "south", "east", "north"), distances):
+            if 1e-3 < distance < gap - 1e-6:
+                edge_misses.append(f"{name} {distance:.2f} um from the {side} edge")
+    report.check("macro_inside_core", not outside, f"{len(outside)} outside the core")
+    report.check("macro_edge_distance", not edge_misses,
+                 f"flush or at least {gap} um" if not edge_misses else "; ".join(sorted(edge_misses)[:4]))
+    overlaps = [f"{a} {b}" for a in boxes for b in boxes if a < b and overlap(boxes[a], boxes[b])]
+    report.check("macro_overlap", not overlaps, f"{len(overlaps)} overlapping pairs")
+
+    halo = float(settings["macro_halo"])
+    no_halo = [name for name, comp in macros.items() if not comp["halo"] or min(comp["halo"]) < halo - 1e-6]
+    report.check("macro_halo", not no_halo,
+                 f"halo of at least {halo} um on every side" if not no_halo else f"{len(no_halo)} without: {sorted(no_halo)[0]}")
+    rows_in_halo = 0
+    for row in design["rows"]:
+        row_box = [row[1], row[2], row[1] + row[3] * row[4], row[2] + (row[5] - 1) * row[6] + site_height]
+        for box in boxes.values():
+            if overlap(row_box, grow(box, [halo] * 4)):
+                rows_in_halo += 1
+                break
+    report.check("rows_clear_of_halo", rows_in_halo == 0, f"{rows_in_halo} rows reach into a macro halo")
+
+    # Signal pins of every macro lie on its west edge in R0, so a pin edge
+    # faces east under MY. Counter and BTB macros face the core's centre.
+    centre_x = (core[0] + core[2]) / 2
+    wrong_face = []
+    for name, comp in macros.items():
+        if comp["master"] == "fakeregfile_64x64" or name not in boxes:
+            continue
+        box = boxes[name]
+        west_half = (box[0] + box[2]) / 2 < centre_x
+        if west_half != (comp["orient"] == "FN"):
+            wrong_face.append(name)
+    report.check("macro_pins_inward", not wrong_face,
+                 "counter and BTB pins face the centre" if not wrong_face else f"{len(wrong_face)} face out: {sorted(wrong_face)[0]}")
+
+    # Queue macros: one row 14 to 42 um above the south edge, threads west to
+    # east, every pin edge on a channel of at least twice the halo.
+    queue = {name: comp for name, comp in macros.items() if comp["master"] == "fakeregfile_64x64" and name in boxes}
+    threads = thread_groups(sorted(queue))
+    report.check("queue_threads", threads is not None and len(queue) == 8,
+                 f"{len(queue)} queue macros, threads {'found' if threads else 'not found'} by name")
+    if threads and len(queue) == 8:
+        heights = [(boxes[name][1] - core[1], boxes[name][3] - core[1]) for name in queue]
+        # The row may stand up to 0.1 um higher, because macro origins keep to
+        # the M4 track step of 0.048 um.
+        in_band = all(low >= 14.0 - 1e-3 and high <= 42.1 for low, high in heights)
+        report.check("queue_row_band", in_band,
+                     f"queue row from {min(h[0] for h in heights):.2f} to {max(h[1] for h in heights):.2f} um "
+                     "above the south edge, 14 to 42 um")
+        by_x = sorted(queue, key=lambda name: boxes[name][0])
+        order = [threads[name] for name in by_x]
+        report.check("queue_thread_order", order == sorted(order), f"threads west to east {order}")
+        blocked = []
+        for name in by_x:
+            box = boxes[name]
+            pins_east = queue[name]["orient"] == "FN"
+            edge = box[2] if pins_east else box[0]
+            free = math.inf
+            for other, other_box in boxes.items():
+                if other == name or other_box[3] <= box[1] or other_box[1] >= box[3]:
+                    continue
+                if pins_east and other_box[0] >= edge - 1e-6:
+                    free = min(free, other_box[0] - edge)
+                if not pins_east and other_box[2] <= edge + 1e-6:
+                    free = min(free, edge - other_box[2])
+            if free < 2 * halo:
+                blocked.append(f"{name} {free:.2f} um")
+        report.check("queue_pin_channels", not blocked,
+                     "every queue pin edge faces a channel" if not blocked else "; ".join(blocked[:3]))
+
+    # Channels: gaps under 20 um between macros that face each other get a
+    # soft placement blockage.
+    soft = [b["box"] for b in design["blockages"] if b["soft"]]
+    channels = []
+    for a in boxes:
+        for b in boxes:
+            left, right = boxes[a], boxes[b]
+            if left[2] <= right[0] and right[0] - left[2] < 20.0 and min(left[3], right[3]) - max(left[1], right[1]) > 1.0:
+                between = [name for name, box in boxes.items()
+                           if box[0] >= left[2] - 1e-6 and box[2] <= right[0] + 1e-6
+                           and overlap(box, [left[2], max(left[1], right[1]), right[0], min(left[3], right[3])])]
+                if not between and right[0] - left[2] > 1e-3:
+                    channels.append([left[2], max(left[1], right[1]), right[0], min(left[3], right[3])])
+    uncovered = []
+    for channel in channels:
+        covered = any(box[0] <= channel[0] + 1e-3 and box[2] >= channel[2] - 1e-3 and
+                      box[1] <= channel[1] + 0.5 and box[3] >= channel[3] - 0.5 for box in soft)
+        if not covered:
+            uncovered.append("(" + " ".join(f"{value:.1f}" for value in channel) + ")")
+    report.check("channel_blockages", channels and not uncovered,
+                 f"{len(channels)} channels, {len(soft)} soft blockages" +
+                 (f"; uncovered {' '.join(uncovered[:3])}" if uncovered else ""))
+
+    # ---- pins
+    pins = design["pins"]
+    missing = [port for port in ports if port not in pins]
+    report.check("pins_present", not missing, f"{len(ports) - len(missing)} of {len(ports)} ports have pins")
+    south_ports = [port for prefix in ("fetch_", "redirect_", "update_") for port in ports if port.startswith(prefix)]
+    north_ports = [port for port in ports if port not in south_ports]
+    tolerance = 1.0
+    south_misses = [port for port in south_ports if port in pins and
+                    (pins[port]["y"] is None or pins[port]["y"] > die[1] + tolerance)]
+    north_misses = [port for port in north_ports if port in pins and
+                    (pins[port]["y"] is None or pins[port]["y"] < die[3] - tolerance)]
+    report.check("pins_south", not south_misses,
+                 f"{len(south_ports)} fetch, redirect and update pins on the south edge" +
+                 (f"; off: {', '.join(south_misses[:3])}" if south_misses else ""))
+    report.check("pins_north", not north_misses,
+                 f"{len(north_ports)} AXI4-Lite, clock, reset and test pins on the north edge" +
+                 (f"; off: {', '.join(north_misses[:3])}" if north_misses else ""))
+    placed_south = [pins[port]["x"] for port in south_ports if port in pins and pins[port]["x"] is not None]
+    out_of_order = sum(1 for a, b in zip(placed_south, placed_south[1:]) if b <= a)
+    report.check("pins_south_order", out_of_order == 0 and len(placed_south) == len(south_ports),
+                 f"fetch, redirect, update, declaration order, LSB first west to east; {out_of_order} out of order")
+
+    # ---- layers
+    signal_layers = settings["signal_layers"].split()
+    layer_number = lambda layer: int(layer[1:]) if re.fullmatch(r"M\d+", layer) else 99
+    report.check("signal_layers_setting", len(signal_layers) == 2 and layer_number(signal_layers[1]) <= 7
+                 and layer_number(signal_layers[0]) >= 1,
+                 f"routing setting {'-'.join(signal_layers)}, within M1 to M7")
+    high_pins = sorted({pin["layer"] for pin in pins.values()
+                        if pin["use"] == "SIGNAL" and pin["layer"] and layer_number(pin["layer"]) > 7})
+    high_wires = sorted(layer for layer in design["net_layers"] if layer_number(layer) > 7)
+    report.check("signal_layers_used", not high_pins and not high_wires,
+                 "signal pins and wires on M1 to M7" if not (high_pins or high_wires)
+                 else f"above M7: pins {high_pins} wires {high_wires}")
+    not_supply = [name for name, use in design["special"].items() if use not in ("POWER", "GROUND")]
+    uses = set(design["special"].values())
+    report.check("special_nets_supply", not not_supply and {"POWER", "GROUND"} <= uses,
+                 f"special nets {sorted(design['special'])}, power and ground only" if not not_supply
+                 else f"not supplies: {not_supply}")
+
+    # ---- scan chains
+    check_scan(design, masters, settings, report)
+
+    print(f"{'FAIL' if report.failures else 'PASS'}  check_floorplan        {report.failures} failed")
+    return 1 if report.failures else 0
+
+
+def masters_site_height(masters, design):
+    site = design["rows"][0][0]
+    if site not in SITES:
+        raise InputError(f"no LEF SITE {site}")
+    return SITES[site][1]
+
+
+def check_scan(design, masters, settings, report):
+    components = design["components"]
+    drivers = {}
+    loads = {}
+    port_net = {}
+    for net, terminals in design["nets"].items():
+        for comp, pin in terminals:
+            if comp == "PIN":
+                port_net[pin] = net
+                direction = design["pins"].get(pin, {}).get("direction")
+                if direction == "INPUT":
+                    drivers[net] = ("PIN", pin)
+                else:
+                    loads.setdefault(net, []).append(("PIN", pin))
+                continue
+            master = masters.get(components.get(comp, {}).get("master"))
+            if master is None:
+                raise InputError(f"net {net}: no master for {comp}")
+            direction = master["pins"].get(pin, ("INPUT", "SIGNAL"))[0]
+            if direction == "OUTPUT":
+                drivers[net] = (comp, pin)
+            else:
+                loads.setdefault(net, []).append((comp, pin))
+    pin_net = {(comp, pin): net for net, terminals in design["nets"].items() for comp, pin in terminals}
+
+    scan_flops = sorted(name for name, comp in components.items() if comp["master"].startswith("SDFH"))
+    if not scan_flops:
+        report.check("scan_flops", False, "no scan flops in the layout")
+        return
+
+    def clock_root(comp):
+        seen = 0
+        net = pin_net.get((comp, "CLK"))
+        while net is not None and seen < 64:
+            source = drivers.get(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            master = components[source[0]]["master"]
+            through = "CLK" if master.startswith("ICG") else "A"
+            net = pin_net.get((source[0], through))
+            seen += 1
+        return None
+
+    def follow(net):
+        """The next scan flop or scan output behind a net, through buffers
+        and inverters that repair may have added."""
+        pending = [net]
+        seen = set()
+        while pending and len(seen) < 256:
+            net = pending.pop(0)
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for comp, pin in loads.get(net, []):
+                if (comp != "PIN" and pin == "SI") or (comp == "PIN" and pin.startswith("scan_out")):
+                    return (comp, pin)
+            for comp, pin in loads.get(net, []):
+                if comp == "PIN" or not re.match(r"(BUF|HB|INV)", components[comp]["master"]):
+                    continue
+                for out_pin, (direction, use) in masters[components[comp]["master"]]["pins"].items():
+                    if direction == "OUTPUT":
+                        pending.append(pin_net.get((comp, out_pin)))
+        return None
+
+    limit = int(settings["scan_chain_limit"])
+    chain_ports = int(settings["scan_chain_ports"])
+    on_chain = set()
+    chains = []
+    broken = []
+    for index in range(chain_ports):
+        port = f"scan_in[{index}]"
+        net = port_net.get(port)
+        if net is None:
+            continue
+        target = follow(net)
+        flops = []
+        while target is not None and target[0] != "PIN":
+            if target[0] in on_chain:
+                broken.append(f"chain {index} loops at {target[0]}")
+                break
+            flops.append(target[0])
+            on_chain.add(target[0])
+            out_net = pin_net.get((target[0], "QN"))
+            target = follow(out_net) if out_net else None
+        if not flops:
+            continue
+        if target is None:
+            broken.append(f"chain {index} ends at {flops[-1]} without a scan output")
+        elif target[1] != f"scan_out[{index}]":
+            broken.append(f"chain {index} ends on {target[1]}")
+        roots = {clock_root(flop) for flop in flops}
+        chains.append((index, len(flops), roots))
+
+    report.check("scan_stitched", bool(chains), f"{len(chains)} chains traced from scan_in to scan_out")
+    loose = len(scan_flops) - len(on_chain)
+    report.check("scan_coverage", loose == 0 and not broken,
+                 f"{len(on_chain)} of {len(scan_flops)} scan flops on chains" +
+                 (f"; {'; '.join(broken[:3])}" if broken else ""))
+    too_long = [f"{index}: {count}" for index, count, roots in chains if count > limit]
+    report.check("scan_chain_length", chains and not too_long,
+                 f"longest {max((count for _, count, _ in chains), default=0)} flops, limit {limit}" +
+                 (f"; over: {', '.join(too_long)}" if too_long else ""))
+    mixed = [f"{index}: {sorted(str(root) for root in roots)}" for index, count, roots in chains
+             if len(roots) != 1 or None in roots]
+    domains = sorted({next(iter(roots)) for _, _, roots in chains if len(roots) == 1 and None not in roots})
+    report.check("scan_clock_domains", chains and not mixed,
+                 f"each chain on one clock ({', '.join(domains)})" + (f"; mixed: {'; '.join(mixed[:3])}" if mixed else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--tech", required=True)
+    parser.add_argument("--setup", required=True)
+    parser.add_argument("--rtl", required=True)
+    parser.add_argument("--package", required=True)
+    arguments = parser.parse_args()
+    try:
+        return run(arguments)
+    except InputError as error:
+        print(f"ERROR check_floorplan: {error}")
+        return 2
+    except Exception as error:
+        print(f"ERROR check_floorplan: {type(error).__name__}: {error}")
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())

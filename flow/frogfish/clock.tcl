@@ -1,0 +1,17 @@
+# ============================================================================
+# clock.tcl : Frogfish-FTQ clock tree settings
+# ============================================================================
+
+# ---------------------------------------------------------------- tree
+# Skew at the registers counts against the port budgets, so the tree is held
+# to 25 ps and does not trade skew for slack.
+set cts_max_skew        25
+set cts_cluster_size    24
+set cts_cluster_span    30
+
+# ---------------------------------------------------------------- balance
+# axi_clk is balanced to core_clk at the registers. A mean arrival that
+# trails by more than this is made up with buffers at the root.
+set clock_balance_pair  {core_clk axi_clk}
+set clock_balance_limit 10
+set clock_balance_cell  BUFx4_ASAP7_75t_R

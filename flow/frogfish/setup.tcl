@@ -1,0 +1,71 @@
+# ============================================================================
+# setup.tcl : Frogfish-FTQ corners, floorplan, layers and stage margins
+# ============================================================================
+
+set design_name  frogfish
+set thread_count 4
+
+# ---------------------------------------------------------------- corners
+# slow is SS 0.63 V 100 C, fast is FF 0.77 V 25 C
+set corner_names {slow fast}
+set corner_tag(slow) SS
+set corner_tag(fast) FF
+
+# ---------------------------------------------------------------- floorplan
+set target_utilization 0.53
+set aspect_ratio       1.6
+# Width and height in um once the outline is frozen, empty to size it from the netlist
+set frozen_core_size   {}
+# BTB column (two 42 um ways 0.96 um apart) over the queue row (28 um), the
+# 14 um band below it and 0.5 um between the two
+set min_core_height    127.5
+set site_name          asap7sc7p5t
+set core_margin        1.08
+set macro_halo         2.0
+# Macros stand flush with the core edge or at least this far from it, so
+# that no short row loses its taps
+set macro_edge_gap     14.0
+set tap_distance       25
+
+# ---------------------------------------------------------------- layers
+# M1 holds cell pins only, so signal routing starts on M2
+set signal_layers  {M2 M7}
+set clock_layers   {M4 M7}
+set pin_layer_ns   M5
+set layer_adjust   {M2 0.25 M3 0.25 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
+
+# ---------------------------------------------------------------- power grid
+# Supply bumps: each rail on a 50 um grid of 16 um pads, VSS offset from VDD
+# by half a pitch in x and y, in die coordinates.
+set bump_pitch       50.0
+set bump_pad         16.0
+set bump_first(VDD)  {12.5 12.5}
+set bump_first(VSS)  {37.5 37.5}
+
+# layer   width   pitch   spacing  offset
+set grid_straps {
+  M5      0.120   5.400   0.072    0.300
+  M6      0.288   5.400   0.096    0.513
+  M7      0.544  10.800   0.320    1.000
+  M8      1.600  10.000   3.400    2.000
+}
+
+# M9 straps of each rail repeat seven times a bump pitch, interleaved, so
+# that three straps of a rail lie under each of its pads.
+set m9_strap_width           1.600
+set m9_straps_per_bump_pitch 7
+set grid_cut_pitch           {M6 0.078 M8 0.114}
+
+# ---------------------------------------------------------------- stage margins
+# Slack in ps that each stage's repair aims for. Port budgets count from a
+# register near the mean clock arrival. Sign-off picks it with one corner
+# loaded, and the flow, with both, took one 13 ps later at FF, so that hold on
+# port paths read 12.5 ps better here. Hold therefore keeps 16 ps.
+set setup_margin(place) 50
+set setup_margin(cts)   30
+set setup_margin(grt)   15
+set hold_margin(cts)    16
+set hold_margin(grt)    16
+set place_density       0.62
+set scan_chain_limit    512
+set scan_chain_ports    20

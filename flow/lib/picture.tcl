@@ -1,0 +1,31 @@
+# ============================================================================
+# picture.tcl : layout picture of a stage's DEF with OpenROAD
+# ============================================================================
+# Run with openroad -gui under QT_QPA_PLATFORM=offscreen. LAYOUT_TECH names
+# the technology set-up, PICTURE_DEF and PICTURE_PNG the files. PICTURE_WIDTH
+# in pixels and PICTURE_HEATMAP, the name of one of the GUI's heat maps, are
+# optional.
+
+source $::env(LAYOUT_TECH)
+read_lef $tech_technology_lef
+foreach vt $tech_vt_tags { read_lef $tech_cell_lef($vt) }
+foreach macro [lsort [array names tech_macro_lef]] { read_lef $tech_macro_lef($macro) }
+read_def $::env(PICTURE_DEF)
+
+# Offscreen there is no view to fit, so the die is named as the area.
+set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+set die  [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}]
+gui::set_display_controls "Layers/*" visible false
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  gui::set_display_controls "Layers/$layer" visible true
+}
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible false
+if {[info exists ::env(PICTURE_HEATMAP)]} {
+  gui::set_display_controls "Heat Maps/$::env(PICTURE_HEATMAP)" visible true
+}
+save_image -area $area -width $width $::env(PICTURE_PNG)
+exit

@@ -1,0 +1,125 @@
+# ============================================================================
+# setup.tcl : libraries, corners and wire values for every stage
+# ============================================================================
+
+set block_dir $::env(FLOW_BLOCK)
+set run_dir   $::env(LAYOUT_RUN)
+source $block_dir/setup.tcl
+source $::env(LAYOUT_TECH)
+file mkdir $run_dir
+
+set_thread_count $thread_count
+
+# ---------------------------------------------------------------- physical views
+proc read_physical {} {
+  global tech_technology_lef tech_vt_tags tech_cell_lef tech_macro_lef
+  read_lef $tech_technology_lef
+  foreach vt $tech_vt_tags { read_lef $tech_cell_lef($vt) }
+  foreach macro [lsort [array names tech_macro_lef]] { read_lef $tech_macro_lef($macro) }
+}
+
+# ---------------------------------------------------------------- timing views
+# The macros have one typical view, which serves both corners.
+proc read_timing {} {
+  global corner_names corner_tag tech_vt_tags tech_liberty tech_macro_lib
+  define_corners {*}$corner_names
+  foreach corner $corner_names {
+    foreach vt $tech_vt_tags {
+      foreach lib $tech_liberty($vt,$corner_tag($corner)) { read_liberty -corner $corner $lib }
+    }
+    foreach macro [lsort [array names tech_macro_lib]] {
+      read_liberty -corner $corner $tech_macro_lib($macro)
+    }
+  }
+}
+
+# ---------------------------------------------------------------- constraints
+# The functional constraints hold scan_en at 0. The layout frees it, so that
+# the shift paths into SI and the scan enable tree are timed and repaired
+# too. Sign-off holds it again in each mode. test_mode stays at 0, because
+# its reset bypass is no functional path.
+proc read_constraints {} {
+  read_sdc $::env(LAYOUT_SDC)
+  unset_case_analysis [get_ports scan_en]
+}
+
+# ---------------------------------------------------------------- stage entry
+# Stages after the tree read the constraints as built, with propagated clocks.
+proc open_stage {odb {clock_tree 0}} {
+  global block_dir
+  read_physical
+  read_timing
+  read_db $odb
+  if {$clock_tree} { set ::clock_tree_built 1 }
+  read_constraints
+  if {$clock_tree} { set_propagated_clock [all_clocks] }
+  source $block_dir/layer_rc.tcl
+  apply_tech_settings
+}
+
+proc apply_tech_settings {} {
+  global tech_dont_use signal_layers clock_layers layer_adjust
+  set_dont_use [get_lib_cells -quiet $tech_dont_use]
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  foreach {layer adjustment} $layer_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# ---------------------------------------------------------------- stage exit
+proc save_stage {name} {
+  global run_dir
+  write_db  $run_dir/$name.odb
+  write_def $run_dir/$name.def
+}
+
+# ---------------------------------------------------------------- reports
+# Share of instances that are SLVT cells, against the cap of the kit set-up
+proc report_slvt {} {
+  global tech_slvt_pattern tech_slvt_cap_pct
+  set total 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    incr total
+    if {[string match $tech_slvt_pattern [[$inst getMaster] getName]]} { incr slvt }
+  }
+  set share [expr {100.0 * $slvt / $total}]
+  puts [format "slvt: %d of %d instances, %.1f%% against a cap of %s%%" $slvt $total $share $tech_slvt_cap_pct]
+  if {$share > $tech_slvt_cap_pct} {
+    error "slvt: share over the cap"
+  }
+  return $share
+}
+
+# Every supply pin of every instance must sit on a supply net.
+proc check_supplies {} {
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} { incr loose }
+    }
+  }
+  puts "supplies: $loose supply pins on no net"
+  if {$loose > 0} { error "supplies: unconnected supply pins" }
+}
+
+proc report_stage {name} {
+  global run_dir
+  report_slvt
+  check_supplies
+  set report $run_dir/$name.rpt
+  report_tns > $report
+  report_wns >> $report
+  report_worst_slack -max >> $report
+  report_worst_slack -min >> $report
+  report_design_area >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_checks -path_delay max -format end -group_path_count 10 -sort_by_slack >> $report
+  report_checks -path_delay min -format end -group_path_count 10 -sort_by_slack >> $report
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 >> $report
+  set stream [open $report]
+  puts [join [lrange [split [read $stream] \n] 0 4] \n]
+  close $stream
+}
