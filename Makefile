@@ -24,3 +24,12 @@ clean:
 
 ci:
 	bash .ci/steps
+
+# ---------------------------------------------------------------- sign-off
+# The whole sign-off on a rebuilt layout, then the project's own checks.
+# Both run whatever the other gives, and the target fails if either fails.
+signoff: final
+	status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
