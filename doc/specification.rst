@@ -1,0 +1,250 @@
+=================================
+Frogfish-FTQ specification
+=================================
+
+.. sectnum::
+
+Design
+======
+
+Frogfish-FTQ is the branch predictor and fetch-target queue of one server
+core. One prediction pipeline is shared by four SMT threads. Each cycle an
+arbiter picks one thread, the thread's fetch address and folded global
+history index a 1,024-entry BTB and a table of 2-bit direction counters, and
+the predicted fetch block is written to that thread's 64-entry queue. The
+fetch unit drains the queues, the back end flushes them on a misprediction,
+and retired branches train the tables.
+
+The block is one hardened level, ``frogfish``, implemented flat on ASAP7. It
+has about 48,000 instances and 14 SRAM macros, and closes at 900 MHz at the
+slow corner (SS, 0.63 V, 100 C). The chip carries one instance per core.
+There are no partitions below it, so flat timing across a hierarchy does not
+apply.
+
+What is seen at the ports and registers is specified in the interface
+document (``doc/interface.rst``). This document gives the implementation
+plan: clocks, pipeline, memories, size, floorplan, timing budgets and test.
+
+Clocks, resets and modes
+========================
+
+The block has two clocks from one source. Every path between them is timed
+synchronously, and there are no asynchronous crossings.
+
+========== ======== ========= ===============================================
+Clock      Port     Period    Domain
+========== ======== ========= ===============================================
+core_clk   core_clk 1111 ps   everything except the AXI4-Lite slave
+axi_clk    axi_clk  2222 ps   AXI4-Lite slave and configuration registers
+========== ======== ========= ===============================================
+
+The rising edge of ``axi_clk`` coincides with every second rising edge of
+``core_clk`` at the block's pins. A path from ``core_clk`` to ``axi_clk`` is
+timed over one ``core_clk`` period, and a path from ``axi_clk`` to
+``core_clk`` over one ``core_clk`` period as well. The two clock trees are
+balanced against each other, because their insertion delays appear as skew on
+every crossing path.
+
+Each domain has its own active-low reset (``core_rst_n``, ``axi_rst_n``),
+asserted asynchronously and released through a two-flop synchronizer in its
+own domain (``reset_sync``). Every other register takes the synchronized
+reset synchronously, so that every other register can be a scan flop. In test
+mode the synchronizer is bypassed, so that the reset pin controls the
+registers directly.
+
+The block has two modes, given in the next table.
+
+======= ============================ =========================================
+Mode    Clocks                       Settings
+======= ============================ =========================================
+func    1111 ps and 2222 ps          ``scan_en`` = 0, ``test_mode`` = 0
+shift   both 10 ns (100 MHz)         ``scan_en`` = 1, ``test_mode`` = 1
+======= ============================ =========================================
+
+In shift mode every clock gate is open, because ``scan_en`` drives each
+gate's test enable.
+
+Units and pipeline
+==================
+
+The RTL has one module per file. The units are listed in the next table.
+
+=================== ==========================================================
+Module              Function
+=================== ==========================================================
+thread_arbiter      picks the thread or update slot for P0 each cycle
+index_hash          BTB set, tag and counter group from address and history
+btb                 four way wrappers, tag compare, replacement
+direction_table     two counter wrappers, counter read-modify-write
+branch_select       orders hits by slot, first taken of two, target rebuild
+next_address        fall-through, next-address mux, history update
+return_stack        per-thread return stack in flops, ``RAS_DEPTH`` entries
+thread_state        per-thread next address, history, return-stack pointer
+target_queue        per-thread queue pointers and two queue-macro wrappers
+fetch_port          drain arbitration, read-ahead buffers, output registers
+redirect_unit       redirect port registers, queue read, restore, squash
+update_unit         update port registers, queue read, table slot requests
+axi_slave           AXI4-Lite slave
+config_regs         configuration and status registers
+event_counters      per-thread event counters
+sram_256x64 etc.    wrappers for the macros, clock gates and reset synchronizers
+=================== ==========================================================
+
+The prediction pipeline has four stages, and a thread can have one prediction
+in flight. The loop from P0 back to P0 is therefore four cycles for each
+thread, and four active threads keep the pipeline full.
+
+======= ======================================================================
+Stage   Work
+======= ======================================================================
+P0      arbiter pick, index hash, table macro address at the end of the cycle
+P1      BTB ways and counter rows read, tag compare per way, column select
+P2      hits ordered by slot, first taken of two, target rebuilt, stack top
+P3      next-address mux, history, push or pop, queue and state written
+======= ======================================================================
+
+The arbiter serves, in this order, a training update's write slot (three
+cycles after its read slot), threads restored by a redirect in handshake
+order, a training update's read slot, and the round-robin choice among
+eligible threads. A thread is eligible when it is enabled, active, has no
+prediction in flight and its queue has room.
+
+A redirect is applied in r1, and the restored thread takes P0 in r2 with its
+history and stack pointer taken straight from the queue macro's read data. Its
+first new entry is written at the end of r5, and r6 is spare for one slip of
+P0 behind an update write slot or an earlier restored thread. Because only one
+training update is in flight, write slots fall at least six cycles apart, and a
+restored thread slips by at most one cycle.
+
+A training update reads its entry in u1, takes the table read slot in u2,
+receives the macro data in u3, forms the new counters and BTB entry in u4 and
+writes them in u5. The counter and BTB macros are single-port and have no bit
+mask, so an update costs two table slots. With four threads active and the
+fetch unit always ready, the block delivers one fetch block per cycle less two
+slots per training update.
+
+Memories
+========
+
+The block has 14 macros from the kit's platform views, each behind a wrapper.
+
+=================== ================= ===== ============= ===================
+Use                 Macro             Count Size (um)     Ports
+=================== ================= ===== ============= ===================
+BTB, one per way    fakeram_256x64    4     16.72 x 42.0  single port
+Direction counters  fakeram_256x128   2     16.72 x 84.0  single port
+Queue, two a thread fakeregfile_64x64 8     8.36 x 28.0   one read, one write
+=================== ================= ===== ============= ===================
+
+Every signal pin of the three macros lies on the macro's west edge, its long
+side, on M4. The macros have one typical timing view (218 ps clock to output,
+50 ps setup and hold), so every figure that rests on it is an estimate, and
+sign-off derates the macros by 10%. Simulation uses the project's own
+behavioural models (``model/macros``), because the kit's model of the 256-word
+SRAMs ORs a write into the array and the kit's register-file model has other
+ports. Read data is unknown in a cycle without a read and when a queue entry
+is read in the cycle in which it is written.
+
+The direction table holds 4,096 groups of eight counters: 256 rows of two
+macros, each row of one macro holding eight groups of 16 bits. A queue entry
+of 128 bits is split over the thread's two queue macros (bits 63:0 and
+127:64), and the 22 bits left for the history snapshot cap the global history
+at 22 bits.
+
+Floorplan
+=========
+
+The core is sized for 53% starting utilization, counting LEF footprints of the
+standard cells and the macros (7,491 um2 of macro area), as a 1.6:1 rectangle
+with its long edge south. At the plan's estimate of 6,000 um2 of cells the core
+is about 25,450 um2, or 202 x 126 um. The outline is fixed from the first
+synthesized area at RTL freeze.
+
+The macros' pins lie on their long west edge, so every macro is placed
+unrotated (R0) or mirrored about its vertical axis (MY), with its pins facing
+the logic that uses them.
+
+* Each counter macro is a full-height column at the west or east core edge,
+  flush with the north edge, its pins facing the centre.
+* The BTB ways stand two above two in a column inboard of each counter macro,
+  flush north, pins facing the centre, with a routing channel between each
+  counter macro and its BTB column. The P1 and P2 logic sits between the two
+  groups.
+* The eight queue macros stand in one row between the counter columns, about
+  14 to 42 um above the south edge, by thread from west to east, with a
+  channel at each pin edge.
+* The read-ahead buffers, the fetch output registers and the redirect and
+  update port registers sit in the band under the queue row. The per-thread
+  state and return stacks sit in the middle band.
+* The AXI4-Lite slave, configuration registers and counters sit under the
+  north edge between the BTB columns.
+
+Macros sit flush with the core edge or at least 14 um from it, so that no
+short row loses its taps. Channels between macros get soft placement
+blockages.
+
+The south edge carries the fetch, redirect and update buses (285 pins) in
+that order, each least significant bit first from west to east, facing the
+fetch unit. The north edge carries the AXI4-Lite port, the clocks, the resets
+and the test pins.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, straps on the lower layers as the flow needs,
+and a mesh on M8 and M9, which carry power only. Signals route on M1 to M7.
+The grid crosses every macro so that its supply pins reach it.
+
+Static IR drop is judged against feed points on the M9 straps under the
+chip's supply bumps. The assumed bump map, which the integration notes state,
+has each rail's bumps on a 50 um grid with 16 um pads, the two rails offset by
+half a pitch. The block's share of the drop limit of 3% per rail is discussed
+in the integration notes.
+
+Clock trees
+-----------
+
+Each clock has one tree. The macros' clock pins hang on the register tree
+rather than a separate macro tree, so that the macros are clocked with the
+registers that feed them. ``axi_clk`` is balanced to ``core_clk`` at the
+registers.
+
+Timing budgets
+==============
+
+The port budgets and uncertainties below are the specification's figures.
+The outside share of a port's path is taken as the same in both directions,
+so ``fetch_ready`` takes the fetch port's 445 ps and the two ready outputs
+take their interface's input figure.
+
+================================ ============================================
+Item                             Figure
+================================ ============================================
+Setup and hold uncertainty       33 ps and 8 ps, in every mode
+Fetch port, input and output     445 ps against ``core_clk``
+Redirect port                    610 ps against ``core_clk``
+Update port                      555 ps against ``core_clk``
+AXI4-Lite port                   890 ps against ``axi_clk``
+Minimum port delays              0 ps
+Port driver and load             ``BUFx4_ASAP7_75t_R``, 5 fF
+On-chip variation                5% on cells and nets, 10% on the macros
+================================ ============================================
+
+Port delays count from the mean clock arrival at the registers, so the
+budgets hold after the clock tree is built.
+
+At most 28% of instances may be SLVT. The per-layer resistance and
+capacitance used before routing must lie within 8% of extraction on this
+block's routed nets, for each signal layer. Placement, clock-tree synthesis
+and global route each carry a fixed setup margin, and no endpoint that meets
+its stage margin may fail sign-off setup by more than 10 ps.
+
+Test
+====
+
+Every register except the reset synchronizers is a scan flop. Chains are
+separated by clock domain, so no lockup latch is needed, and hold at most 512
+flops each. The block has 20 scan inputs and outputs. Clock gates are the
+kit's ICG cells behind the ``clock_gate`` wrapper, with their test enable
+driven by ``scan_en``. The scan ports stand in the RTL with their outputs tied
+low until the flow stitches the chains.
