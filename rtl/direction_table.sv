@@ -102,8 +102,15 @@ module direction_table
       end
     end
 
+    // Write the group back through a constant part-select for each group. A
+    // variable one here is written out by Yosys as a select with a negative
+    // base, which Verilator places at bit 0 of the row.
     trained_row = read_row;
-    trained_row[read_group * GROUP_BITS +: GROUP_BITS] = trained_counters;
+    for (int g = 0; g < ROW_GROUPS; g++) begin
+      if (read_group == 3'(g)) begin
+        trained_row[g * GROUP_BITS +: GROUP_BITS] = trained_counters;
+      end
+    end
   end
 
   // The row waits two cycles for its write slot, so it loads only once per
