@@ -6,6 +6,7 @@ module axi_slave
 (
   input  logic               clock,
   input  logic               reset_n,
+  input  logic               core_reset_n,
 
   // ---------------------------------------------------------------- AXI4-Lite
   input  logic               axi_awvalid,
@@ -95,16 +96,19 @@ module axi_slave
   assign read_handshake = read_ready & axi_arvalid;
   assign read_known     = (axi_araddr[1:0] == 2'b00) & ((axi_araddr[11:4] == 8'h00) | (axi_araddr[11:6] == 6'b000100));
 
+  // The core's registers clear on the core clock edge after the reset pin
+  // falls, so their read data is forced to zero by the reset itself, to avoid
+  // returning a count from before the reset at the first edge.
   always_comb begin
     read_value = '0;
     if (axi_araddr[1:0] == 2'b00) begin
       if (axi_araddr[11:6] == 6'b000100) begin
-        read_value = counts[axi_araddr[5:2]];
+        read_value = core_reset_n ? counts[axi_araddr[5:2]] : '0;
       end else if (axi_araddr[11:4] == 8'h00) begin
         case (axi_araddr[3:2])
           2'd0:    read_value = IDENTITY;
           2'd1:    read_value = {28'd0, control};
-          2'd2:    read_value = {15'd0, tables_ready, 4'd0, update_error, redirect_error, thread_active};
+          2'd2:    read_value = core_reset_n ? {15'd0, tables_ready, 4'd0, update_error, redirect_error, thread_active} : '0;
           default: read_value = '0;
         endcase
       end

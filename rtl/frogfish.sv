@@ -533,6 +533,7 @@ module frogfish
   axi_slave u_axi_slave (
     .clock               (axi_clk),
     .reset_n             (axi_reset_n),
+    .core_reset_n        (core_reset_n),
     .axi_awvalid         (axi_awvalid),
     .axi_awready         (axi_awready),
     .axi_awaddr          (axi_awaddr),
