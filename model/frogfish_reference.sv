@@ -44,9 +44,10 @@ package frogfish_reference;
   localparam longint NEVER      = 64'h3fff_ffff_ffff_ffff;
 
   // Edges allowed between a handshake and the counter or status bit that
-  // shows it. A training update is counted as late as its write slot.
+  // shows it. A training update may be counted as late as its write slot,
+  // which has no upper bound, so its count is held open until update_ready
+  // rises again.
   localparam longint LAG_PORT   = 3;
-  localparam longint LAG_TRAIN  = 12;
   localparam longint LAG_STATUS = 4;
 
   // Register offsets
@@ -525,11 +526,21 @@ package frogfish_reference;
     flush_t flushes[$];
 
     typedef struct {
+      int     thread;
+      longint lo;
+      longint hi;
+    } span_t;
+    span_t trainings[$];
+
+    typedef struct {
       longint lo;
       longint hi;
       bit     clean;
     } clear_t;
     clear_t clears[$];
+
+    // edges at which core_rst_n was sampled low, as closed intervals
+    span_t core_resets[$];
 
     bit_log status_bits[32];
     bit_log control_bits[4];
@@ -562,6 +573,12 @@ package frogfish_reference;
     // ---------------------------------------------------------------- resets
     function void core_reset(longint now);
       clear_t c;
+      span_t  r;
+      r.thread = 0;
+      r.lo     = now;
+      r.hi     = NEVER;
+      core_resets.push_back(r);
+      foreach (trainings[i]) if (trainings[i].hi == NEVER) trainings[i].hi = now;
       tables.clear();
       foreach (thread[t]) thread[t].clear();
       c.lo = now - 1;
@@ -574,6 +591,20 @@ package frogfish_reference;
         status_bits[STATUS_UPDATE_ERROR + t].add(now - 1, now + LAG_STATUS, 1'b0, 1'b0);
       end
       status_bits[STATUS_TABLES_READY].add(now - 1, now + LAG_STATUS, 1'b0, 1'b0);
+    endfunction
+
+    function void core_released(longint now);
+      if (core_resets.size() > 0) core_resets[core_resets.size() - 1].hi = now - 1;
+    endfunction
+
+    function bit in_core_reset(longint at);
+      foreach (core_resets[i]) if (at >= core_resets[i].lo && at <= core_resets[i].hi) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void training_written(longint now);
+      tables.mark_written(now);
+      foreach (trainings[i]) if (trainings[i].hi == NEVER) trainings[i].hi = now;
     endfunction
 
     function void sweep_done(longint now);
@@ -638,6 +669,9 @@ package frogfish_reference;
       if (index != int'(th.fetch_count % QUEUE_ENTRIES))
         return $sformatf("thread %0d presents entry %0d, next in queue order is %0d",
                          t, index, th.fetch_count % QUEUE_ENTRIES);
+      if (th.unretired() >= QUEUE_ENTRIES - 1)
+        return $sformatf("thread %0d presents entry %0d while it holds %0d handed-over unretired entries",
+                         t, index, th.unretired());
 
       if (th.pending) begin
         e = th.entries[index];
@@ -903,6 +937,13 @@ package frogfish_reference;
         u = th.entries[index];
         tables.train(u.start, u.hist, branch);
         event_log[3][t].items.push_back(now);
+        begin
+          span_t span;
+          span.thread = t;
+          span.lo     = now;
+          span.hi     = NEVER;
+          trainings.push_back(span);
+        end
         if (u.unknown) return $sformatf("training from thread %0d entry %0d, whose start and history are unknown", t, index);
       end
       return "";
@@ -938,8 +979,16 @@ package frogfish_reference;
       bit     concurrent;
       longint lag;
       clear_window(address_edge, data_edge, sure, concurrent);
-      lag = which == 3 ? LAG_TRAIN : LAG_PORT;
-      if (which == 0) begin
+      lag = LAG_PORT;
+      if (which == 3) begin
+        low  = 0;
+        high = 0;
+        foreach (trainings[i]) begin
+          if (trainings[i].thread != t) continue;
+          if (trainings[i].lo > sure.hi && trainings[i].hi != NEVER && trainings[i].hi + lag <= address_edge) low++;
+          if ((trainings[i].hi == NEVER || trainings[i].hi + lag > sure.lo) && trainings[i].lo <= data_edge) high++;
+        end
+      end else if (which == 0) begin
         int flushed = 0;
         foreach (flushes[i])
           if (flushes[i].thread == t && flushes[i].at > sure.lo - LAG_PORT) flushed += flushes[i].amount;
@@ -999,6 +1048,13 @@ package frogfish_reference;
       if (!register_mapped(addr)) begin
         if (data != 32'd0) return $sformatf("read of unmapped 0x%03h gave data %h, expected 0", addr, data);
         return "";
+      end
+
+      if (in_core_reset(address_edge)) begin
+        if (addr == REG_STATUS && data != 32'd0)
+          return $sformatf("STATUS reads %h with its address taken in core reset, expected 0", data);
+        if (addr >= REG_COUNTERS && data != 32'd0)
+          return $sformatf("counter 0x%03h reads %0d with its address taken in core reset, expected 0", addr, data);
       end
 
       case (addr)

@@ -216,6 +216,15 @@ module frogfish_tb;
   bit     train_wait      = 1'b0;
   longint train_at        = 0;
   bit     train_violation = 1'b0;
+  longint write_slot_delay     = 0;
+  longint last_training_done   = -100;
+  longint longest_write_slot   = 0;
+  int     exact_write_slots    = 0;
+
+  // ---------------------------------------------------------------- violating redirects
+  int     represent_thread = -1;
+  longint represent_at     = 0;
+  int     represented      = 0;
 
   // ---------------------------------------------------------------- timing assertions
   bit     bound_active[THREADS];
@@ -228,7 +237,10 @@ module frogfish_tb;
   longint last_ready_low = 0;
   longint last_update    = 0;
   longint last_redirect  = 0;
+  longint last_redirect_any = -100;
   longint control_change = 0;
+  longint enable_change[THREADS];
+  bit     enable_moving[THREADS];
 
   // ---------------------------------------------------------------- statistics
   int handovers         = 0;
@@ -246,6 +258,19 @@ module frogfish_tb;
   int redirect_update_collisions = 0;
   int redirect_training_collisions = 0;
   int held_accepted     = 0;
+  int own_handover_redirects = 0;
+  int own_handover_updates   = 0;
+  int async_reset_checks     = 0;
+  int reads_in_core_reset    = 0;
+  int first_edge_reads       = 0;
+  bit core_pin_before        = 1'b0;
+  int overlap_reads          = 0;
+
+  // handshake logs of directed cases
+  int     log_thread = -1;
+  longint handover_log[$];
+  bit     log_updates = 1'b0;
+  longint update_log[$];
 
   bit     measuring         = 1'b0;
   longint window_handovers  = 0;
@@ -285,6 +310,7 @@ module frogfish_tb;
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW    = 2;
+  localparam int READY_SELECT = 3;
 
   int  ready_mode      = READY_HIGH;
   int  ready_percent   = 100;
@@ -299,6 +325,13 @@ module frogfish_tb;
   int  storm_far_percent = 30;
   int  round_robin     = 0;
   int  update_period   = 1;
+
+  // In READY_SELECT the testbench takes only entries it has already seen
+  // presented, up to take_left[t] of thread t (-1 for no limit).
+  int  take_left[THREADS];
+
+  // port checks paused during scan shift
+  bit  in_test = 1'b0;
 
   // A trigger redirects a thread in the cycle after its entry is seen
   // presented and not taken, so that the redirect meets that entry.
@@ -393,7 +426,7 @@ module frogfish_tb;
   endfunction
 
   function automatic bit enabled_stable(int t, longint now);
-    return model.control_value[t] && now - control_change > 16 && write_state != ENGINE_RESPONSE;
+    return model.control_value[t] && !enable_moving[t] && now - enable_change[t] > 16;
   endfunction
 
   function automatic branch_t sampled_branch(int n);
@@ -457,6 +490,13 @@ module frogfish_tb;
 
   task automatic check_fetch_hold(longint now);
     bit same;
+    if (represent_at == now) begin
+      if (redirected_thread != represent_thread && !fetch_valid)
+        fail($sformatf("port empty in r2 of a violating redirect of thread %0d, whose entry is presented again from r2",
+                       represent_thread));
+      else represented++;
+      represent_at = 0;
+    end
     if (!hold_valid) return;
     same = fetch_valid && fetch_thread == hold_thread && fetch_entry == hold_entry &&
            fetch_start == hold_start && fetch_target == hold_target &&
@@ -466,7 +506,13 @@ module frogfish_tb;
       if (fetch_valid && fetch_thread == hold_thread)
         fail($sformatf("thread %0d entry %0d not withdrawn in the cycle after its redirect",
                        hold_thread, fetch_entry));
-      else withdrawals++;
+      else begin
+        withdrawals++;
+        if (!redirected_applied) begin
+          represent_thread = hold_thread;
+          represent_at     = now + 1;
+        end
+      end
     end else if (!same)
       fail($sformatf("thread %0d entry %0d changed or dropped before it was taken",
                      hold_thread, hold_entry));
@@ -480,7 +526,7 @@ module frogfish_tb;
     for (int u = 0; u < THREADS; u++)
       if (u != t && last_present[u] >= p - 8) quiet = 1'b0;
     if (!quiet || last_ready_low >= p || last_update >= p - 12 || train_wait ||
-        last_redirect >= p - 16 || control_change >= p - 16 ||
+        last_redirect >= p - 16 || control_change >= p - 16 || enable_moving[t] ||
         model.thread[t].since_redirect < 5 || model.thread[t].unretired() >= 56 ||
         now < redirect_up_at + 30)
       return;
@@ -489,15 +535,26 @@ module frogfish_tb;
       fail($sformatf("thread %0d alone: entries %0d cycles apart, the loop is four cycles", t, now - p));
   endtask
 
+  // A training update alone writes at u5. Restored threads can push its read
+  // slot back, and so can threads that a previous write slot held back, so
+  // the check keeps eight cycles clear of both.
+  function automatic bit quiet_training(longint now);
+    return last_redirect_any < train_at - 8 && last_training_done < train_at - 8;
+  endfunction
+
   task automatic core_cycle(longint now);
     string err;
     bit    applied;
     bit    handshake;
 
+    if (in_test) return;
     if (core_rst_n !== 1'b1) begin
       if (core_phase != PHASE_RESET) begin
+        // At power-on the reset pin is low from time zero with no edge on
+        // it, so the first sample is not judged.
+        bit from_power = core_phase == PHASE_OFF;
         core_enter_reset(now);
-        return;
+        if (from_power) return;
       end
       if (fetch_valid !== 1'b0 || redirect_ready !== 1'b0 || update_ready !== 1'b0)
         fail("fetch_valid, redirect_ready and update_ready must be low in core reset");
@@ -507,6 +564,7 @@ module frogfish_tb;
     if (core_phase == PHASE_RESET) begin
       core_phase   = PHASE_SWEEP;
       core_release = now;
+      model.core_released(now);
     end
 
     if ($isunknown({fetch_valid, redirect_ready, update_ready})) begin
@@ -519,9 +577,10 @@ module frogfish_tb;
     end
 
     if (trace)
-      $display("trace %0d fetch %b%b %0d.%0d %h %h %b %b redirect %b%b update %b%b%b", now, fetch_valid, fetch_ready,
-               fetch_thread, fetch_entry, fetch_start, fetch_target, fetch_slot_mask, fetch_taken,
-               redirect_valid, redirect_ready, update_valid, update_ready, update_train);
+      $display("trace %0d fetch %b%b %0d.%0d %h %h %b %b redirect %b%b %0d.%0d update %b%b%b %0d.%0d", now, fetch_valid,
+               fetch_ready, fetch_thread, fetch_entry, fetch_start, fetch_target, fetch_slot_mask, fetch_taken,
+               redirect_valid, redirect_ready, redirect_thread, redirect_entry, update_valid, update_ready, update_train,
+               update_thread, update_entry);
     if (core_phase == PHASE_SWEEP) check_sweep(now);
     else begin
       if (!redirect_ready) fail("redirect_ready low outside reset and sweep");
@@ -537,17 +596,25 @@ module frogfish_tb;
           if (d == 1 && update_ready) fail("update_ready high in the cycle after a violating training update");
           if (d >= 2) begin
             if (!update_ready) fail($sformatf("update_ready low %0d cycles after a violating training update", d));
-            train_wait = 1'b0;
+            train_wait         = 1'b0;
+            last_training_done = now;
           end
         end else if (update_ready) begin
           if (d < 6)
             fail($sformatf("update_ready high %0d cycles after a training update, the write slot is at least 5 cycles after it", d));
-          train_wait = 1'b0;
-          model.tables.mark_written(now);
+          if (d == 6 && quiet_training(now)) exact_write_slots++;
+          train_wait         = 1'b0;
+          last_training_done = now;
+          write_slot_delay = d - 1;
+          if (d - 1 > longest_write_slot) longest_write_slot = d - 1;
+          model.training_written(now);
+        end else if (d == 6 && quiet_training(now)) begin
+          fail("update_ready low in u6 of a training update with no redirect or other update near it");
+          exact_write_slots++;
         end else if (d > WRITE_SLOT_LIMIT) begin
           fail($sformatf("update_ready still low %0d cycles after a training update", d));
           train_wait = 1'b0;
-          model.tables.mark_written(now);
+          model.training_written(now);
         end
       end else if (!update_ready)
         fail("update_ready low with no training update in flight");
@@ -576,6 +643,8 @@ module frogfish_tb;
       err = model.fetch_handshake(t, int'(fetch_entry), now);
       if (err != "") fail(err);
       handovers++;
+      if (take_left[t] > 0) take_left[t]--;
+      if (t == log_thread) handover_log.push_back(now);
       if (measuring) window_handovers++;
       check_loop(t, now);
       last_handover[t] = now;
@@ -600,6 +669,9 @@ module frogfish_tb;
       if (handshake && int'(fetch_thread) == t) redirect_fetch_collisions++;
       if (redirect_busy && redirect_current.hold && now == redirect_up_at) held_accepted++;
       err = model.redirect(t, int'(redirect_entry), redirect_target, redirect_taken, now, applied);
+      last_redirect_any = now;
+      if (applied && handshake && int'(fetch_thread) == t && fetch_entry == redirect_entry)
+        own_handover_redirects++;
       if (!applied) begin
         violations_seen++;
         if (!(redirect_busy && redirect_current.violation)) fail({"back end named a bad entry: ", err});
@@ -633,6 +705,9 @@ module frogfish_tb;
       if (update_busy && update_current.hold && now == update_up_at) held_accepted++;
       err = model.update(t, int'(update_entry), update_train, branch, now, applied);
       if (applied && err != "") fail(err);
+      if (applied && handshake && int'(fetch_thread) == t && fetch_entry == update_entry)
+        own_handover_updates++;
+      if (log_updates) update_log.push_back(now);
       if (!applied) begin
         violations_seen++;
         if (!(update_busy && update_current.violation)) fail({"back end named a bad entry: ", err});
@@ -664,7 +739,7 @@ module frogfish_tb;
           (fetch_valid && int'(fetch_thread) != t) || !enabled_stable(t, now))
         last_backlog[t] = now;
       if (bound_active[t]) begin
-        if (!fetch_ready || control_change > bound_start[t] - 16) bound_active[t] = 1'b0;
+        if (!fetch_ready || enable_moving[t] || enable_change[t] > bound_start[t] - 16) bound_active[t] = 1'b0;
         else if (now - bound_start[t] >= BOUND_CYCLES) begin
           fail($sformatf("thread %0d: first entry after the redirect at edge %0d not presented by r%0d",
                          t, bound_start[t], BOUND_CYCLES));
@@ -828,6 +903,8 @@ module frogfish_tb;
     case (ready_mode)
       READY_HIGH:   next_ready = 1'b1;
       READY_RANDOM: next_ready = chance(ready_percent);
+      READY_SELECT: next_ready = fetch_valid === 1'b1 && !fetch_ready && redirected_thread != int'(fetch_thread) &&
+                                 take_left[int'(fetch_thread)] != 0;
       default:      next_ready = 1'b0;
     endcase
 
@@ -846,11 +923,18 @@ module frogfish_tb;
       longint          youngest = th.fetch_count - 1;
       longint          r = youngest - trigger_redirect_offset;
       backend_entry    e = backend[trigger_thread].find(r);
-      bit              known = e != null && !e.wrong && backend[trigger_thread].follow_program;
       redirect_current.thread    = trigger_thread;
       redirect_current.entry     = int'(r % QUEUE_ENTRIES);
-      redirect_current.target    = known ? e.next_pc : code.starts[pick(0, code.starts.size() - 1)];
-      redirect_current.taken     = known ? e.next_taken : chance(50);
+      redirect_current.target    = code.starts[pick(0, code.starts.size() - 1)];
+      redirect_current.taken     = chance(50);
+      // The handle is tested on its own, because Verilator dereferenced
+      // a null handle inside one && expression.
+      if (e != null) begin
+        if (!e.wrong && backend[trigger_thread].follow_program) begin
+          redirect_current.target = e.next_pc;
+          redirect_current.taken  = e.next_taken;
+        end
+      end
       redirect_current.violation = 1'b0;
       redirect_current.hold      = 1'b0;
       redirect_busy              = 1'b1;
@@ -859,9 +943,11 @@ module frogfish_tb;
         backend_entry eu = backend[trigger_thread].find(u);
         update_current.thread    = trigger_thread;
         update_current.entry     = int'(u % QUEUE_ENTRIES);
-        update_current.train     = trigger_update_train && eu != null && !eu.unknown;
-        update_current.branch[0] = eu != null ? eu.branch[0] : update_current.branch[0];
-        update_current.branch[1] = eu != null ? eu.branch[1] : update_current.branch[1];
+        update_current.train     = 1'b0;
+        if (eu != null) begin
+          update_current.train  = trigger_update_train && !eu.unknown;
+          update_current.branch = eu.branch;
+        end
         update_current.violation = u > r || u < th.retire_count;
         update_current.hold      = 1'b0;
         update_busy              = 1'b1;
@@ -1000,6 +1086,11 @@ module frogfish_tb;
     // ---------------------------------------------------------------- transfers
     if (b_handshake && write_out) begin
       bit [1:0] want = model.expected_response(write_out_addr);
+      foreach (enable_moving[t])
+        if (enable_moving[t]) begin
+          enable_moving[t] = 1'b0;
+          enable_change[t] = now;
+        end
       if (axi_bresp != want)
         fail($sformatf("write to 0x%03h answered %0d, expected %0d", write_out_addr, axi_bresp, want));
       if (axi_bresp == 2'b10) axi_errors_seen++;
@@ -1017,16 +1108,31 @@ module frogfish_tb;
     end
     if (aw_handshake != w_handshake) fail("write address and write data accepted in different cycles");
     if (aw_handshake) begin
+      if (axi_awaddr == REG_CONTROL && axi_wstrb[0]) begin
+        control_change = now;
+        foreach (enable_moving[t])
+          if (axi_wdata[t] != model.control_value[t]) begin
+            enable_moving[t] = 1'b1;
+            enable_change[t] = now;
+          end
+      end
       model.write_accepted(axi_awaddr, axi_wdata, axi_wstrb, now);
-      if (axi_awaddr == REG_CONTROL && axi_wstrb[0]) control_change = now;
       write_out      = 1'b1;
       write_out_addr = axi_awaddr;
       write_out_axi  = axi_edges;
       write_answered = 1'b0;
       axi_writes++;
     end
+    if (trace && (ar_handshake || r_handshake || aw_handshake || b_handshake))
+      $display("trace %0d axi aw %b %03h b %b ar %b %03h r %b %h core_rst_n %b", now, aw_handshake, axi_awaddr,
+               b_handshake, ar_handshake, axi_araddr, r_handshake, axi_rdata, core_rst_n);
     if (ar_handshake) begin
       if (aw_handshake && axi_araddr == axi_awaddr) same_cycle_collisions++;
+      if (write_out && !aw_handshake && (axi_araddr == write_out_addr ||
+          (write_out_addr == REG_COUNTER_CLEAR && axi_araddr >= REG_COUNTERS)))
+        overlap_reads++;
+      if (core_rst_n !== 1'b1) reads_in_core_reset++;
+      if (core_rst_n !== 1'b1 && core_pin_before) first_edge_reads++;
       read_out       = 1'b1;
       read_out_addr  = axi_araddr;
       read_out_edge  = now;
@@ -1162,15 +1268,22 @@ module frogfish_tb;
     bit ar_handshake;
     bit r_handshake;
     axi_edges++;
+    if (in_test) return;
     if (axi_rst_n !== 1'b1) begin
+      bit from_power = axi_phase == AXI_OFF;
       if (axi_phase != AXI_RESET) begin
         axi_phase = AXI_RESET;
         axi_resets++;
         model.axi_reset(now);
         control_change = now;
+        foreach (enable_change[t]) begin
+          enable_change[t] = now;
+          enable_moving[t] = 1'b0;
+        end
         axi_lose_inflight();
-      end else if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
-                   axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+      end
+      if (!from_power && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
+                          axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
         fail("AXI ready and valid outputs must be low in AXI reset");
       axi_awvalid <= 1'b0;
       axi_wvalid  <= 1'b0;
@@ -1203,6 +1316,28 @@ module frogfish_tb;
     core_cycle(now);
     if (axi_clk) axi_cycle(now);
     core_drive(now);
+    core_pin_before = core_rst_n === 1'b1;
+  end
+
+  // ---------------------------------------------------------------- reset pins
+  // The outputs must fall with the pin, before any clock edge.
+  always @(negedge core_rst_n) begin : core_reset_pin
+    #0.001;
+    if (!in_test && core_phase != PHASE_OFF) begin
+      async_reset_checks++;
+      if (fetch_valid !== 1'b0 || redirect_ready !== 1'b0 || update_ready !== 1'b0)
+        fail("fetch_valid, redirect_ready or update_ready still high 1 ps after core_rst_n fell");
+    end
+  end
+
+  always @(negedge axi_rst_n) begin : axi_reset_pin
+    #0.001;
+    if (!in_test && axi_phase != AXI_OFF) begin
+      async_reset_checks++;
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
+          axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+        fail("an AXI ready or valid output still high 1 ps after axi_rst_n fell");
+    end
   end
 
   // ==========================================================================
@@ -1238,13 +1373,48 @@ module frogfish_tb;
     wait_tables();
   endtask
 
-  task automatic pulse_core_reset(int length);
-    after_edge();
+  // random phase after a rising edge
+  task automatic random_phase(bit axi_side = 1'b0);
+    if (axi_side) @(posedge axi_clk);
+    else @(posedge core_clk);
+    #(real'(pick(5, 95)) * (axi_side ? 2.0 : 1.0) * period_ns / 100.0);
+  endtask
+
+  task automatic assert_core_reset();
+    random_phase();
     core_rst_n = 1'b0;
+  endtask
+
+  task automatic pulse_core_reset(int length);
+    assert_core_reset();
     cycles(length);
     after_edge();
     core_rst_n = 1'b1;
   endtask
+
+  task automatic align_axi();
+    @(posedge axi_clk);
+    #(quarter_ns);
+  endtask
+
+  task automatic quiet_core();
+    backend_on = 1'b0;
+    foreach (storm_percent[t]) storm_percent[t] = 0;
+    trigger_thread = -1;
+    wait_requests_sent();
+    while (train_wait) cycles(1);
+  endtask
+
+  task automatic wait_taken(int t, int guard = 400);
+    while (take_left[t] > 0 && guard > 0) begin
+      cycles(1);
+      guard--;
+    end
+  endtask
+
+  function automatic int index_of(longint k);
+    return int'(k % QUEUE_ENTRIES);
+  endfunction
 
   task automatic wait_requests_sent();
     int guard = 0;
@@ -1296,6 +1466,21 @@ module frogfish_tb;
     u.branch[0] = b0;
     u.branch[1] = b1;
     update_directed.push_back(u);
+  endtask
+
+  // A redirect to the path the back end resolved after entry k, or home
+  // where the back end does not know it.
+  task automatic send_resolved_redirect(int t, longint k, bit together = 1'b0);
+    backend_entry e = backend[t].find(k);
+    word_t        target = code.home;
+    bit           taken  = 1'b0;
+    if (e != null) begin
+      if (!e.wrong && backend[t].follow_program) begin
+        target = e.next_pc;
+        taken  = e.next_taken;
+      end
+    end
+    send_redirect(t, index_of(k), target, taken, 1'b0, together);
   endtask
 
   task automatic start_thread(int t, int entry, word_t target);
@@ -1404,6 +1589,10 @@ module frogfish_tb;
              trained_kinds[0], trained_kinds[1], trained_kinds[2], trained_kinds[3], backend[0].deepest_stack);
     $display("statistics: taken blocks %0d mispredicts %0d %0d %0d %0d",
              model.taken_blocks, backend[0].mispredicts, backend[1].mispredicts, backend[2].mispredicts, backend[3].mispredicts);
+    $display("statistics: re-presented after a violating redirect %0d, redirects and updates at their own hand-over %0d %0d",
+             represented, own_handover_redirects, own_handover_updates);
+    $display("statistics: training write slots at u5 alone %0d, latest write slot u%0d, reset pin checks %0d, reads in core reset %0d, reads before a write response %0d",
+             exact_write_slots, longest_write_slot, async_reset_checks, reads_in_core_reset, overlap_reads);
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0) $display("BENCH PASS");
     else begin
@@ -1420,12 +1609,15 @@ module frogfish_tb;
   localparam word_t REGION_SECOND  = 46'h0000_0012_8000;
   localparam word_t REGION_FAR     = 46'h1540_0003_0000;
   localparam word_t REGION_CROWDED = 46'h0000_0080_0000;
+  localparam word_t REGION_HIGH    = 46'h0000_7FFF_F800;
 
   task automatic build_program(bit crowded = 1'b0);
     code.home = REGION_MAIN;
     code.add_region(REGION_MAIN, 96, REGION_FAR);
     code.add_region(REGION_SECOND, 60, REGION_FAR);
     code.add_region(REGION_FAR, 24, REGION_MAIN);
+    // every BTB tag bit set, in sets that the main region also fills
+    code.add_region(REGION_HIGH, 48, REGION_MAIN);
     if (crowded) begin
       // eight blocks in one BTB set with different tags, chained by jumps
       for (int k = 0; k < 8; k++) begin
@@ -1502,6 +1694,44 @@ module frogfish_tb;
     finish_run();
   endtask
 
+  // One thread is redirected once, and the others in turn in every cycle
+  // after it, 24 times or just once. A training update placed a few cycles
+  // earlier puts its write slot near the first thread's r2, so that
+  // restored threads queue up. They are served in handshake order, and the
+  // first thread still meets its bound while newer restored threads arrive
+  // or after they stop.
+  task automatic storm_with_training();
+    for (int round = 0; round < 4 * THREADS; round++) begin
+      int first   = round % THREADS;
+      int trained = (first + 2) % THREADS;
+      int storm   = round < 2 * THREADS ? 24 : 1;
+      int earlier = bounds_met;
+      quiet_core();
+      ready_mode = READY_HIGH;
+      cycles(40);
+      // keep a few handed-over entries, well clear of the limit of 63
+      for (int t = 0; t < THREADS; t++)
+        if (model.thread[t].unretired() > 6) send_update(t, index_of(model.thread[t].fetch_count - 7));
+      wait_requests_sent();
+      for (int t = 0; t < THREADS; t++)
+        require(model.thread[t].unretired() >= 4, $sformatf("handed-over entries of thread %0d before the storm", t));
+      after_edge();
+      send_update(trained, index_of(model.thread[trained].retire_count), 1'b1);
+      cycles(round % (2 * THREADS));
+      after_edge();
+      send_resolved_redirect(first, model.thread[first].fetch_count - 1);
+      for (int i = 0; i < storm; i++) begin
+        int t = (first + 1 + i % 3) % THREADS;
+        send_resolved_redirect(t, model.thread[t].fetch_count - 1);
+      end
+      wait_requests_sent();
+      cycles(20);
+      require(bounds_met >= earlier + (storm > 1 ? 4 : 2), "bounds of the first thread and of the last redirect of every other thread");
+      backend_on = 1'b1;
+      cycles(60);
+    end
+  endtask
+
   task automatic test_redirect_storm(bit all_threads);
     build_program();
     power_on();
@@ -1512,11 +1742,70 @@ module frogfish_tb;
     if (all_threads) foreach (storm_percent[t]) storm_percent[t] = 6;
     else storm_percent[0] = 14;
     run_traffic(3500, all_threads ? 65 : 85);
+    if (all_threads) storm_with_training();
     run_traffic(3500, 100);
     require(model.events(2, 0) > 150, "redirects of thread 0");
     if (all_threads) require(redirects_applied > 500, "redirects on every thread");
     require(bounds_met > 50, "redirect bounds checked");
     finish_run();
+  endtask
+
+  // Counter walks. Every step trains from an entry at the walk block with
+  // zero history and then restarts the thread there, so that the next
+  // prediction reads the same counter from the newest tables. Entry x is a
+  // handed-over entry of thread 0 with zero history.
+  task automatic walk_counter(inout longint x, input word_t block, input int position, input int slot_number,
+                              input bit steps[$]);
+    branch_t walk;
+    branch_t none;
+    walk.valid  = 1'b1;
+    walk.slot   = 3'(slot_number);
+    walk.kind   = BRANCH_CONDITIONAL;
+    walk.target = block + 46'h1C4;
+    none.valid  = 1'b0;
+    none.slot   = 3'(7 - slot_number);
+    none.kind   = BRANCH_CONDITIONAL;
+    none.taken  = 1'b0;
+    none.target = '0;
+    for (int i = 0; i <= steps.size() + 1; i++) begin
+      entry_t e = model.thread[0].entries[index_of(x)];
+      if (model.thread[0].find(index_of(x)) != x || e.hist != '0) begin
+        fail($sformatf("counter walk at %h lost its entry at step %0d", block, i));
+        return;
+      end
+      send_redirect(0, index_of(x), block, 1'b0);
+      wait_requests_sent();
+      cycles(14);
+      if (i > 0 && i <= steps.size()) begin
+        walk.taken = steps[i - 1];
+        if (position == 0) send_update_branch(0, index_of(x), walk, none);
+        else send_update_branch(0, index_of(x), none, walk);
+        wait_requests_sent();
+        while (train_wait) cycles(1);
+      end
+      x++;
+    end
+  endtask
+
+  task automatic counter_walk();
+    localparam word_t WALK_BLOCK = 46'h0000_0A5A_5A40;
+    longint x;
+    backend[0].follow_program = 1'b0;
+    quiet_core();
+    ready_mode = READY_HIGH;
+    start_thread(0, 5, WALK_BLOCK);
+    cycles(14);
+    x = model.thread[0].retire_count;
+    // both ends and back
+    walk_counter(x, WALK_BLOCK, 0, 3, '{1, 0, 0, 0, 1, 1, 1, 1, 0, 0, 1, 0});
+    // up once and down once at every slot of both branch positions
+    for (int position = 0; position < 2; position++)
+      for (int s = 0; s < SLOTS; s++)
+        walk_counter(x, WALK_BLOCK + word_t'(8 * (1 + position * SLOTS + s)), position, s, '{1, 0});
+    send_redirect(0, index_of(model.thread[0].fetch_count - 1), code.starts[0]);
+    wait_requests_sent();
+    backend[0].follow_program = 1'b1;
+    backend_on = 1'b1;
   endtask
 
   task automatic test_updates();
@@ -1526,6 +1815,7 @@ module frogfish_tb;
     train_percent = 70;
     latency_min   = 1;
     latency_max   = 6;
+    counter_walk();
     start_all();
     run_traffic(9000, 92);
     require(trainings > 300, "training updates");
@@ -1654,6 +1944,126 @@ module frogfish_tb;
     require(same_cycle_collisions >= 4, "AXI write and read of one register in one cycle");
   endtask
 
+  task automatic axi_read_before_write_response();
+    bit [31:0] data;
+    int        earlier = overlap_reads;
+    for (int i = 0; i < 9; i++) begin
+      int        id;
+      bit [11:0] write_addr = i % 3 == 0 ? REG_CONTROL : i % 3 == 1 ? REG_STATUS : REG_COUNTER_CLEAR;
+      bit [11:0] read_addr  = i % 3 == 2 ? 12'h100 + 12'(pick(0, 15) * 4) : write_addr;
+      bit [31:0] value      = i % 3 == 0 ? (i[1] ? 32'h0000_000B : 32'h0000_000F) : i % 3 == 1 ? 32'h0000_0FF0 : 32'h1;
+      int        guard      = 0;
+      // the response is held back while the read goes through
+      id = axi_next_id;
+      axi_write(write_addr, value, 4'hF, 1'b0, 0, 0, 6);
+      while (!(write_state == ENGINE_RESPONSE && write_current.id == id) && guard < 100) begin
+        cycles(1);
+        guard++;
+      end
+      cycles(i % 4);
+      axi_read(read_addr, data);
+      axi_wait(id);
+    end
+    axi_write(REG_CONTROL, 32'h0000_000F);
+    require(overlap_reads >= earlier + 6, "reads accepted between a write to their register and its response");
+  endtask
+
+  // training update behind a run of redirects
+  task automatic model_update_redirect_run();
+    longint oldest[2];
+    int     earlier = bounds_met;
+    quiet_core();
+    axi_write(REG_CONTROL, 32'h0000_0003);
+    ready_mode = READY_HIGH;
+    cycles(60);
+    for (int t = 0; t < 2; t++) oldest[t] = model.thread[t].retire_count;
+    require(model.thread[0].unretired() >= 3 && model.thread[1].unretired() >= 2,
+            "handed-over entries of threads 0 and 1 before the redirect run");
+    after_edge();
+    send_resolved_redirect(1, oldest[1], 1'b1);
+    send_update(0, index_of(oldest[0]), 1'b1, 1'b0, 1'b1);
+    send_resolved_redirect(0, oldest[0] + 1);
+    send_resolved_redirect(1, oldest[1]);
+    send_resolved_redirect(0, oldest[0] + 1);
+    send_resolved_redirect(1, oldest[1]);
+    wait_requests_sent();
+    cycles(40);
+    require(!train_wait, "update_ready back after the redirect run");
+    require(bounds_met >= earlier + 2, "first new entries of the last redirects of threads 0 and 1 presented");
+    $display("model_update_redirect_run: write slot at u%0d", write_slot_delay);
+    axi_write(REG_CONTROL, 32'h0000_000F);
+    backend_on = 1'b1;
+    cycles(100);
+  endtask
+
+  // A redirect and a training update of thread 0 in one cycle, with the
+  // thread disabled around r1 and r2. The write is placed at several offsets
+  // because the enable crosses from the AXI domain.
+  task automatic model_update_after_reenable();
+    for (int offset = 0; offset < 8; offset++) begin
+      longint r;
+      int     guard = 0;
+      quiet_core();
+      ready_mode = READY_HIGH;
+      cycles(20);
+      ready_mode = READY_LOW;
+      cycles(2);
+      if (model.thread[0].unretired() == 0) begin
+        foreach (take_left[t]) take_left[t] = t == 0 ? 1 : -1;
+        ready_mode = READY_SELECT;
+        wait_taken(0);
+        ready_mode = READY_LOW;
+      end
+      if (model.thread[0].unretired() > 1) begin
+        send_update(0, index_of(model.thread[0].fetch_count - 2));
+        wait_requests_sent();
+      end
+      require(model.thread[0].unretired() == 1, "thread 0 holding one handed-over entry");
+      r = model.thread[0].fetch_count - 1;
+      align_axi();
+      axi_write(REG_CONTROL, 32'h0000_000E, 4'hF, 1'b0);
+      axi_write(REG_CONTROL, 32'h0000_000F, 4'hF, 1'b0);
+      cycles(offset);
+      after_edge();
+      send_resolved_redirect(0, r, 1'b1);
+      send_update(0, index_of(r), 1'b1, 1'b0, 1'b1);
+      ready_mode = READY_HIGH;
+      wait_requests_sent();
+      while (write_queue.size() > 0 || write_state != ENGINE_IDLE) cycles(1);
+      cycles(60);
+      require(!train_wait, "update_ready back after the redirect and training update");
+      require(model.thread[0].fetch_count > r + 1, "thread 0 predicted again once enabled");
+    end
+    foreach (take_left[t]) take_left[t] = -1;
+    backend_on = 1'b1;
+  endtask
+
+  // redirect naming its own hand-over
+  task automatic model_redirect_at_own_handover();
+    int earlier  = own_handover_redirects;
+    int earlier2 = own_handover_updates;
+    for (int i = 0; i < 8; i++) begin
+      ready_mode = READY_LOW;
+      trigger_ready = 1'b1;
+      trigger_update = i % 2 == 1;
+      trigger_update_train = 1'b0;
+      trigger_update_offset = -1;
+      trigger_redirect_offset = -1;
+      trigger_thread = i % THREADS;
+      backend_on = 1'b0;
+      cycles(40);
+      ready_mode = READY_HIGH;
+      trigger_thread = -1;
+      trigger_update = 1'b0;
+      trigger_update_offset = 0;
+      trigger_redirect_offset = 0;
+      backend_on = 1'b1;
+      cycles(40);
+    end
+    require(own_handover_redirects >= earlier + 6, "redirects naming the entry handed over in their own cycle");
+    require(own_handover_updates >= earlier2 + 3, "updates naming the entry handed over in their own cycle");
+  endtask
+
   task automatic test_collisions();
     build_program();
     power_on();
@@ -1666,25 +2076,21 @@ module frogfish_tb;
     collide_update_after_flush();
     collide_unhanded_entries();
     collide_axi_write_and_read();
+    axi_read_before_write_response();
+    model_update_redirect_run();
+    model_update_after_reenable();
+    model_redirect_at_own_handover();
     run_traffic(800, 80);
     require(violations_seen >= 10, "protocol violations");
     finish_run();
   endtask
 
   // ---------------------------------------------------------------- resets
-  task automatic test_reset_core();
+  task automatic core_reset_at_random_phase();
     bit [31:0] data;
-    build_program();
-    power_on();
-    backend_on = 1'b1;
-    axi_background = 1'b1;
-    axi_background_percent = 20;
-    start_all();
-    run_traffic(1500, 90);
     for (int round = 0; round < 2; round++) begin
-      // reset in mid-traffic, registers read while the core is in reset
-      after_edge();
-      core_rst_n = 1'b0;
+      // registers read while the core is in reset, requests held through it
+      assert_core_reset();
       cycles(8);
       axi_background = 1'b0;
       axi_read(12'h104, data);
@@ -1701,20 +2107,112 @@ module frogfish_tb;
       wait_requests_sent();
       cycles(40);
       start_all();
-      run_traffic(1200 + round * 400, 90);
+      run_traffic(800 + round * 400, 90);
     end
-    require(core_resets >= 3, "core resets in mid-traffic");
-    require(held_accepted >= 4, "requests held from release accepted at the first ready cycle");
-    finish_run();
   endtask
 
-  task automatic test_reset_axi();
+  // The reset pin falls in the core cycle before the read's address
+  // handshake, at every offset from the queued read, so that some address
+  // handshakes land on the first edge of the reset.
+  task automatic counter_read_at_core_reset();
     bit [31:0] data;
+    int        earlier = reads_in_core_reset;
+    int        first   = first_edge_reads;
+    for (int lag = 0; lag < 6; lag++) begin
+      bit [11:0] addr = lag[0] ? REG_STATUS : 12'h104 + 12'(pick(0, 3) * 16);
+      axi_background = 1'b0;
+      run_traffic(150, 90);
+      while (read_state != ENGINE_IDLE || read_queue.size() > 0) cycles(1);
+      align_axi();
+      axi_read(addr, data, 1'b0);
+      cycles(lag);
+      assert_core_reset();
+      axi_read(REG_STATUS, data, 1'b0);
+      for (int i = 0; i < 3; i++) axi_read(12'h100 + 12'(pick(0, 15) * 4), data, 1'b0);
+      axi_read(addr, data);
+      after_edge();
+      core_rst_n = 1'b1;
+      axi_background = 1'b1;
+      wait_tables();
+      start_all();
+    end
+    require(reads_in_core_reset >= earlier + 20, "counter and STATUS reads accepted in core reset");
+    require(first_edge_reads > first, "a read accepted at the first edge after core_rst_n fell");
+  endtask
+
+  task automatic core_reset_after_redirect();
+    for (int lag = 0; lag < 4; lag++) begin
+      int t = lag;
+      run_traffic(120, 90);
+      quiet_core();
+      if (model.thread[t].unretired() > 0) begin
+        send_resolved_redirect(t, model.thread[t].fetch_count - 1);
+        wait_requests_sent();
+      end
+      cycles(lag);
+      pulse_core_reset(3);
+      backend_on = 1'b1;
+      wait_tables();
+      // every thread stays idle until its first redirect
+      cycles(40);
+      start_all();
+    end
+  endtask
+
+  // Scan shift leaves the state undefined, so functional operation starts
+  // from both resets with test_mode already low for two cycles of each clock.
+  task automatic return_from_test();
+    quiet_core();
+    axi_background = 1'b0;
+    wait_requests_sent();
+    after_edge();
+    in_test   = 1'b1;
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    for (int i = 0; i < 120; i++) begin
+      scan_in = SCAN_CHAINS'(random_word());
+      after_edge();
+    end
+    scan_en    = 1'b0;
+    core_rst_n = 1'b0;
+    axi_rst_n  = 1'b0;
+    cycles(1);
+    after_edge();
+    test_mode = 1'b0;
+    in_test   = 1'b0;
+    cycles(6);
+    after_edge();
+    axi_rst_n = 1'b1;
+    cycles(1);
+    after_edge();
+    core_rst_n = 1'b1;
+    wait_tables();
+    backend_on = 1'b1;
+    axi_background = 1'b1;
+    start_all();
+    run_traffic(600, 90);
+  endtask
+
+  task automatic test_reset_core();
     build_program();
     power_on();
     backend_on = 1'b1;
+    axi_background = 1'b1;
+    axi_background_percent = 20;
     start_all();
-    run_traffic(600, 90);
+    run_traffic(1200, 90);
+    core_reset_at_random_phase();
+    counter_read_at_core_reset();
+    core_reset_after_redirect();
+    return_from_test();
+    require(core_resets >= 10, "core resets in mid-traffic");
+    require(held_accepted >= 4, "requests held from release accepted at the first ready cycle");
+    require(async_reset_checks >= 8, "outputs checked right after the reset pin fell");
+    finish_run();
+  endtask
+
+  task automatic axi_reset_at_random_phase();
+    bit [31:0] data;
     for (int round = 0; round < 3; round++) begin
       // disable a thread so that the reset's CONTROL value shows
       axi_write(REG_CONTROL, 32'h0000_0007);
@@ -1724,27 +2222,119 @@ module frogfish_tb;
       if (round == 0) axi_write(REG_STATUS, 32'h0, 4'hF, 1'b0, 0, 0, 30);
       if (round == 1) axi_read(12'h108, data, 1'b0, 1'b0, '0, 30);
       cycles(pick(6, 12));
-      after_edge();
+      random_phase(1'b1);
       axi_rst_n = 1'b0;
       cycles(pick(5, 12));
       axi_background = 1'b0;
       // held from the first axi_clk cycle after release
       axi_write(REG_COUNTER_CLEAR, 32'h0, 4'hF, 1'b0);
       axi_read(REG_CONTROL, data, 1'b0, 1'b1, 32'h0000_000F);
-      @(posedge axi_clk);
-      #(quarter_ns);
+      align_axi();
       axi_rst_n = 1'b1;
       cycles(40);
       axi_read(REG_CONTROL, data);
       read_all_registers();
       run_traffic(500, 90);
     end
+  endtask
+
+  task automatic test_reset_axi();
+    build_program();
+    power_on();
+    backend_on = 1'b1;
+    start_all();
+    run_traffic(600, 90);
+    axi_reset_at_random_phase();
     require(axi_resets >= 4, "AXI resets in mid-traffic");
     require(axi_held_completed >= 6, "accesses held from AXI reset release");
+    require(async_reset_checks >= 3, "AXI outputs checked right after the reset pin fell");
     finish_run();
   endtask
 
   // ---------------------------------------------------------------- registers
+  // Results of a sweep must not go back from 1 to 0 as the event moves
+  // later against the clear.
+  task automatic check_sweep_order(string what, int results[$]);
+    for (int i = 1; i < results.size(); i++)
+      if (results[i - 1] != 0 && results[i] == 0)
+        fail($sformatf("%s: offset %0d gives %0d after offset %0d gave %0d", what, i, results[i], i - 1, results[i - 1]));
+    require(results.size() > 0 && results[0] == 0, {what, ": event well before the clear is cleared"});
+    require(results.size() > 0 && results[results.size() - 1] != 0, {what, ": event well after the clear is kept"});
+  endtask
+
+  task automatic violate(int t, bit redirect_side);
+    reference_thread th = model.thread[t];
+    if (redirect_side) send_redirect(t, index_of(th.fetch_count + 3), code.home, 1'b0, 1'b1);
+    else send_update(t, index_of(th.fetch_count + 9), 1'b0, 1'b1);
+  endtask
+
+  task automatic w1c_meets_violation();
+    bit [31:0] data;
+    quiet_core();
+    ready_mode = READY_LOW;
+    cycles(4);
+    foreach (backend[t])
+      if (model.thread[t].unretired() > 0) send_update(t, index_of(model.thread[t].fetch_count - 1));
+    wait_requests_sent();
+    axi_write(REG_STATUS, 32'h0000_0FF0);
+    for (int side = 0; side < 2; side++) begin
+      // the redirect side picks the thread whose entry the port holds, so
+      // that the entry is withdrawn and presented again
+      int t     = side == 1 ? 1 : hold_valid ? hold_thread : 2;
+      int field = side == 0 ? STATUS_REDIRECT_ERROR : STATUS_UPDATE_ERROR;
+      int results[$];
+      for (int offset = 0; offset < 14; offset++) begin
+        violate(t, side == 0);
+        wait_requests_sent();
+        cycles(12);
+        axi_read(REG_STATUS, data);
+        if (data[11:4] != 8'(1 << (field - 4 + t)))
+          fail($sformatf("STATUS reads %h after one violation of thread %0d, expected error bit %0d alone",
+                         data, t, field + t));
+        align_axi();
+        axi_write(REG_STATUS, 32'(1) << (field + t), 4'hF, 1'b0);
+        cycles(offset);
+        after_edge();
+        violate(t, side == 0);
+        wait_requests_sent();
+        while (write_queue.size() > 0 || write_state != ENGINE_IDLE) cycles(1);
+        cycles(12);
+        axi_read(REG_STATUS, data);
+        results.push_back(int'(data[field + t]));
+        axi_write(REG_STATUS, 32'h0000_0FF0);
+      end
+      check_sweep_order(side == 0 ? "W1C against a redirect violation" : "W1C against an update violation", results);
+    end
+    ready_mode = READY_HIGH;
+    backend_on = 1'b1;
+  endtask
+
+  task automatic clear_meets_event();
+    bit [31:0] data;
+    int        t = 3;
+    int        results[$];
+    quiet_core();
+    ready_mode = READY_HIGH;
+    cycles(30);
+    for (int offset = 0; offset < 14; offset++) begin
+      require(model.thread[t].unretired() > 0, "a handed-over entry of thread 3 to redirect at");
+      align_axi();
+      axi_write(REG_COUNTER_CLEAR, 32'h1, 4'hF, 1'b0);
+      cycles(offset);
+      after_edge();
+      send_resolved_redirect(t, model.thread[t].fetch_count - 1);
+      wait_requests_sent();
+      while (write_queue.size() > 0 || write_state != ENGINE_IDLE) cycles(1);
+      cycles(12);
+      axi_read(12'h108 + 12'(t * 16), data);
+      if (data > 1) fail($sformatf("REDIRECTS of thread %0d reads %0d after a clear and one redirect", t, data));
+      results.push_back(int'(data));
+      cycles(20);
+    end
+    check_sweep_order("COUNTER_CLEAR against a redirect", results);
+    backend_on = 1'b1;
+  endtask
+
   task automatic test_registers();
     bit [31:0] data;
     int        presented_before[THREADS];
@@ -1848,6 +2438,9 @@ module frogfish_tb;
     axi_write(REG_CONTROL, 32'h0000_000F);
     backend_on = 1'b1;
 
+    w1c_meets_violation();
+    clear_meets_event();
+
     // write response held while the next write waits
     axi_write(REG_CONTROL, 32'h0000_0007, 4'hF, 1'b0, 0, 0, 6, 1'b1);
     axi_write(REG_CONTROL, 32'h0000_000F, 4'hF, 1'b1);
@@ -1860,6 +2453,53 @@ module frogfish_tb;
   endtask
 
   // ---------------------------------------------------------------- queue limits
+  // untrained update stream
+  task automatic untrained_update_stream();
+    int first = model.thread[0].unretired();
+    update_log.delete();
+    log_updates = 1'b1;
+    after_edge();
+    for (int i = 0; i < 16; i++) send_update(0, index_of(model.thread[0].retire_count + i));
+    wait_requests_sent();
+    log_updates = 1'b0;
+    require(update_log.size() == 16, "a stream of 16 untrained updates");
+    for (int i = 1; i < update_log.size(); i++)
+      if (update_log[i] != update_log[i - 1] + 1)
+        fail($sformatf("untrained update %0d accepted %0d cycles after the one before", i, update_log[i] - update_log[i - 1]));
+    require(model.thread[0].unretired() <= first, "the update stream retired entries");
+  endtask
+
+  // Thread 0 at 62 handed-over entries with more written: exactly one more
+  // can be handed over, and the presented entry is never withdrawn.
+  task automatic model_limit_presented_entry();
+    longint handed_before;
+    longint others;
+    quiet_core();
+    retire_enable[0] = 1'b0;
+    ready_mode = READY_LOW;
+    cycles(4);
+    if (model.thread[0].unretired() > 0) send_update(0, index_of(model.thread[0].fetch_count - 1));
+    wait_requests_sent();
+    backend_on = 1'b1;
+    foreach (take_left[t]) take_left[t] = t == 0 ? QUEUE_ENTRIES - 2 : -1;
+    ready_mode = READY_SELECT;
+    wait_taken(0, 1000);
+    require(model.thread[0].unretired() == QUEUE_ENTRIES - 2, "62 handed-over entries of thread 0");
+    ready_mode = READY_LOW;
+    cycles(10);
+    handed_before = model.thread[0].fetch_count;
+    others = model.events(1, 1) + model.events(1, 2) + model.events(1, 3);
+    ready_mode = READY_HIGH;
+    cycles(150);
+    if (model.thread[0].fetch_count - handed_before != 1)
+      fail($sformatf("%0d entries of thread 0 handed over from 62, expected exactly one", model.thread[0].fetch_count - handed_before));
+    require(model.events(1, 1) + model.events(1, 2) + model.events(1, 3) > others + 30,
+            "entries of the other threads flowing past the limit of thread 0");
+    foreach (take_left[t]) take_left[t] = -1;
+    retire_enable[0] = 1'b1;
+    cycles(100);
+  endtask
+
   task automatic test_queue_limits();
     build_program();
     foreach (backend[t]) backend[t].follow_program = 1'b0;
@@ -1883,6 +2523,7 @@ module frogfish_tb;
       if (model.thread[0].fetch_count - earlier != i + 1)
         fail($sformatf("retiring %0d entries let %0d more be handed over", i + 1, model.thread[0].fetch_count - earlier));
     end
+    untrained_update_stream();
     // empty the queue with the port stopped, then go on
     ready_mode = READY_LOW;
     cycles(30);
@@ -1906,11 +2547,78 @@ module frogfish_tb;
     for (int t = 0; t < THREADS; t++)
       require(model.thread[t].unretired() == QUEUE_ENTRIES - 1, $sformatf("63 handed-over entries of thread %0d", t));
     foreach (retire_enable[t]) retire_enable[t] = 1'b1;
-    run_traffic(2000, 70);
+    run_traffic(1500, 70);
+    model_limit_presented_entry();
+    run_traffic(300, 70);
     finish_run();
   endtask
 
   // ---------------------------------------------------------------- return stack
+  // Thread 1 makes one call and one return and then spins in a block with
+  // no stack operation, while thread 0 keeps calling. A redirect then
+  // restores thread 1's pointer from the entry of its return, and the
+  // repeated return must read thread 1's own address.
+  task automatic stack_isolation();
+    localparam word_t CALLER_BASE = 46'h0000_0044_0000;
+    localparam word_t SPINNER     = 46'h0000_0055_0000;
+    word_t  spinner_return = SPINNER + 46'h40;
+    word_t  spinner_loop   = SPINNER + 46'h80;
+    longint k = -1;
+    code.add_empty(CALLER_BASE);
+    code.add_branch(CALLER_BASE, 3'd1, BRANCH_CALL, CALLER_BASE + 46'h40);
+    code.add_branch(CALLER_BASE, 3'd7, BRANCH_JUMP, CALLER_BASE);
+    code.add_empty(CALLER_BASE + 46'h40);
+    code.add_branch(CALLER_BASE + 46'h40, 3'd0, BRANCH_RETURN, '0);
+    code.add_empty(SPINNER);
+    code.add_branch(SPINNER, 3'd1, BRANCH_CALL, spinner_return);
+    code.add_branch(SPINNER, 3'd5, BRANCH_JUMP, spinner_loop);
+    code.add_empty(spinner_return);
+    code.add_branch(spinner_return, 3'd0, BRANCH_RETURN, '0);
+    code.add_empty(spinner_loop);
+    code.add_branch(spinner_loop, 3'd7, BRANCH_JUMP, spinner_loop);
+
+    quiet_core();
+    pulse_core_reset(4);
+    wait_tables();
+    foreach (backend[t]) backend[t].follow_program = 1'b1;
+    train_percent = 100;
+    ready_mode    = READY_HIGH;
+    backend_on    = 1'b1;
+    start_thread(0, 20, CALLER_BASE);
+    start_thread(1, 40, SPINNER);
+    // train the spinner's blocks by sending it through them a few times
+    for (int pass = 0; pass < 5; pass++) begin
+      cycles(120);
+      quiet_core();
+      send_redirect(1, index_of(model.thread[1].fetch_count - 1), SPINNER, 1'b1);
+      wait_requests_sent();
+      backend_on = 1'b1;
+    end
+    retire_enable[1] = 1'b0;
+    backend[1].accept_all();
+    quiet_core();
+    send_redirect(1, index_of(model.thread[1].fetch_count - 1), SPINNER, 1'b1);
+    wait_requests_sent();
+    backend_on = 1'b1;
+    cycles(80);
+    for (longint c = model.thread[1].retire_count; c < model.thread[1].fetch_count; c++)
+      if (model.thread[1].entries[index_of(c)].start == spinner_return &&
+          model.thread[1].entries[index_of(c)].op == STACK_POP)
+        k = c;
+    require(k >= 0, "the spinner's return predicted from the stack");
+    if (k >= 0) begin
+      longint pops = model.ras_pops;
+      quiet_core();
+      send_redirect(1, index_of(k), spinner_return, 1'b1);
+      wait_requests_sent();
+      backend_on = 1'b1;
+      cycles(30);
+      require(model.ras_pops > pops, "the spinner's return repeated after the redirect");
+    end
+    retire_enable[1] = 1'b1;
+    cycles(200);
+  endtask
+
   task automatic test_return_stack();
     build_recursion(46'h0000_0020_0000, RAS_DEPTH + 6);
     build_recursion(46'h0000_0031_0000, 9);
@@ -1930,7 +2638,7 @@ module frogfish_tb;
     start_thread(1, 44, code.starts[1]);
     start_thread(2, 3, code.starts[0]);
     run_traffic(5000, 85);
-    require(model.ras_push_wraps > 0, "return stack overflow");
+    stack_isolation();
     require(model.ras_pop_wraps > 0, "return stack underflow");
     require(model.ras_pops > 200, "returns predicted from the stack");
     require(loop_checks > 20, "four-cycle loop checks on a lone thread");
@@ -1938,10 +2646,9 @@ module frogfish_tb;
   endtask
 
   // ---------------------------------------------------------------- review cases
-  task automatic dr1_redirect_held_through_sweep();
+  task automatic dr1_redirect_at_release();
     int earlier = held_accepted;
-    after_edge();
-    core_rst_n = 1'b0;
+    assert_core_reset();
     cycles(5);
     send_redirect(2, 17, code.starts[0], 1'b0, 1'b0, 1'b0, 1'b1);
     after_edge();
@@ -1953,7 +2660,7 @@ module frogfish_tb;
     require(model.thread[2].active, "thread 2 started by the held redirect");
   endtask
 
-  task automatic dr2_first_redirect_of_idle_thread();
+  task automatic dr2_first_redirect_idle();
     for (int round = 0; round < 2; round++) begin
       pulse_core_reset(4);
       wait_tables();
@@ -1987,7 +2694,7 @@ module frogfish_tb;
     require(withdrawals >= 3, "presented entries withdrawn after a redirect");
   endtask
 
-  task automatic dr4_redirect_youngest_of_full_queue();
+  task automatic dr4_full_queue_youngest();
     for (int variant = 0; variant < 2; variant++) begin
       int              t = 1 + variant;
       reference_thread th = model.thread[t];
@@ -2048,7 +2755,7 @@ module frogfish_tb;
     end
   endtask
 
-  task automatic dr5_back_to_back_training_then_two_redirects();
+  task automatic dr5_updates_then_two_redirects();
     for (int offset = 0; offset < 12; offset++) begin
       int a = offset % THREADS;
       int b = (offset + 1) % THREADS;
@@ -2075,17 +2782,93 @@ module frogfish_tb;
     end
   endtask
 
+  // lone thread, no redirect or update
+  task automatic model_single_thread_loop();
+    bit [31:0] data;
+    longint    started;
+    longint    last;
+    quiet_core();
+    pulse_core_reset(4);
+    wait_tables();
+    ready_mode = READY_HIGH;
+    handover_log.delete();
+    log_thread = 1;
+    send_redirect(1, pick(0, 63), code.starts[0]);
+    wait_requests_sent();
+    started = edge_count;
+    cycles(44);
+    log_thread = -1;
+    axi_read(12'h110, data);
+    last = edge_count;
+    require(handover_log.size() >= 8, "entries of a lone thread handed over");
+    for (int i = 1; i < handover_log.size(); i++)
+      if (handover_log[i] - handover_log[i - 1] < 4)
+        fail($sformatf("lone thread 1 handed over entries %0d cycles apart, one prediction takes four",
+                       handover_log[i] - handover_log[i - 1]));
+    if (longint'(data) > (last - started) / 4 + 1)
+      fail($sformatf("PREDICTED of lone thread 1 reads %0d after %0d cycles", data, last - started));
+    backend_on = 1'b1;
+    start_all();
+  endtask
+
+  // training update alone
+  task automatic model_training_alone();
+    int earlier = exact_write_slots;
+    for (int t = 0; t < THREADS; t++) begin
+      quiet_core();
+      ready_mode = READY_HIGH;
+      cycles(20);
+      if (model.thread[t].unretired() > 0) begin
+        send_update(t, index_of(model.thread[t].retire_count), 1'b1);
+        wait_requests_sent();
+        cycles(12);
+      end
+    end
+    require(exact_write_slots >= earlier + 3, "training updates alone with update_ready back in u6");
+    backend_on = 1'b1;
+  endtask
+
+  // The port must share itself fairly enough that a redirected thread meets
+  // r13 while three other threads have full queues waiting.
+  task automatic redirect_bound_with_backlog();
+    for (int t = 0; t < THREADS; t++) begin
+      int earlier = bounds_met;
+      quiet_core();
+      ready_mode = READY_LOW;
+      cycles(4);
+      foreach (backend[u])
+        if (model.thread[u].unretired() > 0) send_update(u, index_of(model.thread[u].fetch_count - 1));
+      wait_requests_sent();
+      foreach (take_left[u]) take_left[u] = u == t ? 1 : -1;
+      ready_mode = READY_SELECT;
+      wait_taken(t);
+      ready_mode = READY_LOW;
+      cycles(90);
+      after_edge();
+      send_resolved_redirect(t, model.thread[t].fetch_count - 1);
+      ready_mode = READY_HIGH;
+      wait_requests_sent();
+      cycles(20);
+      require(bounds_met > earlier, $sformatf("thread %0d redirected against full queues of the others", t));
+      foreach (take_left[u]) take_left[u] = -1;
+      backend_on = 1'b1;
+      cycles(100);
+    end
+  endtask
+
   task automatic test_review();
     build_program();
     power_on();
     backend_on = 1'b1;
-    dr1_redirect_held_through_sweep();
-    dr2_first_redirect_of_idle_thread();
-    start_all();
+    dr1_redirect_at_release();
+    dr2_first_redirect_idle();
+    model_single_thread_loop();
     run_traffic(300);
     dr3_squash_output_and_readahead();
-    dr4_redirect_youngest_of_full_queue();
-    dr5_back_to_back_training_then_two_redirects();
+    dr4_full_queue_youngest();
+    dr5_updates_then_two_redirects();
+    model_training_alone();
+    redirect_bound_with_backlog();
     run_traffic(600, 80);
     require(bounds_met > 30, "redirect bounds checked");
     finish_run();
@@ -2142,6 +2925,9 @@ module frogfish_tb;
       last_progress[t]     = 0;
       last_backlog[t]      = 0;
       last_restart[t]      = 0;
+      take_left[t]         = -1;
+      enable_change[t]     = 0;
+      enable_moving[t]     = 1'b0;
     end
     scan_in = SCAN_CHAINS'(random_word());
     $display("test %s seed %0d", test_name, seed);
