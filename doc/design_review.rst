@@ -223,3 +223,28 @@ it passes.
      - Reword as a run of untrained updates being accepted one per cycle
        while no training update is in flight.
      - test=queue_limits, update stream checks
+   * - PR-15
+     - At the synthesized area the 53% core is 113 um tall. The plan's queue
+       row, 14 to 42 um above the south edge and under the BTB columns,
+       overlaps those columns, whose lower edge is then 29 um above it.
+     - minor
+     - The outline keeps 53% and 1.6:1. The queue row stands between the
+       two BTB columns, with the other rules of the arrangement unchanged.
+     - floorplan check (make check-floorplan), layout run place_2
+   * - PR-16
+     - A counter or ``STATUS`` read accepted at the first ``axi_clk`` edge
+       after ``core_rst_n`` falls returns the count from before the reset,
+       because the core registers clear on the next core clock edge.
+     - minor
+     - The read data of the core's registers is forced to zero by the
+       synchronized core reset, which falls with the pin.
+     - counter_read_at_core_reset (test=reset_core)
+   * - PR-17
+     - The counter write-back used a variable part-select on its left side.
+       Yosys writes it as a part-select with a negative base, which Verilator
+       places at bit 0, so in that reading every write-back to counter
+       groups 1 to 7 cleared them and the netlist-level runs disagreed with
+       the RTL.
+     - serious
+     - The write-back loops over the eight groups with constant selects.
+     - the mutants check's run with no mutant on, gate simulation

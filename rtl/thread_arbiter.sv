@@ -178,6 +178,8 @@ module thread_arbiter
   end
 
   // ---------------------------------------------------------------- restore flags and their order
+  // A restored thread that is disabled leaves the order, so that it cannot
+  // take a slot ahead of a training read once it is enabled again.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       restore_pending <= '0;
@@ -186,6 +188,8 @@ module thread_arbiter
         if (redirect_apply && redirect_thread == THREAD_BITS'(t)) begin
           restore_pending[t] <= 1'b1;
         end else if (restore_win && restore_thread == THREAD_BITS'(t)) begin
+          restore_pending[t] <= 1'b0;
+        end else if (!thread_enable[t]) begin
           restore_pending[t] <= 1'b0;
         end
       end

@@ -48,8 +48,8 @@ instances are still about 29,600 short of the estimate of 48,000, which was
 
 Depth 24 was built again as the main netlist with
 ``make synth eqcheck-synth RAS_DEPTH=24``. The RTL's default parameter and
-the ``RAS_DEPTH`` default of the ``Makefile`` are still 16, so a plain
-``make synth`` builds depth 16 until both are changed.
+the ``RAS_DEPTH`` default of the ``Makefile`` were then set to 24, so a plain
+``make synth`` builds it.
 
 Registers and clock gates
 =========================
@@ -78,10 +78,12 @@ Area and outline
 At depth 24 the standard cells take 3,315.5 um2 and the macros 7,490.6 um2
 (LEF footprints). At the starting utilization of 53% the core would be
 20,389 um2, or 180.6 x 112.9 um at an aspect ratio of 1.6. That is shorter
-than the 126 um that the counter macro (84 um) and the queue macro row need,
-so the floorplan takes the macro stack's height. Its core of 201.582 x
-126.36 um holds the depth-24 netlist at 42.4% utilization. The power sources
-in ``signoff/frogfish.toml`` are generated for that core.
+than the 126 um that the plan's first macro arrangement assumed, with the
+queue macro row under the BTB columns. The first layout pass (``place_1``)
+kept the arrangement and took the macro stack's height, which gave 40.9%
+starting utilization. The second (``place_2``) keeps the 53% target and
+places the queue row between the BTB columns instead, and the outline is
+frozen from it (``runs/rtl_freeze.rst``).
 
 Timing
 ======
