@@ -15,36 +15,76 @@ LAYOUT_ENV    := FLOW_BLOCK=flow/frogfish LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_NETLIS
 LAYOUT_COMMON := flow/lib/setup.tcl flow/frogfish/setup.tcl flow/frogfish/layer_rc.tcl \
                  $(LAYOUT_SDC) $(wildcard constraints/frogfish_ports.sdc) $(LAYOUT_TECH)
 
-.PHONY: floorplan place cts route final picture check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts route eco final picture check-floorplan check-floorplan-bad
 
 floorplan: $(LAYOUT_RUN)/2_floorplan.odb
 place:     $(LAYOUT_RUN)/3_place.odb
 cts:       $(LAYOUT_RUN)/4_cts.odb
 route:     $(LAYOUT_RUN)/5_route.odb
+eco:       $(LAYOUT_RUN)/5_eco.odb
 final:     $(LAYOUT_RUN)/6_final.odb $(LAYOUT_RUN)/6_final.gds
 
+# ---------------------------------------------------------------- input stamps
+# A stage depends on the stamp of its inputs, whose date moves only when
+# their md5 sums change, so a touched but unchanged file rebuilds nothing.
+# $(call content_stamp,STAMP,FILES,EXTRA) with EXTRA a line of settings
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ md5sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_COMMON) flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl \
+                    flow/frogfish/floorplan.tcl flow/frogfish/pin_order.tcl rtl/frogfish.sv rtl/frogfish_pkg.sv
+PLACE_INPUTS     := $(LAYOUT_RUN)/2_floorplan.odb $(LAYOUT_COMMON) flow/lib/place.tcl flow/lib/scan.tcl
+CTS_INPUTS       := $(LAYOUT_RUN)/3_place.odb $(LAYOUT_COMMON) flow/lib/cts.tcl flow/lib/clock.tcl flow/frogfish/clock.tcl
+ROUTE_INPUTS     := $(LAYOUT_RUN)/4_cts.odb $(LAYOUT_COMMON) flow/lib/route.tcl
+ECO_INPUTS       := $(LAYOUT_RUN)/5_route.odb $(LAYOUT_COMMON) flow/lib/eco.tcl flow/frogfish/eco.tcl
+FINAL_INPUTS     := $(LAYOUT_RUN)/5_eco.odb $(LAYOUT_COMMON) flow/lib/final.tcl
+GDS_INPUTS       := $(LAYOUT_RUN)/6_final.odb flow/lib/merge_gds.py
+
+$(LAYOUT_RUN)/2_floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
+	$(call content_stamp,$@,$(FLOORPLAN_INPUTS),threads=$(LAYOUT_THREADS))
+$(LAYOUT_RUN)/3_place.inputs: $(PLACE_INPUTS) FORCE
+	$(call content_stamp,$@,$(PLACE_INPUTS),threads=$(LAYOUT_THREADS))
+$(LAYOUT_RUN)/4_cts.inputs: $(CTS_INPUTS) FORCE
+	$(call content_stamp,$@,$(CTS_INPUTS),threads=$(LAYOUT_THREADS))
+$(LAYOUT_RUN)/5_route.inputs: $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$@,$(ROUTE_INPUTS),threads=$(LAYOUT_THREADS))
+$(LAYOUT_RUN)/5_eco.inputs: $(ECO_INPUTS) FORCE
+	$(call content_stamp,$@,$(ECO_INPUTS),threads=$(LAYOUT_THREADS))
+$(LAYOUT_RUN)/6_final.inputs: $(FINAL_INPUTS) FORCE
+	$(call content_stamp,$@,$(FINAL_INPUTS),threads=$(LAYOUT_THREADS))
+$(LAYOUT_RUN)/6_final.gds.inputs: $(GDS_INPUTS) FORCE
+	$(call content_stamp,$@,$(GDS_INPUTS),)
+
 # ---------------------------------------------------------------- stages
-$(LAYOUT_RUN)/2_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_COMMON) flow/lib/floorplan.tcl \
-    flow/lib/pdn.tcl flow/lib/scan.tcl flow/frogfish/floorplan.tcl flow/frogfish/pin_order.tcl \
-    rtl/frogfish.sv rtl/frogfish_pkg.sv
-	mkdir -p $(@D)
+$(LAYOUT_RUN)/2_floorplan.odb: $(LAYOUT_RUN)/2_floorplan.inputs
 	$(LAYOUT_ENV) $(LAYPNR) -log $(LAYOUT_RUN)/2_floorplan.log flow/lib/floorplan.tcl
 
-$(LAYOUT_RUN)/3_place.odb: $(LAYOUT_RUN)/2_floorplan.odb $(LAYOUT_COMMON) flow/lib/place.tcl flow/lib/scan.tcl
+# place also writes the netlist that eqcheck-place proves
+$(LAYOUT_RUN)/3_place.odb: $(LAYOUT_RUN)/3_place.inputs
 	$(LAYOUT_ENV) $(LAYPNR) -log $(LAYOUT_RUN)/3_place.log flow/lib/place.tcl
+	@echo "place: checks passed (constraints, macros, supplies, endpoints)"
+$(LAYOUT_RUN)/3_place.v: $(LAYOUT_RUN)/3_place.odb
 
-$(LAYOUT_RUN)/4_cts.odb: $(LAYOUT_RUN)/3_place.odb $(LAYOUT_COMMON) flow/lib/cts.tcl flow/lib/clock.tcl \
-    flow/frogfish/clock.tcl
+$(LAYOUT_RUN)/4_cts.odb: $(LAYOUT_RUN)/4_cts.inputs
 	$(LAYOUT_ENV) $(LAYPNR) -log $(LAYOUT_RUN)/4_cts.log flow/lib/cts.tcl
 
-$(LAYOUT_RUN)/5_route.odb: $(LAYOUT_RUN)/4_cts.odb $(LAYOUT_COMMON) flow/lib/route.tcl
+$(LAYOUT_RUN)/5_route.odb: $(LAYOUT_RUN)/5_route.inputs
 	$(LAYOUT_ENV) $(LAYPNR) -log $(LAYOUT_RUN)/5_route.log flow/lib/route.tcl
 
-$(LAYOUT_RUN)/6_final.odb: $(LAYOUT_RUN)/5_route.odb $(LAYOUT_COMMON) flow/lib/final.tcl
+$(LAYOUT_RUN)/5_eco.odb: $(LAYOUT_RUN)/5_eco.inputs
+	$(LAYOUT_ENV) $(LAYPNR) -log $(LAYOUT_RUN)/5_eco.log flow/lib/eco.tcl
+
+$(LAYOUT_RUN)/6_final.odb: $(LAYOUT_RUN)/6_final.inputs
 	$(LAYOUT_ENV) $(LAYPNR) -log $(LAYOUT_RUN)/6_final.log flow/lib/final.tcl
 
 # The GDS merge runs in KLayout's Python module
-$(LAYOUT_RUN)/6_final.gds: $(LAYOUT_RUN)/6_final.odb flow/lib/merge_gds.py
+$(LAYOUT_RUN)/6_final.gds: $(LAYOUT_RUN)/6_final.gds.inputs
 	$(LAYOUT_PYTHON) flow/lib/merge_gds.py $(LAYOUT_TECH) $(LAYOUT_RUN)/6_final.def $@
 
 # ---------------------------------------------------------------- floorplan check
@@ -53,7 +93,7 @@ FLOORPLAN_CHECK := python3 flow/checks/check_floorplan.py --tech $(LAYOUT_TECH) 
 FLOORPLAN_BAD   := tests/cases/floorplan_bad
 # Rules that the bad case breaks, each of which must be reported as failed
 FLOORPLAN_BAD_RULES := outline_aspect macro_orientation macro_edge_distance macro_halo \
-                       pins_north pins_south_order signal_layers_used scan_stitched
+                       pins_north pins_south_order signal_layers_used scan_stitched scan_ports_used
 
 check-floorplan: $(LAYOUT_RUN)/3_place.odb
 	$(FLOORPLAN_CHECK) --def $(LAYOUT_RUN)/3_place.def --netlist $(LAYOUT_NETLIST)
@@ -70,10 +110,33 @@ check-floorplan-bad: $(LAYOUT_TECH)
 	echo "check-floorplan-bad: failed as expected on $(words $(FLOORPLAN_BAD_RULES)) rules"
 
 # ---------------------------------------------------------------- pictures
-# The placed layout for the documents, drawn by OpenROAD from the DEF
-picture: doc/frogfish_place.png
+# Layout pictures for the documents, drawn by OpenROAD from the DEF. The
+# GUI leaves out cells of under a few pixels, so each picture is drawn at
+# three times its size and scaled down to 600 pixels in 64 colours.
+PICTURE_WIDTH := 600
+PICTURE_SCALE := 3
+PICTURES      := doc/frogfish_place.png doc/frogfish_place_rudy.png doc/frogfish_route.png
 
-doc/frogfish_place.png: $(LAYOUT_RUN)/3_place.odb flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_TECH=$(LAYOUT_TECH) PICTURE_DEF=$(LAYOUT_RUN)/3_place.def \
-	  PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=900 \
+picture: $(PICTURES)
+
+# $(call draw,DEF,PNG,HEATMAP)
+define draw
+	QT_QPA_PLATFORM=offscreen LAYOUT_TECH=$(LAYOUT_TECH) PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) \
+	  PICTURE_WIDTH=$$(($(PICTURE_WIDTH) * $(PICTURE_SCALE))) $(if $(3),PICTURE_HEATMAP='$(3)') \
 	  openroad -threads $(LAYOUT_THREADS) -gui -no_splash flow/lib/picture.tcl
+	$(LAYOUT_PYTHON) flow/lib/shrink_png.py $(2) $(PICTURE_SCALE)
+endef
+
+$(LAYOUT_RUN)/picture_place.inputs: $(LAYOUT_RUN)/3_place.odb flow/lib/picture.tcl flow/lib/shrink_png.py FORCE
+	$(call content_stamp,$@,$(LAYOUT_RUN)/3_place.def flow/lib/picture.tcl flow/lib/shrink_png.py,)
+$(LAYOUT_RUN)/picture_route.inputs: $(LAYOUT_RUN)/6_final.odb flow/lib/picture.tcl flow/lib/shrink_png.py FORCE
+	$(call content_stamp,$@,$(LAYOUT_RUN)/6_final.def flow/lib/picture.tcl flow/lib/shrink_png.py,)
+
+doc/frogfish_place.png: $(LAYOUT_RUN)/picture_place.inputs
+	$(call draw,$(LAYOUT_RUN)/3_place.def,$@,)
+
+doc/frogfish_place_rudy.png: $(LAYOUT_RUN)/picture_place.inputs
+	$(call draw,$(LAYOUT_RUN)/3_place.def,$@,Estimated Congestion (RUDY))
+
+doc/frogfish_route.png: $(LAYOUT_RUN)/picture_route.inputs
+	$(call draw,$(LAYOUT_RUN)/6_final.def,$@,)

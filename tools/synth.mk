@@ -11,14 +11,18 @@ FUNC_SDC     := constraints/frogfish_func.sdc
 SDC_FILES    := $(wildcard constraints/*.sdc)
 RAS_SWEEP    ?= 8 12 16 20 24
 
-.PHONY: tech synth synth-sweep eqcheck-synth
+.PHONY: tech synth synth-sweep eqcheck-synth eqcheck-place
 
 # ============================================================================
 # Technology set-up
 # ============================================================================
 tech: $(TECH_FILE)
 
-$(TECH_FILE): flow/tech/make_tech.tcl
+# content_stamp and FORCE are in tools/layout.mk
+$(TECH_DIR)/tech.inputs: flow/tech/make_tech.tcl FORCE
+	$(call content_stamp,$@,flow/tech/make_tech.tcl,platform=$(PLATFORM_DIR))
+
+$(TECH_FILE): $(TECH_DIR)/tech.inputs
 	tclsh flow/tech/make_tech.tcl $(PLATFORM_DIR) $(TECH_DIR)
 
 # ============================================================================
@@ -47,16 +51,12 @@ SYNTH_INPUTS := $(TECH_FILE) tools/synth.tcl $(RTL_FILES) $(SDC_FILES) flow/frog
 
 synth: $(RUN)/1_synth.v
 
-# The depth stamp is rewritten only when RAS_DEPTH changes, so that a new
-# depth rebuilds the netlist and an unchanged one does not.
-DEPTH_STAMP := $(SYNTH_DIR)/main/ras_depth
+# The stamp holds the depth too, so that a new depth rebuilds the netlist
+# and an unchanged one does not.
+$(SYNTH_DIR)/main/synth.inputs: $(SYNTH_INPUTS) FORCE
+	$(call content_stamp,$@,$(SYNTH_INPUTS),ras_depth=$(RAS_DEPTH))
 
-.PHONY: depth-stamp
-$(DEPTH_STAMP): depth-stamp
-	@mkdir -p $(@D)
-	@test "$$(cat $@ 2>/dev/null)" = "$(RAS_DEPTH)" || echo $(RAS_DEPTH) > $@
-
-$(RUN)/1_synth.v: $(SYNTH_INPUTS) $(DEPTH_STAMP)
+$(RUN)/1_synth.v: $(SYNTH_DIR)/main/synth.inputs
 	$(call synthesize,$(RAS_DEPTH),$@,$(SYNTH_DIR)/main,$(SYNTH_DIR)/main/stages)
 
 # Trial builds, one a depth, for sizing the return stacks
@@ -67,7 +67,10 @@ synth-sweep: $(foreach depth,$(RAS_SWEEP),$(SYNTH_DIR)/depth$(depth)/1_synth.v)
 	    v["cell_area_um2"], v["estimate_slack_ps"], v["ideal_slack_ps"], v["registers"]}' $(SYNTH_DIR)/depth$$depth/summary.tsv; \
 	done
 
-$(SYNTH_DIR)/depth%/1_synth.v: $(SYNTH_INPUTS)
+$(SYNTH_DIR)/depth%/synth.inputs: $(SYNTH_INPUTS) FORCE
+	$(call content_stamp,$@,$(SYNTH_INPUTS),ras_depth=$*)
+
+$(SYNTH_DIR)/depth%/1_synth.v: $(SYNTH_DIR)/depth%/synth.inputs
 	$(call synthesize,$*,$@,$(SYNTH_DIR)/depth$*,$(SYNTH_DIR)/depth$*/stages)
 
 # ============================================================================
@@ -101,3 +104,7 @@ endef
 
 eqcheck-synth: $(RUN)/1_synth.v
 	$(call eqcheck_netlist,synth,$(RUN)/1_synth.v,$(SYNTH_DIR)/main/stages,,)
+
+# The placed netlist in functional mode: scan held off, scan_out left out
+eqcheck-place: $(RUN)/3_place.v
+	$(call eqcheck_netlist,place,$(RUN)/3_place.v,$(SYNTH_DIR)/main/stages,$(EQCHECK_SCAN_CONSTANTS),scan_out)
