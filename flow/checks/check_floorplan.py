@@ -373,6 +373,13 @@ def run(arguments):
         report.check("queue_row_band", in_band,
                      f"queue row from {min(h[0] for h in heights):.2f} to {max(h[1] for h in heights):.2f} um "
                      "above the south edge, 14 to 42 um")
+        # The BTB columns reach below the top of the row, so no queue macro
+        # may stand under one.
+        btb = [name for name, comp in macros.items() if comp["master"] == "fakeram_256x64" and name in boxes]
+        under = [f"{name} under {other}" for name in queue for other in btb
+                 if min(boxes[name][2], boxes[other][2]) - max(boxes[name][0], boxes[other][0]) > 1e-6]
+        report.check("queue_row_clear_of_btb", bool(btb) and not under,
+                     f"queue row between the {len(btb)} BTB macros" if not under else "; ".join(sorted(under)[:2]))
         by_x = sorted(queue, key=lambda name: boxes[name][0])
         order = [threads[name] for name in by_x]
         report.check("queue_thread_order", order == sorted(order), f"threads west to east {order}")
@@ -567,6 +574,8 @@ def check_scan(design, masters, settings, report):
         chains.append((index, len(flops), roots))
 
     report.check("scan_stitched", bool(chains), f"{len(chains)} chains traced from scan_in to scan_out")
+    report.check("scan_ports_used", len(chains) == chain_ports,
+                 f"{len(chains)} of {chain_ports} scan_in and scan_out pairs carry a chain")
     loose = len(scan_flops) - len(on_chain)
     report.check("scan_coverage", loose == 0 and not broken,
                  f"{len(on_chain)} of {len(scan_flops)} scan flops on chains" +

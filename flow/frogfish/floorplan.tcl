@@ -4,8 +4,8 @@
 # Sourced by the floorplan stage once the rows exist. Every macro keeps its
 # signal pins on its west edge in R0, so MY turns the pins to the east.
 
-set counter_channel 10.0
-set queue_channel   12.0
+set counter_channel 8.0
+set queue_channel   5.0
 # The lowest pin of a BTB macro lies 0.048 um above its edge, too near the
 # M4 obstruction of an abutting macro, so stacked ways stand apart.
 set btb_stack_gap   0.96
@@ -105,14 +105,26 @@ lappend channel_boxes \
 
 # ---------------------------------------------------------------- queue row
 # One pair of macros a thread, west to east, both pin edges facing the
-# thread's own channel. Neighbouring threads stand back to back. The row
-# keeps the tap distance from the south edge, on the M4 track step.
+# thread's own channel, and neighbouring threads back to back. The BTB
+# columns reach below the row, so the row is centred between them, and the
+# gap on either side serves the lower ways' pins. The row keeps the tap
+# distance from the south edge, on the M4 track step.
 set queue_threads [queue_macros_by_thread [macros_of fakeregfile_64x64]]
 lassign [macro_size [lindex $queue_threads 0 0]] queue_w queue_h
-set group_w [expr {2 * $queue_w + $queue_channel}]
-set row_w   [expr {4 * $group_w}]
-set queue_x [snap [expr {($core_lx + $core_ux - $row_w) / 2.0}] 0.054]
+set group_w    [expr {2 * $queue_w + $queue_channel}]
+set row_w      [expr {4 * $group_w}]
+set row_span_x [list [expr {$btb_west_x + $btb_w}] $btb_east_x]
+set row_side   [expr {([lindex $row_span_x 1] - [lindex $row_span_x 0] - $row_w) / 2.0}]
+puts [format "floorplan: queue row %.3f um wide between BTB columns %.3f um apart, %.3f um each side" \
+  $row_w [expr {[lindex $row_span_x 1] - [lindex $row_span_x 0]}] $row_side]
+if {$row_side < 2 * $macro_halo} {
+  error "floorplan: queue row does not fit between the BTB columns ($row_side um a side)"
+}
+set queue_x [snap [expr {[lindex $row_span_x 0] + $row_side}] 0.054]
 set queue_y [expr {ceil(($core_ly + $macro_edge_gap) / 0.048 - 1e-9) * 0.048}]
+lappend channel_boxes \
+  [list [lindex $row_span_x 0] $queue_y $queue_x [expr {$queue_y + $queue_h}]] \
+  [list [expr {$queue_x + $row_w}] $queue_y [lindex $row_span_x 1] [expr {$queue_y + $queue_h}]]
 foreach pair $queue_threads {
   lassign $pair queue_low queue_high
   put_macro $queue_low $queue_x $queue_y MY

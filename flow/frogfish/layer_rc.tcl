@@ -1,19 +1,23 @@
 # ============================================================================
 # layer_rc.tcl : per-layer wire resistance and capacitance for estimates
 # ============================================================================
-# Units are kohm/um and fF/um. The signal-layer values start from the kit's
-# published correlation, rounded, until the fit to this block's extracted
-# routed nets replaces them.
+# Units are kohm/um and fF/um. The signal-layer capacitance (M2 to M7) is
+# the least-squares fit of this block's routed nets to sign-off's SS
+# extraction, from iteration 3 of run place_2 (make layer-rc-proposal on
+# its 6_final.def and parasitics/SS.spef, runs/place_2.rst), the first
+# layout with M5 straps at 2.7 um. The fit explained 97.6% of the spread of
+# net capacitance. Resistance and the other layers keep the kit's published
+# correlation, rounded.
 
 # ---------------------------------------------------------------- routing layers
 set layer_rc_table {
-  M1  0.0704   0.150 
-  M2  0.0462   0.185
-  M3  0.0363   0.154
-  M4  0.0203   0.189
-  M5  0.0193   0.172
-  M6  0.0119   0.176
-  M7  0.0125   0.147
+  M1  0.0704   0.150
+  M2  0.0462   0.234
+  M3  0.0363   0.155
+  M4  0.0203   0.176
+  M5  0.0193   0.171
+  M6  0.0119   0.170
+  M7  0.0125   0.165
   M8  0.0084   0.150
   M9  0.0089   0.150
 }

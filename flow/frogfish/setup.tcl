@@ -14,11 +14,11 @@ set corner_tag(fast) FF
 # ---------------------------------------------------------------- floorplan
 set target_utilization 0.53
 set aspect_ratio       1.6
-# Width and height in um once the outline is frozen, empty to size it from the netlist
-set frozen_core_size   {}
-# BTB column (two 42 um ways 0.96 um apart) over the queue row (28 um), the
-# 14 um band below it and 0.5 um between the two
-set min_core_height    127.5
+# Core width and height in um, frozen at run place_2. They come from the
+# RAS_DEPTH 24 netlist of 3,322.4 um2 of cells and 7,490.6 um2 of macros
+# (LEF footprints) over 0.53, at 1.6:1 on the row and site grid. Empty
+# sizes the core from the netlist again.
+set frozen_core_size   {179.928 113.400}
 set site_name          asap7sc7p5t
 set core_margin        1.08
 set macro_halo         2.0
@@ -42,9 +42,12 @@ set bump_pad         16.0
 set bump_first(VDD)  {12.5 12.5}
 set bump_first(VSS)  {37.5 37.5}
 
+# M5 runs at half the M6 pitch, so that three straps of each rail cross
+# every 8.36 um queue macro. With one, the macro's own drop put VDD over
+# the 3% limit.
 # layer   width   pitch   spacing  offset
 set grid_straps {
-  M5      0.120   5.400   0.072    0.300
+  M5      0.120   2.700   0.072    0.300
   M6      0.288   5.400   0.096    0.513
   M7      0.544  10.800   0.320    1.000
   M8      1.600  10.000   3.400    2.000
@@ -57,15 +60,30 @@ set m9_straps_per_bump_pitch 7
 set grid_cut_pitch           {M6 0.078 M8 0.114}
 
 # ---------------------------------------------------------------- stage margins
-# Slack in ps that each stage's repair aims for. Port budgets count from a
-# register near the mean clock arrival. Sign-off picks it with one corner
-# loaded, and the flow, with both, took one 13 ps later at FF, so that hold on
-# port paths read 12.5 ps better here. Hold therefore keeps 16 ps.
+# Setup slack in ps that each stage's repair aims for. Each stage loses
+# part of it to the next one's wires and buffers: placement to the clock
+# tree's skew and insertion, the tree to global routes, global routes to
+# extraction. The margins stay fixed so that 3_place, 4_cts and 5_grt.slack
+# can be compared with sign-off endpoint by endpoint.
 set setup_margin(place) 50
 set setup_margin(cts)   30
 set setup_margin(grt)   15
+
+# Port budgets count from a register near the mean clock arrival. Sign-off
+# picks it with one corner loaded, and the flow, with both, took one 13 ps
+# later at FF, so that hold on port paths read 12.5 ps better here. Hold
+# therefore keeps 16 ps.
 set hold_margin(cts)    16
 set hold_margin(grt)    16
 set place_density       0.62
+
+# ---------------------------------------------------------------- scan
+# Every chain port is used. Chains stay within one clock domain and end on
+# a flop with a synchronous reset, so that scan_out is known after reset.
 set scan_chain_limit    512
 set scan_chain_ports    20
+# Reset nets as the registers see them, asserted low
+set scan_reset_pins     {u_core_reset.u_reset_select/Y u_axi_reset.u_reset_select/Y}
+# Inputs with no request pending, under which reset state must hold
+set scan_idle_inputs    {redirect_valid 0 update_valid 0 axi_awvalid 0 axi_wvalid 0 axi_arvalid 0
+                         fetch_ready 1 axi_bready 1 axi_rready 1 core_rst_n 1 axi_rst_n 1 scan_en 0}

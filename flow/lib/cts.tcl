@@ -45,4 +45,5 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------- reports
 report_stage 4_cts
 report_clock_skew >> $run_dir/4_cts.skew
+write_slack_file 4_cts
 save_stage 4_cts

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
-open_stage $run_dir/5_route.odb 1
+open_stage $run_dir/5_eco.odb 1
 
 # ---------------------------------------------------------------- checks
 # The router's own count of violations stands in 5_route.drc, and sign-off

@@ -43,15 +43,6 @@ if {[llength $frozen_core_size] == 2} {
   set outline_source netlist
 }
 
-# A netlist too small for the macro stack gets the stack's height at the set
-# aspect ratio, and a utilization under the target, which the floorplan
-# check reports.
-if {$core_h < $min_core_height} {
-  puts "outline: netlist gives a core [format %.1f $core_h] um tall, under the macro stack's $min_core_height um"
-  set core_h $min_core_height
-  set core_w [expr {$core_h * $aspect_ratio}]
-  set outline_source macro_stack
-}
 # Rows are 0.27 um and M4 tracks 0.048 um, so the core's north edge is kept
 # on a 2.16 um (eight row) step from the die origin. Macros flush north then
 # keep their pins on track.
@@ -59,11 +50,9 @@ set margin_rows [expr {int(round($core_margin / $row_h))}]
 set rows [expr {int(round($core_h / $row_h))}]
 set rows [expr {$rows - ($rows + $margin_rows) % 8}]
 if {abs(($rows + 8) * $row_h - $core_h) < abs($rows * $row_h - $core_h)} { incr rows 8 }
-while {$rows * $row_h < $min_core_height - 1e-6} { incr rows 8 }
 set core_h [expr {$rows * $row_h}]
-switch $outline_source {
-  netlist     { set core_w [expr {$core_target / $core_h}] }
-  macro_stack { set core_w [expr {$core_h * $aspect_ratio}] }
+if {$outline_source eq "netlist"} {
+  set core_w [expr {$core_target / $core_h}]
 }
 set sites  [expr {int(round($core_w / $site_w))}]
 set core_w [expr {$sites * $site_w}]

@@ -11,7 +11,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # ---------------------------------------------------------------- scan chains
 # Chains are cut by clock domain, so no lockup latch is needed.
-set chains [stitch_scan_chains {core_clk axi_clk} $scan_chain_limit $scan_chain_ports scan_in scan_out]
+set chains [stitch_scan_chains {core_clk axi_clk} $scan_chain_limit $scan_chain_ports $scan_reset_pins \
+  $scan_idle_inputs scan_in scan_out]
 set chain_report [open $run_dir/3_place.scan w]
 puts $chain_report [format "%-6s %-9s %s" chain clock flops]
 foreach entry $chains { puts $chain_report [format "%-6s %-9s %s" {*}$entry] }
@@ -41,28 +42,12 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- reports
+# report_stage stops on an illegal macro or a loose supply pin, and
+# write_slack_file on an endpoint without a setup check.
 report_stage 3_place
 check_setup -verbose > $run_dir/3_place.check_setup
-
-# One endpoint a line with its worst setup slack, for comparison with sign-off.
-set slack_file [open $run_dir/3_place.slack w]
-set unconstrained 0
-set endpoints [concat [all_registers -data_pins] [lmap port [all_outputs] {sta::get_port_pin $port}]]
-foreach pin $endpoints {
-  set slack [get_property $pin slack_max]
-  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
-    set slack CONSTANT
-  } elseif {$slack eq "" || abs($slack) > 1e20} {
-    set slack INF
-    incr unconstrained
-  } else {
-    set slack [format %.1f $slack]
-  }
-  puts $slack_file "[get_full_name $pin] $slack"
-}
-close $slack_file
-puts "place: $unconstrained endpoints without a setup check"
-
+write_slack_file 3_place
+write_verilog $run_dir/3_place.v
 save_stage 3_place
 
 # ---------------------------------------------------------------- congestion

@@ -20,6 +20,7 @@ check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage 5_2_grt
+write_slack_file 5_grt
 
 # ---------------------------------------------------------------- fill
 # Decap and filler cells go in before the detailed route, which then keeps

@@ -67,10 +67,12 @@ proc order_chains {flops chain_count} {
   set strip [expr {round(2.16 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
   set placed [lmap inst $flops {list $inst {*}[inst_xy $inst]}]
   set placed [lsort -integer -decreasing -index 2 $placed]
-  set per_chain [expr {int(ceil([llength $placed] / double($chain_count)))}]
+  set total [llength $placed]
   set chains {}
-  for {set start 0} {$start < [llength $placed]} {incr start $per_chain} {
-    set band [lrange $placed $start [expr {$start + $per_chain - 1}]]
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set start [expr {$index * $total / $chain_count}]
+    set end   [expr {($index + 1) * $total / $chain_count - 1}]
+    set band [lrange $placed $start $end]
     set keyed {}
     foreach entry $band {
       lassign $entry inst x y
@@ -119,27 +121,169 @@ proc connect_chain {chain index in_prefix out_prefix} {
   }
 }
 
-proc stitch_scan_chains {clock_names chain_limit chains_available in_prefix out_prefix} {
-  set next_chain 0
-  set report {}
-  set stitched {}
+# ---------------------------------------------------------------- reset flops
+# A scan flop has a synchronous reset when its D is constant while the
+# reset nets are held asserted (test_mode is 0 in the constraints).
+proc reset_flops {reset_pins active_value} {
+  set pins [get_pins $reset_pins]
+  if {[llength $pins] != [llength $reset_pins]} { error "scan: reset pins $reset_pins not all found" }
+  set_case_analysis $active_value $pins
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} { continue }
+    set value [sta::pin_sim_logic_value [sta::db_to_sta_pin [$inst findITerm D]]]
+    if {$value in {0 1}} { dict set found [$inst getName] $value }
+  }
+  unset_case_analysis $pins
+  puts "scan: [dict size $found] scan flops with a synchronous reset"
+  return $found
+}
+
+# Moves each chain's last held reset flop to its end, so that scan_out is
+# known after reset in functional mode. A chain with none of its own takes
+# the nearest one of the closest chain that has one, never another chain's
+# end.
+proc end_on_reset {chains resettable} {
+  set count [llength $chains]
+  for {set index 0} {$index < $count} {incr index} {
+    set chain [lindex $chains $index]
+    set own [positions_of $chain $resettable]
+    if {[llength $own]} {
+      set at [lindex $own end]
+    } else {
+      set donor_index -1
+      for {set distance 1} {$distance < $count && $donor_index < 0} {incr distance} {
+        foreach candidate [list [expr {$index + $distance}] [expr {$index - $distance}]] {
+          if {$candidate < 0 || $candidate >= $count} { continue }
+          set donor [lindex $chains $candidate]
+          set positions [positions_of $donor $resettable]
+          if {$candidate < $index} { set positions [lsearch -all -inline -not -exact $positions [expr {[llength $donor] - 1}]] }
+          if {[llength $positions]} {
+            set donor_index $candidate
+            set taken [expr {$candidate > $index ? [lindex $positions 0] : [lindex $positions end]}]
+            break
+          }
+        }
+      }
+      if {$donor_index < 0} { error "scan: no held reset flop for chain $index" }
+      lappend chain [lindex $donor $taken]
+      lset chains $donor_index [lreplace $donor $taken $taken]
+      set at [expr {[llength $chain] - 1}]
+    }
+    lset chains $index [concat [lreplace $chain $at $at] [list [lindex $chain $at]]]
+  }
+  return $chains
+}
+
+proc positions_of {chain resettable} {
+  set found {}
+  set position 0
+  foreach inst $chain {
+    if {[dict exists $resettable [$inst getName]]} { lappend found $position }
+    incr position
+  }
+  return $found
+}
+
+# Reset flops that keep their reset value once reset is released while
+# the inputs stay idle. Starting from every reset flop at its reset value,
+# a flop whose D then differs from that value, or is unknown, is dropped,
+# until none changes. The flops left hold a known value in functional
+# mode for as long as the inputs are idle.
+proc held_reset_flops {resettable reset_pins idle_inputs} {
+  set block [ord::get_db_block]
+  set ports [get_ports [dict keys $idle_inputs]]
+  dict for {port value} $idle_inputs { set_case_analysis $value [get_ports $port] }
+  set reset_nets [get_pins $reset_pins]
+  set_case_analysis 1 $reset_nets
+  set held [dict create]
+  dict for {name value} $resettable {
+    set inst [$block findInst $name]
+    set output [sta::db_to_sta_pin [$inst findITerm QN]]
+    dict set held $name [list $value $output [sta::db_to_sta_pin [$inst findITerm D]]]
+    set_case_analysis [expr {!$value}] $output
+  }
+  while 1 {
+    set dropped {}
+    dict for {name entry} $held {
+      lassign $entry value output input
+      if {[sta::pin_sim_logic_value $input] ne $value} { lappend dropped $name }
+    }
+    if {[llength $dropped] == 0} { break }
+    foreach name $dropped {
+      unset_case_analysis [lindex [dict get $held $name] 1]
+      dict unset held $name
+    }
+  }
+  dict for {name entry} $held { unset_case_analysis [lindex $entry 1] }
+  unset_case_analysis $reset_nets
+  unset_case_analysis $ports
+  puts "scan: [dict size $held] reset flops hold their value with the inputs idle"
+  return [dict map {name entry} $held {lindex $entry 0}]
+}
+
+# ---------------------------------------------------------------- chain count
+# Each clock gets the chains that its flops need at the limit. The ports
+# left over go one at a time to the clock with the longest chains, so that
+# every port is used.
+proc chains_by_clock {flop_counts chain_limit chains_available} {
+  set chains [dict create]
+  set total 0
+  dict for {clock count} $flop_counts {
+    dict set chains $clock [expr {int(ceil($count / double($chain_limit)))}]
+    incr total [dict get $chains $clock]
+  }
+  if {$total > $chains_available} {
+    error "scan: $total chains needed, $chains_available ports"
+  }
+  for {} {$total < $chains_available} {incr total} {
+    set longest ""
+    set longest_length -1
+    dict for {clock count} $flop_counts {
+      set length [expr {$count / double([dict get $chains $clock])}]
+      if {$length > $longest_length} {
+        set longest $clock
+        set longest_length $length
+      }
+    }
+    dict incr chains $longest
+  }
+  return $chains
+}
+
+# ---------------------------------------------------------------- stitch
+proc stitch_scan_chains {clock_names chain_limit chains_available reset_pins idle_inputs in_prefix out_prefix} {
+  set resettable [held_reset_flops [reset_flops $reset_pins 0] $reset_pins $idle_inputs]
+  set flops_by_clock [dict create]
   foreach clock $clock_names {
     set flops {}
     foreach cell [all_registers -clock [get_clocks $clock] -cells] {
       set inst [sta::sta_to_db_inst $cell]
       if {[regexp {^SDFH} [[$inst getMaster] getName]]} { lappend flops $inst }
     }
-    if {[llength $flops] == 0} { continue }
-    set chain_count [expr {int(ceil([llength $flops] / double($chain_limit)))}]
-    foreach chain [order_chains $flops $chain_count] {
-      if {$next_chain >= $chains_available} {
-        error "scan: more than $chains_available chains needed"
+    if {[llength $flops]} { dict set flops_by_clock $clock $flops }
+  }
+  set chain_counts [chains_by_clock [dict map {clock flops} $flops_by_clock {llength $flops}] \
+    $chain_limit $chains_available]
+
+  set next_chain 0
+  set report {}
+  set stitched {}
+  dict for {clock flops} $flops_by_clock {
+    set chains [end_on_reset [order_chains $flops [dict get $chain_counts $clock]] $resettable]
+    foreach chain $chains {
+      if {[llength $chain] > $chain_limit} {
+        error "scan: chain $next_chain holds [llength $chain] flops, over $chain_limit"
       }
       connect_chain $chain $next_chain $in_prefix $out_prefix
       lappend report [list $next_chain $clock [llength $chain]]
+      puts "scan: chain $next_chain ends on [[lindex $chain end] getName]"
       lappend stitched {*}$chain
       incr next_chain
     }
+  }
+  if {$next_chain != $chains_available} {
+    error "scan: $next_chain chains stitched, $chains_available ports"
   }
 
   # Every scan flop must sit on exactly one chain.

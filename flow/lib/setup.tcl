@@ -38,8 +38,16 @@ proc read_timing {} {
 # the shift paths into SI and the scan enable tree are timed and repaired
 # too. Sign-off holds it again in each mode. test_mode stays at 0, because
 # its reset bypass is no functional path.
+#
+# A constraint whose object list matches nothing stops the stage, since
+# it would leave its paths silently unconstrained.
 proc read_constraints {} {
-  read_sdc $::env(LAYOUT_SDC)
+  tee -variable ::sdc_messages [list read_sdc $::env(LAYOUT_SDC)]
+  set misses [lsearch -all -inline -regexp [split $::sdc_messages \n] {not found|does nothing}]
+  puts "constraints: [llength $misses] constraints match nothing"
+  if {[llength $misses]} {
+    error "constraints: [join $misses {; }]"
+  }
   unset_case_analysis [get_ports scan_en]
 }
 
@@ -104,10 +112,70 @@ proc check_supplies {} {
   if {$loose > 0} { error "supplies: unconnected supply pins" }
 }
 
+# Every macro is fixed, inside the core, on the manufacturing grid, in R0
+# or MY, and clear of every other macro.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros {}
+  set illegal {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isFixed]} { lappend illegal "$name not fixed" }
+    if {[$inst getOrient] ni {R0 MY}} { lappend illegal "$name in [$inst getOrient]" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend illegal "$name outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$grid > 0 && ($x % $grid || $y % $grid)} { lappend illegal "$name off the manufacturing grid" }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend illegal "$name overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+  puts "macros: [llength $macros] macros, [llength $illegal] illegal"
+  if {[llength $illegal]} { error "macros: [join $illegal {; }]" }
+}
+
+# One endpoint a line with its worst setup slack, for comparison with
+# sign-off. An endpoint without a setup check stops the stage.
+proc write_slack_file {name} {
+  global run_dir
+  set slack_file [open $run_dir/$name.slack w]
+  set unconstrained {}
+  set endpoints [concat [all_registers -data_pins] [lmap port [all_outputs] {sta::get_port_pin $port}]]
+  foreach pin $endpoints {
+    set slack [get_property $pin slack_max]
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      set slack CONSTANT
+    } elseif {$slack eq "" || abs($slack) > 1e20} {
+      set slack INF
+      lappend unconstrained [get_full_name $pin]
+    } else {
+      set slack [format %.1f $slack]
+    }
+    puts $slack_file "[get_full_name $pin] $slack"
+  }
+  close $slack_file
+  puts "endpoints: [llength $unconstrained] of [llength $endpoints] without a setup check"
+  if {[llength $unconstrained]} {
+    error "endpoints: no setup check at [join [lrange $unconstrained 0 9] {, }]"
+  }
+}
+
 proc report_stage {name} {
   global run_dir
   report_slvt
   check_supplies
+  check_macros
   set report $run_dir/$name.rpt
   report_tns > $report
   report_wns >> $report
