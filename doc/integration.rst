@@ -51,7 +51,11 @@ The block's grid ends in an M9 mesh. Static IR drop is computed with feed
 points on the M9 straps under the chip's supply bumps, and the following bump
 map is assumed until the chip's own map is available: each rail's bumps stand
 on a 50 um grid with 16 um pads, and the two rails are offset by half a pitch
-in both directions. The block's limit of 3% per rail covers the drop from the
+in both directions. In the block's die coordinates the VDD pads are centred
+at (12.5 + 50i, 12.5 + 50j) um and the VSS pads at (37.5 + 50i, 37.5 + 50j)
+um. The M9 straps of each rail repeat seven times a bump pitch, so that three
+straps lie under each of its pads, and the feed points are taken on those
+straps. The block's limit of 3% per rail covers the drop from the
 bump pads to the cells. Drop in the bumps, package and board is outside it,
 and the chip's budget must leave room for both, since the drops add. A chip
 whose bump map differs must repeat the analysis.

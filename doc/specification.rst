@@ -107,7 +107,9 @@ The arbiter serves, in this order, a training update's write slot (three
 cycles after its read slot), threads restored by a redirect in handshake
 order, a training update's read slot, and the round-robin choice among
 eligible threads. A thread is eligible when it is enabled, active, has no
-prediction in flight and its queue has room.
+prediction in flight and its queue has room. A restored thread that is disabled
+leaves the restored order and is served round-robin once it is enabled
+again.
 
 A redirect is applied in r1, and the restored thread takes P0 in r2 with its
 history and stack pointer taken straight from the queue macro's read data. Its
@@ -151,14 +153,50 @@ of 128 bits is split over the thread's two queue macros (bits 63:0 and
 127:64), and the 22 bits left for the history snapshot cap the global history
 at 22 bits.
 
+Size
+====
+
+The return-stack depth ``RAS_DEPTH`` is the sizing parameter, allowed from 8
+to 24. Each entry of depth adds 184 registers (46 bits in each of four
+threads) and about 270 to 410 instances. The synthesized counts at each depth
+tried are given in the table (``make synth-sweep``, recorded in
+``runs/synthesis.rst``).
+
+========= =========== ============= ==========
+RAS_DEPTH Instances   Cell area     Registers
+                      (um2)
+========= =========== ============= ==========
+8         13,341      2,161.1       4,169
+12        14,403      2,433.4       4,905
+16        15,513      2,701.1       5,641
+20        16,721      2,972.2       6,377
+24        18,371      3,315.5       7,113
+========= =========== ============= ==========
+
+The depth is set to 24, whose count comes nearest the estimate of 48,000
+instances. The estimate is not reached at any depth in the range, because the
+logic needs about 2.6 times fewer cells than it assumed. No logic is added to
+close the gap. Hold buffers, scan flops, taps and clock buffers raise the
+count after layout.
+
 Floorplan
 =========
 
 The core is sized for 53% starting utilization, counting LEF footprints of the
-standard cells and the macros (7,491 um2 of macro area), as a 1.6:1 rectangle
-with its long edge south. At the plan's estimate of 6,000 um2 of cells the core
-is about 25,450 um2, or 202 x 126 um. The outline is fixed from the first
-synthesized area at RTL freeze.
+synthesized standard cells and the macros, as a 1.6:1 rectangle with its long
+edge south. The outline was fixed at RTL freeze from the netlist at
+``RAS_DEPTH`` = 24 (3,322.4 um2 of cells and 7,490.6 um2 of macros) and
+rounded to the row grid, as the table gives.
+
+=================== ==================
+Figure              Value
+=================== ==================
+Core                179.928 x 113.400 um
+Core area           20,403.8 um2
+Die                 182.088 x 115.560 um
+Die area            21,042.1 um2
+Aspect ratio        1.587
+=================== ==================
 
 The macros' pins lie on their long west edge, so every macro is placed
 unrotated (R0) or mirrored about its vertical axis (MY), with its pins facing
@@ -170,9 +208,12 @@ the logic that uses them.
   flush north, pins facing the centre, with a routing channel between each
   counter macro and its BTB column. The P1 and P2 logic sits between the two
   groups.
-* The eight queue macros stand in one row between the counter columns, about
-  14 to 42 um above the south edge, by thread from west to east, with a
-  channel at each pin edge.
+* The eight queue macros stand in one row 14.04 to 42.04 um above the south
+  edge, by thread from west to east. The BTB columns reach down to 28.44 um
+  above the south edge in this core, so the row stands between the two BTB
+  columns (86.88 um of row in 97.05 um of space). The two macros of a thread
+  face each other across a shared 5 um channel, and neighbouring pairs stand
+  back to back.
 * The read-ahead buffers, the fetch output registers and the redirect and
   update port registers sit in the band under the queue row. The per-thread
   state and return stacks sit in the middle band.
@@ -181,7 +222,9 @@ the logic that uses them.
 
 Macros sit flush with the core edge or at least 14 um from it, so that no
 short row loses its taps. Channels between macros get soft placement
-blockages.
+blockages, and every macro has a 2 um halo. The channel between a counter
+macro and its BTB column is 8 um. Channels this narrow serve because the
+macros block only M1 to M4, so M5 to M7 pass over them.
 
 The south edge carries the fetch, redirect and update buses (285 pins) in
 that order, each least significant bit first from west to east, facing the
@@ -191,8 +234,10 @@ and the test pins.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, straps on the lower layers as the flow needs,
-and a mesh on M8 and M9, which carry power only. Signals route on M1 to M7.
+The grid has M1 and M2 rails, straps on M5 (2.7 um pitch), M6 (5.4 um) and
+M7 (10.8 um), and a mesh on M8 and M9, which carry power only. M5 runs at half
+the M6 pitch so that three straps of each rail cross every 8.36 um queue
+macro; with one, VDD dropped 3.05%. Signals route on M1 to M7.
 The grid crosses every macro so that its supply pins reach it.
 
 Static IR drop is judged against feed points on the M9 straps under the
@@ -239,12 +284,31 @@ block's routed nets, for each signal layer. Placement, clock-tree synthesis
 and global route each carry a fixed setup margin, and no endpoint that meets
 its stage margin may fail sign-off setup by more than 10 ps.
 
+The margins are given in the table. Each covers what the later stages take
+from a path that the stage sees as met: at placement, the clock tree's skew
+(about 30 ps) and the later wire and buffer growth; after the tree, the step
+from estimated to global-routed wires; after global route, the step to
+extraction and the hold buffers added on shared paths. Hold keeps 16 ps in
+the flow, because the flow, with two corners loaded, measured port paths from
+a register 13 ps later than sign-off does with one.
+
+=================== ============= ===========
+Stage               Setup margin  Hold margin
+=================== ============= ===========
+Placement           50 ps         none
+Clock tree          30 ps         16 ps
+Global route        15 ps         16 ps
+=================== ============= ===========
+
 Test
 ====
 
 Every register except the reset synchronizers is a scan flop. Chains are
 separated by clock domain, so no lockup latch is needed, and hold at most 512
-flops each. The block has 20 scan inputs and outputs. Clock gates are the
+flops each. The block has 20 scan inputs and outputs: 19 chains of 368 to
+373 flops on ``core_clk`` and one of 51 on ``axi_clk``. Every chain ends on a
+flop that keeps its reset value, so that ``scan_out`` is known after reset in
+functional mode. Clock gates are the
 kit's ICG cells behind the ``clock_gate`` wrapper, with their test enable
 driven by ``scan_en``. The scan ports stand in the RTL with their outputs tied
 low until the flow stitches the chains.

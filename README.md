@@ -9,32 +9,44 @@ on ASAP7 with 14 SRAM macros, closing at 900 MHz at the slow corner.
 
 ![Placed layout](doc/frogfish_place.png)
 
-The block is **not signed off**. The open items stand in `signoff/pending`,
-each with its figure and reason.
+The whole sign-off (`signoff run signoff/frogfish.toml`) gives **SIGNOFF
+PASS** on the layout of run `place_2`, built from the frozen RTL
+(`runs/rtl_freeze.rst`). The block is **not yet signed off**, because one of
+the project's own checks still misses: the per-layer wire capacitance used
+before routing lies up to 19% from extraction on M2 and M3, against 8%. The
+open item stands in `signoff/pending` with its figure and reason.
 
 ## Targets and results
 
 The table gives the specification's targets against the measured results.
-Each figure names the run that gave it (the runs are listed in
-`runs/runs.rst`).
+Each figure names the run that gave it. The runs are listed in
+`runs/runs.rst`, and `place_2` is the last layout, signed off by the command
+and recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, `core_clk` at SS 0.63 V 100 C | 1111 ps | setup +80.3 ps, hold +14.6 ps (flow, extracted) | place_1 |
-| Setup and hold uncertainty | 33 ps, 8 ps | in the SDC of both modes | constraints |
-| Fetch port budget | 445 ps | sdc check passed | place_1 early sign-off |
-| Redirect input budget | 610 ps | sdc check passed | place_1 early sign-off |
-| Update input budget | 555 ps | sdc check passed | place_1 early sign-off |
-| AXI4-Lite budget | 890 ps | sdc check passed | place_1 early sign-off |
-| Starting utilization | 53% | 40.9% (missed, see pending) | place_1 |
-| SLVT share | at most 28% | 5.0% | place_1 |
-| Static IR drop | at most 3% per rail | not yet run | none |
-| Pre-route wire capacitance | within 8% per layer | -13.2% to +26.9% (missed) | place_1 |
-| Stage margin to sign-off | at most 10 ps | placement clean, later stages unchecked | place_1 |
+| Clock, `core_clk` at SS 0.63 V 100 C | 1111 ps | setup +97.9 ps (func, SS), hold +2.7 ps (FF) | place_2 sign-off |
+| Scan shift, both clocks | 10 ns | setup +5.6 ns, hold +2.7 ps | place_2 sign-off |
+| Setup and hold uncertainty | 33 ps, 8 ps | sdc check passed in both modes | place_2 sign-off |
+| Fetch port budget | 445 ps | sdc and slack checks passed | place_2 sign-off |
+| Redirect input budget | 610 ps | sdc and slack checks passed | place_2 sign-off |
+| Update input budget | 555 ps | sdc and slack checks passed | place_2 sign-off |
+| AXI4-Lite budget | 890 ps | sdc and slack checks passed | place_2 sign-off |
+| Starting utilization | 53% | 53.0% on the freeze netlist, 52.96% on the final one | place_2, start_utilization |
+| SLVT share | at most 28% | 3.73% of 27,187 logic cells and macros | place_2, slvt_share |
+| Static IR drop | at most 3% per rail | 2.19% (VSS), 2.17% (VDD) | place_2 sign-off |
+| Pre-route wire capacitance | within 8% per layer | M2 +19.0%, M3 +19.1%, M5 +9.6%, others within 3.2% (missed) | place_2, wire_cap_correlation |
+| Stage margin to sign-off | no miss over 10 ps | 0 misses at placement, clock tree and global route (15,599 endpoints) | place_2, stage_margin |
 | Throughput, four threads | at least 98% | 99.99% | bench, test=workload |
 | Prediction loop | 4 cycles per thread | asserted in every bench run | bench |
 | Redirect to first new entry | 7 cycles | asserted at the port in every bench run, model-checked | bench, make model |
-| Instances | about 48,000 | 18,475 synthesized, 31,612 after routing before fill | place_1 |
+| Instances | about 48,000 | 18,294 synthesized, 27,173 placed without fill, 72,256 with fill | place_2 sign-off |
+| Power, workload at TT | none given | 81.2 mW | place_2 sign-off |
+
+The instance estimate is not reached: the return-stack depth, which is the
+sizing parameter, is at the top of its range (24), and no logic is added to
+close the gap (`runs/synthesis.rst`). Figures that rest on the SRAM macros'
+typical-only timing view are estimates.
 
 ## Building and testing
 
