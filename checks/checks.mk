@@ -83,7 +83,8 @@ check-slvt_share-bad:
 
 check-wire_cap_correlation-bad:
 	$(call expect_failure,wire_cap_correlation,$(CHECKS_PYTHON) checks/wire_cap_correlation.py \
-	  --def $(CHECKS_CASES)/wire_cap_correlation/bad.def --spef $(CHECKS_CASES)/wire_cap_correlation/bad.spef)
+	  --def $(CHECKS_CASES)/wire_cap_correlation/bad.def --spef $(CHECKS_CASES)/wire_cap_correlation/bad.spef \
+	  --layer-rc $(CHECKS_CASES)/wire_cap_correlation/layer_rc.tcl)
 
 check-stage_margin-bad:
 	$(call expect_failure,stage_margin,$(CHECKS_PYTHON) checks/stage_margin.py \
