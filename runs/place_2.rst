@@ -31,7 +31,7 @@ table (iteration 2). Sign-off found the static drop on VDD over its limit at
 the queue macros, so the M5 straps were doubled (iteration 3, section 9).
 The capacitance fit moved with the new grid, and the RTL took two fixes
 while iteration 3 was being signed off, so the table was fitted a second
-time and the flow rerun from synthesis on the RTL at commit ``1b4bfc1``
+time and the flow rerun from synthesis on the RTL at commit ``ddbabc9``
 (iteration 4). Unless a figure names another iteration, it comes from
 iteration 4, made with::
 

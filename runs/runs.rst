@@ -34,7 +34,7 @@ for the chain ends. Its routed nets gave the first capacitance fit.
 Iteration 2 used that fit, and its sign-off read 71.1 ps of setup slack and
 13.5 ps of hold slack but 3.05% of drop on VDD. Iteration 3 has M5 straps
 at half the pitch, and its nets gave the second fit. The last ``place_2``
-row (iteration 4) uses the second fit and the RTL at commit ``1b4bfc1``.
+row (iteration 4) uses the second fit and the RTL at commit ``ddbabc9``.
 Its sign-off ended SIGNOFF PASS with 97.9 ps of setup slack, 2.7 ps of
 hold slack and 2.17% of drop on VDD.
 Records of the runs are ``runs/place_1.rst`` and ``runs/place_2.rst``.

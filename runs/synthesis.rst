@@ -14,7 +14,7 @@ back for repair after placement. Registers keep their RTL names and
 polarity, so that the netlist pairs register by register with the RTL. The
 synthesis tool and its settings are described in ``tools/README.rst``.
 
-Every figure below comes from the RTL at commit ``328a96e``, built with the
+Every figure below comes from the RTL at commit ``f3d16ef``, built with the
 commands named in each section. Cell counts and areas are taken from the
 netlist and the kit's LEF footprints by ``flow/tech/count_cells.tcl``, and
 instance counts include the 14 macros.
