@@ -346,6 +346,61 @@ clean) and xprop_reset (no unknown sample), and failed wire_cap_correlation
 (section 8). The hold slack at sign-off, 2.7 ps, is far below the flow's
 12.9 ps. It passes, but the gap between the two was not examined.
 
+Report excerpt
+--------------
+
+The lines below are taken from ``report.json`` of the final sign-off run
+(checks with their status and item counts, then main figures).
+
+.. code-block:: text
+
+   "verdict": "PASS"
+   lock         pass  2 of 2 items passed
+   design       pass  14 of 14 items passed
+   bench        pass  16 of 16 items passed
+   coverage     pass  3 of 3 items passed
+   mutants      pass  2 of 2 items passed
+   gatesim      pass  24 of 24 items passed
+   size         pass  2 of 2 items passed
+   equiv        pass  6 of 6 items passed
+   rtl          pass  6 of 6 items passed
+   structure    pass  7 of 7 items passed
+   crossings    pass  5 of 5 items passed
+   frozen       n/a   0 of 0 items passed
+   placement    pass  4 of 4 items passed
+   macros       pass  15 of 15 items passed
+   grid         pass  7 of 7 items passed
+   routing      pass  5 of 5 items passed
+   antenna      n/a   0 of 0 items passed
+   power        pass  4 of 4 items passed
+   ir           pass  2 of 2 items passed
+   drc          pass  3 of 3 items passed
+   lvs          pass  7 of 7 items passed
+   corners      pass  11 of 11 items passed
+   parasitics   pass  3 of 3 items passed
+   slack        pass  42 of 42 items passed
+   clocks       pass  16 of 16 items passed
+   electrical   pass  13 of 13 items passed
+   sdc          pass  21 of 21 items passed
+   constrained  pass  19 of 19 items passed
+   exceptions   pass  3 of 3 items passed
+   rebuilt      n/a   0 of 0 items passed
+   levels       n/a   0 of 0 items passed
+   goals        pass  1 of 1 items passed
+   faults       n/a   0 of 0 items passed
+   record       n/a   0 of 0 items passed
+   setup_slack_func_SS_ns     0.0979
+   hold_slack_func_FF_ns      0.0027
+   setup_slack_shift_SS_ns    5.6158
+   ir_drop_pct                2.1939
+   power_mw                   81.1966
+   clock_skew_ns              0.03
+   port_skew_ns               0.0144
+   clock_slew_ps              25.642
+   router_violations          0
+   die_area_um2               21042.0893
+   utilisation_pct            59.8328
+
 Not done or unchecked
 =====================
 
