@@ -424,7 +424,11 @@ Not done or unchecked
 - The sign-off was run as ``signoff run`` with ``-j 4`` followed by ``make
   checks``, the two commands of ``make signoff``, to keep within four
   threads.
-- The CI steps were timed one by one (placement flow about 2.5 minutes from
-  synthesis, ``eqcheck-place`` 25 s, the early sign-off 3.7 minutes at four
-  threads), not from a clean checkout in one run.
+- ``make signoff`` was then run once from a clean clone of the final
+  commit. It rebuilt the block from synthesis to GDS and gave SIGNOFF PASS
+  (29 checks passed, ``record`` within 2% of ``runs/signoff.csv``), and the
+  project's checks gave the same figures as above (5 passed, 1 failed), in 18
+  minutes in all.
+- The CI steps (``make ci``) were then run from a clean clone with an empty
+  home folder, as CI runs them. All eight passed in 6 minutes 43 seconds.
 - The hold-buffer count (5,593) was not reduced.

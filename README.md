@@ -11,7 +11,8 @@ on ASAP7 with 14 SRAM macros, closing at 900 MHz at the slow corner.
 
 The whole sign-off (`signoff run signoff/frogfish.toml`) gives **SIGNOFF
 PASS** on the layout of run `place_2`, built from the frozen RTL
-(`runs/rtl_freeze.rst`). The block is **not yet signed off**, because one of
+(`runs/rtl_freeze.rst`), and `make signoff` from a clean checkout rebuilt
+and passed it again. The block is **not yet signed off**, because one of
 the project's own checks still misses: the per-layer wire capacitance used
 before routing lies up to 19% from extraction on M2 and M3, against 8%. The
 open item stands in `signoff/pending` with its figure and reason.
