@@ -11,7 +11,7 @@ THREADS   ?= 4
 RTL_FILES := rtl/frogfish_pkg.sv $(filter-out rtl/frogfish_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS := $(sort $(wildcard model/macros/*.v))
 
-.PHONY: all model sim synth tech floorplan place cts route final signoff ci clean
+.PHONY: all model sim synth tech floorplan place cts route final views signoff ci clean
 all: place
 
 # ---------------------------------------------------------------- tool rules

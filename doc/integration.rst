@@ -70,3 +70,79 @@ The block has 20 scan chains, separated by clock domain, with ``scan_en``
 as shift enable and ``test_mode`` held high during test. In shift mode both
 clocks run at 10 ns. The chains' order is written by the flow and is part of
 the hand-off views.
+
+Hand-off views
+==============
+
+The block is handed over as the views in the table. ``make final`` builds
+all of them in ``build/frogfish/``, and ``make views`` builds the LEF and the
+Liberty alone from an existing ``6_final.odb``.
+
+=================== ============================================= ========== ==========================================
+File                Contents                                      Corner     Made by
+=================== ============================================= ========== ==========================================
+6_final.gds         Layout with the cells and SRAMs merged in     none       GDS merge of ``6_final.def``
+frogfish.lef        Outline, signal pins on M5, supply pins on    none       ``write_abstract_lef``, one run
+                    M8 and M9, every layer in use blocked
+frogfish_slow.lib   Timing model with clock tree paths            SS         ``write_timing_model``, one run
+frogfish_fast.lib   Timing model with clock tree paths            FF         ``write_timing_model``, one run
+6_final.v           Netlist                                       none       Final stage
+6_final.spef        Parasitics by the kit's extraction rules      nominal    Final stage
+6_final.sdc         Constraints as the layout read them           none       Final stage
+=================== ============================================= ========== ==========================================
+
+The supply pins hold the M9 straps that the grid writes as pins and the M8
+straps below them, so that the top can join the mesh on either layer. The
+bump map of the power section applies to the M9 straps.
+
+Each Liberty view is written in a run of its own, with only that corner's
+cell libraries loaded. With several corners in one session the model writer
+merges the outputs' arrivals over all of them, so that the fast view would
+carry the slow clock-to-output and hide hold misses at the top. The slow
+view uses the SS libraries (0.63 V, 100 C) that setup repair uses, and the
+fast view the FF libraries (0.77 V, 25 C) used for hold. The SRAMs have one
+typical view, which both corners read. The kit's extraction rules hold a
+single nominal model, so both views use the parasitics of ``6_final.spef``.
+Wire delay is therefore nominal at both corners.
+
+The views are written from ``constraints/frogfish_views.sdc``, which holds
+the functional clocks and uncertainties and no port delays, loads or
+drivers. A model writer that counts the clock port's driving cell into
+every arc makes the top read hold from the block about 25 ps better than
+flat timing does. The router's writer set the driver aside on this block:
+views written with the functional ``set_driving_cell`` were identical to
+these. ``scan_en`` is left free, as in every layout stage, so that the scan
+inputs and the scan enable have checks in the views, and ``test_mode`` is
+held at 0.
+
+The arcs include the block's clock tree, which each view also gives as
+clock tree paths. The top must time the views with propagated clocks. With
+ideal clocks OpenSTA takes the block's tree back out of every arc.
+
+The uncertainties, derates and port budgets are left out of the arcs, and
+the top applies its own. ``make views`` reads the written views back into
+OpenROAD with the LEF and fails unless every port bit of ``6_final.v`` has
+a pin in the LEF and in both Liberty views, both supplies have pins on M8
+and M9, both clocks have input checks and clocked outputs in each view, and
+the slow clock-to-output of ``fetch_valid`` exceeds the fast one.
+``make check-views-bad`` shows the check failing on the broken views in
+``tests/cases/views_bad/``.
+
+The figures below come from the ``6_final.odb`` of the last full build,
+written on 2026-12-20 at 02:52. The views were timed with ideal input
+slews, propagated clocks, a 5 fF load on ``fetch_valid`` and no
+uncertainty. The flat figures are the same ports timed on the routed
+database with the same constraints.
+
+======================================= ========= ========= ========= =========
+Figure (ps)                             Slow view Slow flat Fast view Fast flat
+======================================= ========= ========= ========= =========
+``fetch_valid`` clock to output, late   614.5     614.0     337.6     337.3
+``fetch_valid`` clock to output, early  449.8     450.2     236.0     236.1
+``redirect_valid`` setup to core_clk    -9.6      -9.6      -24.2     -24.2
+``redirect_valid`` hold to core_clk     78.1      78.1      61.3      61.3
+======================================= ========= ========= ========= =========
+
+The flat setup and hold are taken from the flat reports without the
+uncertainty. Building the three views and the check took 17 s on four
+threads.
