@@ -15,7 +15,7 @@ LAYOUT_ENV    := FLOW_BLOCK=flow/frogfish LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_NETLIS
 LAYOUT_COMMON := flow/lib/setup.tcl flow/frogfish/setup.tcl flow/frogfish/layer_rc.tcl \
                  $(LAYOUT_SDC) $(wildcard constraints/frogfish_ports.sdc) $(LAYOUT_TECH)
 
-.PHONY: floorplan place cts route eco final picture check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts route eco final picture check-floorplan check-floorplan-bad views check-views-bad
 
 floorplan: $(LAYOUT_RUN)/2_floorplan.odb
 place:     $(LAYOUT_RUN)/3_place.odb
@@ -86,6 +86,63 @@ $(LAYOUT_RUN)/6_final.odb: $(LAYOUT_RUN)/6_final.inputs
 # The GDS merge runs in KLayout's Python module
 $(LAYOUT_RUN)/6_final.gds: $(LAYOUT_RUN)/6_final.gds.inputs
 	$(LAYOUT_PYTHON) flow/lib/merge_gds.py $(LAYOUT_TECH) $(LAYOUT_RUN)/6_final.def $@
+
+# ---------------------------------------------------------------- hand-off views
+# The abstract LEF and one Liberty a corner, each written by its own run from
+# the final database, then read back by OpenROAD. The final stage gives the
+# views their parasitics and netlist too.
+VIEWS_SDC    := constraints/frogfish_views.sdc
+VIEWS        := $(LAYOUT_RUN)/$(TOP).lef $(LAYOUT_RUN)/$(TOP)_slow.lib $(LAYOUT_RUN)/$(TOP)_fast.lib
+VIEWS_COMMON := $(LAYOUT_RUN)/6_final.odb flow/lib/views.tcl flow/lib/setup.tcl flow/frogfish/setup.tcl $(LAYOUT_TECH)
+LEF_INPUTS   := $(VIEWS_COMMON)
+LIB_INPUTS   := $(VIEWS_COMMON) $(LAYOUT_RUN)/6_final.spef $(VIEWS_SDC)
+VIEWS_CHECK  := openroad -threads $(LAYOUT_THREADS) -no_splash -exit flow/lib/views.tcl
+
+views: $(LAYOUT_RUN)/$(TOP)_views.check
+final: views
+
+$(LAYOUT_RUN)/6_final.spef $(LAYOUT_RUN)/6_final.v: $(LAYOUT_RUN)/6_final.odb
+.SECONDARY: $(addsuffix .inputs,$(VIEWS))
+
+$(LAYOUT_RUN)/$(TOP).lef.inputs: $(LEF_INPUTS) FORCE
+	$(call content_stamp,$@,$(LEF_INPUTS),)
+$(LAYOUT_RUN)/$(TOP)_%.lib.inputs: $(LIB_INPUTS) FORCE
+	$(call content_stamp,$@,$(LIB_INPUTS),corner=$*)
+$(LAYOUT_RUN)/$(TOP)_views.check.inputs: $(VIEWS) $(LAYOUT_RUN)/6_final.v flow/lib/views.tcl FORCE
+	$(call content_stamp,$@,$(VIEWS) $(LAYOUT_RUN)/6_final.v flow/lib/views.tcl,)
+
+$(LAYOUT_RUN)/$(TOP).lef: $(LAYOUT_RUN)/$(TOP).lef.inputs
+	$(LAYOUT_ENV) LAYOUT_VIEW=lef $(LAYPNR) -log $(LAYOUT_RUN)/$(TOP)_lef.log flow/lib/views.tcl
+
+# Each corner in a session of its own, since the model writer merges the
+# outputs' arrivals over every corner loaded
+$(LAYOUT_RUN)/$(TOP)_%.lib: $(LAYOUT_RUN)/$(TOP)_%.lib.inputs
+	$(LAYOUT_ENV) LAYOUT_SDC=$(VIEWS_SDC) LAYOUT_VIEW=$* $(LAYPNR) -log $(LAYOUT_RUN)/$(TOP)_$*.log flow/lib/views.tcl
+
+# The report stands only for views that passed
+$(LAYOUT_RUN)/$(TOP)_views.check: $(LAYOUT_RUN)/$(TOP)_views.check.inputs
+	@status=0; $(LAYOUT_ENV) LAYOUT_NETLIST=$(LAYOUT_RUN)/6_final.v LAYOUT_VIEW=check \
+	  $(VIEWS_CHECK) > $@.new 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|view) ' $@.new; \
+	if [ $$status -ne 0 ]; then echo "views: check failed (exit $$status), see $@.new"; exit 1; fi; \
+	mv $@.new $@
+
+VIEWS_BAD       := tests/cases/views_bad
+# Rules that the bad case breaks, each of which must be reported as failed
+VIEWS_BAD_RULES := lef_pins lef_supply_VDD lef_supply_VSS lib_pins_slow clock_arcs_slow_axi_clk \
+                   clock_arcs_fast_axi_clk corner_order
+
+check-views-bad: $(LAYOUT_TECH)
+	@mkdir -p $(BUILD)/layout/views_bad
+	@status=0; FLOW_BLOCK=flow/frogfish LAYOUT_RUN=$(BUILD)/layout/views_bad LAYOUT_TECH=$(LAYOUT_TECH) \
+	  LAYOUT_NETLIST=$(VIEWS_BAD)/bad_ports.v LAYOUT_VIEWS=$(VIEWS_BAD) LAYOUT_VIEW=check \
+	  $(VIEWS_CHECK) > $(BUILD)/layout/check_views_bad.txt 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|view) ' $(BUILD)/layout/check_views_bad.txt; \
+	if [ $$status -ne 1 ]; then echo "check-views-bad: exit $$status, expected 1"; exit 1; fi; \
+	for rule in $(VIEWS_BAD_RULES); do \
+	  grep -q "^FAIL  $$rule " $(BUILD)/layout/check_views_bad.txt || { echo "check-views-bad: $$rule not failed"; exit 1; }; \
+	done; \
+	echo "check-views-bad: failed as expected on $(words $(VIEWS_BAD_RULES)) rules"
 
 # ---------------------------------------------------------------- floorplan check
 FLOORPLAN_CHECK := python3 flow/checks/check_floorplan.py --tech $(LAYOUT_TECH) \
