@@ -43,7 +43,7 @@ check-slvt_share:
 # Writes the committed correlation table as well
 check-wire_cap_correlation:
 	$(CHECKS_PYTHON) checks/wire_cap_correlation.py --def $(RUN)/6_final.def \
-	  --signoff-spef $(BUILD)/signoff/frogfish/parasitics/SS.spef --flow-spef $(RUN)/6_final.spef \
+	  --signoff-spef $(BUILD)/signoff/frogfish/parasitics/SS.spef \
 	  --doc doc/layer_correlation.rst
 
 check-stage_margin:
@@ -59,7 +59,7 @@ check-start_utilization:
 # check's own verdict is printed too and does not stop make.
 layer-rc-proposal:
 	-$(CHECKS_PYTHON) checks/wire_cap_correlation.py --def $(RUN)/6_final.def \
-	  --signoff-spef $(BUILD)/signoff/frogfish/parasitics/SS.spef --flow-spef $(RUN)/6_final.spef --write-table
+	  --signoff-spef $(BUILD)/signoff/frogfish/parasitics/SS.spef --write-table
 
 # ---------------------------------------------------------------- bad inputs
 # Each check must fail on its case, and its FAIL line must hold every

@@ -20,9 +20,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", default="build/frogfish/6_final.def")
     parser.add_argument("--spef", default="",
-                        help="default: sign-off's slow-corner extraction if present, else the flow's")
+                        help="default: sign-off's slow-corner extraction, which must be as new as the layout")
     parser.add_argument("--signoff-spef", default="build/signoff/frogfish/parasitics/SS.spef")
-    parser.add_argument("--flow-spef", default="build/frogfish/6_final.spef")
     parser.add_argument("--layer-rc", default="flow/frogfish/layer_rc.tcl")
     parser.add_argument("--setup", default="flow/frogfish/setup.tcl")
     parser.add_argument("--doc", default="", help="write the correlation table to this file")
@@ -39,10 +38,10 @@ def choose_spef(arguments):
     layout_time = os.path.getmtime(common.require(arguments.def_file))
     if os.path.isfile(arguments.signoff_spef) and os.path.getmtime(arguments.signoff_spef) >= layout_time:
         return arguments.signoff_spef, "sign-off's slow-corner extraction"
-    if os.path.isfile(arguments.flow_spef) and os.path.getmtime(arguments.flow_spef) >= layout_time:
-        return arguments.flow_spef, "the flow's extraction (no current sign-off extraction)"
-    raise common.CannotRun(f"no extraction as new as {arguments.def_file} "
-                           f"({arguments.signoff_spef}, {arguments.flow_spef})")
+    # The router's own extraction reads about 18% more capacitance than
+    # sign-off's on this block, so it is no stand-in for the reference.
+    raise common.CannotRun(f"no sign-off extraction as new as {arguments.def_file} "
+                           f"({arguments.signoff_spef})")
 
 
 def layer_table(path):

@@ -3,21 +3,21 @@
 # ============================================================================
 # Units are kohm/um and fF/um. The signal-layer capacitance (M2 to M7) is
 # the least-squares fit of this block's routed nets to sign-off's SS
-# extraction, from iteration 3 of run place_2 (make layer-rc-proposal on
-# its 6_final.def and parasitics/SS.spef, runs/place_2.rst), the first
-# layout with M5 straps at 2.7 um. The fit explained 97.6% of the spread of
-# net capacitance. Resistance and the other layers keep the kit's published
-# correlation, rounded.
+# extraction on the final layout of run place_2 (iteration 4, make
+# layer-rc-proposal, runs/place_2.rst). Its fit lies within 5% of the fit to
+# iteration 2 on every layer but M4, while the fit to iteration 3 stood up to
+# 18% apart from both, so the table follows the two that agree. Resistance
+# and the other layers keep the kit's published correlation, rounded.
 
 # ---------------------------------------------------------------- routing layers
 set layer_rc_table {
   M1  0.0704   0.150
-  M2  0.0462   0.234
-  M3  0.0363   0.155
-  M4  0.0203   0.176
-  M5  0.0193   0.171
-  M6  0.0119   0.170
-  M7  0.0125   0.165
+  M2  0.0462   0.197
+  M3  0.0363   0.130
+  M4  0.0203   0.171
+  M5  0.0193   0.156
+  M6  0.0119   0.165
+  M7  0.0125   0.163
   M8  0.0084   0.150
   M9  0.0089   0.150
 }
