@@ -75,8 +75,9 @@ Hand-off views
 ==============
 
 The block is handed over as the views in the table. ``make final`` builds
-all of them in ``build/frogfish/``, and ``make views`` builds the LEF and the
-Liberty alone from an existing ``6_final.odb``.
+all of them in ``build/frogfish/``, and ``make views`` builds the
+parasitics, the LEF and the Liberty alone from an existing ``6_final.odb``
+and ``6_final.def``.
 
 =================== ============================================= ========== ==========================================
 File                Contents                                      Corner     Made by
@@ -87,7 +88,7 @@ frogfish.lef        Outline, signal pins on M5, supply pins on    none       ``w
 frogfish_slow.lib   Timing model with clock tree paths            SS         ``write_timing_model``, one run
 frogfish_fast.lib   Timing model with clock tree paths            FF         ``write_timing_model``, one run
 6_final.v           Netlist                                       none       Final stage
-6_final.spef        Parasitics by the kit's extraction rules      nominal    Final stage
+6_final.spef        Parasitics, the same extraction as sign-off   nominal    OpenRCX from ``6_final.def``, own run
 6_final.sdc         Constraints as the layout read them           none       Final stage
 =================== ============================================= ========== ==========================================
 
@@ -104,6 +105,32 @@ fast view the FF libraries (0.77 V, 25 C) used for hold. The SRAMs have one
 typical view, which both corners read. The kit's extraction rules hold a
 single nominal model, so both views use the parasitics of ``6_final.spef``.
 Wire delay is therefore nominal at both corners.
+
+``6_final.spef`` is extracted by OpenROAD's OpenRCX from ``6_final.def``,
+because OpenROAD cannot read the router's database. The run reads the
+technology, cell and SRAM LEFs of the layout, sets the via resistances of
+``flow/frogfish/layer_rc.tcl`` on the cut layers and extracts with the
+kit's ``rcx_patterns.rules``. ``layer_rc.tcl`` gives the resistances in
+kohm, while the database holds ohms per cut, so they are scaled by 1000.
+This is the extraction that sign-off makes. The router's own extraction
+reads more capacitance and is used only for the final stage's timing
+report.
+
+Both extractions of the ``6_final.def`` of the last full build, written on
+2026-12-20 at 02:52, were compared with sign-off's SS extraction of the
+same layout. The table gives the ratio of net capacitance over the 28,423
+nets that all three files hold.
+
+======================================= ================ ================
+Ratio to sign-off                       ``6_final.spef`` Router's own
+======================================= ================ ================
+Median net                              1.000            1.185
+10th and 90th percentile                1.000, 1.000     1.074, 1.368
+Sum over the nets                       1.000            1.094
+======================================= ================ ================
+
+``6_final.spef`` matched sign-off's file line for line, resistances
+included, apart from its date.
 
 The views are written from ``constraints/frogfish_views.sdc``, which holds
 the functional clocks and uncertainties and no port delays, loads or
@@ -128,21 +155,22 @@ the slow clock-to-output of ``fetch_valid`` exceeds the fast one.
 ``make check-views-bad`` shows the check failing on the broken views in
 ``tests/cases/views_bad/``.
 
-The figures below come from the ``6_final.odb`` of the last full build,
-written on 2026-12-20 at 02:52. The views were timed with ideal input
-slews, propagated clocks, a 5 fF load on ``fetch_valid`` and no
-uncertainty. The flat figures are the same ports timed on the routed
-database with the same constraints.
+The figures below come from the ``6_final.odb`` and ``6_final.def`` of
+the last full build, written on 2026-12-20 at 02:52, with the parasitics
+of ``6_final.spef`` extracted by OpenRCX as above. The views were timed
+with ideal input slews, propagated clocks, a 5 fF load on ``fetch_valid``
+and no uncertainty. The flat figures are the same ports timed on the
+routed database with the same constraints and parasitics.
 
 ======================================= ========= ========= ========= =========
 Figure (ps)                             Slow view Slow flat Fast view Fast flat
 ======================================= ========= ========= ========= =========
-``fetch_valid`` clock to output, late   614.5     614.0     337.6     337.3
-``fetch_valid`` clock to output, early  449.8     450.2     236.0     236.1
-``redirect_valid`` setup to core_clk    -9.6      -9.6      -24.2     -24.2
-``redirect_valid`` hold to core_clk     78.1      78.1      61.3      61.3
+``fetch_valid`` clock to output, late   606.4     606.0     334.0     333.7
+``fetch_valid`` clock to output, early  440.4     440.8     232.2     232.3
+``redirect_valid`` setup to core_clk    -10.7     -10.7     -24.8     -24.8
+``redirect_valid`` hold to core_clk     79.0      79.0      61.7      61.7
 ======================================= ========= ========= ========= =========
 
 The flat setup and hold are taken from the flat reports without the
-uncertainty. Building the three views and the check took 17 s on four
-threads.
+uncertainty. On four threads the extraction took 21 s and 25 s in two
+runs of ``make final``, and the three views and the check took 18 s.

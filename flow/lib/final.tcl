@@ -1,5 +1,5 @@
 # ============================================================================
-# final.tcl : final checks, database, extraction and netlist
+# final.tcl : final checks, database, netlist and timing report
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -16,10 +16,14 @@ save_stage 6_final
 write_verilog $run_dir/6_final.v
 write_sdc $run_dir/6_final.sdc
 
-# ---------------------------------------------------------------- extraction
+# ---------------------------------------------------------------- timing report
+# The report times the router's own parasitics, which hold more net
+# capacitance than the hand-off extraction of flow/lib/extract.tcl, so it is
+# pessimistic against the views and sign-off. Their SPEF keeps a name of its
+# own so that it is never taken for the hand-off file.
 extract_parasitics -ext_model_file $tech_platform_dir/rcx_patterns.rules
-write_spef $run_dir/6_final.spef
-read_spef $run_dir/6_final.spef
+write_spef $run_dir/6_final_router.spef
+read_spef $run_dir/6_final_router.spef
 report_stage 6_final
 report_clock_skew > $run_dir/6_final.skew
 report_clock_latency >> $run_dir/6_final.skew

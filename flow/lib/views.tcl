@@ -232,8 +232,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- parasitics
-# The kit's rules hold one model, so the extraction of the final stage
-# serves both corners.
+# The kit's rules hold one model, so the hand-off extraction
+# (flow/lib/extract.tcl) serves both corners.
 read_spef -corner $view $run_dir/6_final.spef
 
 # ---------------------------------------------------------------- model
