@@ -1,5 +1,5 @@
 # ============================================================================
-# layout.mk : layout stages from floorplan to final, run by laypnr
+# layout.mk : layout stages from floorplan to hand-off views
 # ============================================================================
 
 LAYOUT_RUN     ?= $(RUN)
@@ -87,21 +87,36 @@ $(LAYOUT_RUN)/6_final.odb: $(LAYOUT_RUN)/6_final.inputs
 $(LAYOUT_RUN)/6_final.gds: $(LAYOUT_RUN)/6_final.gds.inputs
 	$(LAYOUT_PYTHON) flow/lib/merge_gds.py $(LAYOUT_TECH) $(LAYOUT_RUN)/6_final.def $@
 
+# ---------------------------------------------------------------- hand-off parasitics
+# Extracted by OpenROAD from the final DEF, with the kit's rules and the
+# via resistances of layer_rc.tcl, as sign-off extracts. OpenROAD cannot
+# read the router's database.
+OPENROAD       := openroad -threads $(LAYOUT_THREADS) -no_splash -exit
+EXTRACT_INPUTS := $(LAYOUT_RUN)/6_final.def flow/lib/extract.tcl flow/lib/setup.tcl flow/frogfish/setup.tcl \
+                  flow/frogfish/layer_rc.tcl $(LAYOUT_TECH)
+
+$(LAYOUT_RUN)/6_final.def $(LAYOUT_RUN)/6_final.v: $(LAYOUT_RUN)/6_final.odb
+
+$(LAYOUT_RUN)/6_final.spef.inputs: $(EXTRACT_INPUTS) FORCE
+	$(call content_stamp,$@,$(EXTRACT_INPUTS),threads=$(LAYOUT_THREADS))
+
+$(LAYOUT_RUN)/6_final.spef: $(LAYOUT_RUN)/6_final.spef.inputs
+	$(LAYOUT_ENV) $(OPENROAD) -log $(LAYOUT_RUN)/6_final_extract.log flow/lib/extract.tcl
+
 # ---------------------------------------------------------------- hand-off views
 # The abstract LEF and one Liberty a corner, each written by its own run from
-# the final database, then read back by OpenROAD. The final stage gives the
-# views their parasitics and netlist too.
+# the final database, then read back by OpenROAD. The Liberty views take the
+# parasitics above and the final stage's netlist.
 VIEWS_SDC    := constraints/frogfish_views.sdc
 VIEWS        := $(LAYOUT_RUN)/$(TOP).lef $(LAYOUT_RUN)/$(TOP)_slow.lib $(LAYOUT_RUN)/$(TOP)_fast.lib
 VIEWS_COMMON := $(LAYOUT_RUN)/6_final.odb flow/lib/views.tcl flow/lib/setup.tcl flow/frogfish/setup.tcl $(LAYOUT_TECH)
 LEF_INPUTS   := $(VIEWS_COMMON)
 LIB_INPUTS   := $(VIEWS_COMMON) $(LAYOUT_RUN)/6_final.spef $(VIEWS_SDC)
-VIEWS_CHECK  := openroad -threads $(LAYOUT_THREADS) -no_splash -exit flow/lib/views.tcl
+VIEWS_CHECK  := $(OPENROAD) flow/lib/views.tcl
 
 views: $(LAYOUT_RUN)/$(TOP)_views.check
 final: views
 
-$(LAYOUT_RUN)/6_final.spef $(LAYOUT_RUN)/6_final.v: $(LAYOUT_RUN)/6_final.odb
 .SECONDARY: $(addsuffix .inputs,$(VIEWS))
 
 $(LAYOUT_RUN)/$(TOP).lef.inputs: $(LEF_INPUTS) FORCE
