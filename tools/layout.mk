@@ -166,20 +166,27 @@ FLOORPLAN_BAD   := tests/cases/floorplan_bad
 # Rules that the bad case breaks, each of which must be reported as failed
 FLOORPLAN_BAD_RULES := outline_aspect macro_orientation macro_edge_distance macro_halo \
                        pins_north pins_south_order signal_layers_used scan_stitched scan_ports_used
+# Rules that the queue row case breaks
+FLOORPLAN_BAD_QUEUE_RULES := queue_row_clear_of_btb queue_thread_order
 
 check-floorplan: $(LAYOUT_RUN)/3_place.odb
 	$(FLOORPLAN_CHECK) --def $(LAYOUT_RUN)/3_place.def --netlist $(LAYOUT_NETLIST)
 
+# $(call expect_floorplan_failure,DEF,RULES,REPORT)
+define expect_floorplan_failure
+	@status=0; $(FLOORPLAN_CHECK) --def $(1) --netlist $(FLOORPLAN_BAD)/bad_netlist.v > $(3) || status=$$?; \
+	cat $(3); \
+	if [ $$status -ne 1 ]; then echo "check-floorplan-bad: $(1) exit $$status, expected 1"; exit 1; fi; \
+	for rule in $(2); do \
+	  grep -q "^FAIL  $$rule " $(3) || { echo "check-floorplan-bad: $$rule not failed on $(1)"; exit 1; }; \
+	done; \
+	echo "check-floorplan-bad: $(1) failed as expected on $(words $(2)) rules"
+endef
+
 check-floorplan-bad: $(LAYOUT_TECH)
 	@mkdir -p $(BUILD)/layout
-	@status=0; $(FLOORPLAN_CHECK) --def $(FLOORPLAN_BAD)/bad.def --netlist $(FLOORPLAN_BAD)/bad_netlist.v \
-	  > $(BUILD)/layout/check_floorplan_bad.txt || status=$$?; \
-	cat $(BUILD)/layout/check_floorplan_bad.txt; \
-	if [ $$status -ne 1 ]; then echo "check-floorplan-bad: exit $$status, expected 1"; exit 1; fi; \
-	for rule in $(FLOORPLAN_BAD_RULES); do \
-	  grep -q "^FAIL  $$rule " $(BUILD)/layout/check_floorplan_bad.txt || { echo "check-floorplan-bad: $$rule not failed"; exit 1; }; \
-	done; \
-	echo "check-floorplan-bad: failed as expected on $(words $(FLOORPLAN_BAD_RULES)) rules"
+	$(call expect_floorplan_failure,$(FLOORPLAN_BAD)/bad.def,$(FLOORPLAN_BAD_RULES),$(BUILD)/layout/check_floorplan_bad.txt)
+	$(call expect_floorplan_failure,$(FLOORPLAN_BAD)/bad_queue.def,$(FLOORPLAN_BAD_QUEUE_RULES),$(BUILD)/layout/check_floorplan_bad_queue.txt)
 
 # ---------------------------------------------------------------- pictures
 # Layout pictures for the documents, drawn by OpenROAD from the DEF. The
