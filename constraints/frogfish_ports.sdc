@@ -52,21 +52,21 @@ frogfish_port_budget $axi_outside 890 \
 # ============================================================================
 # Resets
 # ============================================================================
-# Both resets assert asynchronously and are released by two-flop synchronizers
-# in their own domain. The pin-to-clear path is bounded to one period of the
-# domain's clock, and the removal side carries no hold check because the
-# synchronizer takes up the release.
+# Both reset pins are asynchronous inputs, sampled by a two-flop synchronizer
+# in their own domain for assertion and release alike. The path from the pin
+# to the first stage is bounded to one period of the domain's clock, and it
+# carries no hold check because the synchronizer takes up any arrival time.
 set core_reset_bound [get_property [get_clocks core_clk] period]
 set axi_reset_bound  [get_property [get_clocks axi_clk] period]
 
-# Assertion reaches the core synchronizer within one core_clk period
+# The pin reaches the core synchronizer within one core_clk period
 set_max_delay $core_reset_bound -ignore_clock_latency -from [get_ports core_rst_n]
-# Release is resynchronized, so no hold bound applies at the pin
+# Both edges are resynchronized, so no hold bound applies at the pin
 set_false_path -hold -from [get_ports core_rst_n]
 
-# Assertion reaches the AXI synchronizer within one axi_clk period
+# The pin reaches the AXI synchronizer within one axi_clk period
 set_max_delay $axi_reset_bound -ignore_clock_latency -from [get_ports axi_rst_n]
-# Release is resynchronized, so no hold bound applies at the pin
+# Both edges are resynchronized, so no hold bound applies at the pin
 set_false_path -hold -from [get_ports axi_rst_n]
 
 # ============================================================================

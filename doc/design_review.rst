@@ -12,7 +12,9 @@ work, by working concrete cases through it. Rows DR-1 to DR-8 come from that
 review. Rows PR-1 onward come from the project's own review of the areas it
 did not reach (AXI collisions, the counters across a core-only reset, the
 return from scan shift, the IR-drop figure, the SLVT share, and hold and scan
-buffers against the instance estimate) and from the protocol models. A
+buffers against the instance estimate) and from the protocol models. Rows
+PR-18 to PR-22 come from a second reading of the plan against the
+requirements, each case then driven as a directed test on the design. A
 serious fault breaks function, a bound or a limit. A minor one leaves a
 document wrong or a figure open. Cases marked *new* in the last column are
 not yet in the testbench. The table lists the cover and makes no claim that
@@ -59,7 +61,8 @@ it passes.
        retire or overwrites a live entry.
      - serious
      - The fetch port holds at most 63 handed-over, unretired entries of a
-       thread, so a redirect always leaves one free entry.
+       thread, so a redirect always leaves one free entry. Since PR-20 the
+       limit is 62 of at most 63 unretired entries.
      - dr4_full_queue_youngest (test=review), test=queue_limits, queue
        protocol model (variant 4)
    * - DR-5
@@ -69,6 +72,9 @@ it passes.
      - serious
      - One training update in flight. Arbiter order: update write slot,
        restored threads in handshake order, update read slot, round-robin.
+       PR-19 later let updates overlap, with no read slot while a restored
+       thread waits, which keeps at most one write slot in a run of
+       restores.
      - dr5_updates_then_two_redirects (test=review), the testbench's
        seven-cycle assertion in every run, prediction pipeline model
        (variants 2 and 3)
@@ -132,7 +138,9 @@ it passes.
        ``update_ready`` and the AXI ready and valid outputs behave alike.
      - serious
      - Gate each of these outputs after its register with the asynchronously
-       asserted synchronized reset of its domain.
+       asserted synchronized reset of its domain. Replaced by PR-18: the
+       outputs close at a clock edge, and the requesters, which share the
+       reset, drop their valid signals when the pin falls.
      - test=reset_core and test=reset_axi, with assertion at random phase
        in traffic
    * - PR-6
@@ -237,7 +245,9 @@ it passes.
        because the core registers clear on the next core clock edge.
      - minor
      - The read data of the core's registers is forced to zero by the
-       synchronized core reset, which falls with the pin.
+       synchronized core reset, which falls with the pin. Since PR-18 it
+       falls at the second core edge after the pin is seen low, and the rule
+       counts from there.
      - counter_read_at_core_reset (test=reset_core)
    * - PR-17
      - The counter write-back used a variable part-select on its left side.
@@ -248,3 +258,71 @@ it passes.
      - serious
      - The write-back loops over the eight groups with constant selects.
      - the mutants check's run with no mutant on, gate simulation
+   * - PR-18
+     - Four threads run and ``axi_rst_n`` alone falls. The synchronizer's
+       flops clear at once, so the synchronized reset falls between
+       ``axi_clk`` edges and reaches the synchronous reset term of
+       ``CONTROL``. An enable bit can go metastable, and the core domain,
+       which reads it one cycle later without a synchronizer, can see a
+       thread selected in one register and not in another, for example a
+       prediction marked in flight that never entered P0. The core reset
+       does the same to the registers that the AXI domain reads.
+     - serious
+     - The synchronizer's two flops have no asynchronous clear, so the reset
+       is asserted and released at clock edges. The ports close at the
+       second edge after the pin is seen low, and the requesters, which
+       share the reset, drop their valid signals when it falls.
+     - sync_reset_outputs (test=reset_core and test=reset_axi), which drops
+       each pin between edges in traffic and fails on any output change
+       away from a rising edge of its clock
+   * - PR-19
+     - Four threads run code with a branch in every block, and the back end
+       trains every block as it retires. With one training update in
+       flight, ``update_ready`` is low from u1 to u5, each update retires
+       one entry, and once the queues fill one block is delivered every six
+       cycles, 25% of one block per cycle less two slots per update against
+       a limit of 98%.
+     - serious
+     - Updates overlap. The write slot follows the read slot by two cycles,
+       the new rows and BTB entries are formed in u3, and ``update_ready``
+       rises in the cycle after the read slot, so one update and one block
+       share every three cycles. The next read slot follows the last write
+       slot, so no row forwarding is needed.
+     - trained_throughput (FIGURE throughput_trained_pct), prediction
+       pipeline model (read slot after the previous write slot, a training
+       handshake every third cycle)
+   * - PR-20
+     - Thread 0 has retired every entry handed over, up to 10, and the
+       fetch unit stalls. With 64 unretired entries allowed, the predictor
+       fills every slot and overwrites slot 10. An interrupt then redirects
+       the thread, and the only entry the back end can name is 10, which was
+       either refused as retired or restored from a prediction made 64
+       blocks later.
+     - serious
+     - A queue holds at most 63 unretired entries and hands over at most
+       62. A redirect may name the newest retired entry, which is then
+       intact, and flushes every unretired entry.
+     - redirect_newest_retired (test=review), test=queue_limits, queue
+       protocol model
+   * - PR-21
+     - A thread is started at entry 5 and redirected again before any of
+       its entries is retired. No entry has been handed over, and slot 5
+       was never written for it, so there is nothing to name or restore.
+     - serious
+     - Until a thread has retired an entry after its start, a redirect that
+       names the entry before its retire pointer restarts it as from idle,
+       with no read, zero history and a zero pointer.
+     - restart_before_retire (test=review), queue protocol model
+   * - PR-22
+     - Threads 0 to 2 are disabled and have each received a starting
+       redirect. Thread 3 is redirected in cycle 0, and one AXI write
+       enables threads 0 to 2 from cycle 2. Served first in handshake order,
+       they push thread 3's P0 to cycle 5 and its first entry past the
+       seven-cycle bound. A FIFO order with a disabled thread at its head
+       blocks thread 3 until the thread is enabled.
+     - serious
+     - Already handled by the fix of PR-11: a restored thread leaves the
+       restored order while its enable bit is clear, and competes in the
+       round robin once enabled. No change.
+     - enable_after_disabled_restores (test=review), with the write at
+       several offsets around the redirect, and the seven-cycle assertion

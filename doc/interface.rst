@@ -42,8 +42,8 @@ Port           Dir   Width Function
 ============== ===== ===== ===================================================
 core_clk       in    1     core clock, 900 MHz
 axi_clk        in    1     AXI4-Lite clock, 450 MHz, same source
-core_rst_n     in    1     core domain reset, active low, asynchronous assert
-axi_rst_n      in    1     AXI domain reset, active low, asynchronous assert
+core_rst_n     in    1     core domain reset, active low, synchronized       
+axi_rst_n      in    1     AXI domain reset, active low, synchronized        
 scan_en        in    1     scan shift enable, also opens every clock gate
 test_mode      in    1     test mode, reset synchronizers bypassed
 scan_in        in    20    scan chain inputs
@@ -144,14 +144,15 @@ takes it, with one exception. In the cycle after a redirect of thread *T* is
 accepted, an entry of *T* that was presented and not taken is withdrawn, and
 the port then presents another thread's entry or nothing.
 
-``redirect_ready`` is low while ``core_rst_n`` is asserted and during the
+``redirect_ready`` is low while the core domain is in reset and during the
 table sweep that follows it, and high at all other times.
 
-``update_ready`` is low while ``core_rst_n`` is asserted, during the table
-sweep, and from the cycle after a training update is accepted until that
-update has written the tables. It is high at all other times, so updates
-without the train flag are accepted one per cycle while no training update is
-in flight.
+``update_ready`` is low while the core domain is in reset, during the table
+sweep, and from the cycle after a training update is accepted until the cycle
+after that update's table read slot. It is high at all other times. A
+training update can therefore be accepted every third cycle, and updates
+without the train flag are accepted one per cycle while no training update
+waits for its read slot.
 
 The AXI4-Lite slave accepts one write (address and data together) and one
 read at a time. ``axi_awready`` and ``axi_wready`` rise together when both
@@ -272,10 +273,12 @@ Each thread has a retire pointer (oldest unretired entry), a fetch pointer
 (next entry to hand over) and a write pointer (next entry to write). The fetch
 port hands over a thread's entries in queue order. The order between threads
 is free, and the bench must accept any interleaving. The fetch port never
-holds more than 63 handed-over, unretired entries of one thread, and an entry
-is presented only while its thread has fewer than 63 such entries, so that a
-presented entry can always be taken. A thread whose queue holds 64 unretired
-entries is not predicted.
+holds more than 62 handed-over, unretired entries of one thread, and an entry
+is presented only while its thread has fewer than 62 such entries, so that a
+presented entry can always be taken. A thread whose queue holds 63 unretired
+entries is full and is not predicted. The 64th slot keeps the thread's newest
+retired entry (the one before the retire pointer), which a redirect can
+name.
 
 An entry can be presented no earlier than the third cycle after the cycle in
 which it is written. With ``fetch_ready`` high and entries waiting in every
@@ -301,10 +304,24 @@ address. Counting the handshake cycle as r0:
   after r0 loses this bound and is predicted in turn with the other threads
   once it is enabled again.
 
+*R* is either an entry that was handed over and not retired, or the
+thread's newest retired entry. Naming the newest retired entry flushes every
+unretired entry of *T*, so that the write and fetch pointers move to the
+retire pointer, and the history and pointer are restored from *R* as above.
+This serves a redirect, such as an interrupt, at a point where every entry
+handed over is already retired.
+
 A redirect to an idle thread reads no entry. It starts the thread at
 ``redirect_target`` with zero history and a zero return-stack pointer, and sets
 the retire, fetch and write pointers to *R* + 1. The first entry is then at
 index *R* + 1.
+
+Until a thread has retired an entry after its start, the slot before its
+retire pointer holds no entry of it. A redirect that names that slot (the
+entry named at the start) restarts the thread in the same way as a redirect
+to an idle thread, with no queue entry used, zero history and a zero pointer. This
+covers a second redirect that follows a thread's start before any of its
+entries is retired.
 
 An entry of *T* handed over in r0 itself is past the flush point whenever its
 index follows *R*. The fetch unit sees the same redirect and drops it; the
@@ -341,10 +358,12 @@ counter group as a prediction does. For each present branch *N*, in order
 * A branch that is not taken changes no BTB entry.
 
 The tables are read at the update's read slot and written at its write slot,
-three cycles later. The write slot falls no earlier than five cycles after the
-update's handshake, and ``update_ready`` rises in the cycle after it. Threads
-restored by a redirect go ahead of the read slot, so a stream of redirects
-can delay it. A prediction that reads a row in or before the write slot sees
+exactly two cycles later. The read slot falls no earlier than two cycles after
+the update's handshake, and ``update_ready`` rises in the cycle after it.
+Threads restored by a redirect go ahead of the read slot, so a stream of
+redirects can delay it. The next training update's read slot follows this
+update's write slot, so every update reads the rows as the updates before it
+left them. A prediction that reads a row in or before the write slot sees
 the old contents.
 
 Requests that meet
@@ -372,7 +391,9 @@ or resource.
      - The redirect reads first. The update's read, and its later steps, move
        one cycle later.
    * - Two training updates to one table row
-     - Cannot happen, because one training update is in flight at a time.
+     - The later update reads the row after the earlier one has written it,
+       because a read slot never falls between another update's read and
+       write slots.
    * - Prediction reading a row that a training update is about to write
      - The prediction sees the old contents.
    * - AXI write and read of one register in one cycle
@@ -400,11 +421,20 @@ or resource.
        completes.
    * - Redirect or update naming an entry that was not handed over
      - A protocol violation, handled as below.
+   * - Redirect naming the newest retired entry while the fetch unit stalls
+       with a full queue
+     - The entry is intact, because the queue holds at most 63 unretired
+       entries. Every unretired entry is flushed and the thread restarts
+       from the entry's history and pointer.
+   * - Second redirect of a thread before any of its entries is retired,
+       naming the entry of its start
+     - The thread restarts as from idle, with zero history and pointer.
 
-A redirect or update of an active thread is a protocol violation when its entry
-is not between the thread's retire pointer and its last handed-over entry,
-inclusive, after any redirect accepted in the same cycle. An update to an idle
-thread is also a violation. The block accepts the request, changes no pointer,
+An update of an active thread is a protocol violation when its entry is not
+between the thread's retire pointer and its last handed-over entry, inclusive,
+after any redirect accepted in the same cycle. A redirect of an active thread
+is a violation when its entry is neither in that range nor the entry just
+before the retire pointer. An update to an idle thread is also a violation. The block accepts the request, changes no pointer,
 history or table, and sets the thread's bit in ``STATUS.REDIRECT_ERROR`` or
 ``STATUS.UPDATE_ERROR``. An entry handed over in the cycle of a redirect's or
 update's handshake counts as handed over for that request. A violating
@@ -415,20 +445,28 @@ training update holds ``update_ready`` low for one cycle only.
 Reset
 =====
 
-Each domain has its own reset, asserted asynchronously and released through
-a two-flop synchronizer in that domain.
+Each domain has its own reset pin, sampled by a two-flop synchronizer in that
+domain. Assertion and release both reach the domain's registers at a rising
+edge of its clock, so every output changes only at a rising edge of its
+domain's clock. The pin is asynchronous, so it is first seen low at the first
+or second rising edge after it falls. When it is first seen low at edge *k*,
+the domain is in reset from just after edge *k* + 1, and from edge *k* + 2
+every register of the domain holds its reset value. When the pin is first
+seen high again at edge *m*, the domain leaves reset just after edge *m* + 1.
+The pin must stay low for at least four rising edges of its clock, with the
+clock running. The requesters on a domain's ports share its reset and drop
+their valid signals (and ``fetch_ready``) when the pin falls. A transfer that
+still completes before the domain is in reset is lost with the domain's state.
 
-From the assertion of ``core_rst_n``, without waiting for a clock edge, and
-while it stays asserted, ``fetch_valid``, ``redirect_ready`` and
+While the core domain is in reset, ``fetch_valid``, ``redirect_ready`` and
 ``update_ready`` are low. After release the block clears the tables in a sweep
 of 256 cycles, with both ready outputs still low. Every thread is then idle,
-every queue is empty, every return-stack pointer is zero, and the event counters and
-the status error bits are zero. A reset of the core domain alone leaves the
-AXI4-Lite slave and ``CONTROL`` running, and reads of counters return zero
-while the core domain is in reset.
+every queue is empty, every return-stack pointer is zero, and the event
+counters and the status error bits are zero. A reset of the core domain alone
+leaves the AXI4-Lite slave and ``CONTROL`` running, and reads of counters
+return zero while the core domain is in reset.
 
-From the assertion of ``axi_rst_n``, without waiting for a clock edge, and
-while it stays asserted, ``axi_awready``, ``axi_wready``,
+While the AXI domain is in reset, ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low, and a response that
 was waiting is lost. ``CONTROL`` returns to its reset value, so every thread
 is enabled. A reset of the AXI domain alone leaves prediction, the queues and
@@ -480,5 +518,5 @@ Return from test
 
 ``test_mode`` bypasses both reset synchronizers, and scan shift leaves every
 register with shifted data. Functional operation therefore starts with both
-resets asserted, and ``test_mode`` must be low for at least two cycles of each
-clock before either reset is released.
+resets asserted, and ``test_mode`` must be low for at least four rising edges
+of each clock before either reset is released.

@@ -46,11 +46,16 @@ balanced against each other, because their insertion delays appear as skew on
 every crossing path.
 
 Each domain has its own active-low reset (``core_rst_n``, ``axi_rst_n``),
-asserted asynchronously and released through a two-flop synchronizer in its
-own domain (``reset_sync``). Every other register takes the synchronized
-reset synchronously, so that every other register can be a scan flop. In test
+which passes through a two-flop synchronizer in its own domain
+(``reset_sync``). The two flops have no asynchronous clear, so the
+synchronized reset both rises and falls at a clock edge. Every other register
+takes it synchronously, so that every other register can be a scan flop. An
+asynchronously cleared synchronizer would drop the synchronized reset between
+edges, and a register of the domain that feeds the other, still running
+domain (a thread enable bit, for example) could then go metastable. In test
 mode the synchronizer is bypassed, so that the reset pin controls the
-registers directly.
+registers directly. The interface document gives the timing of assertion and
+release.
 
 The block has two modes, given in the next table.
 
@@ -103,7 +108,7 @@ P2      hits ordered by slot, first taken of two, target rebuilt, stack top
 P3      next-address mux, history, push or pop, queue and state written
 ======= ======================================================================
 
-The arbiter serves, in this order, a training update's write slot (three
+The arbiter serves, in this order, a training update's write slot (two
 cycles after its read slot), threads restored by a redirect in handshake
 order, a training update's read slot, and the round-robin choice among
 eligible threads. A thread is eligible when it is enabled, active, has no
@@ -114,16 +119,28 @@ again.
 A redirect is applied in r1, and the restored thread takes P0 in r2 with its
 history and stack pointer taken straight from the queue macro's read data. Its
 first new entry is written at the end of r5, and r6 is spare for one slip of
-P0 behind an update write slot or an earlier restored thread. Because only one
-training update is in flight, write slots fall at least six cycles apart, and a
-restored thread slips by at most one cycle.
+P0 behind an update write slot or an earlier restored thread. A read slot is
+never granted while a restored thread waits, and a write slot follows its read
+slot by two cycles, so at most one write slot falls inside a run of restores
+and a restored thread slips by at most one cycle.
 
-A training update reads its entry in u1, takes the table read slot in u2,
-receives the macro data in u3, forms the new counters and BTB entry in u4 and
-writes them in u5. The counter and BTB macros are single-port and have no bit
-mask, so an update costs two table slots. With four threads active and the
-fetch unit always ready, the block delivers one fetch block per cycle less two
-slots per training update.
+A training update reads its entry in u1 and takes the table read slot in u2.
+In u3 the macro data arrives, and the new counter row, the BTB ways to write
+and their new entries are formed and registered. The tables are written in
+u4. The counter and BTB macros are single-port and have no bit mask, so an
+update costs two table slots. ``update_ready`` falls after a training
+handshake and rises in the cycle after the read slot, so a training update
+can be accepted every third cycle. The next update's read slot then follows
+this update's write slot, and two updates never race on one row. With four
+threads active and the fetch unit always ready, the block delivers one fetch
+block per cycle less two slots per training update. When the back end trains
+every block, one block and one update share every three cycles.
+
+A thread's queue holds at most 63 unretired entries, and the fetch port hands
+over at most 62 of them. The spare slot keeps the newest retired entry, which
+a redirect can name when every handed-over entry is retired (an interrupt, for
+example), and a redirect at the youngest handed-over entry always leaves a
+free entry for the first new prediction.
 
 Memories
 ========

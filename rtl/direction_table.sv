@@ -113,7 +113,7 @@ module direction_table
     end
   end
 
-  // The row waits two cycles for its write slot, so it loads only once per
+  // The row waits a cycle for its write slot, so it loads only once per
   // update. Reset loads the cleared row that the sweep writes.
   assign capture_enable = capture | ~reset_n;
 

@@ -64,7 +64,8 @@ module fetch_port
 
   // ---------------------------------------------------------------- drain reads
   // A thread reads ahead only while its buffer and the read in flight hold
-  // fewer than two entries, and never past 63 handed-over unretired entries.
+  // fewer than two entries, and never past 62 unretired entries read out.
+  // The presented entry is then always within the 62 that may be handed over.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       unretired[t]     = drain_pointer[t] - retire_pointer[t];

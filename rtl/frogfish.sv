@@ -141,6 +141,7 @@ module frogfish
   logic [QUEUE_POINTER_BITS-1:0] drain_pointer    [THREADS];
   logic [QUEUE_POINTER_BITS-1:0] write_pointer    [THREADS];
   logic [THREADS-1:0]            queue_full;
+  logic [THREADS-1:0]            newest_retired;
   logic [ENTRY_WIDTH-1:0]        read_data [THREADS];
   logic [THREADS-1:0]            drain_request;
   logic [THREADS-1:0]            drain_grant;
@@ -174,7 +175,6 @@ module frogfish
   logic                          update_read_valid;
   logic [ENTRY_BITS-1:0]         update_stage_entry;
   logic                          read_slot_request;
-  logic                          write_slot_request;
   logic [32:5]                   update_address;
   logic [HISTORY_BITS-1:0]       update_history;
   logic [1:0]                    branch_valid;
@@ -217,7 +217,7 @@ module frogfish
     .redirect_apply       (flush_apply),
     .redirect_thread      (flush_thread),
     .update_read_request  (read_slot_request),
-    .update_write_request (write_slot_request),
+    .update_write_request (p2_update),
     .update_address       (update_address),
     .update_history       (update_history),
     .slot_predict         (slot_predict),
@@ -254,7 +254,7 @@ module frogfish
     .sweep_row     (sweep_row),
     .tag           (tag),
     .start_slot    (slot_address[4:2]),
-    .decide        (p2_update),
+    .decide        (p1_update),
     .branch_valid  (branch_valid),
     .branch_taken  (branch_taken),
     .branch_slot   (branch_slot),
@@ -343,6 +343,7 @@ module frogfish
     .redirect_apply  (flush_apply),
     .redirect_thread (flush_thread),
     .redirect_target (flush_target),
+    .redirect_idle   (flush_idle),
     .restore_pending (restore_pending),
     .restore_valid   (restore_valid),
     .restore_thread  (restore_thread),
@@ -384,7 +385,8 @@ module frogfish
     .handover_pointer     (handover_pointer),
     .drain_pointer        (drain_pointer),
     .write_pointer        (write_pointer),
-    .queue_full           (queue_full)
+    .queue_full           (queue_full),
+    .newest_retired       (newest_retired)
   );
 
   fetch_port u_fetch_port (
@@ -424,6 +426,7 @@ module frogfish
     .thread_active    (thread_active),
     .retire_pointer   (retire_pointer),
     .handover_pointer (handover_pointer),
+    .newest_retired   (newest_retired),
     .read_data        (read_data),
     .flush_valid      (flush_valid),
     .flush_apply      (flush_apply),
@@ -480,8 +483,6 @@ module frogfish
     .stage_entry          (update_stage_entry),
     .read_slot_request    (read_slot_request),
     .read_slot_grant      (slot_update_read),
-    .decide_slot          (p2_update),
-    .write_slot_request   (write_slot_request),
     .slot_address         (update_address),
     .slot_history         (update_history),
     .branch_valid         (branch_valid),

@@ -45,7 +45,7 @@ package frogfish_pkg;
 
   // ---------------------------------------------------------------- derived sizes
   localparam int QUEUE_POINTER_BITS = ENTRY_BITS + 1;
-  localparam int HANDOVER_LIMIT     = QUEUE_ENTRIES - 1;
+  localparam int HANDOVER_LIMIT     = QUEUE_ENTRIES - 2;
   localparam int COUNTER_BITS       = 2;
   localparam int GROUP_BITS         = SLOTS * COUNTER_BITS;
   localparam int ROW_GROUPS         = 8;

@@ -19,6 +19,7 @@ module redirect_unit
   input  logic [THREADS-1:0]            thread_active,
   input  logic [QUEUE_POINTER_BITS-1:0] retire_pointer   [THREADS],
   input  logic [QUEUE_POINTER_BITS-1:0] handover_pointer [THREADS],
+  input  logic [THREADS-1:0]            newest_retired,
   input  logic [ENTRY_WIDTH-1:0]        read_data        [THREADS],
 
   // ---------------------------------------------------------------- r1 flush
@@ -44,6 +45,8 @@ module redirect_unit
   logic [QUEUE_POINTER_BITS-1:0] retire;
   logic [ENTRY_BITS-1:0]         offset;
   logic [QUEUE_POINTER_BITS-1:0] handed;
+  logic                          before_retire;
+  logic                          restart;
   logic                          in_range;
   logic                          restore_taken;
 
@@ -64,16 +67,23 @@ module redirect_unit
   end
 
   // ---------------------------------------------------------------- r1 check
-  // The entry must lie between the retire pointer and the last entry handed over.
+  // The entry must lie between the retire pointer and the last entry handed
+  // over, or be the one just before the retire pointer. A thread that has not
+  // retired since its start holds no such entry, so naming it restarts the
+  // thread as if idle. That entry counts as offset -1, which returns every
+  // pointer to the retire pointer. The queue read goes out before the check
+  // settles and is left unused on a violation or a restart.
   assign retire        = retire_pointer[flush_thread];
   assign offset        = flush_entry - retire[ENTRY_BITS-1:0];
   assign handed        = handover_pointer[flush_thread] - retire;
-  assign in_range      = {1'b0, offset} < handed;
-  assign flush_idle    = ~thread_active[flush_thread];
+  assign before_retire = &offset;
+  assign restart       = before_retire & ~newest_retired[flush_thread];
+  assign in_range      = ({1'b0, offset} < handed) | before_retire;
+  assign flush_idle    = ~thread_active[flush_thread] | restart;
   assign flush_apply   = flush_valid & (flush_idle | in_range);
   assign flush_error   = flush_valid & ~flush_idle & ~in_range;
-  assign flush_read    = flush_valid & ~flush_idle;
-  assign flush_pointer = retire + {1'b0, offset} + 1'b1;
+  assign flush_read    = flush_valid & thread_active[flush_thread];
+  assign flush_pointer = retire + {before_retire, offset} + 1'b1;
 
   // ---------------------------------------------------------------- r2 restore from the queue read
   always_ff @(posedge clock) begin

@@ -11,15 +11,12 @@ module reset_sync (
   logic stage_first;
   logic stage_second;
 
-  // ---------------------------------------------------------------- asynchronous assert, synchronous release
-  always_ff @(posedge clock or negedge reset_in_n) begin
-    if (!reset_in_n) begin
-      stage_first  <= 1'b0;
-      stage_second <= 1'b0;
-    end else begin
-      stage_first  <= 1'b1;
-      stage_second <= stage_first;
-    end
+  // ---------------------------------------------------------------- synchronous assert and release
+  // Both edges of the pin pass the two flops, so that reset reaches every
+  // register of the domain on a clock edge and never in the middle of a cycle.
+  always_ff @(posedge clock) begin
+    stage_first  <= reset_in_n;
+    stage_second <= stage_first;
   end
 
   // ---------------------------------------------------------------- test bypass

@@ -39,7 +39,8 @@ module target_queue
   output logic [QUEUE_POINTER_BITS-1:0] handover_pointer [THREADS],
   output logic [QUEUE_POINTER_BITS-1:0] drain_pointer    [THREADS],
   output logic [QUEUE_POINTER_BITS-1:0] write_pointer    [THREADS],
-  output logic [THREADS-1:0]            queue_full
+  output logic [THREADS-1:0]            queue_full,
+  output logic [THREADS-1:0]            newest_retired
 );
 
   logic [THREADS-1:0]    redirect_read;
@@ -90,8 +91,11 @@ module target_queue
   end
 
   // ---------------------------------------------------------------- pointers
+  // The entry just before the retire pointer is the newest retired one only
+  // once the thread has retired an entry since it was last started.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
+      newest_retired <= '0;
       for (int t = 0; t < THREADS; t++) begin
         retire_pointer[t]   <= '0;
         handover_pointer[t] <= '0;
@@ -102,6 +106,7 @@ module target_queue
       for (int t = 0; t < THREADS; t++) begin
         if (retire_valid && retire_thread == THREAD_BITS'(t)) begin
           retire_pointer[t] <= retire_target;
+          newest_retired[t] <= 1'b1;
         end
         if (redirect_apply && redirect_thread == THREAD_BITS'(t)) begin
           handover_pointer[t] <= redirect_pointer;
@@ -109,6 +114,7 @@ module target_queue
           write_pointer[t]    <= redirect_pointer;
           if (redirect_idle) begin
             retire_pointer[t] <= redirect_pointer;
+            newest_retired[t] <= 1'b0;
           end
         end else begin
           if (handover_valid && handover_thread == THREAD_BITS'(t)) begin
@@ -125,10 +131,13 @@ module target_queue
     end
   end
 
-  // ---------------------------------------------------------------- full when 64 entries are unretired
+  // ---------------------------------------------------------------- full at 63 unretired entries
+  // The write pointer stops on the slot of the newest retired entry, so that
+  // entry is never overwritten. A queue never holds more than 63 unretired
+  // entries, so the slot numbers alone tell, without a subtraction in P0.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      queue_full[t] = (write_pointer[t] ^ retire_pointer[t]) == QUEUE_POINTER_BITS'(QUEUE_ENTRIES);
+      queue_full[t] = write_pointer[t][ENTRY_BITS-1:0] + 1'b1 == retire_pointer[t][ENTRY_BITS-1:0];
     end
   end
 

@@ -114,6 +114,8 @@ module thread_arbiter
   end
 
   // ---------------------------------------------------------------- slot priority
+  // The write slot is P2 of its read slot and goes ahead of everything, so it
+  // always follows the read slot by exactly two cycles.
   assign slot_sweep        = ~tables_ready;
   assign slot_update_write = tables_ready & update_write_request;
   assign restore_win       = tables_ready & ~update_write_request & restore_found;

@@ -21,6 +21,7 @@ module thread_state
   input  logic                        redirect_apply,
   input  logic [THREAD_BITS-1:0]      redirect_thread,
   input  logic [47:2]                 redirect_target,
+  input  logic                        redirect_idle,
 
   // ---------------------------------------------------------------- restore in r2
   input  logic                        restore_pending,
@@ -67,7 +68,7 @@ module thread_state
     for (int t = 0; t < THREADS; t++) begin
       if (redirect_apply && redirect_thread == THREAD_BITS'(t)) begin
         thread_address[t] <= redirect_target;
-        if (!thread_active[t]) begin
+        if (redirect_idle) begin
           thread_history[t] <= '0;
           thread_pointer[t] <= '0;
         end

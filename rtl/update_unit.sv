@@ -41,8 +41,6 @@ module update_unit
   // ---------------------------------------------------------------- table slots
   output logic                          read_slot_request,
   input  logic                          read_slot_grant,
-  input  logic                          decide_slot,
-  output logic                          write_slot_request,
   output logic [32:5]                   slot_address,
   output logic [HISTORY_BITS-1:0]       slot_history,
 
@@ -81,7 +79,9 @@ module update_unit
   logic [HISTORY_BITS-1:0]       history;
 
   // ---------------------------------------------------------------- handshake
-  // The port stays closed from the cycle after a training handshake until its write slot.
+  // The port stays closed from the cycle after a training handshake until the
+  // cycle after its read slot. The write slot two cycles later then always
+  // comes before the read slot of the next training update.
   assign update_ready = tables_ready & ~busy;
   assign handshake    = update_valid & update_ready;
 
@@ -90,7 +90,7 @@ module update_unit
       busy <= 1'b0;
     end else if (handshake && update_train) begin
       busy <= 1'b1;
-    end else if (write_slot_request || dropped) begin
+    end else if (read_slot_grant || dropped) begin
       busy <= 1'b0;
     end
   end
@@ -103,7 +103,7 @@ module update_unit
     end
   end
 
-  // ---------------------------------------------------------------- u0 port registers, held while training
+  // ---------------------------------------------------------------- u0 port registers, held until the read slot
   clock_gate u_port_gate (
     .clock       (clock),
     .enable      (update_ready),
@@ -143,15 +143,13 @@ module update_unit
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      read_waiting       <= 1'b0;
-      data_arriving      <= 1'b0;
-      slot_waiting       <= 1'b0;
-      write_slot_request <= 1'b0;
+      read_waiting  <= 1'b0;
+      data_arriving <= 1'b0;
+      slot_waiting  <= 1'b0;
     end else begin
-      read_waiting       <= (trained | read_waiting) & read_conflict;
-      data_arriving      <= queue_read_valid & (trained | read_waiting);
-      slot_waiting       <= read_slot_request & ~read_slot_grant;
-      write_slot_request <= decide_slot;
+      read_waiting  <= (trained | read_waiting) & read_conflict;
+      data_arriving <= queue_read_valid & (trained | read_waiting);
+      slot_waiting  <= read_slot_request & ~read_slot_grant;
     end
   end
 
@@ -166,7 +164,7 @@ module update_unit
     end
   end
 
-  // The write slot follows the read slot by three cycles, once the ways to write are decided in u4.
+  // The start address and history stay here until the write slot, which hashes them again.
   assign read_slot_request = data_arriving | slot_waiting;
   assign slot_address      = data_arriving ? entry_start : start;
   assign slot_history      = data_arriving ? entry_history : history;

@@ -98,13 +98,13 @@ model = ["model/macros/fakeregfile_64x64.v"]
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "asserted asynchronously, released through the two-flop synchronizer of the core domain"
+reason = "sampled by the two-flop synchronizer of the core domain, whose flops have no asynchronous clear, so that assertion and release both reach the logic at a clock edge"
 
 [[crossing]]
 scheme = "reset"
 from   = ["axi_rst_n"]
 modes  = ["func"]
-reason = "asserted asynchronously, released through the two-flop synchronizer of the AXI domain"
+reason = "sampled by the two-flop synchronizer of the AXI domain, whose flops have no asynchronous clear, so that assertion and release both reach the logic at a clock edge"
 
 [[crossing]]
 scheme = "other"

@@ -82,6 +82,9 @@ set place_density       0.62
 # a flop with a synchronous reset, so that scan_out is known after reset.
 set scan_chain_limit    512
 set scan_chain_ports    20
+# The reset synchronizers stay plain flops, because a chain link would give
+# their first stage a second load.
+set scan_plain_flops    {u_core_reset.stage_* u_axi_reset.stage_*}
 # Reset nets as the registers see them, asserted low
 set scan_reset_pins     {u_core_reset.u_reset_select/Y u_axi_reset.u_reset_select/Y}
 # Inputs with no request pending, under which reset state must hold

@@ -140,7 +140,7 @@ foreach net_name {VDD VSS} {
 close $grid_report
 
 # ---------------------------------------------------------------- scan swap
-swap_scan_flops scan_en
+swap_scan_flops scan_en $scan_plain_flops
 
 # ---------------------------------------------------------------- checks
 foreach net_name {VDD VSS} {

@@ -23,17 +23,27 @@ proc inst_xy {inst} {
 # ---------------------------------------------------------------- swap
 # The kit's plain flop DFFHQNx<n> and the scan flop SDFHx<n> share D, CLK
 # and QN, but odb cannot swap masters with other pins, so each flop is
-# rebuilt under its own name.
-proc swap_scan_flops {enable_port} {
+# rebuilt under its own name. Flops whose names match a pattern of
+# keep_patterns stay plain.
+proc swap_scan_flops {enable_port keep_patterns} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set enable_net [port_net $enable_port]
   set flops {}
+  set kept 0
   foreach inst [$block getInsts] {
-    if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName]]} {
-      lappend flops $inst
+    if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName]]} { continue }
+    set keep 0
+    foreach pattern $keep_patterns {
+      if {[string match $pattern [$inst getName]]} { set keep 1 }
     }
+    if {$keep} {
+      incr kept
+      continue
+    }
+    lappend flops $inst
   }
+  puts "scan: $kept plain flops kept by name"
   set count 0
   foreach inst $flops {
     regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt
