@@ -39,9 +39,11 @@ package frogfish_reference;
     bit        unknown;
   } entry_t;
 
-  localparam int     MAX_RAS    = 24;
-  localparam int     SPEC_LIMIT = 48;
-  localparam longint NEVER      = 64'h3fff_ffff_ffff_ffff;
+  localparam int     MAX_RAS      = 24;
+  localparam int     SPEC_LIMIT   = 48;
+  localparam int     QUEUE_LIMIT  = QUEUE_ENTRIES - 1;
+  localparam int     HANDED_LIMIT = QUEUE_ENTRIES - 2;
+  localparam longint NEVER        = 64'h3fff_ffff_ffff_ffff;
 
   // Edges allowed between a handshake and the counter or status bit that
   // shows it. A training update may be counted as late as its write slot,
@@ -424,6 +426,7 @@ package frogfish_reference;
     bit        tainted;
     longint    retire_count;
     longint    fetch_count;
+    longint    start_count;
     entry_t    entries[QUEUE_ENTRIES];
     bit        pending;
     int        version_lo;
@@ -440,6 +443,7 @@ package frogfish_reference;
       ptr          = 0;
       retire_count = 0;
       fetch_count  = 0;
+      start_count  = 0;
       pending      = 1'b0;
       version_lo   = 0;
       since_redirect = 0;
@@ -481,6 +485,7 @@ package frogfish_reference;
       ptr          = 0;
       retire_count = longint'(index) + 1;
       fetch_count  = retire_count;
+      start_count  = retire_count;
       pending      = 1'b0;
       since_redirect = 0;
       tainted      = 1'b0;
@@ -494,6 +499,26 @@ package frogfish_reference;
     function longint find(int index);
       for (longint k = retire_count; k < fetch_count; k++)
         if (int'(k % QUEUE_ENTRIES) == index) return k;
+      return -1;
+    endfunction
+
+    // The newest retired entry exists only once the thread has retired
+    // something since its last start.
+    function longint newest_retired();
+      if (!active || retire_count <= start_count) return -1;
+      return retire_count - 1;
+    endfunction
+
+    // A redirect at the slot just before the retire pointer of a thread that
+    // has retired nothing since its start restarts it.
+    function bit restart_point(int index);
+      return active && retire_count == start_count && int'((retire_count - 1) % QUEUE_ENTRIES) == index;
+    endfunction
+
+    function longint find_redirect(int index);
+      longint k = find(index);
+      if (k >= 0) return k;
+      if (newest_retired() >= 0 && int'(newest_retired() % QUEUE_ENTRIES) == index) return newest_retired();
       return -1;
     endfunction
   endclass
@@ -559,6 +584,8 @@ package frogfish_reference;
     int taken_blocks;
     int violations_redirect;
     int violations_update;
+    int restarts;
+    int newest_retired_redirects;
 
     function new(int depth);
       ras_depth = depth;
@@ -571,30 +598,34 @@ package frogfish_reference;
     endfunction
 
     // ---------------------------------------------------------------- resets
+    // The pin is first seen low at edge now. The synchronized reset follows
+    // one edge later, so the core registers hold their reset values from
+    // edge now + 2, and reads see the core in reset from that edge until the
+    // edge after the pin is first seen high.
     function void core_reset(longint now);
       clear_t c;
       span_t  r;
       r.thread = 0;
-      r.lo     = now;
+      r.lo     = now + 2;
       r.hi     = NEVER;
       core_resets.push_back(r);
       foreach (trainings[i]) if (trainings[i].hi == NEVER) trainings[i].hi = now;
       tables.clear();
       foreach (thread[t]) thread[t].clear();
-      c.lo = now - 1;
+      c.lo = now + 1;
       c.hi = now + 3;
       c.clean = 1'b1;
       clears.push_back(c);
       for (int t = 0; t < THREADS; t++) begin
-        status_bits[t].add(now - 1, now + LAG_STATUS, 1'b0, 1'b0);
-        status_bits[STATUS_REDIRECT_ERROR + t].add(now - 1, now + LAG_STATUS, 1'b0, 1'b0);
-        status_bits[STATUS_UPDATE_ERROR + t].add(now - 1, now + LAG_STATUS, 1'b0, 1'b0);
+        status_bits[t].add(now + 1, now + 2 + LAG_STATUS, 1'b0, 1'b0);
+        status_bits[STATUS_REDIRECT_ERROR + t].add(now + 1, now + 2 + LAG_STATUS, 1'b0, 1'b0);
+        status_bits[STATUS_UPDATE_ERROR + t].add(now + 1, now + 2 + LAG_STATUS, 1'b0, 1'b0);
       end
-      status_bits[STATUS_TABLES_READY].add(now - 1, now + LAG_STATUS, 1'b0, 1'b0);
+      status_bits[STATUS_TABLES_READY].add(now + 1, now + 2 + LAG_STATUS, 1'b0, 1'b0);
     endfunction
 
     function void core_released(longint now);
-      if (core_resets.size() > 0) core_resets[core_resets.size() - 1].hi = now - 1;
+      if (core_resets.size() > 0) core_resets[core_resets.size() - 1].hi = now + 1;
     endfunction
 
     function bit in_core_reset(longint at);
@@ -602,9 +633,10 @@ package frogfish_reference;
       return 1'b0;
     endfunction
 
-    function void training_written(longint now);
-      tables.mark_written(now);
-      foreach (trainings[i]) if (trainings[i].hi == NEVER) trainings[i].hi = now;
+    // Predictions from the edge after the write slot may see the new rows.
+    function void training_written(longint write_slot);
+      tables.mark_written(write_slot + 1);
+      foreach (trainings[i]) if (trainings[i].hi == NEVER) trainings[i].hi = write_slot + 1;
     endfunction
 
     function void sweep_done(longint now);
@@ -613,17 +645,19 @@ package frogfish_reference;
 
     // A write whose response is lost may or may not have landed. The error
     // bits are not named in the AXI reset's effects, so they become unknown.
+    // CONTROL takes its reset value two axi_clk edges after the pin is first
+    // seen low, four core edges later.
     function void axi_reset(longint now);
       foreach (control_bits[i]) begin
         control_bits[i].close_pending(now);
-        control_bits[i].add(now + 1, now + 2, 1'b1, 1'b1);
+        control_bits[i].add(now + 1, now + 6, 1'b1, 1'b1);
       end
       foreach (status_bits[i]) status_bits[i].close_pending(now);
       for (int t = 0; t < THREADS; t++) begin
-        status_bits[STATUS_REDIRECT_ERROR + t].add(now + 1, now + 2, 1'b0, 1'b1);
-        status_bits[STATUS_REDIRECT_ERROR + t].add(now + 1, now + 2, 1'b1, 1'b1);
-        status_bits[STATUS_UPDATE_ERROR + t].add(now + 1, now + 2, 1'b0, 1'b1);
-        status_bits[STATUS_UPDATE_ERROR + t].add(now + 1, now + 2, 1'b1, 1'b1);
+        status_bits[STATUS_REDIRECT_ERROR + t].add(now + 1, now + 6, 1'b0, 1'b1);
+        status_bits[STATUS_REDIRECT_ERROR + t].add(now + 1, now + 6, 1'b1, 1'b1);
+        status_bits[STATUS_UPDATE_ERROR + t].add(now + 1, now + 6, 1'b0, 1'b1);
+        status_bits[STATUS_UPDATE_ERROR + t].add(now + 1, now + 6, 1'b1, 1'b1);
       end
       foreach (clears[i]) if (clears[i].hi == NEVER) clears[i].hi = now;
       control_value = 4'hF;
@@ -669,7 +703,7 @@ package frogfish_reference;
       if (index != int'(th.fetch_count % QUEUE_ENTRIES))
         return $sformatf("thread %0d presents entry %0d, next in queue order is %0d",
                          t, index, th.fetch_count % QUEUE_ENTRIES);
-      if (th.unretired() >= QUEUE_ENTRIES - 1)
+      if (th.unretired() >= HANDED_LIMIT)
         return $sformatf("thread %0d presents entry %0d while it holds %0d handed-over unretired entries",
                          t, index, th.unretired());
 
@@ -773,7 +807,7 @@ package frogfish_reference;
       th.pending = 1'b0;
       th.fetch_count++;
       event_log[1][t].items.push_back(now);
-      if (th.unretired() > QUEUE_ENTRIES - 1)
+      if (th.unretired() > HANDED_LIMIT)
         return $sformatf("thread %0d holds %0d handed-over unretired entries", t, th.unretired());
       return "";
     endfunction
@@ -787,7 +821,7 @@ package frogfish_reference;
       speculation_t next[$];
       speculation_t s;
       stack_write_t writes[$];
-      int           steps = QUEUE_ENTRIES + 1 - th.unretired();
+      int           steps = QUEUE_LIMIT + 1 - th.unretired();
       int           top   = tables.newest();
 
       if (th.tainted) begin
@@ -866,6 +900,15 @@ package frogfish_reference;
     endfunction
 
     // ---------------------------------------------------------------- redirect port
+    // Entries written and never handed over, counted against PREDICTED
+    function void note_flush(int t, reference_thread th, longint now);
+      flush_t f;
+      f.thread = t;
+      f.at     = now;
+      f.amount = QUEUE_LIMIT + 1 - th.unretired();
+      flushes.push_back(f);
+    endfunction
+
     // Returns "" when applied, or the reason for a protocol violation.
     function string redirect(int t, int index, word_t target, bit taken, longint now,
                              output bit applied);
@@ -883,22 +926,29 @@ package frogfish_reference;
         return "";
       end
 
-      k = th.find(index);
+      // restart before the first retire: as for an idle thread, after a flush
+      if (th.restart_point(index)) begin
+        speculate(th);
+        note_flush(t, th, now);
+        th.start(index, target);
+        if (tables.visible(now) > th.version_lo) th.version_lo = tables.visible(now);
+        event_log[2][t].items.push_back(now);
+        restarts++;
+        applied = 1'b1;
+        return "";
+      end
+
+      k = th.find_redirect(index);
       if (k < 0) begin
         violations_redirect++;
         status_bits[STATUS_REDIRECT_ERROR + t].add(now, now + LAG_STATUS, 1'b1, 1'b0);
-        return $sformatf("redirect of thread %0d names entry %0d outside retire %0d .. fetch %0d",
+        return $sformatf("redirect of thread %0d names entry %0d outside retire %0d - 1 .. fetch %0d",
                          t, index, th.retire_count % QUEUE_ENTRIES, th.fetch_count % QUEUE_ENTRIES);
       end
 
       speculate(th);
-      begin
-        flush_t f;
-        f.thread = t;
-        f.at     = now;
-        f.amount = QUEUE_ENTRIES + 1 - th.unretired();
-        flushes.push_back(f);
-      end
+      note_flush(t, th, now);
+      if (k < th.retire_count) newest_retired_redirects++;
 
       r = th.entries[index];
       th.tainted        = r.unknown;

@@ -18,6 +18,8 @@ module frogfish_tb;
   localparam int     STALL_LIMIT  = 300;
   localparam int     WRITE_SLOT_LIMIT = 100;
   localparam int     ERROR_LIMIT  = 60;
+  localparam int     HANDED_LIMIT = QUEUE_ENTRIES - 2;
+  localparam int     QUEUE_LIMIT  = QUEUE_ENTRIES - 1;
 
   // ==========================================================================
   // Clocks and design
@@ -169,9 +171,15 @@ module frogfish_tb;
   string test_name = "random";
   int    seed      = 1;
 
+  int    error_limit = ERROR_LIMIT;
+
   function automatic void fail(string message);
     errors++;
-    if (errors <= ERROR_LIMIT) $display("BENCH FAIL [edge %0d] %s", edge_count, message);
+    if (errors <= error_limit) $display("BENCH FAIL [edge %0d] %s", edge_count, message);
+  endfunction
+
+  function automatic void begin_case(string name);
+    $display("case %s from edge %0d", name, edge_count);
   endfunction
 
   function automatic void require(bit condition, string what);
@@ -199,6 +207,8 @@ module frogfish_tb;
   longint update_up_at     = 0;
   bit     sweep_reported   = 1'b0;
   int     core_resets      = 0;
+  longint core_seen_low    = 0;
+  bit     core_was_running = 1'b0;
 
   // ---------------------------------------------------------------- fetch port history
   bit       hold_valid  = 1'b0;
@@ -260,10 +270,10 @@ module frogfish_tb;
   int held_accepted     = 0;
   int own_handover_redirects = 0;
   int own_handover_updates   = 0;
-  int async_reset_checks     = 0;
   int reads_in_core_reset    = 0;
-  int first_edge_reads       = 0;
-  bit core_pin_before        = 1'b0;
+  int early_reset_reads      = 0;
+  int output_changes         = 0;
+  int off_edge_falls         = 0;
   int overlap_reads          = 0;
 
   // handshake logs of directed cases
@@ -323,8 +333,12 @@ module frogfish_tb;
   longint next_train   = 0;
   int  storm_percent[THREADS];
   int  storm_far_percent = 30;
+  int  storm_retired_percent = 10;
   int  round_robin     = 0;
   int  update_period   = 1;
+  // every hand-over retired and trained on its own, the next update held
+  // at the port while update_ready is low
+  bit  train_every     = 1'b0;
 
   // In READY_SELECT the testbench takes only entries it has already seen
   // presented, up to take_left[t] of thread t (-1 for no limit).
@@ -390,6 +404,7 @@ module frogfish_tb;
   longint    axi_edges   = 0;
   longint    axi_release = 0;
   int        axi_resets  = 0;
+  longint    axi_seen_low = 0;
 
   bit        write_out      = 1'b0;
   bit [11:0] write_out_addr = '0;
@@ -449,6 +464,8 @@ module frogfish_tb;
   // Core domain: checks
   // ==========================================================================
   task automatic core_enter_reset(longint now);
+    core_was_running = core_phase == PHASE_RUN;
+    core_seen_low    = now;
     core_phase = PHASE_RESET;
     core_resets++;
     model.core_reset(now);
@@ -525,7 +542,7 @@ module frogfish_tb;
     if (last_backlog[t] >= last_restart[t] && last_backlog[t] >= p - 120) return;
     for (int u = 0; u < THREADS; u++)
       if (u != t && last_present[u] >= p - 8) quiet = 1'b0;
-    if (!quiet || last_ready_low >= p || last_update >= p - 12 || train_wait ||
+    if (!quiet || last_ready_low >= p || last_update >= p - 12 || train_wait || last_training_done >= p - 12 ||
         last_redirect >= p - 16 || control_change >= p - 16 || enable_moving[t] ||
         model.thread[t].since_redirect < 5 || model.thread[t].unretired() >= 56 ||
         now < redirect_up_at + 30)
@@ -535,11 +552,12 @@ module frogfish_tb;
       fail($sformatf("thread %0d alone: entries %0d cycles apart, the loop is four cycles", t, now - p));
   endtask
 
-  // A training update alone writes at u5. Restored threads can push its read
-  // slot back, and so can threads that a previous write slot held back, so
-  // the check keeps eight cycles clear of both.
+  // A training update alone reads the tables in u2, so update_ready is back
+  // in u3 and the write slot is u4. Restored threads can push the read slot
+  // back, so the check keeps eight cycles before the handshake clear of
+  // redirects, and any redirect after it.
   function automatic bit quiet_training(longint now);
-    return last_redirect_any < train_at - 8 && last_training_done < train_at - 8;
+    return last_redirect_any < train_at - 8;
   endfunction
 
   task automatic core_cycle(longint now);
@@ -549,15 +567,16 @@ module frogfish_tb;
 
     if (in_test) return;
     if (core_rst_n !== 1'b1) begin
-      if (core_phase != PHASE_RESET) begin
-        // At power-on the reset pin is low from time zero with no edge on
-        // it, so the first sample is not judged.
-        bit from_power = core_phase == PHASE_OFF;
-        core_enter_reset(now);
-        if (from_power) return;
-      end
-      if (fetch_valid !== 1'b0 || redirect_ready !== 1'b0 || update_ready !== 1'b0)
-        fail("fetch_valid, redirect_ready and update_ready must be low in core reset");
+      if (core_phase != PHASE_RESET) core_enter_reset(now);
+      // The pin is first seen low at this edge k. The outputs keep running
+      // through edge k + 1 and are low from edge k + 2.
+      if (now >= core_seen_low + 2) begin
+        if (fetch_valid !== 1'b0 || redirect_ready !== 1'b0 || update_ready !== 1'b0)
+          fail($sformatf("fetch_valid, redirect_ready and update_ready must be low from the second edge after core_rst_n is seen low (edge %0d)",
+                         core_seen_low));
+      end else if (core_was_running && redirect_ready !== 1'b1)
+        fail($sformatf("redirect_ready low %0d edges after core_rst_n was first seen low, the reset is synchronized by two flops",
+                       now - core_seen_low));
       return;
     end
     if (core_phase == PHASE_OFF) return;
@@ -600,21 +619,23 @@ module frogfish_tb;
             last_training_done = now;
           end
         end else if (update_ready) begin
-          if (d < 6)
-            fail($sformatf("update_ready high %0d cycles after a training update, the write slot is at least 5 cycles after it", d));
-          if (d == 6 && quiet_training(now)) exact_write_slots++;
+          // update_ready returns in the cycle after the read slot, and the
+          // write slot follows the read slot by two cycles
+          if (d < 3)
+            fail($sformatf("update_ready high %0d cycles after a training update, the read slot is at least 2 cycles after it", d));
+          if (d == 3 && quiet_training(now)) exact_write_slots++;
           train_wait         = 1'b0;
           last_training_done = now;
-          write_slot_delay = d - 1;
-          if (d - 1 > longest_write_slot) longest_write_slot = d - 1;
-          model.training_written(now);
-        end else if (d == 6 && quiet_training(now)) begin
-          fail("update_ready low in u6 of a training update with no redirect or other update near it");
+          write_slot_delay = d + 1;
+          if (d + 1 > longest_write_slot) longest_write_slot = d + 1;
+          model.training_written(now + 1);
+        end else if (d == 3 && quiet_training(now)) begin
+          fail("update_ready low in u3 of a training update with no redirect near it");
           exact_write_slots++;
         end else if (d > WRITE_SLOT_LIMIT) begin
           fail($sformatf("update_ready still low %0d cycles after a training update", d));
           train_wait = 1'b0;
-          model.training_written(now);
+          model.training_written(now + 1);
         end
       end else if (!update_ready)
         fail("update_ready low with no training update in flight");
@@ -666,6 +687,7 @@ module frogfish_tb;
     if (redirect_up && redirect_valid && redirect_ready) begin
       int t        = int'(redirect_thread);
       bit was_idle = !model.thread[t].active;
+      bit restart  = model.thread[t].restart_point(int'(redirect_entry));
       if (handshake && int'(fetch_thread) == t) redirect_fetch_collisions++;
       if (redirect_busy && redirect_current.hold && now == redirect_up_at) held_accepted++;
       err = model.redirect(t, int'(redirect_entry), redirect_target, redirect_taken, now, applied);
@@ -682,9 +704,9 @@ module frogfish_tb;
         last_redirect    = now;
         last_restart[t]  = now;
         last_progress[t] = now;
-        if (was_idle) backend[t].started(redirect_target);
+        if (was_idle || restart) backend[t].started(redirect_target);
         else backend[t].redirected(model.thread[t].fetch_count - 1, redirect_target);
-        bound_active[t] = fetch_ready && enabled_stable(t, now) && model.thread[t].unretired() < QUEUE_ENTRIES - 1;
+        bound_active[t] = fetch_ready && enabled_stable(t, now) && model.thread[t].unretired() < HANDED_LIMIT;
         bound_start[t]  = now;
       end
       redirected_thread  = t;
@@ -735,7 +757,7 @@ module frogfish_tb;
     // ---------------------------------------------------------------- bounds and progress
     for (int t = 0; t < THREADS; t++) begin
       // a thread may have entries waiting after the port was held or full
-      if (!fetch_ready || model.thread[t].unretired() >= QUEUE_ENTRIES - 2 ||
+      if (!fetch_ready || model.thread[t].unretired() >= HANDED_LIMIT - 1 ||
           (fetch_valid && int'(fetch_thread) != t) || !enabled_stable(t, now))
         last_backlog[t] = now;
       if (bound_active[t]) begin
@@ -747,7 +769,7 @@ module frogfish_tb;
         end
       end
       if (!model.thread[t].active || !enabled_stable(t, now) || !fetch_ready ||
-          model.thread[t].unretired() >= QUEUE_ENTRIES - 2 || core_phase != PHASE_RUN)
+          model.thread[t].unretired() >= HANDED_LIMIT - 1 || core_phase != PHASE_RUN)
         last_progress[t] = now;
       else if (now - last_progress[t] > STALL_LIMIT) begin
         fail($sformatf("thread %0d presents nothing for %0d cycles while enabled with room", t, STALL_LIMIT));
@@ -781,6 +803,21 @@ module frogfish_tb;
         foreach (b.handed[i])
           if (!b.handed[i].wrong && !b.handed[i].unknown && b.handed[i].count >= floor_count)
             candidates.push_back(b.handed[i]);
+        // now and then the newest retired entry, or the start entry before any retire
+        if (floor_count < 0 && chance(storm_retired_percent)) begin
+          reference_thread th = model.thread[t];
+          candidates.delete();
+          if (b.last_retired != null && th.newest_retired() == b.last_retired.count && !b.last_retired.unknown)
+            candidates.push_back(b.last_retired);
+          else if (th.retire_count == th.start_count) begin
+            r.thread = t;
+            r.entry  = index_of(th.retire_count - 1);
+            r.target = code.starts[pick(0, code.starts.size() - 1)] + word_t'(pick(0, 7));
+            r.taken  = chance(50);
+            round_robin = (t + 1) % THREADS;
+            break;
+          end
+        end
         if (candidates.size() == 0) continue;
         begin
           backend_entry e = candidates[pick(0, candidates.size() - 1)];
@@ -824,7 +861,10 @@ module frogfish_tb;
       if (n == 0) continue;
       pick_index = n - 1;
       train_now  = 1'b0;
-      if (!train_wait && (train_interval == 0 || now >= next_train))
+      if (train_every) begin
+        pick_index = 0;
+        train_now  = !b.handed[0].unknown;
+      end else if (!train_wait && (train_interval == 0 || now >= next_train))
         for (int i = 0; i < n; i++) begin
           if (train_interval > 0 ? b.handed[i].branches > 0 : b.handed[i].want_training) begin
             pick_index = i;
@@ -847,7 +887,7 @@ module frogfish_tb;
   endfunction
 
   task automatic drive_redirect_fields();
-    if (redirect_busy) begin
+    if (redirect_busy && core_rst_n === 1'b1) begin
       redirect_valid  <= 1'b1;
       redirect_thread <= 2'(redirect_current.thread);
       redirect_entry  <= 6'(redirect_current.entry);
@@ -870,7 +910,7 @@ module frogfish_tb;
       b1 = update_current.branch[1];
       if (!b0.valid) b0.slot = 3'(pick(0, 7));
       if (!b1.valid) b1.slot = 3'(pick(0, 7));
-      update_valid  <= 1'b1;
+      update_valid  <= core_rst_n === 1'b1;
       update_thread <= 2'(update_current.thread);
       update_entry  <= 6'(update_current.entry);
       update_train  <= update_current.train;
@@ -918,7 +958,9 @@ module frogfish_tb;
     if (trigger_thread >= 0 && !in_reset && core_phase == PHASE_RUN && !redirect_busy &&
         trigger_held >= trigger_hold_cycles &&
         (!trigger_update || (!update_busy && !train_wait)) &&
-        model.thread[trigger_thread].unretired() > trigger_redirect_offset) begin
+        (model.thread[trigger_thread].unretired() > trigger_redirect_offset ||
+         (trigger_redirect_offset == 0 && !trigger_update && model.thread[trigger_thread].newest_retired() >= 0))) begin
+      // with nothing handed over unretired, the youngest is the newest retired entry
       reference_thread th = model.thread[trigger_thread];
       longint          youngest = th.fetch_count - 1;
       longint          r = youngest - trigger_redirect_offset;
@@ -984,7 +1026,7 @@ module frogfish_tb;
             redirect_busy    = 1'b1;
           end
         end
-        if (!update_busy && update_ready === 1'b1 && !train_wait && now % update_period == 0) begin
+        if (!update_busy && (train_every || (update_ready === 1'b1 && !train_wait)) && now % update_period == 0) begin
           update_request_t u = backend_update(now);
           if (u.thread >= 0) begin
             update_current = u;
@@ -997,7 +1039,7 @@ module frogfish_tb;
       update_busy   = update_busy && update_current.hold;
     end
 
-    fetch_ready <= next_ready;
+    fetch_ready <= next_ready && core_rst_n === 1'b1;
     drive_redirect_fields();
     drive_update_fields();
   endtask
@@ -1131,8 +1173,11 @@ module frogfish_tb;
       if (write_out && !aw_handshake && (axi_araddr == write_out_addr ||
           (write_out_addr == REG_COUNTER_CLEAR && axi_araddr >= REG_COUNTERS)))
         overlap_reads++;
-      if (core_rst_n !== 1'b1) reads_in_core_reset++;
-      if (core_rst_n !== 1'b1 && core_pin_before) first_edge_reads++;
+      // reads at the two edges before the synchronized reset still see the counts
+      if (core_rst_n !== 1'b1 && core_phase == PHASE_RESET) begin
+        if (now < core_seen_low + 2) early_reset_reads++;
+        else reads_in_core_reset++;
+      end
       read_out       = 1'b1;
       read_out_addr  = axi_araddr;
       read_out_edge  = now;
@@ -1270,9 +1315,9 @@ module frogfish_tb;
     axi_edges++;
     if (in_test) return;
     if (axi_rst_n !== 1'b1) begin
-      bit from_power = axi_phase == AXI_OFF;
       if (axi_phase != AXI_RESET) begin
-        axi_phase = AXI_RESET;
+        axi_phase    = AXI_RESET;
+        axi_seen_low = axi_edges;
         axi_resets++;
         model.axi_reset(now);
         control_change = now;
@@ -1282,9 +1327,10 @@ module frogfish_tb;
         end
         axi_lose_inflight();
       end
-      if (!from_power && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
-                          axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
-        fail("AXI ready and valid outputs must be low in AXI reset");
+      if (axi_edges >= axi_seen_low + 2 &&
+          (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
+           axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
+        fail("AXI ready and valid outputs must be low from the second axi_clk edge after axi_rst_n is seen low");
       axi_awvalid <= 1'b0;
       axi_wvalid  <= 1'b0;
       axi_arvalid <= 1'b0;
@@ -1316,27 +1362,64 @@ module frogfish_tb;
     core_cycle(now);
     if (axi_clk) axi_cycle(now);
     core_drive(now);
-    core_pin_before = core_rst_n === 1'b1;
   end
 
-  // ---------------------------------------------------------------- reset pins
-  // The outputs must fall with the pin, before any clock edge.
-  always @(negedge core_rst_n) begin : core_reset_pin
-    #0.001;
-    if (!in_test && core_phase != PHASE_OFF) begin
-      async_reset_checks++;
-      if (fetch_valid !== 1'b0 || redirect_ready !== 1'b0 || update_ready !== 1'b0)
-        fail("fetch_valid, redirect_ready or update_ready still high 1 ps after core_rst_n fell");
+  // ---------------------------------------------------------------- requesters at a reset pin
+  // The requesters share the domain's reset, so they drop their valids and
+  // fetch_ready as the pin falls, between clock edges.
+  always @(negedge core_rst_n) begin : core_requesters_reset
+    if (!in_test) begin
+      fetch_ready    = 1'b0;
+      redirect_valid = 1'b0;
+      update_valid   = 1'b0;
     end
   end
 
-  always @(negedge axi_rst_n) begin : axi_reset_pin
+  always @(negedge axi_rst_n) begin : axi_requesters_reset
+    if (!in_test) begin
+      axi_awvalid = 1'b0;
+      axi_wvalid  = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_bready  = 1'b0;
+      axi_rready  = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------- outputs move on clock edges only
+  // Each output may change only in the time step of a rising edge of its
+  // own clock. The check waits 1 ps so that the edge time of the same step
+  // is recorded whatever the order of the processes.
+  realtime core_rise = -1.0;
+  realtime axi_rise  = -1.0;
+
+  always @(posedge core_clk) core_rise = $realtime;
+  always @(posedge axi_clk) axi_rise = $realtime;
+
+  function automatic bit outputs_judged();
+    return !in_test && test_mode === 1'b0 && scan_en === 1'b0 && core_rise >= 0.0;
+  endfunction
+
+  always @(fetch_valid or fetch_thread or fetch_entry or fetch_start or fetch_target or
+           fetch_slot_mask or fetch_taken or redirect_ready or update_ready) begin : core_output_edges
+    automatic realtime changed = $realtime;
     #0.001;
-    if (!in_test && axi_phase != AXI_OFF) begin
-      async_reset_checks++;
-      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
-          axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
-        fail("an AXI ready or valid output still high 1 ps after axi_rst_n fell");
+    if (outputs_judged()) begin
+      output_changes++;
+      if (changed != core_rise)
+        fail($sformatf("a core output changed at %0.3f ns, off the rising edge of core_clk at %0.3f ns (core_rst_n %b)",
+                       changed, core_rise, core_rst_n));
+    end
+  end
+
+  always @(axi_awready or axi_wready or axi_bvalid or axi_bresp or axi_arready or axi_rvalid or
+           axi_rdata or axi_rresp) begin : axi_output_edges
+    automatic realtime changed = $realtime;
+    #0.001;
+    if (outputs_judged()) begin
+      output_changes++;
+      if (changed != axi_rise)
+        fail($sformatf("an AXI output changed at %0.3f ns, off the rising edge of axi_clk at %0.3f ns (axi_rst_n %b)",
+                       changed, axi_rise, axi_rst_n));
     end
   end
 
@@ -1364,7 +1447,7 @@ module frogfish_tb;
   task automatic power_on();
     core_rst_n = 1'b0;
     axi_rst_n  = 1'b0;
-    cycles(6);
+    cycles(10);
     after_edge();
     axi_rst_n = 1'b1;
     cycles(1);
@@ -1591,8 +1674,12 @@ module frogfish_tb;
              model.taken_blocks, backend[0].mispredicts, backend[1].mispredicts, backend[2].mispredicts, backend[3].mispredicts);
     $display("statistics: re-presented after a violating redirect %0d, redirects and updates at their own hand-over %0d %0d",
              represented, own_handover_redirects, own_handover_updates);
-    $display("statistics: training write slots at u5 alone %0d, latest write slot u%0d, reset pin checks %0d, reads in core reset %0d, reads before a write response %0d",
-             exact_write_slots, longest_write_slot, async_reset_checks, reads_in_core_reset, overlap_reads);
+    $display("statistics: training write slots at u4 alone %0d, latest write slot u%0d, reads in core reset %0d before it takes effect %0d, reads before a write response %0d",
+             exact_write_slots, longest_write_slot, reads_in_core_reset, early_reset_reads, overlap_reads);
+    $display("statistics: output changes checked against their clock edge %0d, reset pins dropped off the edge with outputs high %0d",
+             output_changes, off_edge_falls);
+    $display("statistics: redirects at the newest retired entry %0d, restarts before any retire %0d",
+             model.newest_retired_redirects, model.restarts);
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0) $display("BENCH PASS");
     else begin
@@ -1709,7 +1796,7 @@ module frogfish_tb;
       quiet_core();
       ready_mode = READY_HIGH;
       cycles(40);
-      // keep a few handed-over entries, well clear of the limit of 63
+      // keep a few handed-over entries, well clear of the limit of 62
       for (int t = 0; t < THREADS; t++)
         if (model.thread[t].unretired() > 6) send_update(t, index_of(model.thread[t].fetch_count - 7));
       wait_requests_sent();
@@ -1822,7 +1909,49 @@ module frogfish_tb;
     require(two_branch_trainings > 20, "training updates with two branches");
     require(model.tables.victim_allocations > 0, "allocations by the victim counter");
     require(model.tables.rewrites > 0, "rewrites of a matching way");
+    trained_throughput();
     finish_run();
+  endtask
+
+  // Every block is trained as it is handed over, one training update each,
+  // with four threads and the fetch unit always ready. Updates and blocks
+  // overlap at one of each every three cycles.
+  task automatic trained_throughput();
+    real    pct;
+    longint blocks;
+    longint updates;
+    longint span;
+
+    begin_case("trained_throughput");
+    quiet_core();
+    axi_write(REG_CONTROL, 32'h0000_000F);
+    foreach (backend[t]) backend[t].accept_all();
+    foreach (retire_enable[t]) retire_enable[t] = 1'b1;
+    start_all();
+    ready_mode  = READY_HIGH;
+    latency_min = 0;
+    latency_max = 0;
+    train_every = 1'b1;
+    backend_on  = 1'b1;
+    cycles(1000);
+    window_handovers = 0;
+    window_trainings = 0;
+    window_cycles    = 0;
+    measuring = 1'b1;
+    cycles(3000);
+    measuring = 1'b0;
+    blocks  = window_handovers;
+    updates = window_trainings;
+    span    = window_cycles;
+    pct = 100.0 * real'(blocks) / real'(span - 2 * updates);
+    $display("trained_throughput window: %0d cycles, %0d blocks handed over, %0d training updates",
+             span, blocks, updates);
+    $display("FIGURE throughput_trained_pct %0.2f", pct);
+    require(updates > span / 4, "training updates in the trained throughput window");
+    if (pct < 98.0) fail($sformatf("trained throughput %0.2f%% is below the 98%% limit", pct));
+    train_every = 1'b0;
+    latency_min = 1;
+    latency_max = 6;
   endtask
 
   // ---------------------------------------------------------------- collisions
@@ -1846,6 +1975,10 @@ module frogfish_tb;
     // last case is flushed by the redirect in the same cycle, a violation.
     for (int i = 0; i < 12; i++) begin
       int t = i % THREADS;
+      // a few handed-over entries to name, with the retire stopped
+      backend_on = 1'b0;
+      wait_requests_sent();
+      cycles(16);
       ready_mode = READY_LOW;
       trigger_ready = 1'b1;
       trigger_update = 1'b1;
@@ -1896,14 +2029,16 @@ module frogfish_tb;
       if (model.thread[t].unretired() > 0) send_update(t, int'((model.thread[t].fetch_count - 1) % QUEUE_ENTRIES));
     wait_requests_sent();
     cycles(2);
-    // nothing is left between the retire and fetch pointers, so every entry is a violation
+    // Nothing is left between the retire and fetch pointers, so every entry
+    // is a violation for an update. A redirect may still name the newest
+    // retired entry, so the one before it is used.
     for (int t = 0; t < THREADS; t++) begin
       reference_thread th = model.thread[t];
       send_redirect(t, int'((th.fetch_count + 3) % QUEUE_ENTRIES), code.home, 1'b0, 1'b1);
       wait_requests_sent();
       send_update(t, int'((th.fetch_count + 9) % QUEUE_ENTRIES), t[0], 1'b1);
       wait_requests_sent();
-      send_redirect(t, int'((th.retire_count + QUEUE_ENTRIES - 1) % QUEUE_ENTRIES), code.home, 1'b1, 1'b1);
+      send_redirect(t, int'((th.retire_count + QUEUE_ENTRIES - 2) % QUEUE_ENTRIES), code.home, 1'b1, 1'b1);
       wait_requests_sent();
       send_update(t, int'((th.retire_count + QUEUE_ENTRIES - 1) % QUEUE_ENTRIES), 1'b1, 1'b1);
       wait_requests_sent();
@@ -1990,7 +2125,11 @@ module frogfish_tb;
     cycles(40);
     require(!train_wait, "update_ready back after the redirect run");
     require(bounds_met >= earlier + 2, "first new entries of the last redirects of threads 0 and 1 presented");
+    // The read slot waits for the threads restored by the last redirect in
+    // u4, and each of those is served in time for its first entry by r6.
     $display("model_update_redirect_run: write slot at u%0d", write_slot_delay);
+    if (write_slot_delay > 4 + 6 + 3)
+      fail($sformatf("model_update_redirect_run: write slot at u%0d, later than the restored threads of the last redirect allow", write_slot_delay));
     axi_write(REG_CONTROL, 32'h0000_000F);
     backend_on = 1'b1;
     cycles(100);
@@ -2117,7 +2256,7 @@ module frogfish_tb;
   task automatic counter_read_at_core_reset();
     bit [31:0] data;
     int        earlier = reads_in_core_reset;
-    int        first   = first_edge_reads;
+    int        first   = early_reset_reads;
     for (int lag = 0; lag < 6; lag++) begin
       bit [11:0] addr = lag[0] ? REG_STATUS : 12'h104 + 12'(pick(0, 3) * 16);
       axi_background = 1'b0;
@@ -2130,6 +2269,7 @@ module frogfish_tb;
       axi_read(REG_STATUS, data, 1'b0);
       for (int i = 0; i < 3; i++) axi_read(12'h100 + 12'(pick(0, 15) * 4), data, 1'b0);
       axi_read(addr, data);
+      cycles(4);
       after_edge();
       core_rst_n = 1'b1;
       axi_background = 1'b1;
@@ -2137,7 +2277,7 @@ module frogfish_tb;
       start_all();
     end
     require(reads_in_core_reset >= earlier + 20, "counter and STATUS reads accepted in core reset");
-    require(first_edge_reads > first, "a read accepted at the first edge after core_rst_n fell");
+    require(early_reset_reads > first, "a read accepted in the two edges before the synchronized core reset");
   endtask
 
   task automatic core_reset_after_redirect();
@@ -2169,6 +2309,8 @@ module frogfish_tb;
     in_test   = 1'b1;
     test_mode = 1'b1;
     scan_en   = 1'b1;
+    // the reset that follows starts from scan state, as at power-on
+    core_phase = PHASE_OFF;
     for (int i = 0; i < 120; i++) begin
       scan_in = SCAN_CHAINS'(random_word());
       after_edge();
@@ -2180,7 +2322,7 @@ module frogfish_tb;
     after_edge();
     test_mode = 1'b0;
     in_test   = 1'b0;
-    cycles(6);
+    cycles(10);
     after_edge();
     axi_rst_n = 1'b1;
     cycles(1);
@@ -2191,6 +2333,33 @@ module frogfish_tb;
     axi_background = 1'b1;
     start_all();
     run_traffic(600, 90);
+  endtask
+
+  // The pin falls 30% into a core_clk period with the ready outputs high and
+  // an entry presented. The monitors then see every output hold until the
+  // clock edges, and redirect_ready still high at the two edges before the
+  // synchronized reset.
+  task automatic sync_reset_outputs_core();
+    begin_case("sync_reset_outputs_core");
+    for (int round = 0; round < 3; round++) begin
+      int guard = 0;
+      bit ready = 1'b0;
+      run_traffic(200 + round * 50);
+      while (!ready && guard < 400) begin
+        @(posedge core_clk);
+        #(0.3 * period_ns);
+        ready = fetch_valid === 1'b1 && redirect_ready === 1'b1 && update_ready === 1'b1 && !train_wait;
+        guard++;
+      end
+      require(ready, "core outputs high before the reset pin falls");
+      if (ready) off_edge_falls++;
+      core_rst_n = 1'b0;
+      cycles(4 + round);
+      after_edge();
+      core_rst_n = 1'b1;
+      wait_tables();
+      start_all();
+    end
   endtask
 
   task automatic test_reset_core();
@@ -2204,10 +2373,11 @@ module frogfish_tb;
     core_reset_at_random_phase();
     counter_read_at_core_reset();
     core_reset_after_redirect();
+    sync_reset_outputs_core();
     return_from_test();
     require(core_resets >= 10, "core resets in mid-traffic");
     require(held_accepted >= 4, "requests held from release accepted at the first ready cycle");
-    require(async_reset_checks >= 8, "outputs checked right after the reset pin fell");
+    require(off_edge_falls >= 2, "core_rst_n dropped off the edge with the core outputs high");
     finish_run();
   endtask
 
@@ -2224,7 +2394,8 @@ module frogfish_tb;
       cycles(pick(6, 12));
       random_phase(1'b1);
       axi_rst_n = 1'b0;
-      cycles(pick(5, 12));
+      // at least four axi_clk edges with the pin low
+      cycles(pick(9, 16));
       axi_background = 1'b0;
       // held from the first axi_clk cycle after release
       axi_write(REG_COUNTER_CLEAR, 32'h0, 4'hF, 1'b0);
@@ -2238,6 +2409,50 @@ module frogfish_tb;
     end
   endtask
 
+  // The pin falls 30% into an axi_clk period while a write response and a
+  // read response wait. Both stay up through the next axi_clk edge and are
+  // gone after the second.
+  task automatic sync_reset_outputs_axi();
+    begin_case("sync_reset_outputs_axi");
+    for (int round = 0; round < 2; round++) begin
+      bit [31:0] data;
+      int        guard = 0;
+      bit        waiting = 1'b0;
+      axi_background = 1'b0;
+      while ((read_state != ENGINE_IDLE || write_state != ENGINE_IDLE) && guard < 200) begin
+        cycles(1);
+        guard++;
+      end
+      axi_write(REG_CONTROL, 32'h0000_000F, 4'hF, 1'b0, 0, 0, 40);
+      axi_read(REG_ID, data, 1'b0, 1'b0, '0, 40);
+      guard = 0;
+      while (!waiting && guard < 100) begin
+        @(posedge axi_clk);
+        #(0.6 * period_ns);
+        waiting = axi_bvalid === 1'b1 && axi_rvalid === 1'b1;
+        guard++;
+      end
+      require(waiting, "AXI write and read responses waiting before the reset pin falls");
+      if (waiting) off_edge_falls++;
+      axi_rst_n = 1'b0;
+      @(posedge axi_clk);
+      #(quarter_ns);
+      if (waiting && !(axi_bvalid === 1'b1 && axi_rvalid === 1'b1))
+        fail("axi_bvalid or axi_rvalid fell at the first axi_clk edge after axi_rst_n fell, the reset is synchronized by two flops");
+      @(posedge axi_clk);
+      #(quarter_ns);
+      if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+        fail("axi_bvalid or axi_rvalid still high after the second axi_clk edge with axi_rst_n low");
+      cycles(6 + 2 * round);
+      align_axi();
+      axi_rst_n = 1'b1;
+      cycles(40);
+      read_all_registers();
+      axi_background = 1'b1;
+      run_traffic(300, 90);
+    end
+  endtask
+
   task automatic test_reset_axi();
     build_program();
     power_on();
@@ -2245,9 +2460,10 @@ module frogfish_tb;
     start_all();
     run_traffic(600, 90);
     axi_reset_at_random_phase();
+    sync_reset_outputs_axi();
     require(axi_resets >= 4, "AXI resets in mid-traffic");
     require(axi_held_completed >= 6, "accesses held from AXI reset release");
-    require(async_reset_checks >= 3, "AXI outputs checked right after the reset pin fell");
+    require(off_edge_falls >= 2, "axi_rst_n dropped off the edge with the AXI outputs high");
     finish_run();
   endtask
 
@@ -2406,7 +2622,7 @@ module frogfish_tb;
     axi_write(REG_CONTROL, 32'h0000_000F);
     cycles(200);
 
-    // a full queue counts 64 entries written, and a redirect that flushes them keeps the count
+    // a full queue counts 63 entries written, and a redirect that flushes them keeps the count
     backend_on = 1'b0;
     axi_write(REG_CONTROL, 32'h0);
     cycles(100);
@@ -2418,7 +2634,7 @@ module frogfish_tb;
     axi_write(REG_COUNTER_CLEAR, 32'h1);
     axi_write(REG_CONTROL, 32'h0000_0001);
     cycles(400);
-    axi_read(12'h100, data, 1'b1, 1'b1, 32'd64);
+    axi_read(12'h100, data, 1'b1, 1'b1, 32'(QUEUE_LIMIT));
     ready_mode = READY_HIGH;
     cycles(1);
     ready_mode = READY_LOW;
@@ -2431,7 +2647,7 @@ module frogfish_tb;
       wait_requests_sent();
     end
     cycles(40);
-    axi_read(12'h100, data, 1'b1, 1'b1, 32'd64);
+    axi_read(12'h100, data, 1'b1, 1'b1, 32'(QUEUE_LIMIT));
     axi_read(12'h104, data);
     axi_read(12'h108, data, 1'b1, 1'b1, 32'd1);
     ready_mode = READY_HIGH;
@@ -2469,7 +2685,7 @@ module frogfish_tb;
     require(model.thread[0].unretired() <= first, "the update stream retired entries");
   endtask
 
-  // Thread 0 at 62 handed-over entries with more written: exactly one more
+  // Thread 0 at 61 handed-over entries with more written: exactly one more
   // can be handed over, and the presented entry is never withdrawn.
   task automatic model_limit_presented_entry();
     longint handed_before;
@@ -2481,10 +2697,10 @@ module frogfish_tb;
     if (model.thread[0].unretired() > 0) send_update(0, index_of(model.thread[0].fetch_count - 1));
     wait_requests_sent();
     backend_on = 1'b1;
-    foreach (take_left[t]) take_left[t] = t == 0 ? QUEUE_ENTRIES - 2 : -1;
+    foreach (take_left[t]) take_left[t] = t == 0 ? HANDED_LIMIT - 1 : -1;
     ready_mode = READY_SELECT;
     wait_taken(0, 1000);
-    require(model.thread[0].unretired() == QUEUE_ENTRIES - 2, "62 handed-over entries of thread 0");
+    require(model.thread[0].unretired() == HANDED_LIMIT - 1, "61 handed-over entries of thread 0");
     ready_mode = READY_LOW;
     cycles(10);
     handed_before = model.thread[0].fetch_count;
@@ -2492,7 +2708,7 @@ module frogfish_tb;
     ready_mode = READY_HIGH;
     cycles(150);
     if (model.thread[0].fetch_count - handed_before != 1)
-      fail($sformatf("%0d entries of thread 0 handed over from 62, expected exactly one", model.thread[0].fetch_count - handed_before));
+      fail($sformatf("%0d entries of thread 0 handed over from 61, expected exactly one", model.thread[0].fetch_count - handed_before));
     require(model.events(1, 1) + model.events(1, 2) + model.events(1, 3) > others + 30,
             "entries of the other threads flowing past the limit of thread 0");
     foreach (take_left[t]) take_left[t] = -1;
@@ -2507,18 +2723,18 @@ module frogfish_tb;
     backend_on = 1'b1;
     latency_min = 1;
     latency_max = 4;
-    // one thread: fill to 63, then retire a few at a time
+    // one thread: fill to 62, then retire a few at a time
     retire_enable[0] = 1'b0;
     start_thread(0, 50, code.starts[0]);
     cycles(400);
-    require(model.thread[0].unretired() == QUEUE_ENTRIES - 1, "63 handed-over entries of thread 0");
+    require(model.thread[0].unretired() == HANDED_LIMIT, "62 handed-over entries of thread 0");
     for (int i = 0; i < 5; i++) begin
       longint earlier = model.thread[0].fetch_count;
       send_update(0, int'((model.thread[0].retire_count + i) % QUEUE_ENTRIES));
       wait_requests_sent();
       cycles(60);
-      if (model.thread[0].unretired() != QUEUE_ENTRIES - 1)
-        fail($sformatf("thread 0 holds %0d handed-over entries after retiring %0d, expected 63",
+      if (model.thread[0].unretired() != HANDED_LIMIT)
+        fail($sformatf("thread 0 holds %0d handed-over entries after retiring %0d, expected 62",
                        model.thread[0].unretired(), i + 1));
       if (model.thread[0].fetch_count - earlier != i + 1)
         fail($sformatf("retiring %0d entries let %0d more be handed over", i + 1, model.thread[0].fetch_count - earlier));
@@ -2545,7 +2761,7 @@ module frogfish_tb;
     start_thread(3, 62, code.starts[2]);
     cycles(900);
     for (int t = 0; t < THREADS; t++)
-      require(model.thread[t].unretired() == QUEUE_ENTRIES - 1, $sformatf("63 handed-over entries of thread %0d", t));
+      require(model.thread[t].unretired() == HANDED_LIMIT, $sformatf("62 handed-over entries of thread %0d", t));
     foreach (retire_enable[t]) retire_enable[t] = 1'b1;
     run_traffic(1500, 70);
     model_limit_presented_entry();
@@ -2707,7 +2923,7 @@ module frogfish_tb;
       backend[t].follow_program = 1'b0;
       wait_requests_sent();
       cycles(400);
-      require(th.unretired() == QUEUE_ENTRIES - 1, $sformatf("thread %0d filled to 63 with retire stalled", t));
+      require(th.unretired() == HANDED_LIMIT, $sformatf("thread %0d filled to 62 with retire stalled", t));
       oldest   = th.retire_count;
       youngest = th.fetch_count - 1;
       first    = backend[t].find(oldest);
@@ -2723,7 +2939,7 @@ module frogfish_tb;
         send_redirect(t, int'(youngest % QUEUE_ENTRIES), code.starts[1], 1'b1);
         wait_requests_sent();
         cycles(30);
-        if (th.fetch_count - 1 != youngest) fail("a 64th handed-over entry after the redirect at the youngest");
+        if (th.fetch_count - 1 != youngest) fail("a 63rd handed-over entry after the redirect at the youngest");
         send_update(t, int'(oldest % QUEUE_ENTRIES));
         wait_requests_sent();
         cycles(20);
@@ -2824,7 +3040,7 @@ module frogfish_tb;
         cycles(12);
       end
     end
-    require(exact_write_slots >= earlier + 3, "training updates alone with update_ready back in u6");
+    require(exact_write_slots >= earlier + 3, "training updates alone with update_ready back in u3");
     backend_on = 1'b1;
   endtask
 
@@ -2856,6 +3072,324 @@ module frogfish_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- newest retired entry and limits
+  localparam word_t SHADOW_BASE = 46'h0000_0077_0000;
+  localparam word_t PROBE_BASE  = 46'h0000_0099_0000;
+  localparam int    PROBE_SLOT  = 2;
+
+  // Thread t hands over exactly one presented entry while the port holds
+  // every other thread's.
+  task automatic take_one(int t);
+    foreach (take_left[u]) take_left[u] = u == t ? 1 : 0;
+    ready_mode = READY_SELECT;
+    wait_taken(t);
+    ready_mode = READY_LOW;
+    foreach (take_left[u]) take_left[u] = -1;
+  endtask
+
+  function automatic branch_t conditional_at(int slot, bit taken, word_t target);
+    branch_t b;
+    b.valid  = 1'b1;
+    b.slot   = 3'(slot);
+    b.kind   = BRANCH_CONDITIONAL;
+    b.taken  = taken;
+    b.target = target;
+    return b;
+  endfunction
+
+  function automatic branch_t no_branch();
+    branch_t b;
+    b.valid  = 1'b0;
+    b.slot   = 3'd0;
+    b.kind   = BRANCH_CONDITIONAL;
+    b.taken  = 1'b0;
+    b.target = '0;
+    return b;
+  endfunction
+
+  task automatic train_and_wait(int t, longint k, bit taken);
+    send_update_branch(t, index_of(k), conditional_at(PROBE_SLOT, taken, SHADOW_BASE + 46'h2000), no_branch());
+    wait_requests_sent();
+    while (train_wait) cycles(1);
+    cycles(4);
+  endtask
+
+  // A counter at block `shadow` with zero history, on a block that the
+  // program never reaches and no branch of the tables has trained yet.
+  function automatic word_t free_shadow(history_t restored, int attempt);
+    for (int i = attempt; i < attempt + 200; i++) begin
+      word_t shadow = SHADOW_BASE + word_t'(i * 8 * 37);
+      int    group  = counter_group(shadow, '0);
+      if (model.tables.counter(group, PROBE_SLOT, model.tables.newest()) == 2'd1) return shadow;
+    end
+    return SHADOW_BASE;
+  endfunction
+
+  // Thread 0 retires everything handed over up to E and fills its queue
+  // with the port stalled, then a redirect names E. The restored history is
+  // made visible through one counter: thread 1 raises it from a zero
+  // history at SHADOW, the training update of thread 0's first new entry
+  // at PROBE lowers it only if that entry carries E's history, and thread 1
+  // predicts SHADOW once more.
+  task automatic redirect_newest_retired();
+    bit [31:0]       data;
+    reference_thread th0 = model.thread[0];
+    reference_thread th1 = model.thread[1];
+    longint          e;
+    longint          shadow_entry;
+    history_t        restored;
+    word_t           shadow;
+    word_t           probe;
+    int              group;
+    int              earlier = bounds_met;
+
+    begin_case("redirect_newest_retired");
+    // thread 0 alone on fresh tables
+    quiet_core();
+    pulse_core_reset(4);
+    wait_tables();
+    ready_mode = READY_HIGH;
+    backend_on = 1'b1;
+    start_thread(0, 9, code.starts[0]);
+    cycles(700);
+
+    // E is the youngest hand-over, with everything up to it retired
+    quiet_core();
+    axi_write(REG_CONTROL, 32'h0000_0000);
+    cycles(60);
+    ready_mode = READY_LOW;
+    cycles(4);
+    require(th0.unretired() > 0, "handed-over entries of thread 0");
+    e = th0.fetch_count - 1;
+    send_resolved_redirect(0, e);
+    wait_requests_sent();
+    send_update(0, index_of(e));
+    wait_requests_sent();
+    require(th0.unretired() == 0 && th0.newest_retired() == e, "thread 0 with everything up to E retired");
+    restored = {th0.entries[index_of(e)].hist[HISTORY_BITS-2:0], 1'b1};
+
+    // thread 1 raises the counter, then sees it taken from its newest retired entry
+    shadow = free_shadow(restored, 0);
+    group  = counter_group(shadow, '0);
+    probe  = {PROBE_BASE[45:15], 12'(group) ^ fold(restored), 3'b000};
+    axi_write(REG_CONTROL, 32'h0000_0002);
+    ready_mode = READY_HIGH;
+    start_thread(1, 20, shadow);
+    cycles(20);
+    shadow_entry = 21;
+    require(th1.fetch_count > shadow_entry && th1.entries[index_of(shadow_entry)].start == shadow,
+            "thread 1 started at SHADOW");
+    train_and_wait(1, shadow_entry, 1'b1);
+    require(model.tables.counter(group, PROBE_SLOT, model.tables.newest()) == 2'd2, "counter raised from zero history");
+    send_redirect(1, index_of(shadow_entry), shadow, 1'b0);
+    wait_requests_sent();
+    cycles(20);
+    if (th1.fetch_count <= shadow_entry + 1 || th1.entries[index_of(shadow_entry + 1)].start != shadow ||
+        !th1.entries[index_of(shadow_entry + 1)].taken)
+      fail("redirect_newest_retired: thread 1 not restarted at SHADOW from its newest retired entry with the counter taken");
+
+    // thread 0 fills its 63 entries with the port stalled
+    axi_write(REG_CONTROL, 32'h0000_0000);
+    cycles(40);
+    ready_mode = READY_LOW;
+    cycles(4);
+    axi_write(REG_COUNTER_CLEAR, 32'h1);
+    axi_write(REG_CONTROL, 32'h0000_0001);
+    cycles(400);
+    axi_read(12'h100, data, 1'b1, 1'b1, 32'(QUEUE_LIMIT));
+    require(th0.unretired() == 0, "thread 0 holding nothing handed over while full");
+
+    // the redirect at E, with the port open from r0
+    ready_mode = READY_HIGH;
+    cycles(2);
+    after_edge();
+    send_redirect(0, index_of(e), probe, 1'b1);
+    wait_requests_sent();
+    cycles(20);
+    require(bounds_met > earlier, "bound of the redirect at the newest retired entry");
+    if (th0.fetch_count <= e + 1 || th0.entries[index_of(e + 1)].start != probe)
+      fail("redirect_newest_retired: first entry after the redirect at E is not at PROBE with index E + 1");
+    else begin
+      if (th0.entries[index_of(e + 1)].hist != restored)
+        fail("redirect_newest_retired: model history of the first new entry is not E's");
+      if (th0.entries[index_of(e + 1)].ptr != th0.entries[index_of(e)].ptr)
+        fail("redirect_newest_retired: model stack pointer of the first new entry is not E's");
+      train_and_wait(0, e + 1, 1'b0);
+    end
+    require(model.tables.counter(group, PROBE_SLOT, model.tables.newest()) == 2'd1, "counter lowered through E's history");
+
+    // thread 1 at SHADOW again: not taken only if the training used E's history
+    axi_write(REG_CONTROL, 32'h0000_0002);
+    cycles(20);
+    send_redirect(1, index_of(shadow_entry), shadow, 1'b0);
+    wait_requests_sent();
+    cycles(20);
+    if (th1.fetch_count <= shadow_entry + 1 || th1.entries[index_of(shadow_entry + 1)].start != shadow ||
+        th1.entries[index_of(shadow_entry + 1)].taken)
+      fail("redirect_newest_retired: SHADOW still predicted taken, the first entry after the redirect at E did not carry E's history");
+    axi_write(REG_CONTROL, 32'h0000_000F);
+    backend_on = 1'b1;
+  endtask
+
+  // Thread 2 is started at N and, before any retire, named at N again,
+  // twice. Each time it restarts as from idle at N + 1 with zero history,
+  // which a counter raised from the restart's own entry then shows.
+  task automatic restart_before_retire();
+    bit [31:0]       data;
+    reference_thread th = model.thread[2];
+    int              restarts_before = model.restarts;
+    int              earlier = bounds_met;
+    word_t           shadow;
+    int              group;
+
+    begin_case("restart_before_retire");
+    quiet_core();
+    axi_write(REG_CONTROL, 32'h0000_0004);
+    axi_write(REG_STATUS, 32'h0000_0FF0);
+    ready_mode = READY_HIGH;
+    if (th.active) begin
+      pulse_core_reset(4);
+      wait_tables();
+    end
+    shadow = free_shadow('0, 300);
+    group  = counter_group(shadow, '0);
+    start_thread(2, 40, code.starts[0]);
+    cycles(30);
+    require(th.unretired() > 2, "thread 2 handing over entries before any retire");
+    for (int round = 0; round < 2; round++) begin
+      after_edge();
+      send_redirect(2, 40, round == 0 ? code.starts[1] : shadow, 1'b1);
+      wait_requests_sent();
+      cycles(20);
+    end
+    require(model.restarts == restarts_before + 2, "two restarts of thread 2 before any retire");
+    require(bounds_met >= earlier + 2, "bounds of both restarts");
+    axi_read(REG_STATUS, data);
+    if (data[STATUS_REDIRECT_ERROR + 2])
+      fail($sformatf("restart_before_retire: STATUS reads %h, a redirect at the start entry before any retire is no violation", data));
+    if (th.retire_count != 41 || th.fetch_count <= 41 || th.entries[41].start != shadow)
+      fail("restart_before_retire: first entry after the restart is not entry N + 1 at the new target");
+    else begin
+      // the counter at SHADOW rises only if entry N + 1 carries a zero history
+      train_and_wait(2, 41, 1'b1);
+      send_redirect(2, 41, shadow, 1'b0);
+      wait_requests_sent();
+      cycles(20);
+      if (th.fetch_count <= 42 || th.entries[42].start != shadow || !th.entries[42].taken)
+        fail("restart_before_retire: SHADOW not predicted taken after training from the restart's first entry");
+    end
+    axi_write(REG_CONTROL, 32'h0000_000F);
+    backend_on = 1'b1;
+  endtask
+
+  // Thread 3 starts with the retire stalled: 62 entries are handed over and
+  // 63 written, and one retire lets exactly one more of each through.
+  task automatic queue_limits_62_63();
+    bit [31:0]       data;
+    reference_thread th = model.thread[3];
+
+    begin_case("queue_limits_62_63");
+    quiet_core();
+    ready_mode = READY_HIGH;
+    axi_write(REG_CONTROL, 32'h0000_0000);
+    if (th.active) begin
+      pulse_core_reset(4);
+      wait_tables();
+    end
+    axi_write(REG_COUNTER_CLEAR, 32'h1);
+    axi_write(REG_CONTROL, 32'h0000_0008);
+    start_thread(3, 60, code.starts[2]);
+    cycles(400);
+    require(th.unretired() == HANDED_LIMIT, "62 handed-over entries of thread 3");
+    axi_read(12'h130, data, 1'b1, 1'b1, 32'(QUEUE_LIMIT));
+    send_update(3, index_of(th.retire_count));
+    wait_requests_sent();
+    cycles(60);
+    if (th.unretired() != HANDED_LIMIT)
+      fail($sformatf("queue_limits_62_63: thread 3 holds %0d handed-over entries after one retire, expected 62", th.unretired()));
+    axi_read(12'h130, data, 1'b1, 1'b1, 32'(QUEUE_LIMIT + 1));
+    axi_write(REG_CONTROL, 32'h0000_000F);
+    backend_on = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------- threads restored while disabled
+  // Threads 0 to 2 are redirected while disabled, thread 3 is redirected at
+  // r0, and one write enables threads 0 to 2 with its handshake at
+  // r0 + 1 + offset. Thread 3 must keep its bound at every offset.
+  function automatic int legal_entry(int t);
+    reference_thread th = model.thread[t];
+    if (!th.active) return pick(0, 63);
+    if (th.unretired() > 0) return index_of(th.fetch_count - 1);
+    return index_of(th.retire_count - 1);
+  endfunction
+
+  task automatic enable_after_disabled_restores();
+    longint latency = -1;
+
+    begin_case("enable_after_disabled_restores");
+    quiet_core();
+    ready_mode = READY_HIGH;
+    axi_write(REG_CONTROL, 32'h0000_0008);
+    pulse_core_reset(4);
+    wait_tables();
+    start_thread(3, 33, code.starts[0]);
+    cycles(40);
+
+    // handshake latency of a write queued just after an axi_clk edge
+    begin
+      longint queued;
+      align_axi();
+      queued = edge_count;
+      axi_write(REG_CONTROL, 32'h0000_0008);
+      latency = control_change - queued;
+    end
+
+    for (int offset = -4; offset <= 4; offset++) begin
+      int     earlier = bounds_met;
+      longint queued;
+      longint redirect_at;
+      quiet_core();
+      ready_mode = READY_HIGH;
+      axi_write(REG_CONTROL, 32'h0000_0008);
+      cycles(20);
+      // every thread keeps one handed-over entry, well clear of the limit
+      for (int t = 0; t < THREADS; t++)
+        if (model.thread[t].unretired() > 1) send_update(t, index_of(model.thread[t].fetch_count - 2));
+      wait_requests_sent();
+      for (int t = 0; t < 3; t++) send_redirect(t, legal_entry(t), code.starts[t % code.starts.size()]);
+      wait_requests_sent();
+      cycles(24);
+
+      align_axi();
+      queued      = edge_count + 8;
+      redirect_at = queued + latency - 1 - offset;
+      begin
+        bit redirect_sent = 1'b0;
+        bit write_sent    = 1'b0;
+        while (!(redirect_sent && write_sent)) begin
+          if (!redirect_sent && edge_count >= redirect_at - 2) begin
+            send_resolved_redirect(3, model.thread[3].fetch_count - 1);
+            redirect_sent = 1'b1;
+          end
+          if (!write_sent && edge_count >= queued) begin
+            axi_write(REG_CONTROL, 32'h0000_000F, 4'hF, 1'b0);
+            write_sent = 1'b1;
+          end
+          if (!(redirect_sent && write_sent)) after_edge();
+        end
+      end
+      wait_requests_sent();
+      while (write_queue.size() > 0 || write_state != ENGINE_IDLE) cycles(1);
+      cycles(20);
+      if (last_restart[3] != redirect_at || control_change - redirect_at != 1 + offset)
+        fail($sformatf("enable_after_disabled_restores: redirect at %0d and write at %0d, planned %0d and offset %0d",
+                       last_restart[3], control_change, redirect_at, offset));
+      require(bounds_met > earlier, $sformatf("bound of thread 3 with the enabling write at offset %0d", offset));
+    end
+    backend_on = 1'b1;
+    start_all();
+  endtask
+
   task automatic test_review();
     build_program();
     power_on();
@@ -2869,6 +3403,10 @@ module frogfish_tb;
     dr5_updates_then_two_redirects();
     model_training_alone();
     redirect_bound_with_backlog();
+    redirect_newest_retired();
+    restart_before_retire();
+    queue_limits_62_63();
+    enable_after_disabled_restores();
     run_traffic(600, 80);
     require(bounds_met > 30, "redirect bounds checked");
     finish_run();
@@ -2954,8 +3492,9 @@ module frogfish_tb;
   initial begin : watchdog
     static longint limit = 120000;
     void'($value$plusargs("cycles=%d", limit));
-    wait (edge_count >= limit || errors > ERROR_LIMIT);
-    if (errors > ERROR_LIMIT) $display("BENCH FAIL stopped after %0d failed checks", errors);
+    void'($value$plusargs("error_limit=%d", error_limit));
+    wait (edge_count >= limit || errors > error_limit);
+    if (errors > error_limit) $display("BENCH FAIL stopped after %0d failed checks", errors);
     else $display("BENCH FAIL watchdog: test %s still running after %0d cycles", test_name, limit);
     $display("FIGURE cycles %0d", edge_count);
     $error("run stopped early");

@@ -209,6 +209,7 @@ package frogfish_tb_pkg;
     int              id;
     frogfish_program code;
     backend_entry    handed[$];
+    backend_entry    last_retired;
     word_t           pc;
     word_t           stack[$];
     bit              wrong_path;
@@ -234,6 +235,7 @@ package frogfish_tb_pkg;
 
     function void reset();
       handed.delete();
+      last_retired = null;
       stack.delete();
       pc           = '0;
       wrong_path   = 1'b0;
@@ -242,14 +244,17 @@ package frogfish_tb_pkg;
 
     function void started(word_t target);
       handed.delete();
+      last_retired = null;
       stack.delete();
       pc           = target;
       wrong_path   = 1'b0;
       redirect_due = 1'b0;
     endfunction
 
+    // handed-over entries and the newest retired one
     function backend_entry find(longint count);
       foreach (handed[i]) if (handed[i].count == count) return handed[i];
+      if (last_retired != null && last_retired.count == count) return last_retired;
       return null;
     endfunction
 
@@ -384,7 +389,7 @@ package frogfish_tb_pkg;
     // A retire past a pending mispredict leaves no entry to redirect at, so
     // the back end follows the path the entries take from there on.
     function void retired(longint count);
-      while (handed.size() > 0 && handed[0].count <= count) void'(handed.pop_front());
+      while (handed.size() > 0 && handed[0].count <= count) last_retired = handed.pop_front();
       if (redirect_due && redirect_count <= count) accept_path();
     endfunction
 
