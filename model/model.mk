@@ -18,19 +18,28 @@ MODEL_VARIANTS := \
   queue_protocol:4:no_room_for_its_first_entry \
   queue_protocol:5:read_of_undefined_value \
   queue_protocol:6:address_chain_broken \
-  queue_protocol:7:legal_redirect_taken_as_a_violation \
   queue_protocol:8:exactly_one_owner \
   queue_protocol:9:no_more_than_the_limit \
   queue_protocol:10:history_chain_broken \
   queue_protocol:11:liveness_property \
+  queue_protocol:12:written_over_before_its_restore \
+  queue_protocol:13:legal_redirect_taken_as_a_violation \
+  queue_protocol:14:read_of_undefined_value \
   prediction_pipeline:1:before_a_redirect_written_after_r0 \
-  prediction_pipeline:2:not_three_cycles_after_its_read_slot \
+  prediction_pipeline:2:not_two_cycles_after_its_read_slot \
   prediction_pipeline:3:not_written_by_the_end_of_r6 \
-  prediction_pipeline:4:write_slot_after_u9 \
+  prediction_pipeline:4:read_slot_after_u6 \
   prediction_pipeline:5:later_than_its_redirects_allow \
-  prediction_pipeline:6:kept_from_P0 \
+  prediction_pipeline:6:passed_over_by_the_round_robin \
   prediction_pipeline:7:two_predictions_of_one_thread \
-  prediction_pipeline:8:written_over_an_unretired_entry
+  prediction_pipeline:8:written_over_an_unretired_entry \
+  prediction_pipeline:9:later_than_its_redirects_allow \
+  prediction_pipeline:10:between_the_read_and_write_of_another \
+  prediction_pipeline:11:accepted_while_another_waits_for_its_read_slot \
+  prediction_pipeline:12:written_over_the_newest_retired_entry \
+  prediction_pipeline:13:later_than_its_redirects_allow \
+  prediction_pipeline:14:legal_redirect_taken_as_a_violation \
+  prediction_pipeline:15:handshakes_three_cycles_apart
 
 .PHONY: model model-variants model-rumur
 .PRECIOUS: $(MODEL_BUILD)/%.c

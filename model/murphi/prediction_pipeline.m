@@ -4,38 +4,41 @@
 
 -- ---------------------------------------------------------------- sizes
 const
+  -- Nonzero values seed one fault each, so that every check is seen to fire.
+  VARIANT         : 0;
+
   THREADS         : 2;
   NONE            : THREADS;
   ENTRIES         : 4;
   POINTERS        : 8;
-  HANDOVER_LIMIT  : 3;
+  QUEUE_LIMIT     : 3;
+  HANDOVER_LIMIT  : 2;
+  NAMED           : (VARIANT = 13 ? QUEUE_LIMIT : HANDOVER_LIMIT) + 1;
   STAGES          : 3;
   REDIRECT_BOUND  : 6;
-  UPDATE_WRITE    : 5;
-  UPDATE_LATEST   : 9;
-  SLOT_DISTANCE   : 3;
+  UPDATE_READ     : 2;
+  UPDATE_LATEST   : 6;
+  SLOT_DISTANCE   : 2;
   AGE_CEILING     : 10;
-  WAIT_LIMIT      : 3;
-  WAIT_TIGHTER    : 2;
-
-  -- Nonzero values seed one fault each, so that every check is seen to fire.
-  VARIANT         : 0;
+  STREAK          : 3;
+  PASS_LIMIT      : THREADS - 1;
 
 type
   Thread   : 0..THREADS-1;
   Choice   : 0..THREADS;
   Pointer  : 0..POINTERS-1;
   Distance : 0..POINTERS-1;
-  Offset   : 0..HANDOVER_LIMIT-1;
-  RedirectInput : 0..THREADS*HANDOVER_LIMIT;
+  Named    : 0..NAMED-1;
+  RedirectInput : 0..THREADS*NAMED;
   UpdateInput   : 0..2*THREADS;
   Stage    : 1..STAGES;
   Position : 0..THREADS-1;
   Count    : 0..THREADS;
   Age      : 0..AGE_CEILING;
-  Lateness : -3..UPDATE_WRITE+1;
+  Lateness : -3..UPDATE_READ+1;
+  Streak   : 0..STREAK;
 
-  Phase : enum { IDLE, QUEUE_READ, READ_SLOT, WRITE_WAIT };
+  Phase : enum { IDLE, QUEUE_READ, READ_SLOT };
   Grant : enum { NO_GRANT, WRITE_SLOT, READ_SLOT_GRANT, RESTORED, ROUND_ROBIN };
 
   ThreadState : record
@@ -44,10 +47,11 @@ type
     retirePointer   : Pointer;
     fetchPointer    : Pointer;
     writePointer    : Pointer;
+    retired         : boolean;
     inFlight        : boolean;
     restoreAge      : Age;
     restoreEnabled  : boolean;
-    waiting         : 0..WAIT_LIMIT;
+    passedOver      : 0..PASS_LIMIT;
   end;
 
   StageRegister : record
@@ -62,23 +66,36 @@ type
     entry  : Pointer;
   end;
 
-  UpdateRegister : record
-    valid  : boolean;
-    thread : Thread;
-    entry  : Pointer;
-    train  : boolean;
-  end;
-
   -- Lateness is the age less the redirects accepted from the cycle before
   -- the handshake to the cycle before the read slot. It is kept in place of
   -- the two counts, which have no bound while redirects keep arriving.
+  -- Streak counts the training handshakes before this one that each came
+  -- three cycles after the one before.
+  UpdateRegister : record
+    valid    : boolean;
+    thread   : Thread;
+    entry    : Pointer;
+    train    : boolean;
+    lateness : Lateness;
+    streak   : Streak;
+  end;
+
+  -- Training update from u1 to its read slot
   Training : record
     phase     : Phase;
     thread    : Thread;
     entry     : Pointer;
     age       : Age;
     lateness  : Lateness;
-    writeIn   : 0..SLOT_DISTANCE;
+    streak    : Streak;
+  end;
+
+  -- Training update from its read slot to its write slot
+  TableWrite : record
+    valid   : boolean;
+    writeIn : 0..SLOT_DISTANCE+2;
+    prompt  : boolean;
+    streak  : Streak;
   end;
 
   BackEnd : record
@@ -96,6 +113,7 @@ var
   redirectPort     : RedirectRegister;
   updatePort       : UpdateRegister;
   training         : Training;
+  tableWrite       : TableWrite;
   backEnds         : array[Thread] of BackEnd;
   redirectLastCycle : boolean;
 
@@ -115,6 +133,34 @@ begin
   return distance(first, pointer) < distance(first, last);
 end;
 
+function newestRetired(t : Thread) : Pointer;
+begin
+  return advance(threads[t].retirePointer, POINTERS - 1);
+end;
+
+-- ---------------------------------------------------------------- variant limits
+function queueLimit() : Distance;
+begin
+  return VARIANT = 12 ? ENTRIES : QUEUE_LIMIT;
+end;
+
+function handoverLimit() : Distance;
+begin
+  return VARIANT = 13 ? QUEUE_LIMIT : HANDOVER_LIMIT;
+end;
+
+function slotDistance() : Distance;
+begin
+  return VARIANT = 9 ? SLOT_DISTANCE + 1 : (VARIANT = 10 ? SLOT_DISTANCE + 2 : SLOT_DISTANCE);
+end;
+
+function updateReady() : boolean;
+begin
+  return (training.phase = IDLE | VARIANT = 11)
+         & !(updatePort.valid & updatePort.train)
+         & !(tableWrite.valid & VARIANT = 15);
+end;
+
 -- ---------------------------------------------------------------- tables
 function inRedirectR1(t : Thread) : boolean;
 begin
@@ -126,7 +172,8 @@ begin
   return threads[t].active
          & threads[t].enabled
          & (!threads[t].inFlight | VARIANT = 7)
-         & (distance(threads[t].retirePointer, threads[t].writePointer) < ENTRIES | VARIANT = 8)
+         & (distance(threads[t].retirePointer, threads[t].writePointer) < queueLimit()
+            | (VARIANT = 8 & !threads[t].retired))
          & (!inRedirectR1(t) | VARIANT = 1);
 end;
 
@@ -202,9 +249,10 @@ begin
     threads[t].retirePointer := 0;
     threads[t].fetchPointer := 0;
     threads[t].writePointer := 0;
+    threads[t].retired := false;
     threads[t].inFlight := false;
     threads[t].restoreEnabled := false;
-    threads[t].waiting := 0;
+    threads[t].passedOver := 0;
 
     undefine backEnds[t];
     backEnds[t].started := false;
@@ -225,36 +273,43 @@ begin
   updatePort.valid := false;
   undefine training;
   training.phase := IDLE;
+  undefine tableWrite;
+  tableWrite.valid := false;
   redirectLastCycle := false;
 end;
 
 -- ---------------------------------------------------------------- one core_clk cycle
--- The redirect input is 0 for none, else 1 + 3 * thread + the flush point's
--- offset from the oldest entry the back end holds. The update input is 0
--- for none, else 1 + 2 * thread + the train flag, always on the oldest held
--- entry. Only thread 0's enable is flipped, to keep the run short.
+-- The redirect input is 0 for none, else 1 + 3 * thread + n, where n = 0
+-- names the entry before the oldest one the back end holds (the newest
+-- retired entry, or the start entry before a first retire) and n > 0 the
+-- held entry at offset n - 1. The update input is 0 for none, else
+-- 1 + 2 * thread + the train flag, always on the oldest held entry. Only
+-- thread 0's enable is flipped, to keep the run short.
 ruleset redirect : RedirectInput; update : UpdateInput;
         handThread : Choice; toggle : boolean do
 rule "cycle"
   (redirect != 0
-     -> (backEnds[(redirect - 1) / HANDOVER_LIMIT].started
-           ? (redirect - 1) % HANDOVER_LIMIT
-               < distance(backEnds[(redirect - 1) / HANDOVER_LIMIT].oldest,
-                          backEnds[(redirect - 1) / HANDOVER_LIMIT].next)
-           : (redirect - 1) % HANDOVER_LIMIT = 0))
+     -> (backEnds[(redirect - 1) / NAMED].started
+           ? (redirect - 1) % NAMED
+               <= distance(backEnds[(redirect - 1) / NAMED].oldest,
+                           backEnds[(redirect - 1) / NAMED].next)
+           : (redirect - 1) % NAMED = 0))
   & (update != 0
-     -> (training.phase = IDLE & !(updatePort.valid & updatePort.train))
+     -> updateReady()
         & backEnds[(update - 1) / 2].started
-        & distance(backEnds[(update - 1) / 2].oldest, backEnds[(update - 1) / 2].next) > 0)
+        & distance(backEnds[(update - 1) / 2].oldest, backEnds[(update - 1) / 2].next) > 0
+        & !(redirect != 0
+            & (redirect - 1) / NAMED = (update - 1) / 2
+            & (redirect - 1) % NAMED = 0))
   & (handThread != NONE
      -> threads[handThread].active
         & distance(threads[handThread].fetchPointer, threads[handThread].writePointer) > 0
         & distance(threads[handThread].retirePointer, threads[handThread].fetchPointer)
-            < HANDOVER_LIMIT
+            < handoverLimit()
         & !inRedirectR1(handThread))
 ==>
 var redirectThread : Choice;
-    redirectOffset : Offset;
+    redirectNamed : Named;
     updateThread : Choice;
     train : boolean;
     grant : Grant;
@@ -263,6 +318,7 @@ var redirectThread : Choice;
     nextWrite : array[Thread] of Pointer;
     nextRetire : array[Thread] of Pointer;
     queueTakenByRedirect : array[Thread] of boolean;
+    retiredNow : array[Thread] of boolean;
     writeSlot : boolean;
     redirectNow : boolean;
     trainingReadNow : boolean;
@@ -272,10 +328,10 @@ var redirectThread : Choice;
     p0 : StageRegister;
 begin
   redirectThread := NONE;
-  redirectOffset := 0;
+  redirectNamed := 0;
   if redirect != 0 then
-    redirectThread := (redirect - 1) / HANDOVER_LIMIT;
-    redirectOffset := (redirect - 1) % HANDOVER_LIMIT;
+    redirectThread := (redirect - 1) / NAMED;
+    redirectNamed := (redirect - 1) % NAMED;
   end;
   updateThread := NONE;
   train := false;
@@ -289,17 +345,24 @@ begin
     nextWrite[thread] := threads[thread].writePointer;
     nextRetire[thread] := threads[thread].retirePointer;
     queueTakenByRedirect[thread] := false;
+    retiredNow[thread] := false;
   end;
   redirectNow := redirectThread != NONE;
   trainingReadNow := false;
 
   -- ---------------------------------------------------------------- redirect r1
+  -- A restart before the first retire reads no entry, so it leaves the
+  -- queue read port to a training update.
   if redirectPort.valid then
     t := redirectPort.thread;
     if threads[t].active then
-      assert within(redirectPort.entry, threads[t].retirePointer, threads[t].fetchPointer)
-        "legal redirect taken as a violation";
-      queueTakenByRedirect[t] := true;
+      if redirectPort.entry = newestRetired(t) & VARIANT != 14 then
+        queueTakenByRedirect[t] := threads[t].retired;
+      else
+        assert within(redirectPort.entry, threads[t].retirePointer, threads[t].fetchPointer)
+          "legal redirect taken as a violation";
+        queueTakenByRedirect[t] := true;
+      end;
     else
       threads[t].active := true;
       nextRetire[t] := advance(redirectPort.entry, 1);
@@ -327,11 +390,16 @@ begin
            & within(updatePort.entry, threads[t].retirePointer, nextFetch[t])
       "legal update taken as a violation";
     nextRetire[t] := advance(updatePort.entry, 1);
+    retiredNow[t] := true;
 
     if updatePort.train then
+      assert training.phase = IDLE "training update accepted while another waits for its read slot";
       training.phase := QUEUE_READ;
       training.thread := t;
       training.entry := updatePort.entry;
+      training.age := 1;
+      training.lateness := updatePort.lateness;
+      training.streak := updatePort.streak;
     end;
   end;
 
@@ -351,9 +419,9 @@ begin
 
   -- ---------------------------------------------------------------- write slot
   writeSlot := false;
-  if training.phase = WRITE_WAIT then
-    training.writeIn := training.writeIn - 1;
-    writeSlot := training.writeIn = 0;
+  if tableWrite.valid then
+    tableWrite.writeIn := tableWrite.writeIn - 1;
+    writeSlot := tableWrite.writeIn = 0;
   end;
 
   -- ---------------------------------------------------------------- P3 queue write
@@ -361,6 +429,10 @@ begin
     t := stages[3].thread;
     assert distance(threads[t].retirePointer, threads[t].writePointer) < ENTRIES
       "prediction written over an unretired entry";
+    if threads[t].retired then
+      assert distance(threads[t].retirePointer, threads[t].writePointer) < QUEUE_LIMIT
+        "prediction written over the newest retired entry";
+    end;
     if training.phase = QUEUE_READ & training.thread = t then
       assert threads[t].writePointer % ENTRIES != training.entry % ENTRIES
         "prediction overwrites the entry a training update has yet to read";
@@ -433,7 +505,7 @@ begin
   end;
 
   if writeSlot & grant != WRITE_SLOT then
-    error "update write slot not three cycles after its read slot";
+    error "update write slot not two cycles after its read slot";
   end;
 
   -- ---------------------------------------------------------------- P0 select
@@ -451,35 +523,44 @@ begin
                        & threads[granted].restoreAge >= 2;
     threads[granted].inFlight := true;
     dropRestored(granted);
-    if grant = ROUND_ROBIN then
+    if grant = ROUND_ROBIN & VARIANT != 6 then
       roundRobin := granted;
     end;
   end;
 
   -- ---------------------------------------------------------------- starvation
-  -- Cycles that an eligible thread has waited for P0 since it last had it.
+  -- Round-robin grants to other threads while a thread stays eligible.
+  -- Training slots and restored threads go first by the arbiter order and
+  -- are not counted, because together they can fill every P0 slot.
   for thread : Thread do
-    if eligible(thread) & !((grant = RESTORED | grant = ROUND_ROBIN) & granted = thread) then
-      assert threads[thread].waiting < (VARIANT = 6 ? WAIT_TIGHTER : WAIT_LIMIT)
-        "eligible thread kept from P0";
-      threads[thread].waiting := threads[thread].waiting + 1;
-    else
-      threads[thread].waiting := 0;
+    if !eligible(thread) | ((grant = RESTORED | grant = ROUND_ROBIN) & granted = thread) then
+      threads[thread].passedOver := 0;
+    elsif grant = ROUND_ROBIN then
+      assert threads[thread].passedOver < PASS_LIMIT "eligible thread passed over by the round robin";
+      threads[thread].passedOver := threads[thread].passedOver + 1;
     end;
   end;
 
   -- ---------------------------------------------------------------- training slots
-  if grant = READ_SLOT_GRANT then
-    training.phase := WRITE_WAIT;
-    training.writeIn := SLOT_DISTANCE;
+  -- The model has no rows, so every two updates are taken to share one.
+  if grant = WRITE_SLOT then
+    undefine tableWrite;
+    tableWrite.valid := false;
   end;
 
-  if grant = WRITE_SLOT then
-    assert training.age >= UPDATE_WRITE "update write slot before u5";
-    assert training.lateness <= UPDATE_WRITE "update write slot later than its redirects allow";
+  if grant = READ_SLOT_GRANT then
+    assert training.age >= UPDATE_READ "update read slot before u2";
+    assert training.lateness <= UPDATE_READ "update read slot later than its redirects allow";
     if VARIANT = 4 then
-      assert training.age <= UPDATE_LATEST "update write slot after u9";
+      assert training.age <= UPDATE_LATEST "update read slot after u6";
     end;
+    if tableWrite.valid then
+      error "update reads a table row between the read and write of another";
+    end;
+    tableWrite.valid := true;
+    tableWrite.writeIn := slotDistance();
+    tableWrite.prompt := training.age = UPDATE_READ;
+    tableWrite.streak := training.streak;
     undefine training;
     training.phase := IDLE;
   end;
@@ -513,9 +594,9 @@ begin
   if redirectNow then
     t := redirectThread;
     if backEnds[t].started then
-      flush := advance(backEnds[t].oldest, redirectOffset);
+      flush := advance(advance(backEnds[t].oldest, POINTERS - 1), redirectNamed);
     else
-      flush := advance(threads[t].retirePointer, POINTERS - 1);
+      flush := newestRetired(t);
       backEnds[t].started := true;
       backEnds[t].oldest := advance(flush, 1);
     end;
@@ -527,6 +608,8 @@ begin
   end;
 
   -- ---------------------------------------------------------------- update u0
+  -- A training handshake in the cycle after the read slot of an update
+  -- whose read slot fell in its u2 comes three cycles after that update's.
   undefine updatePort;
   updatePort.valid := false;
   if updateThread != NONE then
@@ -538,12 +621,22 @@ begin
     updatePort.thread := t;
     updatePort.entry := last;
     updatePort.train := train;
+    if train then
+      updatePort.lateness := 1 - (redirectNow ? 1 : 0) - (redirectLastCycle ? 1 : 0);
+      updatePort.streak := 0;
+      if tableWrite.valid then
+        if tableWrite.prompt & tableWrite.writeIn = slotDistance() - 1 then
+          updatePort.streak := tableWrite.streak < STREAK ? tableWrite.streak + 1 : STREAK;
+        end;
+      end;
+    end;
   end;
 
   -- ---------------------------------------------------------------- pointers
   for thread : Thread do
     threads[thread].fetchPointer := nextFetch[thread];
     threads[thread].writePointer := nextWrite[thread];
+    threads[thread].retired := threads[thread].retired | retiredNow[thread];
     threads[thread].retirePointer := nextRetire[thread];
   end;
 
@@ -568,24 +661,37 @@ begin
   end;
 
   -- ---------------------------------------------------------------- training age
+  -- The age stops one past u2, which is all the checks need, except where
+  -- variant 4 looks for a fixed bound.
   if training.phase != IDLE then
-    if training.age < (VARIANT = 4 ? AGE_CEILING : UPDATE_WRITE) then
+    if training.age < (VARIANT = 4 ? AGE_CEILING : UPDATE_READ + 1) then
       training.age := training.age + 1;
     end;
-    if !redirectNow | training.phase = WRITE_WAIT then
+    if !redirectNow then
       training.lateness := training.lateness + 1;
     end;
-    assert training.lateness <= UPDATE_WRITE "update write slot later than its redirects allow";
-  end;
-  if updatePort.valid & updatePort.train then
-    training.age := 1;
-    training.lateness := 1 - (redirectNow ? 1 : 0) - (redirectLastCycle ? 1 : 0);
+    assert training.lateness <= UPDATE_READ "update read slot later than its redirects allow";
   end;
   redirectLastCycle := redirectNow;
 
   -- ---------------------------------------------------------------- enable
   if toggle then
     threads[0].enabled := !threads[0].enabled;
+  end;
+
+  -- ---------------------------------------------------------------- streak
+  -- Runs are counted only while no redirect or enable change comes, which
+  -- keeps the count out of most states.
+  if redirectNow | toggle then
+    if updatePort.valid & updatePort.train then
+      updatePort.streak := 0;
+    end;
+    if training.phase != IDLE then
+      training.streak := 0;
+    end;
+    if tableWrite.valid then
+      tableWrite.streak := 0;
+    end;
   end;
 
   for thread : Thread do
@@ -611,6 +717,11 @@ invariant "queue pointers stay ordered"
 invariant "back end names only handed-over entries"
   forall t : Thread do
     backEnds[t].started
-      -> distance(backEnds[t].oldest, backEnds[t].next) <= HANDOVER_LIMIT
+      -> distance(backEnds[t].oldest, backEnds[t].next) <= handoverLimit()
   end;
 
+-- ---------------------------------------------------------------- throughput
+-- The back end can get four training handshakes accepted, each three cycles
+-- after the one before.
+cover "training handshakes three cycles apart"
+  updatePort.valid & updatePort.train & updatePort.streak = STREAK;

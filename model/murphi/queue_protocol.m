@@ -7,7 +7,8 @@ const
   THREADS        : 2;
   ENTRIES        : 4;
   POINTERS       : 8;
-  HANDOVER_LIMIT : 3;
+  QUEUE_LIMIT    : 3;
+  HANDOVER_LIMIT : 2;
   ADDRESSES      : 2;
   WATCHED        : 0;
   READ_AHEAD     : 2;
@@ -59,6 +60,7 @@ type
     returning      : Copy;
     readAhead      : array[Slot] of Copy;
     readAheadCount : Depth;
+    retired        : boolean;
   end;
 
   OutputRegister : record
@@ -82,13 +84,18 @@ type
     expected : Entry;
   end;
 
-  -- The fetch unit and back end keep a copy of every entry they hold, and
-  -- the address and history that the next entry must carry.
+  -- The fetch unit and back end keep a copy of every entry they hold and of
+  -- the newest retired one, and the address and history that the next entry
+  -- must carry. The entry after the newest retired one starts at
+  -- afterRetired, which a redirect naming the newest retired entry must
+  -- change.
   BackEnd : record
     started         : boolean;
     oldest          : Pointer;
     next            : Pointer;
     held            : array[Index] of Entry;
+    retired         : Entry;
+    afterRetired    : Address;
     expectedStart   : Address;
     expectedHistory : Address;
   end;
@@ -122,9 +129,19 @@ begin
   return t = WATCHED ? (address + 1) % ADDRESSES : 0;
 end;
 
+function queueLimit() : Distance;
+begin
+  return VARIANT = 12 ? ENTRIES : QUEUE_LIMIT;
+end;
+
 function handoverLimit() : Distance;
 begin
-  return VARIANT = 4 ? ENTRIES : HANDOVER_LIMIT;
+  return VARIANT = 4 ? QUEUE_LIMIT : HANDOVER_LIMIT;
+end;
+
+function newestRetired(t : Thread) : Pointer;
+begin
+  return advance(queues[t].retirePointer, POINTERS - 1);
 end;
 
 -- Pointer in [retire, fetch) whose index is the one named, or the fetch
@@ -137,6 +154,16 @@ begin
     pointer := advance(pointer, 1);
   end;
   return pointer;
+end;
+
+-- Pointer of the entry that a redirect names, or the fetch pointer when it
+-- names no legal entry.
+function flushPoint(t : Thread; index : Index) : Pointer;
+begin
+  if index = newestRetired(t) % ENTRIES then
+    return newestRetired(t);
+  end;
+  return findHanded(t, index);
 end;
 
 -- ---------------------------------------------------------------- normal form
@@ -232,10 +259,17 @@ begin
   assert last != queues[t].fetchPointer "legal update taken as a violation";
   assert queues[t].entries[index] = expected "training read returns another entry";
 
-  while queues[t].retirePointer != advance(last, 1) do
+  -- Free the old newest retired entry, unless four unretired entries
+  -- already fill the queue and its slot holds one of them.
+  if distance(queues[t].retirePointer, queues[t].writePointer) < ENTRIES then
+    undefine queues[t].entries[newestRetired(t) % ENTRIES];
+  end;
+  while queues[t].retirePointer != last do
     undefine queues[t].entries[queues[t].retirePointer % ENTRIES];
     queues[t].retirePointer := advance(queues[t].retirePointer, 1);
   end;
+  queues[t].retirePointer := advance(last, 1);
+  queues[t].retired := true;
   normalize(t);
 end;
 
@@ -247,11 +281,23 @@ begin
   t := redirect.thread;
 
   if threads[t].active then
-    flush := findHanded(t, redirect.entry);
-    assert flush != queues[t].fetchPointer "legal redirect taken as a violation";
-    threads[t].history := queues[t].entries[redirect.entry].start;
-    if VARIANT = 10 & flush != advance(queues[t].writePointer, POINTERS - 1) then
-      threads[t].history := queues[t].entries[(redirect.entry + 1) % ENTRIES].start;
+    -- Newest retired entry, or a restart before the first retire
+    if redirect.entry = newestRetired(t) % ENTRIES & VARIANT != 13 then
+      if queues[t].retired | VARIANT = 14 then
+        threads[t].history := queues[t].entries[redirect.entry].start;
+        assert queues[t].entries[redirect.entry] = backEnds[t].retired
+          "newest retired entry written over before its restore";
+      else
+        threads[t].history := 0;
+      end;
+      flush := newestRetired(t);
+    else
+      flush := findHanded(t, redirect.entry);
+      assert flush != queues[t].fetchPointer "legal redirect taken as a violation";
+      threads[t].history := queues[t].entries[redirect.entry].start;
+      if VARIANT = 10 & flush != advance(queues[t].writePointer, POINTERS - 1) then
+        threads[t].history := queues[t].entries[(redirect.entry + 1) % ENTRIES].start;
+      end;
     end;
     restart := advance(flush, 1);
     while queues[t].writePointer != restart do
@@ -276,7 +322,7 @@ begin
     queues[t].readPointer := restart;
   end;
 
-  assert distance(queues[t].retirePointer, restart) < ENTRIES
+  assert distance(queues[t].retirePointer, restart) < queueLimit()
     "redirect leaves no room for its first entry";
   undefine redirect;
   redirect.valid := false;
@@ -305,6 +351,7 @@ begin
     queues[t].writePointer := 0;
     queues[t].reading := false;
     queues[t].readAheadCount := 0;
+    queues[t].retired := false;
 
     undefine backEnds[t];
     backEnds[t].started := false;
@@ -324,7 +371,7 @@ ruleset t : Thread do
   rule "predict select"
     threads[t].active
     & !threads[t].inFlight
-    & distance(queues[t].retirePointer, queues[t].writePointer) < ENTRIES
+    & distance(queues[t].retirePointer, queues[t].writePointer) < queueLimit()
   ==>
   begin
     threads[t].inFlight := true;
@@ -445,7 +492,16 @@ end;
 procedure acceptRedirect(t : Thread; flush : Pointer; target : Address);
 begin
   if backEnds[t].started then
-    backEnds[t].expectedHistory := backEnds[t].held[flush % ENTRIES].start;
+    if flush = advance(backEnds[t].oldest, POINTERS - 1) then
+      backEnds[t].afterRetired := target;
+      if isundefined(backEnds[t].retired.start) then
+        backEnds[t].expectedHistory := 0;
+      else
+        backEnds[t].expectedHistory := backEnds[t].retired.start;
+      end;
+    else
+      backEnds[t].expectedHistory := backEnds[t].held[flush % ENTRIES].start;
+    end;
     while backEnds[t].next != advance(flush, 1) do
       backEnds[t].next := advance(backEnds[t].next, POINTERS - 1);
       undefine backEnds[t].held[backEnds[t].next % ENTRIES];
@@ -454,6 +510,7 @@ begin
     backEnds[t].started := true;
     backEnds[t].oldest := advance(flush, 1);
     backEnds[t].next := advance(flush, 1);
+    backEnds[t].afterRetired := target;
     backEnds[t].expectedHistory := 0;
   end;
   backEnds[t].expectedStart := target;
@@ -465,24 +522,28 @@ begin
   redirect.handedOver := false;
 end;
 
--- The back end names the flush point by offset from its oldest entry, or
--- any index for the first redirect of an idle thread. On the watched thread
--- the correct path never equals the predicted fall-through, so the new
--- entries differ from the flushed ones at every index.
-ruleset t : Thread; offset : Index; target : Address do
+-- The first redirect of an idle thread names any index. Later ones name
+-- the entry before the back end's oldest (choice 0), which is the newest
+-- retired entry or, before a first retire, the start entry, or a held entry
+-- (choice k names oldest + k - 1). On the watched thread the correct path
+-- never equals the flushed one, so the new entries differ from the flushed
+-- ones at every index.
+ruleset t : Thread; choice : Index; target : Address do
   rule "redirect handshake"
     !redirect.valid
     & (t != WATCHED -> target = 0)
     & (backEnds[t].started
-       -> (offset < distance(backEnds[t].oldest, backEnds[t].next)
-           & (t = WATCHED
-              -> target != following(t, backEnds[t].held[(backEnds[t].oldest + offset) % ENTRIES].start))))
+       -> (choice = 0
+           ? (t = WATCHED -> target != backEnds[t].afterRetired)
+           : (choice - 1 < distance(backEnds[t].oldest, backEnds[t].next)
+              & (t = WATCHED
+                 -> target != following(t, backEnds[t].held[(backEnds[t].oldest + choice - 1) % ENTRIES].start)))))
   ==>
   begin
     if backEnds[t].started then
-      acceptRedirect(t, advance(backEnds[t].oldest, offset), target);
+      acceptRedirect(t, advance(advance(backEnds[t].oldest, POINTERS - 1), choice), target);
     else
-      acceptRedirect(t, offset, target);
+      acceptRedirect(t, choice, target);
     end;
   end;
 end;
@@ -510,10 +571,6 @@ rule "redirect apply"
   redirect.valid
 ==>
 begin
-  if pendingUpdate.valid & VARIANT = 7 then
-    applyPendingUpdate();
-  end;
-
   applyRedirect();
 
   if pendingUpdate.valid then
@@ -522,7 +579,7 @@ begin
 end;
 
 -- ---------------------------------------------------------------- retire update
-ruleset t : Thread; offset : 0..HANDOVER_LIMIT-1 do
+ruleset t : Thread; offset : 0..QUEUE_LIMIT-1 do
   rule "update handshake"
     backEnds[t].started
     & offset < distance(backEnds[t].oldest, backEnds[t].next)
@@ -533,6 +590,8 @@ ruleset t : Thread; offset : 0..HANDOVER_LIMIT-1 do
   begin
     last := advance(backEnds[t].oldest, offset);
     expected := backEnds[t].held[last % ENTRIES];
+    backEnds[t].retired := expected;
+    backEnds[t].afterRetired := following(t, expected.start);
     while backEnds[t].oldest != advance(last, 1) do
       undefine backEnds[t].held[backEnds[t].oldest % ENTRIES];
       backEnds[t].oldest := advance(backEnds[t].oldest, 1);
@@ -591,7 +650,7 @@ begin
 
   if redirect.valid then
     if redirect.thread = t & threads[t].active then
-      pointer := advance(findHanded(t, redirect.entry), 1);
+      pointer := advance(flushPoint(t, redirect.entry), 1);
       while pointer != queues[t].fetchPointer do
         released[pointer % ENTRIES] := true;
         pointer := advance(pointer, 1);
