@@ -193,7 +193,9 @@ it passes.
      - serious
      - Restate the bound: the write slot falls at u5, one cycle later for
        each redirect accepted from the cycle before the handshake to the
-       fourth cycle before the write slot.
+       fourth cycle before the write slot. Since PR-19 the read slot falls
+       in u2, one cycle later for each restored thread served ahead of it,
+       and the write slot two cycles after the read slot.
      - test=collisions, new case model_update_redirect_run, prediction
        pipeline model (the restated bound, and variant 5)
    * - PR-11
@@ -272,9 +274,10 @@ it passes.
        is asserted and released at clock edges. The ports close at the
        second edge after the pin is seen low, and the requesters, which
        share the reset, drop their valid signals when it falls.
-     - sync_reset_outputs (test=reset_core and test=reset_axi), which drops
-       each pin between edges in traffic and fails on any output change
-       away from a rising edge of its clock
+     - sync_reset_outputs_core (test=reset_core) and
+       sync_reset_outputs_axi (test=reset_axi), which drop each pin between
+       edges in traffic, and a monitor in every run that fails on any
+       output change away from a rising edge of its clock
    * - PR-19
      - Four threads run code with a branch in every block, and the back end
        trains every block as it retires. With one training update in
@@ -288,7 +291,8 @@ it passes.
        rises in the cycle after the read slot, so one update and one block
        share every three cycles. The next read slot follows the last write
        slot, so no row forwarding is needed.
-     - trained_throughput (FIGURE throughput_trained_pct), prediction
+     - trained_throughput (test=updates, FIGURE throughput_trained_pct),
+       prediction
        pipeline model (read slot after the previous write slot, a training
        handshake every third cycle)
    * - PR-20
@@ -302,8 +306,8 @@ it passes.
      - A queue holds at most 63 unretired entries and hands over at most
        62. A redirect may name the newest retired entry, which is then
        intact, and flushes every unretired entry.
-     - redirect_newest_retired (test=review), test=queue_limits, queue
-       protocol model
+     - redirect_newest_retired and queue_limits_62_63 (test=review),
+       test=queue_limits, queue protocol model
    * - PR-21
      - A thread is started at entry 5 and redirected again before any of
        its entries is retired. No entry has been handed over, and slot 5

@@ -156,7 +156,7 @@ the slow clock-to-output of ``fetch_valid`` exceeds the fast one.
 ``tests/cases/views_bad/``.
 
 The figures below come from the ``6_final.odb`` and ``6_final.def`` of
-the last full build, written on 2026-12-20 at 02:52, with the parasitics
+run ``place_2``, written on 2026-12-20 at 02:52, with the parasitics
 of ``6_final.spef`` extracted by OpenRCX as above. The views were timed
 with ideal input slews, propagated clocks, a 5 fF load on ``fetch_valid``
 and no uncertainty. The flat figures are the same ports timed on the
@@ -172,5 +172,10 @@ Figure (ps)                             Slow view Slow flat Fast view Fast flat
 ======================================= ========= ========= ========= =========
 
 The flat setup and hold are taken from the flat reports without the
-uncertainty. On four threads the extraction took 21 s and 25 s in two
+uncertainty. On the layout of run ``place_3``, which is the one handed
+over, ``make final`` read the views back with ``fetch_valid`` at 635.8 ps
+(late) and 444.1 ps (early) clock to output in the slow view and 329.0 ps
+and 238.7 ps in the fast view, and ``redirect_valid`` with a setup of
+-49.2 ps and -42.5 ps and a hold of 102.6 ps and 73.5 ps. The flat slow
+figures of that run were 635.2 ps and 444.1 ps. On four threads the extraction took 21 s and 25 s in two
 runs of ``make final``, and the three views and the check took 18 s.

@@ -191,7 +191,9 @@ RAS_DEPTH Instances   Cell area     Registers
 ========= =========== ============= ==========
 
 The depth is set to 24, whose count comes nearest the estimate of 48,000
-instances. The estimate is not reached at any depth in the range, because the
+instances. The RTL of the second freeze (review rows PR-18 to PR-21)
+synthesizes at depth 24 to 18,899 instances, 7,198 of them registers, and
+3,370.9 um2 of cells (run ``place_3``). The estimate is not reached at any depth in the range, because the
 logic needs about 2.6 times fewer cells than it assumed. No logic is added to
 close the gap. Hold buffers, scan flops, taps and clock buffers raise the
 count after layout.

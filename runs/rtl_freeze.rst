@@ -7,13 +7,18 @@ Frogfish-FTQ RTL freeze
 Frozen design
 =============
 
-The RTL of Frogfish-FTQ is frozen at the commit that makes a disabled
+The RTL of Frogfish-FTQ was first frozen at the commit that makes a disabled
 restored thread leave the restored order (``rtl/thread_arbiter.sv``), with
-``RAS_DEPTH`` = 24. From here a change to ``rtl/`` is an ECO: the frozen RTL
-and scripts stay as they are, and a change is a patch that the build applies
-to a copy.
+``RAS_DEPTH`` = 24. It was opened once more for the cases of a second reading
+of the plan (review rows PR-18 to PR-21), which changed the reset
+synchronizers, the training-update pipeline and the queue limits, and is
+frozen again at the commit that makes those changes ("Second review of the
+plan: synchronous reset assertion, overlapping training updates, newest
+retired entry kept"). The outline of the first freeze stands. From here a
+change to ``rtl/`` is an ECO: the frozen RTL and scripts stay as they are,
+and a change is a patch that the build applies to a copy.
 
-The last three changes before the freeze each came from a failing check.
+The changes since the first freeze each came from a failing case.
 
 =============================== =============================================
 Change                          Found by
@@ -24,12 +29,19 @@ Core registers read as zero     the bench case counter_read_at_core_reset
 while the core is in reset      (test=reset_core)
 Disabled restored thread        the review's row PR-11, whose fix was in the
 leaves the restored order       interface but not in the arbiter
+Reset synchronizers without     PR-18, bench cases sync_reset_outputs_core
+asynchronous clear              and sync_reset_outputs_axi
+Training updates every third    PR-19, bench case trained_throughput (25%
+cycle                           of the throughput formula before, 100% after)
+Newest retired entry kept and   PR-20 and PR-21, bench cases
+nameable, restart before a      redirect_newest_retired and
+first retire                    restart_before_retire
 =============================== =============================================
 
-On the frozen RTL, ``signoff run signoff/frogfish.toml --only
+On the RTL of the second freeze, ``signoff run signoff/frogfish.toml --only
 lock,design,bench,coverage,mutants`` passed every check: the twelve bench
-runs, 100% of lines and branches, and the mutant draws with three survivors
-of 30 and two of 20 (the survivors are listed in section 3).
+runs, coverage, and the mutant draws with three survivors of 30 and two of
+20 (listed in section 3).
 
 Outline
 =======
@@ -58,8 +70,8 @@ and can be fixed as a goal on ``die_area_um2`` of 21,042.1 um2.
 Mutant survivors
 ================
 
-The survivors of the draw on the frozen RTL are listed below with the
-reason that no port-level test catches them.
+The survivors of the draw on the RTL of the second freeze are listed below
+with the reason that no port-level test catches them.
 
 =============  ==================================  ========================================
 Mutant         Change                              Reason
@@ -68,10 +80,12 @@ Mutant         Change                              Reason
                inverted                            threads, which the interface leaves free
 22 (all)       restored-thread order bit inverted  the restore stays inside the r13 bound
                                                    at the port
-27 (all)       bit 30 of a counter read stuck at   no run counts past 2^30 events
+29 (all)       bit 30 of a counter read stuck at   no run counts past 2^30 events
                0
-91 (control)   read slot granted in the write      one training update is in flight, so a
-               slot's cycle                        read and a write request never meet
-95 (control)   restore flag kept through a core    every thread is idle after reset, and
+91 (control)   read slot granted in the write      the next training update reaches its
+               slot's cycle                        read slot one cycle after the last
+                                                   write slot at the earliest, so a read
+                                                   and a write request never meet
+96 (control)   restore flag kept through a core    every thread is idle after reset, and
                reset                               its first redirect sets the flag
 =============  ==================================  ========================================

@@ -24,6 +24,7 @@ place_2 iteration 1 final, GDS   +60.8     0        +11.8     2          0     2
 place_2 iteration 2 final, GDS   +56.2     0        +11.3     4          0     20,403.8    72,153
 place_2 iteration 3 final, GDS   +61.8     0        +15.3     4          0     20,403.8    72,391
 place_2             final, GDS   +91.2     0        +12.9     5          0     20,403.8    72,256
+place_3             final, GDS   +96.0     0        +13.8     6          0     20,403.8    73,125
 =================== ============ ========= ======== ========= ========== ===== =========== ===========
 
 Notes
@@ -37,4 +38,9 @@ at half the pitch, and its nets gave the second fit. The last ``place_2``
 row (iteration 4) uses the second fit and the RTL at commit ``ddbabc9``.
 Its sign-off ended SIGNOFF PASS with 97.9 ps of setup slack, 2.7 ps of
 hold slack and 2.17% of drop on VDD.
-Records of the runs are ``runs/place_1.rst`` and ``runs/place_2.rst``.
+``place_3`` is the RTL of the second freeze with the layer capacitance
+fitted to sign-off's extraction. Its sign-off ended SIGNOFF PASS with
+103.2 ps of setup slack, 11.1 ps of hold slack and 2.20% of drop on VSS,
+and the project's six checks passed. It is the layout handed over.
+Records of the runs are ``runs/place_1.rst``, ``runs/place_2.rst`` and
+``runs/place_3.rst``.
