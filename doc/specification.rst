@@ -324,10 +324,53 @@ Test
 
 Every register except the reset synchronizers is a scan flop. Chains are
 separated by clock domain, so no lockup latch is needed, and hold at most 512
-flops each. The block has 20 scan inputs and outputs: 19 chains of 368 to
-373 flops on ``core_clk`` and one of 51 on ``axi_clk``. Every chain ends on a
+flops each. The block has 20 scan inputs and outputs: 19 chains of 373 to
+377 flops on ``core_clk`` and one of 51 on ``axi_clk`` (run ``place_3``). Every chain ends on a
 flop that keeps its reset value, so that ``scan_out`` is known after reset in
 functional mode. Clock gates are the
 kit's ICG cells behind the ``clock_gate`` wrapper, with their test enable
 driven by ``scan_en``. The scan ports stand in the RTL with their outputs tied
 low until the flow stitches the chains.
+
+Verification
+============
+
+The self-checking testbench (``tb/``) drives the ports against the
+reference model (``model/frogfish_reference.sv``) in twelve runs, which
+``design.json`` lists. The workload run prints ``FIGURE throughput_pct``,
+and the updates run prints ``FIGURE throughput_trained_pct`` for a stream in
+which every block is trained as it is handed over. Both must reach 98. Every
+run asserts the four-cycle loop, the seven-cycle redirect bound at the port
+(the first new entry presented by r13 with ``fetch_ready`` high), and that
+every output changes only at a rising edge of its domain's clock. The two
+Murphi models (``make model``) are described in the protocol models
+document.
+
+The testbench has limits that are known and not closed. They are listed
+below.
+
+- A prediction is accepted against any table version from the one its
+  thread used last to the newest one written, so a write slot one cycle
+  late is seen only through its side effects.
+- Return-stack checks loosen after a redirect. Addresses pushed by squashed
+  predictions, and pops of entries never pushed, are accepted, so a wrong
+  restored stack pointer shows only through later returns.
+- The seven-cycle bound is checked at the port, not at the queue write in
+  r6, and only with the thread enabled and fewer than 62 entries handed
+  over.
+- The reset tests take the first clock edge after a reset pin falls as the
+  edge at which it is seen, which holds only in zero-delay simulation. The
+  requesters drop their valid signals when the pin falls, so no transfer is
+  tried in the two cycles before the domain is in reset.
+- The restored history after a redirect at the newest retired entry is
+  checked through one counter group, so a wrong history with the same
+  folded index would pass.
+- Restarts before a first retire occur in the directed case only, not in the
+  random redirect storms.
+- The trained throughput is measured on one seed over 3,000 cycles with no
+  mispredictions.
+- No bound is specified, and none is tested, on how long a thread can wait
+  for a prediction slot while redirects of other threads and training
+  updates take the slots in turn. The pipeline model found a wait of four
+  cycles, and by reasoning a thread can wait as long as such a stream
+  lasts.
