@@ -10,6 +10,7 @@ cannot be read.
 """
 
 import argparse
+import fnmatch
 import math
 import re
 import sys
@@ -502,6 +503,16 @@ def check_scan(design, masters, settings, report):
             else:
                 loads.setdefault(net, []).append((comp, pin))
     pin_net = {(comp, pin): net for net, terminals in design["nets"].items() for comp, pin in terminals}
+
+    # Registers that are no scan flop: only the reset synchronizers may be.
+    if "scan_plain_flops" not in settings:
+        raise InputError("scan_plain_flops is not set in the setup file")
+    plain_patterns = settings["scan_plain_flops"].split()
+    plain = sorted(name for name, comp in components.items() if re.match(r"(DFF|DHL|DLL|SDFL)", comp["master"]))
+    stray = [name for name in plain if not any(fnmatch.fnmatchcase(name, pattern) for pattern in plain_patterns)]
+    report.check("scan_plain_flops", not stray,
+                 f"{len(plain)} registers outside scan, all named by {plain_patterns}" if not stray
+                 else f"{len(stray)} registers outside scan not named by {plain_patterns}: {stray[0]}")
 
     scan_flops = sorted(name for name, comp in components.items() if comp["master"].startswith("SDFH"))
     if not scan_flops:

@@ -2,8 +2,9 @@
 # bad.def : placed layout that breaks the floorplan rules
 # ============================================================================
 # A square die, a BTB macro turned R90 with no halo 4.9 um from the west
-# edge, two south pins out of order, a clock pin on the south edge on M9
-# and a scan flop on no chain. check_floorplan.py must fail on it.
+# edge, two south pins out of order, a clock pin on the south edge on M9,
+# a scan flop on no chain and a plain flop that is no reset synchronizer.
+# check_floorplan.py must fail on it.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -11,10 +12,11 @@ DESIGN frogfish ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 100000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1814 BY 366 STEP 54 270 ;
-COMPONENTS 3 ;
+COMPONENTS 4 ;
     - u_btb.g_way\[0\].u_way.u_macro fakeram_256x64 + FIXED ( 6000 30000 ) W ;
     - u_target_queue.g_thread\[0\].u_low.u_macro fakeregfile_64x64 + FIXED ( 60000 1080 ) FN + HALO 2000 2000 2000 2000 ;
     - u_fetch_port.valid_q SDFHx1_ASAP7_75t_R + PLACED ( 50000 50000 ) N ;
+    - u_fetch_port.ready_q DFFHQNx1_ASAP7_75t_R + PLACED ( 52000 50000 ) N ;
 END COMPONENTS
 PINS 3 ;
     - fetch_valid + NET fetch_valid + DIRECTION OUTPUT + USE SIGNAL
