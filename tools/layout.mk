@@ -165,7 +165,8 @@ FLOORPLAN_CHECK := python3 flow/checks/check_floorplan.py --tech $(LAYOUT_TECH) 
 FLOORPLAN_BAD   := tests/cases/floorplan_bad
 # Rules that the bad case breaks, each of which must be reported as failed
 FLOORPLAN_BAD_RULES := outline_aspect macro_orientation macro_edge_distance macro_halo \
-                       pins_north pins_south_order signal_layers_used scan_stitched scan_ports_used
+                       pins_north pins_south_order signal_layers_used scan_stitched scan_ports_used \
+                       scan_plain_flops
 # Rules that the queue row case breaks
 FLOORPLAN_BAD_QUEUE_RULES := queue_row_clear_of_btb queue_thread_order
 
