@@ -188,8 +188,13 @@ The lines below are taken from ``report.json`` of the sign-off run
 Not done or unchecked
 =====================
 
-- ``make signoff`` from a clean clone of the final commit and the CI steps
-  from a clean clone are recorded in ``runs/runs.rst``.
+- ``make signoff`` was then run from a clean clone of the commit that added
+  this record, with an empty home folder. It rebuilt the block from
+  synthesis to GDS and the views, and gave SIGNOFF PASS (29 checks passed,
+  ``record`` 18 of 18 within 2% of ``runs/signoff.csv``, every figure equal
+  to the run above), and the six project checks passed, in 17 minutes.
+- The CI steps (``.ci/run``) ran from a clean clone of the same commit with
+  an empty home folder: 9 passed, 0 failed, in 6 minutes 40 seconds.
 - The ECO stage passed the route through unchanged, because sign-off found
   no miss. Its repair path has never run.
 - The hold buffers (5,600 inserted at the clock tree and global route

@@ -41,6 +41,8 @@ hold slack and 2.17% of drop on VDD.
 ``place_3`` is the RTL of the second freeze with the layer capacitance
 fitted to sign-off's extraction. Its sign-off ended SIGNOFF PASS with
 103.2 ps of setup slack, 11.1 ps of hold slack and 2.20% of drop on VSS,
-and the project's six checks passed. It is the layout handed over.
+and the project's six checks passed. ``make signoff`` from a clean clone
+rebuilt it and passed again with the same figures. It is the layout handed
+over.
 Records of the runs are ``runs/place_1.rst``, ``runs/place_2.rst`` and
 ``runs/place_3.rst``.
