@@ -22,9 +22,13 @@ of ``axi_clk`` aligned to every second rising edge of ``core_clk`` at the
 block's pins. Paths between the two clocks are timed synchronously inside the
 block, so any phase error between them at the pins is lost from those paths.
 
-Each reset is asserted asynchronously and released inside the block by its own
-two-flop synchronizer. The two resets can be applied independently. The
-behaviour of each port under reset is given in the interface document.
+Each reset pin can fall and rise at any time. Inside the block its own
+two-flop synchronizer takes both edges to a clock edge, so the block enters
+reset two clock edges after the pin is seen low, and the clock must run while
+the pin is held low for at least four edges. The requesters on each port
+should share the block's reset and drop their valid signals when the pin
+falls. The two resets can be applied independently. The behaviour of each
+port under reset is given in the interface document.
 
 Port timing
 ===========
