@@ -72,3 +72,9 @@ fakeregfile_64x64 = 1.0
 [[goal]]
 figure = "bench_throughput_pct"
 min    = 98
+
+# Outline fixed at RTL freeze by the 53% starting utilization:
+# core 179.928 x 113.400 um inside a 1.08 um margin, die 182.088 x 115.560 um
+[[goal]]
+figure = "die_area_um2"
+max    = 21043
