@@ -65,7 +65,7 @@ $(LAYOUT_RUN)/6_final.gds.inputs: $(GDS_INPUTS) FORCE
 $(LAYOUT_RUN)/2_floorplan.odb: $(LAYOUT_RUN)/2_floorplan.inputs
 	$(LAYOUT_ENV) $(LAYPNR) -log $(LAYOUT_RUN)/2_floorplan.log flow/lib/floorplan.tcl
 
-# place also writes the netlist that eqcheck-place proves
+# place also writes the netlist that equiv-place proves
 $(LAYOUT_RUN)/3_place.odb: $(LAYOUT_RUN)/3_place.inputs
 	$(LAYOUT_ENV) $(LAYPNR) -log $(LAYOUT_RUN)/3_place.log flow/lib/place.tcl
 	@echo "place: checks passed (constraints, macros, supplies, endpoints)"

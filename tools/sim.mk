@@ -20,7 +20,7 @@ SIM_SOURCES := $(shell sed 's|//.*||' $(SIM_LIST))
 SIM_RUNS    := $(shell $(SIM_PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 SIM_BINARY  := $(SIM_DIR)/obj/V$(SIM_TOP)
 
-.PHONY: sim sim-build sim-poppy
+.PHONY: sim sim-build sim-4state
 
 # ---------------------------------------------------------------- Verilator
 sim-build: $(SIM_BINARY)
@@ -48,7 +48,7 @@ sim: $(SIM_BINARY)
 	done; exit $$status
 
 # ---------------------------------------------------------------- Poppy
-sim-poppy: $(SIM_SOURCES) $(SIM_LIST)
+sim-4state: $(SIM_SOURCES) $(SIM_LIST)
 	@mkdir -p $(SIM_DIR)/poppy
 	@status=0; for run in $(SIM_RUNS); do \
 	  name=$$(echo $$run | tr -d '+' | tr ',' '_'); \

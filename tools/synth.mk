@@ -6,12 +6,12 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TECH_DIR     := $(BUILD)/tech
 TECH_FILE    := $(TECH_DIR)/tech.tcl
 SYNTH_DIR    := $(BUILD)/synth
-EQCHECK_DIR  := $(BUILD)/eqcheck
+EQCHECK_DIR  := $(BUILD)/equiv
 FUNC_SDC     := constraints/frogfish_func.sdc
 SDC_FILES    := $(wildcard constraints/*.sdc)
 RAS_SWEEP    ?= 8 12 16 20 24
 
-.PHONY: tech synth synth-sweep eqcheck-synth eqcheck-place
+.PHONY: tech synth synth-sweep equiv-synth equiv-place
 
 # ============================================================================
 # Technology set-up
@@ -102,9 +102,9 @@ define eqcheck_netlist
 	  status=$$?; tail -5 eqcheck.log; echo "eqcheck exit $$status" | tee verdict.txt; test $$status -eq 0; }
 endef
 
-eqcheck-synth: $(RUN)/1_synth.v
+equiv-synth: $(RUN)/1_synth.v
 	$(call eqcheck_netlist,synth,$(RUN)/1_synth.v,$(SYNTH_DIR)/main/stages,,)
 
 # The placed netlist in functional mode: scan held off, scan_out left out
-eqcheck-place: $(RUN)/3_place.v
+equiv-place: $(RUN)/3_place.v
 	$(call eqcheck_netlist,place,$(RUN)/3_place.v,$(SYNTH_DIR)/main/stages,$(EQCHECK_SCAN_CONSTANTS),scan_out)
