@@ -36,7 +36,7 @@ time and the flow rerun from synthesis on the RTL at commit ``ddbabc9``
 iteration 4, made with::
 
     make final RAS_DEPTH=24
-    make picture check-floorplan eqcheck-place
+    make picture check-floorplan equiv-place
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with the constraints'
 derates and 33 ps of setup uncertainty, as in ``place_1``.

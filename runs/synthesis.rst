@@ -47,7 +47,7 @@ instances are still about 29,600 short of the estimate of 48,000, which was
 2.6 times the logic that the RTL needs.
 
 Depth 24 was built again as the main netlist with
-``make synth eqcheck-synth RAS_DEPTH=24``. The RTL's default parameter and
+``make synth equiv-synth RAS_DEPTH=24``. The RTL's default parameter and
 the ``RAS_DEPTH`` default of the ``Makefile`` were then set to 24, so a plain
 ``make synth`` builds it.
 
@@ -100,7 +100,7 @@ counts them as built. Hold is not timed at synthesis.
 Equivalence
 ===========
 
-``make synth eqcheck-synth RAS_DEPTH=24`` proved the depth-24 netlist equal
+``make synth equiv-synth RAS_DEPTH=24`` proved the depth-24 netlist equal
 to the RTL. Registers were compared free rather than one to one, the RTL
 was allowed any power-up state, and the 14 macros were compared at their
 pins. Glitches on clocks and resets, clock-domain crossings and the inside
@@ -108,7 +108,7 @@ of the macros are therefore not covered by the proof. The verdict line is
 kept in ``tools/README.rst``.
 
 The check was also seen to fail, in jobs run by hand in
-``build/eqcheck``. A depth-16 netlist against the depth-24 reference gave no
+``build/equiv``. A depth-16 netlist against the depth-24 reference gave no
 answer (1,512 registers without a partner), which the target counts as a
 failure. A copy of the netlist with one ``NAND2x1`` changed to an
 ``AND2x2`` was found not equal.

@@ -60,7 +60,7 @@ Other targets:
 
 | Target | Result |
 |---|---|
-| `make sim`, `make sim-poppy` | the twelve testbench runs in each simulator |
+| `make sim`, `make sim-4state` | the twelve testbench runs in each simulator |
 | `make model` | the two protocol models (needs the Debian package rumur, outside CI) |
 | `make synth` | the synthesized netlist, `build/frogfish/1_synth.v` |
 | `make place`, `make final` | the layout to global placement, or to GDS with the hand-off views (LEF, slow and fast Liberty, netlist, SPEF, SDC) |
