@@ -4,7 +4,7 @@
 # The other checks and the counting targets are in checks/checks.mk.
 
 BUILD               ?= build
-RUN                 ?= $(BUILD)/frogfish
+RUN                 ?= $(BUILD)/$(TOP)
 CHECKS_BUILD        ?= $(BUILD)/checks
 CHECKS_PYTHON       ?= python3 -B
 CHECKS_CASES        := tests/cases
@@ -27,8 +27,8 @@ endef
 # $(1): netlist, $(2): chain report, $(3): work folder
 define scan_shift_run
 	@mkdir -p $(3)
-	$(CHECKS_PYTHON) checks/sim_netlist.py --check scan_shift --netlist $(1) --cells $(CHECKS_CELLS) --out $(3)/netlist
-	$(CHECKS_PYTHON) checks/scan_shift.py prepare --netlist $(1) --chains $(2) --cells $(CHECKS_CELLS) --out $(3)
+	$(CHECKS_PYTHON) checks/sim_netlist.py --check scan_shift --netlist $(1) --top $(TOP) --cells $(CHECKS_CELLS) --out $(3)/netlist
+	$(CHECKS_PYTHON) checks/scan_shift.py prepare --netlist $(1) --chains $(2) --top $(TOP) --cells $(CHECKS_CELLS) --out $(3)
 	$(call checks_simulate,$(3)/sim.log,$(CHECKS_MACRO_MODELS) $(3)/netlist/netlist.v \
 	  $(3)/netlist/delayed_cells.v checks/scan_shift_tb.sv +incdir+$(3) --top scan_shift_tb)
 	$(CHECKS_PYTHON) checks/scan_shift.py judge --out $(3) $(3)/sim.log
@@ -48,7 +48,7 @@ scan-shift-bad-run:
 # $(1): netlist, $(2): work folder
 define xprop_reset_run
 	@mkdir -p $(2)
-	$(CHECKS_PYTHON) checks/sim_netlist.py --check xprop_reset --netlist $(1) --cells $(CHECKS_CELLS) --out $(2)/netlist
+	$(CHECKS_PYTHON) checks/sim_netlist.py --check xprop_reset --netlist $(1) --top $(TOP) --cells $(CHECKS_CELLS) --out $(2)/netlist
 	$(CHECKS_PYTHON) checks/xprop_reset.py files --design design.json --out $(2)
 	for order in core_first axi_first; do \
 	  $(call checks_simulate,$(2)/rtl_$$order.log,-f $(2)/rtl.f checks/xprop_reset_tb.sv \

@@ -3,7 +3,7 @@
 # eqcheck_job.tcl : library list, job file and port removal for eqcheck
 # ============================================================================
 # tclsh eqcheck_job.tcl libs TECH
-# tclsh eqcheck_job.tcl job TOP LIBS CONSTANTS
+# tclsh eqcheck_job.tcl job TOP LIBS CONSTANTS SETUP
 # tclsh eqcheck_job.tcl strip IN OUT PORTS
 
 proc fail {message} {
@@ -26,7 +26,8 @@ switch -- $command {
 
   job {
     # ---------------------------------------------------------------- job file
-    lassign [lrange $argv 1 end] top libs constants
+    lassign [lrange $argv 1 end] top libs constants setup
+    source $setup
     puts "input_paths:"
     puts "  - \['in/ref.v', 'in/ref.v.boxes'\]"
     puts "  - \['in/net.v', 'in/ref.v.boxes'\]"
@@ -36,7 +37,7 @@ switch -- $command {
     puts "mode: replace"
     puts "golden_x: free"
     puts "coarse_cells: true"
-    puts "clock: \['core_clk', 'axi_clk'\]"
+    puts "clock: \[[join [lmap clock $block_clocks {format '%s' $clock}] {, }]\]"
     # Two clocks: the pulse guard is off, and crossings are left to signoff
     puts "control_rule: off"
     if {[string trim $constants] ne ""} {

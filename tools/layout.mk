@@ -4,16 +4,17 @@
 
 LAYOUT_RUN     ?= $(RUN)
 LAYOUT_NETLIST ?= $(RUN)/1_synth.v
-LAYOUT_SDC     ?= constraints/frogfish_func.sdc
+FLOW_BLOCK     ?= flow/$(TOP)
+LAYOUT_SDC     ?= constraints/$(TOP)_func.sdc
 LAYOUT_TECH    ?= $(BUILD)/tech/tech.tcl
 LAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_THREADS := 4
 
 LAYPNR        := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
-LAYOUT_ENV    := FLOW_BLOCK=flow/frogfish LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
+LAYOUT_ENV    := FLOW_BLOCK=$(FLOW_BLOCK) LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
                  LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_TECH=$(LAYOUT_TECH)
-LAYOUT_COMMON := flow/lib/setup.tcl flow/frogfish/setup.tcl flow/frogfish/layer_rc.tcl \
-                 $(LAYOUT_SDC) $(wildcard constraints/frogfish_ports.sdc) $(LAYOUT_TECH)
+LAYOUT_COMMON := flow/lib/setup.tcl $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/layer_rc.tcl \
+                 $(LAYOUT_SDC) $(wildcard constraints/$(TOP)_ports.sdc) $(LAYOUT_TECH)
 
 .PHONY: floorplan place cts route eco final picture check-floorplan check-floorplan-bad views check-views-bad
 
@@ -38,11 +39,11 @@ endef
 FORCE:
 
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_COMMON) flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl \
-                    flow/frogfish/floorplan.tcl flow/frogfish/pin_order.tcl rtl/frogfish.sv rtl/frogfish_pkg.sv
+                    $(FLOW_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/pin_order.tcl $(RTL_FILES)
 PLACE_INPUTS     := $(LAYOUT_RUN)/2_floorplan.odb $(LAYOUT_COMMON) flow/lib/place.tcl flow/lib/scan.tcl
-CTS_INPUTS       := $(LAYOUT_RUN)/3_place.odb $(LAYOUT_COMMON) flow/lib/cts.tcl flow/lib/clock.tcl flow/frogfish/clock.tcl
+CTS_INPUTS       := $(LAYOUT_RUN)/3_place.odb $(LAYOUT_COMMON) flow/lib/cts.tcl flow/lib/clock.tcl $(FLOW_BLOCK)/clock.tcl
 ROUTE_INPUTS     := $(LAYOUT_RUN)/4_cts.odb $(LAYOUT_COMMON) flow/lib/route.tcl
-ECO_INPUTS       := $(LAYOUT_RUN)/5_route.odb $(LAYOUT_COMMON) flow/lib/eco.tcl flow/frogfish/eco.tcl
+ECO_INPUTS       := $(LAYOUT_RUN)/5_route.odb $(LAYOUT_COMMON) flow/lib/eco.tcl $(FLOW_BLOCK)/eco.tcl
 FINAL_INPUTS     := $(LAYOUT_RUN)/5_eco.odb $(LAYOUT_COMMON) flow/lib/final.tcl
 GDS_INPUTS       := $(LAYOUT_RUN)/6_final.odb flow/lib/merge_gds.py
 
@@ -92,8 +93,8 @@ $(LAYOUT_RUN)/6_final.gds: $(LAYOUT_RUN)/6_final.gds.inputs
 # via resistances of layer_rc.tcl, as sign-off extracts. OpenROAD cannot
 # read the router's database.
 OPENROAD       := openroad -threads $(LAYOUT_THREADS) -no_splash -exit
-EXTRACT_INPUTS := $(LAYOUT_RUN)/6_final.def flow/lib/extract.tcl flow/lib/setup.tcl flow/frogfish/setup.tcl \
-                  flow/frogfish/layer_rc.tcl $(LAYOUT_TECH)
+EXTRACT_INPUTS := $(LAYOUT_RUN)/6_final.def flow/lib/extract.tcl flow/lib/setup.tcl $(FLOW_BLOCK)/setup.tcl \
+                  $(FLOW_BLOCK)/layer_rc.tcl $(LAYOUT_TECH)
 
 $(LAYOUT_RUN)/6_final.def $(LAYOUT_RUN)/6_final.v: $(LAYOUT_RUN)/6_final.odb
 
@@ -107,12 +108,12 @@ $(LAYOUT_RUN)/6_final.spef: $(LAYOUT_RUN)/6_final.spef.inputs
 # The abstract LEF and one Liberty a corner, each written by its own run from
 # the final database, then read back by OpenROAD. The Liberty views take the
 # parasitics above and the final stage's netlist.
-VIEWS_SDC    := constraints/frogfish_views.sdc
+VIEWS_SDC    ?= constraints/$(TOP)_views.sdc
 VIEWS        := $(LAYOUT_RUN)/$(TOP).lef $(LAYOUT_RUN)/$(TOP)_slow.lib $(LAYOUT_RUN)/$(TOP)_fast.lib
-VIEWS_COMMON := $(LAYOUT_RUN)/6_final.odb flow/lib/views.tcl flow/lib/setup.tcl flow/frogfish/setup.tcl $(LAYOUT_TECH)
+VIEWS_COMMON := $(LAYOUT_RUN)/6_final.odb flow/lib/views.tcl flow/lib/setup.tcl $(FLOW_BLOCK)/setup.tcl $(LAYOUT_TECH)
 LEF_INPUTS   := $(VIEWS_COMMON)
 LIB_INPUTS   := $(VIEWS_COMMON) $(LAYOUT_RUN)/6_final.spef $(VIEWS_SDC)
-VIEWS_CHECK  := $(OPENROAD) flow/lib/views.tcl
+VIEWS_CHECK  := LAYOUT_SDC=$(VIEWS_SDC) $(OPENROAD) flow/lib/views.tcl
 
 views: $(LAYOUT_RUN)/$(TOP)_views.check
 final: views
@@ -123,8 +124,8 @@ $(LAYOUT_RUN)/$(TOP).lef.inputs: $(LEF_INPUTS) FORCE
 	$(call content_stamp,$@,$(LEF_INPUTS),)
 $(LAYOUT_RUN)/$(TOP)_%.lib.inputs: $(LIB_INPUTS) FORCE
 	$(call content_stamp,$@,$(LIB_INPUTS),corner=$*)
-$(LAYOUT_RUN)/$(TOP)_views.check.inputs: $(VIEWS) $(LAYOUT_RUN)/6_final.v flow/lib/views.tcl FORCE
-	$(call content_stamp,$@,$(VIEWS) $(LAYOUT_RUN)/6_final.v flow/lib/views.tcl,)
+$(LAYOUT_RUN)/$(TOP)_views.check.inputs: $(VIEWS) $(LAYOUT_RUN)/6_final.v flow/lib/views.tcl $(VIEWS_SDC) FORCE
+	$(call content_stamp,$@,$(VIEWS) $(LAYOUT_RUN)/6_final.v flow/lib/views.tcl $(VIEWS_SDC),)
 
 $(LAYOUT_RUN)/$(TOP).lef: $(LAYOUT_RUN)/$(TOP).lef.inputs
 	$(LAYOUT_ENV) LAYOUT_VIEW=lef $(LAYPNR) -log $(LAYOUT_RUN)/$(TOP)_lef.log flow/lib/views.tcl
@@ -142,14 +143,13 @@ $(LAYOUT_RUN)/$(TOP)_views.check: $(LAYOUT_RUN)/$(TOP)_views.check.inputs
 	if [ $$status -ne 0 ]; then echo "views: check failed (exit $$status), see $@.new"; exit 1; fi; \
 	mv $@.new $@
 
-VIEWS_BAD       := tests/cases/views_bad
-# Rules that the bad case breaks, each of which must be reported as failed
-VIEWS_BAD_RULES := lef_pins lef_supply_VDD lef_supply_VSS lib_pins_slow clock_arcs_slow_axi_clk \
-                   clock_arcs_fast_axi_clk corner_order
+# VIEWS_BAD_RULES, set with the block, lists the rules that the bad case
+# breaks, each of which must be reported as failed.
+VIEWS_BAD := tests/cases/views_bad
 
 check-views-bad: $(LAYOUT_TECH)
 	@mkdir -p $(BUILD)/layout/views_bad
-	@status=0; FLOW_BLOCK=flow/frogfish LAYOUT_RUN=$(BUILD)/layout/views_bad LAYOUT_TECH=$(LAYOUT_TECH) \
+	@status=0; FLOW_BLOCK=$(FLOW_BLOCK) LAYOUT_RUN=$(BUILD)/layout/views_bad LAYOUT_TECH=$(LAYOUT_TECH) \
 	  LAYOUT_NETLIST=$(VIEWS_BAD)/bad_ports.v LAYOUT_VIEWS=$(VIEWS_BAD) LAYOUT_VIEW=check \
 	  $(VIEWS_CHECK) > $(BUILD)/layout/check_views_bad.txt 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL|view) ' $(BUILD)/layout/check_views_bad.txt; \
@@ -160,15 +160,11 @@ check-views-bad: $(LAYOUT_TECH)
 	echo "check-views-bad: failed as expected on $(words $(VIEWS_BAD_RULES)) rules"
 
 # ---------------------------------------------------------------- floorplan check
-FLOORPLAN_CHECK := python3 flow/checks/check_floorplan.py --tech $(LAYOUT_TECH) \
-                   --setup flow/frogfish/setup.tcl --rtl rtl/frogfish.sv --package rtl/frogfish_pkg.sv
+# The block's own floorplan rules. FLOORPLAN_BAD_CASES, set with the block,
+# names its bad DEFs, and FLOORPLAN_BAD_RULES_<case> the rules that each
+# must be reported as failed.
+FLOORPLAN_CHECK := python3 $(FLOW_BLOCK)/check_floorplan.py --tech $(LAYOUT_TECH) --setup $(FLOW_BLOCK)/setup.tcl
 FLOORPLAN_BAD   := tests/cases/floorplan_bad
-# Rules that the bad case breaks, each of which must be reported as failed
-FLOORPLAN_BAD_RULES := outline_aspect macro_orientation macro_edge_distance macro_halo \
-                       pins_north pins_south_order signal_layers_used scan_stitched scan_ports_used \
-                       scan_plain_flops
-# Rules that the queue row case breaks
-FLOORPLAN_BAD_QUEUE_RULES := queue_row_clear_of_btb queue_thread_order
 
 check-floorplan: $(LAYOUT_RUN)/3_place.odb
 	$(FLOORPLAN_CHECK) --def $(LAYOUT_RUN)/3_place.def --netlist $(LAYOUT_NETLIST)
@@ -184,10 +180,11 @@ define expect_floorplan_failure
 	echo "check-floorplan-bad: $(1) failed as expected on $(words $(2)) rules"
 endef
 
-check-floorplan-bad: $(LAYOUT_TECH)
+check-floorplan-bad: $(addprefix floorplan-case-,$(FLOORPLAN_BAD_CASES))
+
+floorplan-case-%: $(LAYOUT_TECH)
 	@mkdir -p $(BUILD)/layout
-	$(call expect_floorplan_failure,$(FLOORPLAN_BAD)/bad.def,$(FLOORPLAN_BAD_RULES),$(BUILD)/layout/check_floorplan_bad.txt)
-	$(call expect_floorplan_failure,$(FLOORPLAN_BAD)/bad_queue.def,$(FLOORPLAN_BAD_QUEUE_RULES),$(BUILD)/layout/check_floorplan_bad_queue.txt)
+	$(call expect_floorplan_failure,$(FLOORPLAN_BAD)/$*.def,$(FLOORPLAN_BAD_RULES_$*),$(BUILD)/layout/check_floorplan_$*.txt)
 
 # ---------------------------------------------------------------- pictures
 # Layout pictures for the documents, drawn by OpenROAD from the DEF. The
@@ -195,7 +192,7 @@ check-floorplan-bad: $(LAYOUT_TECH)
 # three times its size and scaled down to 600 pixels in 64 colours.
 PICTURE_WIDTH := 600
 PICTURE_SCALE := 3
-PICTURES      := doc/frogfish_place.png doc/frogfish_place_rudy.png doc/frogfish_route.png
+PICTURES      := doc/$(TOP)_place.png doc/$(TOP)_place_rudy.png doc/$(TOP)_route.png
 
 picture: $(PICTURES)
 
@@ -212,11 +209,11 @@ $(LAYOUT_RUN)/picture_place.inputs: $(LAYOUT_RUN)/3_place.odb flow/lib/picture.t
 $(LAYOUT_RUN)/picture_route.inputs: $(LAYOUT_RUN)/6_final.odb flow/lib/picture.tcl flow/lib/shrink_png.py FORCE
 	$(call content_stamp,$@,$(LAYOUT_RUN)/6_final.def flow/lib/picture.tcl flow/lib/shrink_png.py,)
 
-doc/frogfish_place.png: $(LAYOUT_RUN)/picture_place.inputs
+doc/$(TOP)_place.png: $(LAYOUT_RUN)/picture_place.inputs
 	$(call draw,$(LAYOUT_RUN)/3_place.def,$@,)
 
-doc/frogfish_place_rudy.png: $(LAYOUT_RUN)/picture_place.inputs
+doc/$(TOP)_place_rudy.png: $(LAYOUT_RUN)/picture_place.inputs
 	$(call draw,$(LAYOUT_RUN)/3_place.def,$@,Estimated Congestion (RUDY))
 
-doc/frogfish_route.png: $(LAYOUT_RUN)/picture_route.inputs
+doc/$(TOP)_route.png: $(LAYOUT_RUN)/picture_route.inputs
 	$(call draw,$(LAYOUT_RUN)/6_final.def,$@,)

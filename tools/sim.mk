@@ -4,11 +4,13 @@
 # Runs from the project root, either included or as make -f tools/sim.mk.
 
 SIM_DIR     ?= build/sim
-SIM_TOP     := frogfish_tb
-SIM_LIST    := tb/frogfish_tb.f
-SIM_PERIOD  ?= 1.111
 SIM_THREADS ?= 3
 SIM_PYTHON  ?= python3
+
+# Bench of the design's top, clocked at the period of its first clock
+SIM_TOP     := $(shell $(SIM_PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')_tb
+SIM_LIST    := tb/$(SIM_TOP).f
+SIM_PERIOD  ?= $(shell $(SIM_PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # Kit cells instantiated in the RTL (clock gate, reset synchronizer) come from
 # the kit's own models, read in place as libraries.

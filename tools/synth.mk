@@ -7,7 +7,8 @@ TECH_DIR     := $(BUILD)/tech
 TECH_FILE    := $(TECH_DIR)/tech.tcl
 SYNTH_DIR    := $(BUILD)/synth
 EQCHECK_DIR  := $(BUILD)/equiv
-FUNC_SDC     := constraints/frogfish_func.sdc
+FUNC_SDC     := constraints/$(TOP)_func.sdc
+LAYER_RC     := flow/$(TOP)/layer_rc.tcl
 SDC_FILES    := $(wildcard constraints/*.sdc)
 RAS_SWEEP    ?= 8 12 16 20 24
 
@@ -34,7 +35,7 @@ $(TECH_FILE): $(TECH_DIR)/tech.inputs
 # wires before any buffering.
 define synthesize
 	rm -rf $(4) $(3)/summary.tsv && mkdir -p $(dir $(2)) $(3)
-	gatesyn --run-record $(3)/run.json tools/synth.tcl $(TECH_FILE) $(FUNC_SDC) $(1) $(2) $(3) $(4) \
+	gatesyn --run-record $(3)/run.json tools/synth.tcl $(TECH_FILE) $(FUNC_SDC) $(LAYER_RC) $(TOP) $(1) $(2) $(3) $(4) \
 	  $(RTL_FILES) > $(3)/synth.log 2>&1 || (tail -20 $(3)/synth.log; false)
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(3)/synth.log || true
 	printf 'ras_depth\t%s\n' $(1) > $(3)/summary.partial
@@ -47,7 +48,7 @@ define synthesize
 	cat $(3)/summary.tsv
 endef
 
-SYNTH_INPUTS := $(TECH_FILE) tools/synth.tcl $(RTL_FILES) $(SDC_FILES) flow/frogfish/layer_rc.tcl
+SYNTH_INPUTS := $(TECH_FILE) tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(LAYER_RC)
 
 synth: $(RUN)/1_synth.v
 
@@ -97,7 +98,7 @@ define eqcheck_netlist
 	  $(addprefix --remove-port ,$(5)) --findings $(EQCHECK_DIR)/$(1)/in/ref.findings \
 	  -o $(EQCHECK_DIR)/$(1)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/$(1)/ref.log 2>&1 \
 	  || (tail -20 $(EQCHECK_DIR)/$(1)/ref.log; false)
-	tclsh tools/eqcheck_job.tcl job $(TOP) '$(EQCHECK_LIBS)' '$(4)' > $(EQCHECK_DIR)/$(1)/job.yaml
+	tclsh tools/eqcheck_job.tcl job $(TOP) '$(EQCHECK_LIBS)' '$(4)' flow/$(TOP)/setup.tcl > $(EQCHECK_DIR)/$(1)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)/$(1)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; echo "eqcheck exit $$status" | tee verdict.txt; test $$status -eq 0; }
 endef

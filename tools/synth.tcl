@@ -1,10 +1,10 @@
 # ============================================================================
 # synth.tcl : gatesyn script, RTL to ASAP7 gates at SS
 # ============================================================================
-# gatesyn tools/synth.tcl TECH SDC RAS_DEPTH NETLIST REPORT_DIR STAGE_DIR RTL...
+# gatesyn tools/synth.tcl TECH SDC LAYER_RC TOP RAS_DEPTH NETLIST REPORT_DIR STAGE_DIR RTL...
 
-lassign $argv tech_file sdc_file ras_depth netlist report_dir stage_dir
-set rtl_files [lrange $argv 6 end]
+lassign $argv tech_file sdc_file layer_rc_file top ras_depth netlist report_dir stage_dir
+set rtl_files [lrange $argv 8 end]
 source $tech_file
 file mkdir $report_dir
 set_thread_count 4
@@ -30,12 +30,12 @@ foreach vt {R L} {
 foreach macro [lsort [array names tech_macro_lef]] {
   read_lef $tech_macro_lef($macro)
 }
-flow_source flow/frogfish/layer_rc.tcl
+flow_source $layer_rc_file
 
 # ============================================================================
 # Design
 # ============================================================================
-read_rtl -top frogfish -parameter RAS_DEPTH=$ras_depth $rtl_files
+read_rtl -top $top -parameter RAS_DEPTH=$ras_depth $rtl_files
 
 # Registers keep their RTL names and are never merged, so that the netlist
 # pairs register by register with the RTL in every later check.
