@@ -3,6 +3,7 @@
 # ============================================================================
 
 TOP       := frogfish
+TITLE     := Frogfish-FTQ
 BUILD     := build
 RUN       := $(BUILD)/$(TOP)
 RAS_DEPTH ?= 24
@@ -10,6 +11,16 @@ THREADS   ?= 4
 
 RTL_FILES := rtl/frogfish_pkg.sv $(filter-out rtl/frogfish_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACRO_MODELS := $(sort $(wildcard model/macros/*.v))
+
+# ---------------------------------------------------------------- bad cases of the layout checks
+# Rules that each bad case breaks, each of which must be reported as failed
+VIEWS_BAD_RULES := lef_pins lef_supply_VDD lef_supply_VSS lib_pins_slow clock_arcs_slow_axi_clk \
+                   clock_arcs_fast_axi_clk corner_order
+FLOORPLAN_BAD_CASES := bad bad_queue
+FLOORPLAN_BAD_RULES_bad := outline_aspect macro_orientation macro_edge_distance macro_halo \
+                           pins_north pins_south_order signal_layers_used scan_stitched scan_ports_used \
+                           scan_plain_flops
+FLOORPLAN_BAD_RULES_bad_queue := queue_row_clear_of_btb queue_thread_order
 
 .PHONY: all model sim synth tech floorplan place cts route final views signoff ci clean
 all: place

@@ -4,12 +4,14 @@
 # The simulation checks (scan_shift, xprop_reset) have their recipes in
 # tools/checks.mk.
 
-BUILD         ?= build
-RUN           ?= $(BUILD)/frogfish
-CHECKS_BUILD  ?= $(BUILD)/checks
-CHECKS_PYTHON ?= python3 -B
-CHECKS_CASES  := tests/cases
-CHECKS_TECH   ?= $(BUILD)/tech/tech.tcl
+BUILD          ?= build
+RUN            ?= $(BUILD)/$(TOP)
+CHECKS_BLOCK   ?= flow/$(TOP)
+CHECKS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+CHECKS_BUILD   ?= $(BUILD)/checks
+CHECKS_PYTHON  ?= python3 -B
+CHECKS_CASES   := tests/cases
+CHECKS_TECH    ?= $(BUILD)/tech/tech.tcl
 # Makefiles for the nested make calls, where this file is not included by default
 CHECKS_MAKEFILES ?=
 
@@ -43,23 +45,26 @@ check-slvt_share:
 # Writes the committed correlation table as well
 check-wire_cap_correlation:
 	$(CHECKS_PYTHON) checks/wire_cap_correlation.py --def $(RUN)/6_final.def \
-	  --signoff-spef $(BUILD)/signoff/frogfish/parasitics/SS.spef \
-	  --doc doc/layer_correlation.rst
+	  --signoff-spef $(CHECKS_SIGNOFF)/parasitics/SS.spef \
+	  --layer-rc $(CHECKS_BLOCK)/layer_rc.tcl --setup $(CHECKS_BLOCK)/setup.tcl \
+	  --doc doc/layer_correlation.rst --title '$(TITLE) layer correlation'
 
 check-stage_margin:
-	$(CHECKS_PYTHON) checks/stage_margin.py --place $(RUN)/3_place.slack --cts $(RUN)/4_cts.slack \
-	  --grt $(RUN)/5_grt.slack --signoff $(BUILD)/signoff/frogfish/timing/func/SS/sta.tsv \
+	$(CHECKS_PYTHON) checks/stage_margin.py --setup $(CHECKS_BLOCK)/setup.tcl \
+	  --place $(RUN)/3_place.slack --cts $(RUN)/4_cts.slack \
+	  --grt $(RUN)/5_grt.slack --signoff $(CHECKS_SIGNOFF)/timing/func/SS/sta.tsv \
 	  --layout $(RUN)/6_final.def
 
 check-start_utilization:
 	$(CHECKS_PYTHON) checks/start_utilization.py --netlist $(RUN)/1_synth.v \
-	  --floorplan $(RUN)/2_floorplan.def --tech $(CHECKS_TECH)
+	  --floorplan $(RUN)/2_floorplan.def --tech $(CHECKS_TECH) --top $(TOP)
 
 # Proposed layer table from the fit, printed for the flow's owner. The
 # check's own verdict is printed too and does not stop make.
 layer-rc-proposal:
 	-$(CHECKS_PYTHON) checks/wire_cap_correlation.py --def $(RUN)/6_final.def \
-	  --signoff-spef $(BUILD)/signoff/frogfish/parasitics/SS.spef --write-table
+	  --signoff-spef $(CHECKS_SIGNOFF)/parasitics/SS.spef \
+	  --layer-rc $(CHECKS_BLOCK)/layer_rc.tcl --setup $(CHECKS_BLOCK)/setup.tcl --write-table
 
 # ---------------------------------------------------------------- bad inputs
 # Each check must fail on its case, and its FAIL line must hold every
@@ -84,14 +89,14 @@ check-slvt_share-bad:
 check-wire_cap_correlation-bad:
 	$(call expect_failure,wire_cap_correlation,$(CHECKS_PYTHON) checks/wire_cap_correlation.py \
 	  --def $(CHECKS_CASES)/wire_cap_correlation/bad.def --spef $(CHECKS_CASES)/wire_cap_correlation/bad.spef \
-	  --layer-rc $(CHECKS_CASES)/wire_cap_correlation/layer_rc.tcl)
+	  --layer-rc $(CHECKS_CASES)/wire_cap_correlation/layer_rc.tcl --setup $(CHECKS_BLOCK)/setup.tcl)
 
 check-stage_margin-bad:
-	$(call expect_failure,stage_margin,$(CHECKS_PYTHON) checks/stage_margin.py \
+	$(call expect_failure,stage_margin,$(CHECKS_PYTHON) checks/stage_margin.py --setup $(CHECKS_BLOCK)/setup.tcl \
 	  --place $(CHECKS_CASES)/stage_margin/3_place.slack --cts $(CHECKS_CASES)/stage_margin/4_cts.slack \
 	  --grt $(CHECKS_CASES)/stage_margin/5_grt.slack --signoff $(CHECKS_CASES)/stage_margin/sta.tsv --layout '')
 
 check-start_utilization-bad:
 	$(call expect_failure,start_utilization,$(CHECKS_PYTHON) checks/start_utilization.py \
 	  --netlist $(CHECKS_CASES)/start_utilization/bad_netlist.v \
-	  --floorplan $(CHECKS_CASES)/start_utilization/bad_floorplan.def --tech $(CHECKS_TECH))
+	  --floorplan $(CHECKS_CASES)/start_utilization/bad_floorplan.def --tech $(CHECKS_TECH) --top $(TOP))

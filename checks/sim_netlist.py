@@ -25,8 +25,8 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default="build/frogfish/6_final.v")
-    parser.add_argument("--top", default="frogfish")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", required=True)
     parser.add_argument("--cells", nargs="+", required=True, help="the kit's cell models")
     parser.add_argument("--out", required=True, help="folder for the prepared netlist")
     parser.add_argument("--check", default="sim_netlist", help="check name for the verdict line")

@@ -11,7 +11,7 @@ import common
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", default="build/frogfish/6_final.def")
+    parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech", default="build/tech/tech.tcl")
     arguments = parser.parse_args()
     common.run("slvt_share", lambda check: measure(check, arguments))

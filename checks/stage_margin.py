@@ -17,12 +17,12 @@ STAGES = ("place", "cts", "grt")
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--setup", default="flow/frogfish/setup.tcl")
-    parser.add_argument("--place", default="build/frogfish/3_place.slack")
-    parser.add_argument("--cts", default="build/frogfish/4_cts.slack")
-    parser.add_argument("--grt", default="build/frogfish/5_grt.slack")
-    parser.add_argument("--signoff", default="build/signoff/frogfish/timing/func/SS/sta.tsv")
-    parser.add_argument("--layout", default="build/frogfish/6_final.def",
+    parser.add_argument("--setup", required=True)
+    parser.add_argument("--place", required=True)
+    parser.add_argument("--cts", required=True)
+    parser.add_argument("--grt", required=True)
+    parser.add_argument("--signoff", required=True, help="sign-off's functional SS timing table")
+    parser.add_argument("--layout", required=True,
                         help="the signed-off layout, which must be older than the sign-off timing")
     arguments = parser.parse_args()
     common.run("stage_margin", lambda check: measure(check, arguments))

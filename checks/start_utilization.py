@@ -14,10 +14,10 @@ TOLERANCE_PCT = 1.0
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default="build/frogfish/1_synth.v")
-    parser.add_argument("--floorplan", default="build/frogfish/2_floorplan.def")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--floorplan", required=True)
     parser.add_argument("--tech", default="build/tech/tech.tcl")
-    parser.add_argument("--top", default="frogfish")
+    parser.add_argument("--top", required=True)
     arguments = parser.parse_args()
     common.run("start_utilization", lambda check: measure(check, arguments))
 

@@ -183,3 +183,129 @@ and 238.7 ps in the fast view, and ``redirect_valid`` with a setup of
 -49.2 ps and -42.5 ps and a hold of 102.6 ps and 73.5 ps. The flat slow
 figures of that run were 635.2 ps and 444.1 ps. On four threads the extraction took 21 s and 25 s in two
 runs of ``make final``, and the three views and the check took 18 s.
+
+Layout flow for other partitions
+================================
+
+The layout flow of this block serves the other partitions of the core. The
+stage scripts in ``flow/lib/``, the make rules and synthesis script in
+``tools/`` and the checks in ``checks/`` read every fact of the block from
+the block's own files, and a partition takes them unchanged. A partition
+whose top module is ``NAME`` sets ``TOP := NAME`` and ``TITLE`` to its
+title in the ``Makefile``. The rules then read its settings from
+``flow/NAME/`` and its constraints from ``constraints/NAME_*.sdc``, and
+build into ``build/NAME/``.
+
+The files that a partition writes are listed in the table.
+
+================================== ===========================================
+File                               Contents
+================================== ===========================================
+``Makefile``                       ``TOP``, ``TITLE``, ``RTL_FILES`` and the
+                                   rules that the bad cases of the floorplan
+                                   and view checks must fail
+                                   (``VIEWS_BAD_RULES``,
+                                   ``FLOORPLAN_BAD_CASES``,
+                                   ``FLOORPLAN_BAD_RULES_<case>``)
+``flow/NAME/setup.tcl``            Corners, outline, layers, power grid, stage
+                                   margins, scan, and the block's clocks, view
+                                   check ports, macro grid masters and pin
+                                   order sources
+``flow/NAME/floorplan.tcl``        Macro placement, channels and the pin spans
+                                   ``pin_span(south)`` and ``pin_span(north)``
+``flow/NAME/pin_order.tcl``        Pin order of each edge, written from the
+                                   files of ``pin_order_sources``
+``flow/NAME/clock.tcl``            Clock tree settings
+``flow/NAME/eco.tcl``              Repairs on the routed database
+``flow/NAME/layer_rc.tcl``         Layer and via resistance and capacitance
+                                   for estimates, fitted to the partition's
+                                   own nets
+``flow/NAME/check_floorplan.py``   Floorplan, pin and scan rules on the placed
+                                   DEF (``make check-floorplan``)
+``constraints/NAME_func.sdc``      Functional constraints, read by synthesis
+                                   and every layout stage
+``constraints/NAME_shift.sdc``     Shift mode constraints, read by sign-off
+``constraints/NAME_views.sdc``     Clocks and uncertainty of the timing views,
+                                   whose ``create_clock`` commands also clock
+                                   the view check
+``constraints/NAME_ports.sdc``     Port budgets, read with the functional
+                                   constraints where present
+``design.json``, ``tb/NAME_tb.f``  Design description for sign-off, and the
+                                   testbench. The simulator's period is that
+                                   of the first clock listed.
+``signoff/NAME.toml``              Sign-off configuration
+================================== ===========================================
+
+The variables of the block section at the end of ``flow/NAME/setup.tcl``
+are given in the next table, with this block's values.
+
+======================= ================================ ==========================================
+Variable                Value here                       Use
+======================= ================================ ==========================================
+``block_clocks``        ``core_clk axi_clk``             Scan chains by domain, in this order, the
+                                                         view check's clock arcs, and the clocks of
+                                                         the equivalence job. Each clock is named
+                                                         after its port.
+``view_check_clock``    ``core_clk``                     Clock of the view check's figures
+``view_check_output``   ``fetch_valid``                  Output timed by the view check
+``view_check_input``    ``redirect_valid``               Input timed by the view check
+``grid_macro_masters``  ``fakeram.* fakeregfile.*``      Masters that the macro power grid takes
+``pin_order_sources``   ``rtl/frogfish.sv                Top module and package read by
+                        rtl/frogfish_pkg.sv``            ``pin_order.tcl`` and the floorplan check
+======================= ================================ ==========================================
+
+Three parts still carry facts of this block, and a partition that differs
+from it must change them. The technology set-up (``flow/tech/make_tech.tcl``)
+lists the three SRAM masters. Synthesis, the depth sweep and the
+equivalence reference pass ``RAS_DEPTH`` to the top module. The scan flush
+and reset X checks simulate the block with benches that name its ports
+(``checks/scan_shift_tb.sv``, ``checks/xprop_reset_tb.sv``, the port lists
+of ``checks/scan_shift.py`` and ``checks/xprop_reset.py``), in the two reset
+orders of ``tools/checks.mk``. The stage scripts and the equivalence rules
+use the scan and test ports ``scan_en``, ``test_mode``, ``scan_in`` and
+``scan_out``, so every partition must carry them under these names.
+
+Layer correlation
+-----------------
+
+The capacitance per um of each signal layer in ``flow/NAME/layer_rc.tcl``
+drives every estimate before routing, and must lie within 8% of a fit to
+sign-off's extraction of the partition's own routed nets. A partition
+starts from this block's table and renews it as follows.
+
+1. Build the layout and sign it off (``make signoff``). Sign-off's SS
+   extraction, ``build/signoff/NAME/parasitics/SS.spef``, must be at least
+   as new as ``build/NAME/6_final.def``, or the check cannot run and fails.
+2. Run ``make check-wire_cap_correlation``. It takes each routed signal
+   net's length on every layer from the DEF and its total capacitance from
+   the SPEF, leaves out clock and supply nets, and fits one capacitance per
+   um for each layer from the bottom to the top of ``signal_layers`` by
+   least squares, with no via term. It fails where the table's value lies
+   more than 8% from the fit, and writes the result to
+   ``doc/layer_correlation.rst``.
+3. Run ``make layer-rc-proposal``, which prints a ``layer_rc_table`` with
+   the fitted values on the signal layers and the other rows unchanged.
+4. Adopt the proposed table in ``flow/NAME/layer_rc.tcl``, with the run
+   that gave it in the file's header. The table is read by synthesis and by
+   every layout stage, so the flow is rebuilt from synthesis and steps 1
+   and 2 are repeated on the new layout.
+
+Stage margins
+-------------
+
+The placement, clock tree and global route stages repair setup to the
+margins ``setup_margin(place)``, ``setup_margin(cts)`` and
+``setup_margin(grt)`` of ``flow/NAME/setup.tcl``, and write the setup slack
+of every endpoint to ``3_place.slack``, ``4_cts.slack`` and
+``5_grt.slack``. ``make check-stage_margin`` takes, for each stage, the
+endpoints that met the stage's margin and compares them with sign-off's
+functional SS timing of the same layout
+(``build/signoff/NAME/timing/func/SS/sta.tsv``), which must be newer than
+``6_final.def``. The check fails if any of them misses sign-off setup by
+more than 10 ps, or has no sign-off slack. Scan enable pins are held at 0
+in functional mode and are noted, not judged. A partition whose check fails
+raises the stage's margin and rebuilds from that stage.
+
+The bad cases of ``make checks-bad`` for the correlation and stage margin
+checks read ``flow/NAME/setup.tcl``, so they must be seen to fail again
+after a partition changes its signal layers or margins.

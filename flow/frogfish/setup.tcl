@@ -90,3 +90,16 @@ set scan_reset_pins     {u_core_reset.u_reset_select/Y u_axi_reset.u_reset_selec
 # Inputs with no request pending, under which reset state must hold
 set scan_idle_inputs    {redirect_valid 0 update_valid 0 axi_awvalid 0 axi_wvalid 0 axi_arvalid 0
                          fetch_ready 1 axi_bready 1 axi_rready 1 core_rst_n 1 axi_rst_n 1 scan_en 0}
+
+# ---------------------------------------------------------------- block ports and macros
+# Clocks are named after their ports. Scan chains are numbered in this
+# order, and the view check wants arcs of each in both views.
+set block_clocks        {core_clk axi_clk}
+# The view check times one output and one input against one clock
+set view_check_clock    core_clk
+set view_check_output   fetch_valid
+set view_check_input    redirect_valid
+# Masters that get the macro grid, as patterns
+set grid_macro_masters  {fakeram.* fakeregfile.*}
+# Top module, then the package that sizes its buses
+set pin_order_sources   {rtl/frogfish.sv rtl/frogfish_pkg.sv}

@@ -93,7 +93,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # ---------------------------------------------------------------- pins
 set pin_file $run_dir/2_floorplan.pin_order
-exec tclsh $block_dir/pin_order.tcl rtl/frogfish.sv rtl/frogfish_pkg.sv $pin_file
+exec tclsh $block_dir/pin_order.tcl {*}$pin_order_sources $pin_file
 set side_ports(south) {}
 set side_ports(north) {}
 set stream [open $pin_file]

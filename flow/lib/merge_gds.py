@@ -14,10 +14,6 @@ import sys
 
 import klayout.db as db
 
-# The kit's memories come as LEF abstracts without a layout.
-EMPTY_ALLOWED = re.compile(r"^(fakeram|fakeregfile)_")
-
-
 def tech_settings(path):
     settings = {}
     with open(path) as stream:
@@ -39,6 +35,8 @@ def main():
     lef_files += [value for key, value in sorted(settings.items()) if key.startswith(("tech_cell_lef(", "tech_macro_lef("))]
     vt_tags = [key[len("tech_cell_lef("):-1] for key in settings if key.startswith("tech_cell_lef(")]
     cell_gds = [f"{platform}/gds/asap7sc7p5t_28_{vt}_220121a.gds" for vt in vt_tags]
+    # The kit's memories come as LEF abstracts without a layout
+    empty_allowed = {key[len("tech_macro_lef("):-1] for key in settings if key.startswith("tech_macro_lef(")}
 
     # ---- DEF with the kit's layer map
     technology = db.Technology()
@@ -61,8 +59,8 @@ def main():
     merged.dbu = layout.dbu
     merged.create_cell(top.name).copy_tree(top)
     missing = sorted({cell.name for cell in merged.each_cell() if cell.is_empty()})
-    allowed = [name for name in missing if EMPTY_ALLOWED.match(name)]
-    refused = [name for name in missing if not EMPTY_ALLOWED.match(name)]
+    allowed = [name for name in missing if name in empty_allowed]
+    refused = [name for name in missing if name not in empty_allowed]
     for name in allowed:
         print(f"merge_gds: {name} has no layout in the kit, left empty")
     for name in refused:

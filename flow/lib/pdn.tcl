@@ -43,7 +43,7 @@ foreach lower [lrange $grid_layers 0 end-1] upper [lrange $grid_layers 1 end] {
 # ---------------------------------------------------------------- macros
 # Macro supply pins are M4 bars across the whole macro, which the core's M5
 # straps cross.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $grid_macro_masters \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -11,7 +11,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # ---------------------------------------------------------------- scan chains
 # Chains are cut by clock domain, so no lockup latch is needed.
-set chains [stitch_scan_chains {core_clk axi_clk} $scan_chain_limit $scan_chain_ports $scan_reset_pins \
+set chains [stitch_scan_chains $block_clocks $scan_chain_limit $scan_chain_ports $scan_reset_pins \
   $scan_idle_inputs scan_in scan_out]
 set chain_report [open $run_dir/3_place.scan w]
 puts $chain_report [format "%-6s %-9s %s" chain clock flops]

@@ -45,6 +45,21 @@ if {$view eq "check"} {
     if {!$passed} { incr failures }
   }
 
+  # The views' constraints name every port of the block, and the wrapper
+  # has a few, so only their create_clock commands are run.
+  proc read_sdc_clocks {path} {
+    set stream [open $path]
+    set command ""
+    foreach line [split [read $stream] \n] {
+      append command $line \n
+      if {![info complete $command]} { continue }
+      if {[regexp {^\s*create_clock\s} $command]} { uplevel #0 $command }
+      set command ""
+    }
+    close $stream
+    if {![llength [all_clocks]]} { error "views: no create_clock in $path" }
+  }
+
   # ---------------------------------------------------------------- netlist ports
   # The header as write_verilog gives it: the port list, then one
   # declaration a line up to the first blank line
@@ -142,7 +157,7 @@ if {$view eq "check"} {
       if {[$arc_set from] eq "NULL"} { continue }
       dict incr count "[[$arc_set from] name],[$arc_set role]"
     }
-    foreach clock {core_clk axi_clk} {
+    foreach clock $block_clocks {
       set checks  [expr {[dict exists $count $clock,setup] ? [dict get $count $clock,setup] : 0}]
       set outputs [expr {[dict exists $count "$clock,Reg Clk to Q"] ? [dict get $count "$clock,Reg Clk to Q"] : 0}]
       rule clock_arcs_${corner}_$clock [expr {$checks && $outputs}] \
@@ -152,10 +167,11 @@ if {$view eq "check"} {
 
   # ---------------------------------------------------------------- figures
   # A wrapper holds one instance of the block with its clocks and the two
-  # ports of the figures, and 5 fF on the output. The clocks are propagated,
-  # as at a top after its tree. With ideal clocks the reader takes the
-  # block's clock tree paths out of every arc.
-  set probes {core_clk axi_clk fetch_valid redirect_valid}
+  # ports of the figures, and 5 fF on the output. The clocks are those of
+  # the views' constraints, propagated, as at a top after its tree. With
+  # ideal clocks the reader takes the block's clock tree paths out of every
+  # arc.
+  set probes [concat $block_clocks [list $view_check_output $view_check_input]]
   set figures [dict create]
   set usable [expr {[llength $readable] == [llength $corner_names] && $master ne "NULL"}]
   foreach probe $probes {
@@ -171,23 +187,23 @@ if {$view eq "check"} {
     close $stream
     read_verilog $wrapper
     link_design ${design_name}_views_check
-    create_clock -name core_clk -period 1111 [get_ports core_clk]
-    create_clock -name axi_clk  -period 2222 [get_ports axi_clk]
+    read_sdc_clocks $::env(LAYOUT_SDC)
+    set period [get_property [get_clocks $view_check_clock] period]
     set_propagated_clock [all_clocks]
-    set_load 5 [get_ports fetch_valid]
-    set_output_delay 0 -clock core_clk [get_ports fetch_valid]
-    set_input_delay  0 -clock core_clk [get_ports redirect_valid]
+    set_load 5 [get_ports $view_check_output]
+    set_output_delay 0 -clock $view_check_clock [get_ports $view_check_output]
+    set_input_delay  0 -clock $view_check_clock [get_ports $view_check_input]
     foreach corner $corner_names {
-      foreach {name port delay} {output fetch_valid max hold_out fetch_valid min
-                                 setup redirect_valid max hold redirect_valid min} {
+      foreach {name port delay} [list output $view_check_output max hold_out $view_check_output min \
+                                      setup $view_check_input max hold $view_check_input min] {
         set direction_option [expr {$name in {output hold_out} ? "-to" : "-from"}]
         set path [find_timing_paths -corner $corner -path_delay $delay $direction_option [get_ports $port]]
         if {![llength $path]} { continue }
         set slack [get_property $path slack]
         switch $name {
-          output   { dict set figures $corner,clock_to_output     [expr {1111 - $slack}] }
+          output   { dict set figures $corner,clock_to_output     [expr {$period - $slack}] }
           hold_out { dict set figures $corner,clock_to_output_min $slack }
-          setup    { dict set figures $corner,setup               [expr {1111 - $slack}] }
+          setup    { dict set figures $corner,setup               [expr {$period - $slack}] }
           hold     { dict set figures $corner,hold                [expr {-$slack}] }
         }
       }
@@ -200,9 +216,9 @@ if {$view eq "check"} {
   }
   set known [expr {[dict exists $figures slow,clock_to_output] && [dict exists $figures fast,clock_to_output]}]
   rule corner_order [expr {$known && [dict get $figures slow,clock_to_output] > [dict get $figures fast,clock_to_output]}] \
-    [expr {$known ? [format "fetch_valid clock to output %.1f ps slow, %.1f ps fast" \
+    [expr {$known ? [format "%s clock to output %.1f ps slow, %.1f ps fast" $view_check_output \
                        [dict get $figures slow,clock_to_output] [dict get $figures fast,clock_to_output]] \
-                  : "fetch_valid clock to output not timed in both views"}]
+                  : "$view_check_output clock to output not timed in both views"}]
 
   puts [format "%s  %-22s %d failed" [expr {$failures ? "FAIL" : "PASS"}] check_views $failures]
   exit [expr {$failures ? 1 : 0}]
@@ -243,11 +259,11 @@ write_timing_model -corner $view -library_name ${design_name}_$view \
 # ---------------------------------------------------------------- flat figures
 # The same two ports timed flat, for comparison with the check's figures
 set report $run_dir/${design_name}_$view.flat
-set_load 5 [get_ports fetch_valid]
-set_output_delay 0 -clock core_clk [get_ports fetch_valid]
-set_input_delay  0 -clock core_clk [get_ports redirect_valid]
+set_load 5 [get_ports $view_check_output]
+set_output_delay 0 -clock $view_check_clock [get_ports $view_check_output]
+set_input_delay  0 -clock $view_check_clock [get_ports $view_check_input]
 report_clock_latency > $report
-report_checks -path_delay max -to [get_ports fetch_valid] -format end >> $report
-report_checks -path_delay min -to [get_ports fetch_valid] -format end >> $report
-report_checks -path_delay max -from [get_ports redirect_valid] -format end >> $report
-report_checks -path_delay min -from [get_ports redirect_valid] -format end >> $report
+report_checks -path_delay max -to [get_ports $view_check_output] -format end >> $report
+report_checks -path_delay min -to [get_ports $view_check_output] -format end >> $report
+report_checks -path_delay max -from [get_ports $view_check_input] -format end >> $report
+report_checks -path_delay min -from [get_ports $view_check_input] -format end >> $report

@@ -3,7 +3,9 @@
 # check_floorplan.py : floorplan, pin and scan rules on a placed DEF
 # ============================================================================
 """Usage: check_floorplan.py --def PLACED.def --netlist SYNTH.v --tech TECH.tcl
-                          --setup SETUP.tcl --rtl TOP.sv --package PKG.sv
+                          --setup SETUP.tcl [--rtl TOP.sv --package PKG.sv]
+
+The top module and its package default to pin_order_sources of SETUP.tcl.
 
 Prints PASS or FAIL for each check and exits 1 on any FAIL, 2 when an input
 cannot be read.
@@ -253,13 +255,16 @@ class Report:
 def run(arguments):
     settings = tcl_settings(arguments.setup)
     required = ["target_utilization", "aspect_ratio", "macro_halo", "macro_edge_gap",
-                "signal_layers", "scan_chain_limit", "scan_chain_ports"]
+                "signal_layers", "scan_chain_limit", "scan_chain_ports", "pin_order_sources"]
     missing = [name for name in required if name not in settings]
     if missing:
         raise InputError(f"{arguments.setup} lacks {', '.join(missing)}")
     masters = read_lefs(lef_files(arguments.tech))
     design = read_def(arguments.def_file)
-    ports = read_ports(arguments.rtl, arguments.package)
+    sources = settings["pin_order_sources"].split()
+    if len(sources) != 2:
+        raise InputError(f"pin_order_sources of {arguments.setup} is not a top module and a package")
+    ports = read_ports(arguments.rtl or sources[0], arguments.package or sources[1])
     report = Report()
 
     # ---- outline
@@ -608,8 +613,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--tech", required=True)
     parser.add_argument("--setup", required=True)
-    parser.add_argument("--rtl", required=True)
-    parser.add_argument("--package", required=True)
+    parser.add_argument("--rtl", default="")
+    parser.add_argument("--package", default="")
     arguments = parser.parse_args()
     try:
         return run(arguments)

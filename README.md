@@ -87,7 +87,7 @@ flow is Tcl in OpenROAD's commands, and Python 3 for the checks.
 | `model/` | reference model, macro models, protocol models |
 | `tb/` | self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | technology set-up and layout scripts by stage |
+| `flow/` | technology set-up, layout scripts by stage (`flow/lib/`), the block's layout settings (`flow/frogfish/`) |
 | `checks/` | the project's own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, review, models |
