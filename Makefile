@@ -4,6 +4,8 @@
 
 TOP       := frogfish
 TITLE     := Frogfish-FTQ
+# Name of the layout run that this commit builds, for the run records
+LAYOUT_NAME := place_4
 BUILD     := build
 RUN       := $(BUILD)/$(TOP)
 RAS_DEPTH ?= 24

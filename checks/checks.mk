@@ -46,8 +46,8 @@ check-slvt_share:
 check-wire_cap_correlation:
 	$(CHECKS_PYTHON) checks/wire_cap_correlation.py --def $(RUN)/6_final.def \
 	  --signoff-spef $(CHECKS_SIGNOFF)/parasitics/SS.spef \
-	  --layer-rc $(CHECKS_BLOCK)/layer_rc.tcl --setup $(CHECKS_BLOCK)/setup.tcl \
-	  --doc doc/layer_correlation.rst --title '$(TITLE) layer correlation'
+	  --layer-rc $(CHECKS_BLOCK)/layer_rc.tcl --setup $(CHECKS_BLOCK)/setup.tcl --tech $(CHECKS_TECH) \
+	  --doc doc/layer_correlation.rst --title '$(TITLE) layer correlation' --run $(LAYOUT_NAME)
 
 check-stage_margin:
 	$(CHECKS_PYTHON) checks/stage_margin.py --setup $(CHECKS_BLOCK)/setup.tcl \
@@ -64,7 +64,7 @@ check-start_utilization:
 layer-rc-proposal:
 	-$(CHECKS_PYTHON) checks/wire_cap_correlation.py --def $(RUN)/6_final.def \
 	  --signoff-spef $(CHECKS_SIGNOFF)/parasitics/SS.spef \
-	  --layer-rc $(CHECKS_BLOCK)/layer_rc.tcl --setup $(CHECKS_BLOCK)/setup.tcl --write-table
+	  --layer-rc $(CHECKS_BLOCK)/layer_rc.tcl --setup $(CHECKS_BLOCK)/setup.tcl --tech $(CHECKS_TECH) --write-table
 
 # ---------------------------------------------------------------- bad inputs
 # Each check must fail on its case, and its FAIL line must hold every
@@ -89,7 +89,8 @@ check-slvt_share-bad:
 check-wire_cap_correlation-bad:
 	$(call expect_failure,wire_cap_correlation,$(CHECKS_PYTHON) checks/wire_cap_correlation.py \
 	  --def $(CHECKS_CASES)/wire_cap_correlation/bad.def --spef $(CHECKS_CASES)/wire_cap_correlation/bad.spef \
-	  --layer-rc $(CHECKS_CASES)/wire_cap_correlation/layer_rc.tcl --setup $(CHECKS_BLOCK)/setup.tcl)
+	  --layer-rc $(CHECKS_CASES)/wire_cap_correlation/layer_rc.tcl --setup $(CHECKS_BLOCK)/setup.tcl \
+	  --tech $(CHECKS_TECH))
 
 check-stage_margin-bad:
 	$(call expect_failure,stage_margin,$(CHECKS_PYTHON) checks/stage_margin.py --setup $(CHECKS_BLOCK)/setup.tcl \

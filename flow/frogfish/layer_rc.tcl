@@ -1,23 +1,34 @@
 # ============================================================================
 # layer_rc.tcl : per-layer wire resistance and capacitance for estimates
 # ============================================================================
-# Units are kohm/um and fF/um. The signal-layer capacitance (M2 to M7) is
-# the least-squares fit of this block's routed nets to sign-off's SS
-# extraction on the final layout of run place_2 (iteration 4, make
-# layer-rc-proposal, runs/place_2.rst). Its fit lies within 5% of the fit to
-# iteration 2 on every layer but M4, while the fit to iteration 3 stood up to
-# 18% apart from both, so the table follows the two that agree. Resistance
-# and the other layers keep the kit's published correlation, rounded.
+# Units are kohm/um and fF/um. The signal-layer columns (M2 to M7) are
+# least-squares fits of this block's routed nets to sign-off's SS
+# extraction, as printed by make layer-rc-proposal.
+#
+# Capacitance is the fit to the final layout of run place_2 (iteration 4,
+# runs/place_2.rst). Its fit lies within 5% of the fit to iteration 2 on
+# every layer but M4, while the fit to iteration 3 stood up to 18% apart
+# from both, so the table follows the two that agree.
+#
+# Resistance is the fit to the final layout of run place_3, with each via
+# charged at the via table below (doc/layer_correlation.rst). M6 keeps the
+# kit's published value, to which its fit rounds. The kit's values had read
+# 50% above the extraction on M2 and 11 to 12% above on M3 and M4.
+#
+# The vias and the other layers keep the kit's published values, rounded.
+# The extraction charges exactly these values a cut. A fit with the vias
+# free reads them 2 to 5% higher, which matches the wire ends that it takes
+# up at each via.
 
 # ---------------------------------------------------------------- routing layers
 set layer_rc_table {
   M1  0.0704   0.150
-  M2  0.0462   0.197
-  M3  0.0363   0.130
-  M4  0.0203   0.171
-  M5  0.0193   0.156
+  M2  0.0309   0.197
+  M3  0.0324   0.130
+  M4  0.0183   0.171
+  M5  0.0191   0.156
   M6  0.0119   0.165
-  M7  0.0125   0.163
+  M7  0.0129   0.163
   M8  0.0084   0.150
   M9  0.0089   0.150
 }
