@@ -18,14 +18,20 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set axi_outside  [at_mean_arrival axi_clk]
 
+# The layout flow sets port_hold_margin so that its hold repair keeps that
+# much more in hand on port paths, whose long port wires its estimates read
+# least exactly. Sign-off leaves it unset and times the budgets as given.
+if {![info exists ::port_hold_margin]} { set ::port_hold_margin 0 }
+
 proc frogfish_port_budget {outside budget inputs outputs} {
+  set hold_window [expr {-$::port_hold_margin}]
   if {[llength $inputs]} {
-    set_input_delay  {*}$outside -max $budget $inputs
-    set_input_delay  {*}$outside -min 0       $inputs
+    set_input_delay  {*}$outside -max $budget       $inputs
+    set_input_delay  {*}$outside -min $hold_window  $inputs
   }
   if {[llength $outputs]} {
-    set_output_delay {*}$outside -max $budget $outputs
-    set_output_delay {*}$outside -min 0       $outputs
+    set_output_delay {*}$outside -max $budget       $outputs
+    set_output_delay {*}$outside -min $hold_window  $outputs
   }
 }
 

@@ -32,7 +32,11 @@ set tap_distance       25
 set signal_layers  {M2 M7}
 set clock_layers   {M4 M7}
 set pin_layer_ns   M5
-set layer_adjust   {M2 0.25 M3 0.25 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
+# Over the queue row the macros block M1 to M4, so the write bus shared by
+# the eight queue macros crosses it on M6, the only horizontal layer left,
+# and meets each macro's pin column there. Those gcells need 8 of their 8
+# M6 tracks. M6 holds no cell pins, so it keeps 10% back, not 15%.
+set layer_adjust   {M2 0.25 M3 0.25 M4 0.20 M5 0.20 M6 0.10 M7 0.15}
 
 # ---------------------------------------------------------------- power grid
 # Supply bumps: each rail on a 50 um grid of 16 um pads, VSS offset from VDD
@@ -69,12 +73,15 @@ set setup_margin(place) 50
 set setup_margin(cts)   30
 set setup_margin(grt)   15
 
-# Port budgets count from a register near the mean clock arrival. Sign-off
-# picks it with one corner loaded, and the flow, with both, took one 13 ps
-# later at FF, so that hold on port paths read 12.5 ps better here. Hold
-# therefore keeps 16 ps.
-set hold_margin(cts)    16
-set hold_margin(grt)    16
+# Hold slack in ps that the tree and global-route repairs aim for, from the
+# fast-corner hold of 4_cts.hold and 5_grt.hold against sign-off's, endpoint
+# by endpoint (doc/specification.rst). No register path that the flow left
+# within 30 ps read more than 6.2 ps worse at sign-off, so they keep 7. Port
+# paths keep 4 ps more, because the scan inputs' long port wires read up
+# to 10.4 ps worse.
+set hold_margin(cts)    7
+set hold_margin(grt)    7
+set hold_margin(port)   4
 set place_density       0.62
 
 # ---------------------------------------------------------------- scan
@@ -82,6 +89,9 @@ set place_density       0.62
 # a flop with a synchronous reset, so that scan_out is known after reset.
 set scan_chain_limit    512
 set scan_chain_ports    20
+# After the tree a chain takes its flops leaf by leaf. A leaf clocked later
+# than the current one counts as this many um farther away per ps.
+set scan_late_penalty   10.0
 # The reset synchronizers stay plain flops, because a chain link would give
 # their first stage a second load.
 set scan_plain_flops    {u_core_reset.stage_* u_axi_reset.stage_*}

@@ -6,26 +6,36 @@ source [file dirname [info script]]/setup.tcl
 open_stage $run_dir/5_route.odb 1
 source $block_dir/eco.tcl
 
+# A trial of the repairs on a copy of the routed database names them here
+if {[info exists ::env(LAYOUT_ECO_REPAIRS)]} {
+  set eco_repairs $::env(LAYOUT_ECO_REPAIRS)
+}
+
 # The repairs run in a proc so that an empty list can skip them.
 proc run_eco {} {
-  global run_dir block_dir tech_platform_dir tech_fill_cells signal_layers eco_repairs eco_hold_margin
+  global run_dir tech_platform_dir tech_fill_cells signal_layers eco_repairs eco_hold_margin
   # ---------------------------------------------------------------- parasitics
   extract_parasitics -ext_model_file $tech_platform_dir/rcx_patterns.rules
+  read_constraints_on_wires
+  report_worst_slack -min
+  report_worst_slack -max
 
   # ---------------------------------------------------------------- snapshot
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} { continue }
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
   }
 
   # ---------------------------------------------------------------- repair
+  global_route -start_incremental
   remove_fillers
   if {"slew" in $eco_repairs} {
     repair_design -slew_margin 5 -cap_margin 5
   }
   if {"hold" in $eco_repairs} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin
   }
   detailed_placement
   check_placement -verbose
@@ -33,31 +43,47 @@ proc run_eco {} {
   # ---------------------------------------------------------------- touched nets
   # Nets of every new, resized or moved instance lose their wires and are
   # routed again.
+  set added 0
+  set resized 0
+  set moved 0
   set touched [dict create]
   foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
+    set now [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+    if {[dict exists $before $name]} {
+      set was [dict get $before $name]
+      if {$was eq $now} { continue }
+      if {[lindex $was 0] ne [lindex $now 0]} { incr resized } else { incr moved }
+    } else {
+      incr added
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
   }
+  set removed [expr {[dict size $before] + $added - [llength [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} { continue } ; set inst }]]}]
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  puts "eco: [dict size $touched] nets to route again"
+  puts "eco: $added instances added, $removed removed, $resized resized, $moved moved,\
+    [dict size $touched] nets to route again"
 
   # ---------------------------------------------------------------- route
+  global_route -end_incremental
   filler_placement $tech_fill_cells
   global_connect
-  global_route -verbose
   lassign $signal_layers bottom_layer top_layer
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $run_dir/5_eco.drc -verbose 1
-  estimate_parasitics -global_routing
-  report_stage 5_eco
+
+  # ---------------------------------------------------------------- reports
+  # Saved before extraction, which drops the router's patches
   save_stage 5_eco
+  extract_parasitics -ext_model_file $tech_platform_dir/rcx_patterns.rules
+  read_constraints_on_wires
+  report_stage 5_eco
 }
 
 if {[llength $eco_repairs]} {

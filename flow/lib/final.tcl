@@ -24,6 +24,8 @@ write_sdc $run_dir/6_final.sdc
 extract_parasitics -ext_model_file $tech_platform_dir/rcx_patterns.rules
 write_spef $run_dir/6_final_router.spef
 read_spef $run_dir/6_final_router.spef
+read_constraints_on_wires
 report_stage 6_final
+write_hold_buffers 6_final
 report_clock_skew > $run_dir/6_final.skew
 report_clock_latency >> $run_dir/6_final.skew

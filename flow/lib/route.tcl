@@ -6,21 +6,30 @@ source [file dirname [info script]]/setup.tcl
 open_stage $run_dir/4_cts.odb 1
 
 # ---------------------------------------------------------------- global route
+# The router writes a congestion report only where overflow is left
+file delete -force $run_dir/5_route.congestion.rpt $run_dir/5_1_grt.congestion.rpt
 global_route -verbose -congestion_report_file $run_dir/5_route.congestion.rpt
+if {[file exists $run_dir/5_route.congestion.rpt]} {
+  file rename $run_dir/5_route.congestion.rpt $run_dir/5_1_grt.congestion.rpt
+}
 estimate_parasitics -global_routing
+read_constraints_on_wires
 report_stage 5_1_grt
 
 # ---------------------------------------------------------------- repair
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $setup_margin(grt)
-repair_timing -hold -hold_margin $hold_margin(grt)
+repair_hold $hold_margin(grt)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -global_routing
+read_constraints_on_wires
 report_stage 5_2_grt
 write_slack_file 5_grt
+write_hold_file 5_grt
+write_hold_buffers 5_grt
 
 # ---------------------------------------------------------------- fill
 # Decap and filler cells go in before the detailed route, which then keeps

@@ -310,3 +310,173 @@ proc stitch_scan_chains {clock_names chain_limit chains_available reset_pins idl
   }
   return $report
 }
+
+# ---------------------------------------------------------------- reorder by leaf
+# Clock gating puts neighbours of a chain on different leaves of the tree,
+# and a shift link needs hold delay wherever its capturing leaf is clocked
+# later than its launching leaf by more than the clock-to-output. After the
+# tree, each chain keeps its flops and both ends and takes its flops leaf by
+# leaf: the nearest leaf comes next, where a leaf clocked later than the
+# current one counts as farther away by late_penalty um for each ps.
+
+# Driver of a net through buffers and inverters: a flop, a port or NULL
+proc chain_source {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [list port [[lindex [$net getBTerms] 0] getName]] }
+    set driver NULL
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $master]} { return [list flop $inst] }
+    if {![regexp {^(BUF|INV)} $master]} { return NULL }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc leaf_arrival {inst} {
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {$pin eq ""} { return 0.0 }
+  return [get_property $pin arrival_min_rise]
+}
+
+proc order_by_leaf {flops late_penalty} {
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set groups [dict create]
+  set arrival [dict create]
+  foreach inst [lrange $flops 1 end-1] {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend groups $leaf $inst
+    if {![dict exists $arrival $leaf]} { dict set arrival $leaf [leaf_arrival $inst] }
+  }
+  set last_leaf [[[$last findITerm CLK] getNet] getName]
+  set current_leaf [[[$first findITerm CLK] getNet] getName]
+  if {![dict exists $arrival $current_leaf]} { dict set arrival $current_leaf [leaf_arrival $first] }
+  if {![dict exists $arrival $last_leaf]} { dict set arrival $last_leaf [leaf_arrival $last] }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set order [list $first]
+  lassign [inst_xy $first] x y
+
+  while {[dict size $groups]} {
+    # the first flop's own leaf goes first, the last flop's leaf last
+    if {[dict exists $groups $current_leaf]} {
+      set next $current_leaf
+    } else {
+      set next ""
+      set best inf
+      foreach leaf [dict keys $groups] {
+        if {$leaf eq $last_leaf && [dict size $groups] > 1} { continue }
+        set distance inf
+        foreach inst [dict get $groups $leaf] {
+          lassign [inst_xy $inst] fx fy
+          set distance [expr {min($distance, (abs($fx - $x) + abs($fy - $y)) / double($dbu))}]
+        }
+        set late [expr {max(0.0, [dict get $arrival $leaf] - [dict get $arrival $current_leaf])}]
+        set cost [expr {$distance + $late_penalty * $late}]
+        if {$cost < $best} { set best $cost; set next $leaf }
+      }
+    }
+    set members [dict get $groups $next]
+    dict unset groups $next
+    while {[llength $members]} {
+      set best inf
+      set pick 0
+      set index 0
+      foreach inst $members {
+        lassign [inst_xy $inst] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best} { set best $distance; set pick $index }
+        incr index
+      }
+      set inst [lindex $members $pick]
+      set members [lreplace $members $pick $pick]
+      lappend order $inst
+      lassign [inst_xy $inst] x y
+    }
+    set current_leaf $next
+  }
+  if {$last ne $first} { lappend order $last }
+  return $order
+}
+
+# Counts the links of a chain whose two flops sit on different leaves
+proc leaf_changes {flops} {
+  set changes 0
+  set previous ""
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} { incr changes }
+    set previous $leaf
+  }
+  return $changes
+}
+
+proc reorder_scan_chains {in_prefix chain_count late_penalty} {
+  set block [ord::get_db_block]
+
+  # chains as stitched, from each flop's source
+  set successor [dict create]
+  set heads [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} { continue }
+    set source [chain_source [[$inst findITerm SI] getNet]]
+    lassign $source kind what
+    if {$kind eq "flop"} {
+      dict set successor [$what getName] $inst
+    } elseif {$kind eq "port" && [regexp "^$in_prefix\\\[(\\d+)\\\]\$" $what -> index]} {
+      dict set heads $index $inst
+    } else {
+      error "scan: [$inst getName] has SI from no flop or scan input"
+    }
+  }
+
+  set before 0
+  set after 0
+  set moved 0
+  set old_nets {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    if {![dict exists $heads $index]} { error "scan: no flop behind $in_prefix\[$index\]" }
+    set chain [list [dict get $heads $index]]
+    while {[dict exists $successor [[lindex $chain end] getName]]} {
+      lappend chain [dict get $successor [[lindex $chain end] getName]]
+    }
+    set order [order_by_leaf $chain $late_penalty]
+    if {[llength $order] != [llength $chain]} { error "scan: chain $index lost flops in reordering" }
+    incr before [leaf_changes $chain]
+    incr after [leaf_changes $order]
+
+    for {set position 1} {$position < [llength $order]} {incr position} {
+      set inst [lindex $order $position]
+      set previous [lindex $order [expr {$position - 1}]]
+      if {[lindex $chain $position] eq $inst} { continue }
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} { lappend old_nets [[$si getNet] getName] }
+      $si disconnect
+      $si connect [[$previous findITerm QN] getNet]
+      incr moved
+    }
+  }
+
+  # buffers and inverters left without loads
+  set removed 0
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set loads 0
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+      }
+      if {$loads || $driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { break }
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $upstream
+    }
+  }
+  puts "scan: $moved links restitched, leaf changes $before before and $after after, $removed idle buffers removed"
+  return [list $before $after]
+}

@@ -51,6 +51,37 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. Behind the tree they are read
+# again once the stage's wires are estimated, as sign-off picks it on
+# extracted wires. Picked on a tree without wires, the register clocked
+# 4 ps after sign-off's mean, which made port paths read 4 ps better in
+# the flow.
+proc read_constraints_on_wires {} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+# Hold repair inserts only the technology set-up's hold buffers. The other
+# buffers are barred for its duration, then the set-up's own list again.
+# Port paths get hold_margin(port) more, by port delays that the
+# constraints widen while port_hold_margin is set.
+proc repair_hold {margin} {
+  global tech_hold_buffer tech_dont_use hold_margin
+  set barred {}
+  foreach cell [get_lib_cells -quiet BUF*] {
+    if {[get_name $cell] ni $tech_hold_buffer} { lappend barred $cell }
+  }
+  set_dont_use $barred
+  set ::port_hold_margin $hold_margin(port)
+  read_constraints_on_wires
+  repair_timing -hold -hold_margin $margin
+  set ::port_hold_margin 0
+  read_constraints_on_wires
+  unset_dont_use $barred
+  set_dont_use [get_lib_cells -quiet $tech_dont_use]
+}
+
 # ---------------------------------------------------------------- stage entry
 # Stages after the tree read the constraints as built, with propagated clocks.
 proc open_stage {odb {clock_tree 0}} {
@@ -169,6 +200,95 @@ proc write_slack_file {name} {
   if {[llength $unconstrained]} {
     error "endpoints: no setup check at [join [lrange $unconstrained 0 9] {, }]"
   }
+}
+
+# One endpoint a line with its worst hold slack at the fast corner and the
+# start of that path, for the hold correlation with sign-off
+proc write_hold_file {name} {
+  global run_dir
+  set hold_file [open $run_dir/$name.hold w]
+  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 10000000 -endpoint_path_count 1]
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$slack eq "" || abs($slack) > 1e20} { continue }
+    puts $hold_file [format "%s %.1f %s" [get_full_name [get_property $path endpoint]] $slack \
+      [get_full_name [get_property $path startpoint]]]
+  }
+  close $hold_file
+  puts "hold: [llength $paths] endpoints written to $name.hold"
+}
+
+# Hold buffers by the path that they pad: a shift link (into SI from
+# another flop), a port path (from an input or to an output), or a
+# functional path, with a macro input counted apart. For shift links the
+# fast-corner clock arrival of the capturing flop less the launching one's
+# is given too, in ps.
+proc hold_chain_end {net direction} {
+  while {$net ne "NULL"} {
+    if {$direction eq "in"} {
+      if {[llength [$net getBTerms]]} { return [list port] }
+      set driver NULL
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+      if {$driver eq "NULL"} { return [list none] }
+      set inst [$driver getInst]
+      if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+        if {[regexp {^input[0-9]+$} [$inst getName]]} { return [list port] }
+        return [list cell $inst]
+      }
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set found {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+          lappend found {*}[hold_chain_end [[$inst findITerm Y] getNet] out]
+        } else {
+          lappend found [list $inst [[$iterm getMTerm] getName]]
+        }
+      }
+      foreach bterm [$net getBTerms] { lappend found [list port [$bterm getName]] }
+      return $found
+    }
+  }
+  return [list none]
+}
+
+proc write_hold_buffers {name} {
+  global run_dir
+  set counts [dict create shift 0 port 0 macro 0 functional 0]
+  set skews {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} { continue }
+    set source [hold_chain_end [[$inst findITerm A] getNet] in]
+    set sinks [hold_chain_end [[$inst findITerm Y] getNet] out]
+    set class functional
+    foreach sink $sinks {
+      lassign $sink sink_inst pin
+      if {$sink_inst eq "port" || [regexp {^output[0-9]+$} [$sink_inst getName]]} { set class port; break }
+      if {[[$sink_inst getMaster] isBlock]} { set class macro }
+      if {$pin eq "SI" && [lindex $source 0] eq "cell"} {
+        set class shift
+        set launch [get_pins -quiet "[[lindex $source 1] getName]/CLK"]
+        set capture [get_pins -quiet "[$sink_inst getName]/CLK"]
+        if {$launch ne "" && $capture ne ""} {
+          lappend skews [expr {[get_property $capture arrival_min_rise] - [get_property $launch arrival_min_rise]}]
+        }
+      }
+    }
+    if {[lindex $source 0] eq "port"} { set class port }
+    dict incr counts $class
+  }
+  set report [open $run_dir/$name.hold_buffers w]
+  dict for {class count} $counts { puts $report [format "%-10s %6d" $class $count] }
+  set bins [dict create]
+  foreach skew $skews { dict incr bins [expr {5 * int(floor($skew / 5.0))}] }
+  foreach bin [lsort -integer [dict keys $bins]] {
+    puts $report [format "shift skew %4d to %4d ps %6d" $bin [expr {$bin + 5}] [dict get $bins $bin]]
+  }
+  close $report
+  puts "hold buffers: [dict get $counts shift] shift, [dict get $counts port] port,\
+    [dict get $counts macro] macro, [dict get $counts functional] functional"
 }
 
 proc report_stage {name} {
