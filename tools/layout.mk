@@ -104,6 +104,24 @@ $(LAYOUT_RUN)/6_final.spef.inputs: $(EXTRACT_INPUTS) FORCE
 $(LAYOUT_RUN)/6_final.spef: $(LAYOUT_RUN)/6_final.spef.inputs
 	$(LAYOUT_ENV) $(OPENROAD) -log $(LAYOUT_RUN)/6_final_extract.log flow/lib/extract.tcl
 
+# ---------------------------------------------------------------- ECO trial
+# The ECO stage with its repairs on, run on a copy of the routed database in
+# a folder of its own, through the final stage, extraction and GDS. Sign-off
+# takes it with -D layout=$(ECO_TRIAL_RUN).
+ECO_TRIAL_RUN     := $(BUILD)/$(TOP)_eco_trial
+ECO_TRIAL_REPAIRS ?= hold slew
+ECO_TRIAL_ENV     := $(LAYOUT_ENV) LAYOUT_RUN=$(ECO_TRIAL_RUN)
+
+.PHONY: eco-trial
+eco-trial: $(LAYOUT_RUN)/5_route.odb $(ECO_INPUTS) $(FINAL_INPUTS)
+	rm -rf $(ECO_TRIAL_RUN)
+	mkdir -p $(ECO_TRIAL_RUN)
+	cp $(LAYOUT_RUN)/5_route.odb $(ECO_TRIAL_RUN)/
+	$(ECO_TRIAL_ENV) LAYOUT_ECO_REPAIRS='$(ECO_TRIAL_REPAIRS)' $(LAYPNR) -log $(ECO_TRIAL_RUN)/5_eco.log flow/lib/eco.tcl
+	$(ECO_TRIAL_ENV) $(LAYPNR) -log $(ECO_TRIAL_RUN)/6_final.log flow/lib/final.tcl
+	$(ECO_TRIAL_ENV) $(OPENROAD) -log $(ECO_TRIAL_RUN)/6_final_extract.log flow/lib/extract.tcl
+	$(LAYOUT_PYTHON) flow/lib/merge_gds.py $(LAYOUT_TECH) $(ECO_TRIAL_RUN)/6_final.def $(ECO_TRIAL_RUN)/6_final.gds
+
 # ---------------------------------------------------------------- hand-off views
 # The abstract LEF and one Liberty a corner, each written by its own run from
 # the final database, then read back by OpenROAD. The Liberty views take the
