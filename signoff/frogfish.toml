@@ -7,10 +7,15 @@ design  = "design.json"
 # Both clocks come from one source, axi_clk at half the rate of core_clk
 related_clocks = [["core_clk", "axi_clk"]]
 
+# The layout under sign-off. An ECO trial on a copy names its own folder
+# with -D layout=FOLDER.
+[vars]
+layout = "build/frogfish"
+
 [files]
 synth = "build/frogfish/1_synth.v"
-def   = "build/frogfish/6_final.def"
-gds   = "build/frogfish/6_final.gds"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # ============================================================================
 # Modes
