@@ -53,7 +53,8 @@ check-stage_margin:
 	$(CHECKS_PYTHON) checks/stage_margin.py --setup $(CHECKS_BLOCK)/setup.tcl \
 	  --place $(RUN)/3_place.slack --cts $(RUN)/4_cts.slack \
 	  --grt $(RUN)/5_grt.slack --signoff $(CHECKS_SIGNOFF)/timing/func/SS/sta.tsv \
-	  --layout $(RUN)/6_final.def
+	  --cts-hold $(RUN)/4_cts.hold --grt-hold $(RUN)/5_grt.hold \
+	  --signoff-hold $(CHECKS_SIGNOFF)/timing/func/FF/sta.tsv --layout $(RUN)/6_final.def
 
 check-start_utilization:
 	$(CHECKS_PYTHON) checks/start_utilization.py --netlist $(RUN)/1_synth.v \
@@ -95,7 +96,9 @@ check-wire_cap_correlation-bad:
 check-stage_margin-bad:
 	$(call expect_failure,stage_margin,$(CHECKS_PYTHON) checks/stage_margin.py --setup $(CHECKS_BLOCK)/setup.tcl \
 	  --place $(CHECKS_CASES)/stage_margin/3_place.slack --cts $(CHECKS_CASES)/stage_margin/4_cts.slack \
-	  --grt $(CHECKS_CASES)/stage_margin/5_grt.slack --signoff $(CHECKS_CASES)/stage_margin/sta.tsv --layout '')
+	  --grt $(CHECKS_CASES)/stage_margin/5_grt.slack --signoff $(CHECKS_CASES)/stage_margin/sta.tsv \
+	  --cts-hold $(CHECKS_CASES)/stage_margin/4_cts.hold --grt-hold $(CHECKS_CASES)/stage_margin/5_grt.hold \
+	  --signoff-hold $(CHECKS_CASES)/stage_margin/ff_sta.tsv --layout '')
 
 check-start_utilization-bad:
 	$(call expect_failure,start_utilization,$(CHECKS_PYTHON) checks/start_utilization.py \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# stage_margin.py : stage endpoints that met their margin, at sign-off
+# stage_margin.py : stage setup and hold slack against sign-off
 # ============================================================================
 
 import argparse
@@ -14,6 +14,11 @@ SIGNOFF_FLOOR_PS = -10.0
 
 STAGES = ("place", "cts", "grt")
 
+# Hold repair acts on endpoints below this flow slack, so only those are
+# compared with sign-off. Slacks above it may read worse without harm.
+HOLD_WINDOW_PS = 30.0
+HOLD_STAGES = ("cts", "grt")
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -24,6 +29,9 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off's functional SS timing table")
     parser.add_argument("--layout", required=True,
                         help="the signed-off layout, which must be older than the sign-off timing")
+    parser.add_argument("--cts-hold", required=True)
+    parser.add_argument("--grt-hold", required=True)
+    parser.add_argument("--signoff-hold", required=True, help="sign-off's functional FF timing table")
     arguments = parser.parse_args()
     common.run("stage_margin", lambda check: measure(check, arguments))
 
@@ -50,12 +58,35 @@ def read_stage(path):
     return slacks
 
 
-def read_signoff(path):
-    """Endpoint to its worst late-check slack (setup, recovery, output) in ps."""
+def read_hold(path):
+    """Endpoint to (hold slack in ps, startpoint) of its worst fast-corner path."""
+    holds = {}
+    for number, line in enumerate(common.read_text(common.require(path)).splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 3:
+            raise common.CannotRun(f"{path}:{number}: unparsed line '{line[:60]}'")
+        endpoint, value, startpoint = fields
+        try:
+            slack = float(value)
+        except ValueError:
+            raise common.CannotRun(f"{path}:{number}: unparsed slack '{value}'")
+        if endpoint not in holds or slack < holds[endpoint][0]:
+            holds[endpoint] = (slack, startpoint)
+    if not holds:
+        raise common.CannotRun(f"{path} holds no endpoint hold slack")
+    return holds
+
+
+def read_signoff(path, check_type="max"):
+    """Endpoint to its worst slack in ps over the late checks (max: setup,
+    recovery, output) or the early ones (min: hold, removal, output)."""
+    label = "setup" if check_type == "max" else "hold"
     slacks = {}
     for number, line in enumerate(common.read_text(path).splitlines(), 1):
         fields = line.split("\t")
-        if fields[0] != "slack" or fields[1] != "max":
+        if fields[0] != "slack" or fields[1] != check_type:
             continue
         if len(fields) != 7:
             raise common.CannotRun(f"{path}:{number}: unparsed slack line")
@@ -66,7 +97,7 @@ def read_signoff(path):
         endpoint = fields[5]
         slacks[endpoint] = min(slack, slacks.get(endpoint, slack))
     if not slacks:
-        raise common.CannotRun(f"{path} holds no setup slack")
+        raise common.CannotRun(f"{path} holds no {label} slack")
     return slacks
 
 
@@ -75,15 +106,19 @@ def endpoints(count):
     return f"{count} endpoint" if count == 1 else f"{count} endpoints"
 
 
+def signoff_table(path, layout):
+    common.require(path)
+    if os.path.isfile(layout) and os.path.getmtime(layout) > os.path.getmtime(path):
+        raise common.CannotRun(f"{path} is older than {layout}; run sign-off again")
+    return path
+
+
 def measure(check, arguments):
     settings = common.tcl_settings(common.require(arguments.setup))
     margins = {stage: float(common.setting(settings, f"setup_margin({stage})", arguments.setup))
                for stage in STAGES}
 
-    signoff_path = common.require(arguments.signoff)
-    if os.path.isfile(arguments.layout) and os.path.getmtime(arguments.layout) > os.path.getmtime(signoff_path):
-        raise common.CannotRun(f"{signoff_path} is older than {arguments.layout}; run sign-off again")
-    signoff = read_signoff(signoff_path)
+    signoff = read_signoff(signoff_table(arguments.signoff, arguments.layout))
 
     missing_files = []
     for stage in STAGES:
@@ -94,6 +129,15 @@ def measure(check, arguments):
         judge_stage(check, stage, path, margins[stage], signoff, arguments)
     if missing_files:
         check.miss(f"cannot run for {', '.join(missing_files)}: missing")
+
+    # hold correlation
+    hold_margins = {stage: float(common.setting(settings, f"hold_margin({stage})", arguments.setup))
+                    for stage in HOLD_STAGES}
+    port_margin = float(common.setting(settings, "hold_margin(port)", arguments.setup))
+    signoff_hold = read_signoff(signoff_table(arguments.signoff_hold, arguments.layout), "min")
+    for stage in HOLD_STAGES:
+        path = getattr(arguments, f"{stage}_hold")
+        judge_hold(check, stage, path, hold_margins[stage], port_margin, signoff_hold, arguments)
 
 
 def judge_stage(check, stage, path, margin, signoff, arguments):
@@ -130,6 +174,58 @@ def judge_stage(check, stage, path, margin, signoff, arguments):
         check.miss(f"{stage}: no sign-off slack for {endpoints(len(lost))} that met the margin")
     if not judged:
         check.miss(f"{stage}: no endpoint matched a sign-off slack")
+
+
+def is_port(name):
+    return "/" not in name
+
+
+def judge_hold(check, stage, path, margin, port_margin, signoff, arguments):
+    holds = read_hold(path)
+    window = {endpoint: hold for endpoint, hold in holds.items() if hold[0] < HOLD_WINDOW_PS}
+    if not window:
+        raise common.CannotRun(f"{path}: no endpoint below the {HOLD_WINDOW_PS:g} ps hold window")
+
+    # Sign-off lists no hold slack for pins it holds constant in functional
+    # mode (scan enables), so those are counted and left out.
+    untimed = [endpoint for endpoint in window if endpoint not in signoff]
+    if len(untimed) == len(window):
+        raise common.CannotRun(f"none of the {len(window)} {stage} endpoints below the "
+                               f"{HOLD_WINDOW_PS:g} ps hold window is in {arguments.signoff_hold}")
+    if untimed:
+        scan_enables = sum(endpoint.endswith("/SE") for endpoint in untimed)
+        check.note(f"{stage} hold: {len(untimed)} of {len(window)} endpoints below the window have "
+                   f"no sign-off hold slack and are not judged ({scan_enables} of them scan enable pins)")
+
+    classes = {"register": {}, "port": {}}
+    for endpoint, (slack, startpoint) in window.items():
+        if endpoint in signoff:
+            kind = "port" if is_port(endpoint) or is_port(startpoint) else "register"
+            classes[kind][endpoint] = (signoff[endpoint] - slack, slack)
+
+    files = [path, arguments.signoff_hold, arguments.setup]
+    for kind, differences in classes.items():
+        limit = margin + (port_margin if kind == "port" else 0.0)
+        if not differences:
+            check.note(f"{stage} hold: no {kind} path below the {HOLD_WINDOW_PS:g} ps window")
+            continue
+        beyond = sorted((difference, endpoint) for endpoint, (difference, _) in differences.items()
+                        if difference < -limit)
+        worst, worst_endpoint = min((difference, endpoint) for endpoint, (difference, _) in differences.items())
+        check.figure(f"stage_margin_hold_{stage}_{kind}_worst", f"{worst:+.1f}",
+                     f"ps sign-off minus flow hold slack at {worst_endpoint}, worst of "
+                     f"{endpoints(len(differences))} below {HOLD_WINDOW_PS:g} ps at the stage "
+                     f"(margin {limit:g} ps, {len(beyond)} beyond it)", files)
+        for difference, endpoint in beyond[:10]:
+            flow_slack = differences[endpoint][1]
+            print(f"  {stage} hold: {endpoint} {flow_slack:.1f} ps at the stage, "
+                  f"{flow_slack + difference:.1f} ps at sign-off ({difference:+.1f} ps)")
+        if beyond:
+            named = ", ".join(endpoint for _, endpoint in beyond[:3])
+            if len(beyond) > 3:
+                named += f" and {len(beyond) - 3} more"
+            check.miss(f"{stage} hold {kind} paths: {endpoints(len(beyond))} read more than {limit:g} ps "
+                       f"worse at sign-off ({named})")
 
 
 if __name__ == "__main__":
