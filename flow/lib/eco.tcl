@@ -15,7 +15,7 @@ if {[info exists ::env(LAYOUT_ECO_REPAIRS)]} {
 proc run_eco {} {
   global run_dir tech_platform_dir tech_fill_cells signal_layers eco_repairs eco_hold_margin
   # ---------------------------------------------------------------- parasitics
-  extract_parasitics -ext_model_file $tech_platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $tech_platform_dir/rcx_patterns.rules
   read_constraints_on_wires
   report_worst_slack -min
   report_worst_slack -max
@@ -81,7 +81,7 @@ proc run_eco {} {
   # ---------------------------------------------------------------- reports
   # Saved before extraction, which drops the router's patches
   save_stage 5_eco
-  extract_parasitics -ext_model_file $tech_platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $tech_platform_dir/rcx_patterns.rules
   read_constraints_on_wires
   report_stage 5_eco
 }
