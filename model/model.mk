@@ -4,7 +4,7 @@
 
 MODEL_DIR     := model/murphi
 MODEL_BUILD   := $(BUILD)/model
-MODELS        := queue_protocol prediction_pipeline
+MODELS        := queue_protocol prediction_pipeline slot_wait
 MODEL_SECONDS := 300
 MODEL_THREADS := 2
 MODEL_CC      := cc -O2 -mcx16 -pthread
@@ -39,7 +39,9 @@ MODEL_VARIANTS := \
   prediction_pipeline:12:written_over_the_newest_retired_entry \
   prediction_pipeline:13:later_than_its_redirects_allow \
   prediction_pipeline:14:legal_redirect_taken_as_a_violation \
-  prediction_pipeline:15:handshakes_three_cycles_apart
+  prediction_pipeline:15:handshakes_three_cycles_apart \
+  slot_wait:1:eligible_thread_waited_past_the_bound \
+  slot_wait:2:eligible_thread_waited_past_the_bound
 
 .PHONY: model model-variants model-rumur
 .PRECIOUS: $(MODEL_BUILD)/%.c

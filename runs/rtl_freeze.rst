@@ -76,12 +76,24 @@ with the reason that no port-level test catches them.
 =============  ==================================  ========================================
 Mutant         Change                              Reason
 =============  ==================================  ========================================
-2 (all)        round-robin pointer advance         changes only the order of eligible
-               inverted                            threads, which the interface leaves free
-22 (all)       restored-thread order bit inverted  the restore stays inside the r13 bound
-                                                   at the port
-29 (all)       bit 30 of a counter read stuck at   no run counts past 2^30 events
-               0
+2 (all)        round-robin pointer advance         caught since by the progress bound that
+               inverted                            every run asserts: in test=queue_limits
+                                                   thread 0 hands over nothing for 33 cycles
+22 (all)       restored-thread order bit inverted  caught since by restore_order_at_port
+                                                   (test=review): thread 1 restored while
+                                                   another thread waits, that thread
+                                                   redirected again with a write slot in its
+                                                   r1, presents its first new entry in r10
+                                                   and the other thread in r8, both expected
+                                                   in r9
+29 (all)       bit 30 of a counter read stuck at   no run counts past 2^30 events. A counter
+               0                                   gains at most one a cycle, so bit 30 needs
+                                                   2^30 cycles, about 26 hours of the
+                                                   testbench at its 11,400 cycles a second,
+                                                   against 40 seconds for all runs. The
+                                                   counters have no write path, and the
+                                                   sign-off command refuses a testbench that
+                                                   reaches inside the design to preset them
 91 (control)   read slot granted in the write      the next training update reaches its
                slot's cycle                        read slot one cycle after the last
                                                    write slot at the earliest, so a read

@@ -21,6 +21,14 @@ module frogfish_tb;
   localparam int     HANDED_LIMIT = QUEUE_ENTRIES - 2;
   localparam int     QUEUE_LIMIT  = QUEUE_ENTRIES - 1;
 
+  // forward progress of an eligible thread
+  localparam int     REDIRECT_SPACING = 4;
+  localparam int     SLOT_WAIT_BOUND  = 23;
+  localparam int     PORT_DELAY_BOUND = 6;
+  localparam int     PROGRESS_BOUND   = 4 + SLOT_WAIT_BOUND + PORT_DELAY_BOUND;
+  localparam int     SPACING_MARGIN   = 40;
+  localparam int     PROGRESS_ROOM    = HANDED_LIMIT - 4;
+
   // ==========================================================================
   // Clocks and design
   // ==========================================================================
@@ -248,6 +256,15 @@ module frogfish_tb;
   longint last_update    = 0;
   longint last_redirect  = 0;
   longint last_redirect_any = -100;
+  longint last_close_redirects = -1000;
+  longint restore_at[THREADS];
+  longint first_new_at[THREADS];
+
+  // hand-over gaps of a thread under the traffic of the progress bound
+  longint progress_from[THREADS];
+  bit     progress_void[THREADS];
+  int     progress_windows  = 0;
+  longint longest_progress  = 0;
   longint control_change = 0;
   longint enable_change[THREADS];
   bit     enable_moving[THREADS];
@@ -479,6 +496,7 @@ module frogfish_tb;
     update_up         = 1'b0;
     sweep_reported    = 1'b0;
     foreach (bound_active[t]) bound_active[t] = 1'b0;
+    foreach (progress_void[t]) progress_void[t] = 1'b1;
   endtask
 
   task automatic check_sweep(longint now);
@@ -559,6 +577,32 @@ module frogfish_tb;
   function automatic bit quiet_training(longint now);
     return last_redirect_any < train_at - 8;
   endfunction
+
+  // With fetch_ready high, an enabled and active thread with room hands
+  // over its entries at most PROGRESS_BOUND cycles apart while redirects
+  // come at least REDIRECT_SPACING cycles apart. A window opens at a
+  // hand-over of the thread and closes at its next one; anything outside
+  // that traffic voids it.
+  task automatic check_progress(int t, longint now, bit handed);
+    if (core_phase != PHASE_RUN || !fetch_ready || !model.thread[t].active || !enabled_stable(t, now) ||
+        model.thread[t].unretired() >= PROGRESS_ROOM || last_close_redirects >= progress_from[t] - SPACING_MARGIN)
+      progress_void[t] = 1'b1;
+    if (handed) begin
+      if (!progress_void[t]) begin
+        progress_windows++;
+        if (now - progress_from[t] > longest_progress) longest_progress = now - progress_from[t];
+        if (now - progress_from[t] > PROGRESS_BOUND)
+          fail($sformatf("thread %0d: hand-overs at edges %0d and %0d, more than %0d cycles apart with fetch_ready high and redirects %0d cycles apart",
+                         t, progress_from[t], now, PROGRESS_BOUND, REDIRECT_SPACING));
+      end
+      progress_from[t] = now;
+      progress_void[t] = core_phase != PHASE_RUN || redirected_thread == t || last_close_redirects >= now - SPACING_MARGIN;
+    end else if (!progress_void[t] && now - progress_from[t] >= PROGRESS_BOUND) begin
+      fail($sformatf("thread %0d: no hand-over within %0d cycles of edge %0d, with fetch_ready high and redirects %0d cycles apart",
+                     t, PROGRESS_BOUND, progress_from[t], REDIRECT_SPACING));
+      progress_void[t] = 1'b1;
+    end
+  endtask
 
   task automatic core_cycle(longint now);
     string err;
@@ -652,6 +696,7 @@ module frogfish_tb;
       if (err != "") fail(err);
       last_present[t]  = now;
       last_progress[t] = now;
+      if (first_new_at[t] < 0 && restore_at[t] >= 0) first_new_at[t] = now;
       if (bound_active[t]) begin
         bound_active[t] = 1'b0;
         bounds_met++;
@@ -691,7 +736,9 @@ module frogfish_tb;
       if (handshake && int'(fetch_thread) == t) redirect_fetch_collisions++;
       if (redirect_busy && redirect_current.hold && now == redirect_up_at) held_accepted++;
       err = model.redirect(t, int'(redirect_entry), redirect_target, redirect_taken, now, applied);
+      if (now - last_redirect_any < REDIRECT_SPACING) last_close_redirects = now;
       last_redirect_any = now;
+      progress_void[t]  = 1'b1;
       if (applied && handshake && int'(fetch_thread) == t && fetch_entry == redirect_entry)
         own_handover_redirects++;
       if (!applied) begin
@@ -704,6 +751,8 @@ module frogfish_tb;
         last_redirect    = now;
         last_restart[t]  = now;
         last_progress[t] = now;
+        restore_at[t]    = now;
+        first_new_at[t]  = -1;
         if (was_idle || restart) backend[t].started(redirect_target);
         else backend[t].redirected(model.thread[t].fetch_count - 1, redirect_target);
         bound_active[t] = fetch_ready && enabled_stable(t, now) && model.thread[t].unretired() < HANDED_LIMIT;
@@ -776,6 +825,7 @@ module frogfish_tb;
         last_progress[t] = now;
       end
     end
+    for (int t = 0; t < THREADS; t++) check_progress(t, now, handshake && int'(fetch_thread) == t);
     if (measuring) window_cycles++;
   endtask
 
@@ -1680,6 +1730,8 @@ module frogfish_tb;
              output_changes, off_edge_falls);
     $display("statistics: redirects at the newest retired entry %0d, restarts before any retire %0d",
              model.newest_retired_redirects, model.restarts);
+    $display("statistics: hand-over gaps checked against the progress bound %0d, longest %0d cycles",
+             progress_windows, longest_progress);
     $display("FIGURE cycles %0d", edge_count);
     if (errors == 0) $display("BENCH PASS");
     else begin
@@ -3390,6 +3442,171 @@ module frogfish_tb;
     start_all();
   endtask
 
+  // ---------------------------------------------------------------- restored threads at the port
+  // Threads a and b are redirected in consecutive cycles, and a training
+  // update's write slot falls in r2 of a. Both slip one cycle, a ahead of b
+  // in handshake order. The port holds nothing else, so each first new
+  // entry is presented three cycles after its queue write, in r9 of its
+  // own redirect. Served in the other order, a would write in r7.
+  task automatic restore_order_at_port();
+    int first_thread[6]  = '{0, 0, 1, 2, 3, 2};
+    int second_thread[6] = '{1, 2, 3, 3, 1, 0};
+
+    begin_case("restore_order_at_port");
+    for (int pair = 0; pair < 6; pair++) begin
+      int a = first_thread[pair];
+      int b = second_thread[pair];
+      quiet_core();
+      ready_mode = READY_HIGH;
+      axi_write(REG_CONTROL, 32'h0000_000F);
+      for (int t = 0; t < THREADS; t++)
+        if (t == a || t == b)
+          if (!model.thread[t].active) start_thread(t, pick(0, 63), code.starts[t % code.starts.size()]);
+      axi_write(REG_CONTROL, 32'((1 << a) | (1 << b)));
+      cycles(20);
+      for (int t = 0; t < THREADS; t++)
+        if (model.thread[t].unretired() > 0) send_update(t, index_of(model.thread[t].fetch_count - 1));
+      wait_requests_sent();
+      cycles(24);
+      require(model.thread[a].unretired() >= 2 && model.thread[b].unretired() >= 1,
+              $sformatf("handed-over entries of threads %0d and %0d before the restores", a, b));
+
+      // training handshake in r0 - 2 of a, so that its write slot is r2
+      after_edge();
+      send_update(a, index_of(model.thread[a].retire_count), 1'b1);
+      cycles(1);
+      after_edge();
+      send_resolved_redirect(a, model.thread[a].fetch_count - 1);
+      send_resolved_redirect(b, model.thread[b].fetch_count - 1);
+      wait_requests_sent();
+      cycles(20);
+
+      if (train_violation || train_at != restore_at[a] - 2 || restore_at[b] != restore_at[a] + 1)
+        fail($sformatf("restore_order_at_port: training at %0d and redirects at %0d and %0d, planned r0 - 2, r0 and r0 + 1",
+                       train_at, restore_at[a], restore_at[b]));
+      else if (first_new_at[a] - restore_at[a] != 9 || first_new_at[b] - restore_at[b] != 9)
+        fail($sformatf("restore_order_at_port: first new entries of threads %0d and %0d presented in r%0d and r%0d, both expected in r9 with %0d served first",
+                       a, b, first_new_at[a] - restore_at[a], first_new_at[b] - restore_at[b], a));
+    end
+
+    // Thread a is redirected, thread 1 while a waits, and a again in the
+    // next cycle, with the write slot in r1 of a's second redirect. Thread 1
+    // is then the older of the two and goes first, a cycle ahead of a. The
+    // round-robin pointer is moved between rounds, because a wrong order
+    // that leaves both threads waiting hands the slot to the round robin.
+    for (int round = 0; round < 9; round++) begin
+      int     a = round % 3 == 0 ? 0 : round % 3 + 1;
+      longint r;
+      quiet_core();
+      ready_mode = READY_HIGH;
+      axi_write(REG_CONTROL, 32'h0000_000F);
+      axi_write(REG_CONTROL, 32'((1 << a) | 2));
+      cycles(20);
+      for (int t = 0; t < THREADS; t++)
+        if (model.thread[t].unretired() > 0) send_update(t, index_of(model.thread[t].fetch_count - 1));
+      wait_requests_sent();
+      cycles(24 + round / 3);
+      require(model.thread[a].unretired() >= 2 && model.thread[1].unretired() >= 1,
+              $sformatf("handed-over entries of threads %0d and 1 before the restores", a));
+      r = model.thread[a].fetch_count - 1;
+
+      after_edge();
+      send_update(a, index_of(model.thread[a].retire_count), 1'b1);
+      after_edge();
+      send_resolved_redirect(a, r);
+      send_resolved_redirect(1, model.thread[1].fetch_count - 1);
+      send_resolved_redirect(a, r);
+      wait_requests_sent();
+      cycles(20);
+
+      if (train_violation || train_at != restore_at[a] - 3 || restore_at[1] != restore_at[a] - 1)
+        fail($sformatf("restore_order_at_port: training at %0d and redirects of 1 at %0d and of %0d at %0d, planned r0 - 4, r0 - 1 and r0",
+                       train_at, restore_at[1], a, restore_at[a]));
+      else if (first_new_at[1] - restore_at[1] != 9 || first_new_at[a] - restore_at[a] != 9)
+        fail($sformatf("restore_order_at_port: first new entries of threads 1 and %0d presented in r%0d and r%0d of their last redirects, both expected in r9 with 1 served first",
+                       a, first_new_at[1] - restore_at[1], first_new_at[a] - restore_at[a]));
+    end
+    axi_write(REG_CONTROL, 32'h0000_000F);
+    backend_on = 1'b1;
+    start_all();
+  endtask
+
+  // ---------------------------------------------------------------- worst wait for a slot
+  // Thread 0 runs alone while training updates of the other threads take
+  // their slots at the fastest rate, so that it takes P0 in every slot the
+  // training leaves. One cycle of thread 0's P0 (its hand-over, with the
+  // port otherwise empty) starts the pattern: threads 1 to 3 are enabled
+  // in r0 to r2 of a redirect of thread 2, and thread 1 is redirected every
+  // sixth cycle after it. Each restore takes the slot the training leaves
+  // every sixth cycle, the round robin serves threads 1 to 3 first in the
+  // others, and thread 0 waits the full bound. Thread 0 hands over every
+  // sixth cycle before the pattern, so the start is taken one period after
+  // a seen hand-over. The enabling write crosses from the AXI domain and
+  // takes several cycles, so it is placed at several offsets.
+  task automatic slot_wait_worst();
+    longint worst = 0;
+
+    begin_case("slot_wait_worst");
+    for (int offset = -8; offset <= 1; offset++) begin
+      longint start    = -1;
+      longint previous = -1;
+      longint longest  = 0;
+      int     trainee  = 1;
+      quiet_core();
+      ready_mode = READY_HIGH;
+      axi_write(REG_CONTROL, 32'h0000_000F);
+      start_all();
+      for (int t = 0; t < THREADS; t++)
+        if (model.thread[t].unretired() > 0) send_update(t, index_of(model.thread[t].fetch_count - 1));
+      wait_requests_sent();
+      cycles(120);
+      axi_write(REG_CONTROL, 32'h0000_0001);
+      cycles(30);
+
+      for (int i = 0; i < 160; i++) begin
+        longint now;
+        after_edge();
+        now = edge_count;
+        // training stream, one update held at the port at all times
+        if (start < 0 || now - start < 40) begin
+          if (!update_busy && update_directed.size() == 0) begin
+            if (model.thread[trainee].unretired() > 2)
+              send_update(trainee, index_of(model.thread[trainee].retire_count), 1'b1);
+            trainee = trainee % 3 + 1;
+          end
+        end
+        if (start < 0 && i >= 40 && last_handover[0] == now) start = now + 6;
+        if (start >= 0) begin
+          if (now - start == 2) send_resolved_redirect(2, model.thread[2].fetch_count - 1);
+          if (now - start == 2 + offset) axi_write(REG_CONTROL, 32'h0000_000F, 4'hF, 1'b0);
+          if (now - start == 8 || now - start == 14 || now - start == 20)
+            send_resolved_redirect(1, model.thread[1].fetch_count - 1);
+          if (now == start && last_handover[0] != now) fail("slot_wait_worst: thread 0 not handing over every sixth cycle before the pattern");
+          if (last_handover[0] == now && now > start) begin
+            if (previous >= 0 && now - previous > longest) longest = now - previous;
+            previous = now;
+          end
+          if (now - start >= 60) break;
+        end
+      end
+      require(start >= 0, "slot_wait_worst: a hand-over of thread 0 to start from");
+      wait_requests_sent();
+      while (write_queue.size() > 0 || write_state != ENGINE_IDLE) cycles(1);
+      while (train_wait) cycles(1);
+      $display("slot_wait_worst: enabling write at start + %0d, longest gap between hand-overs of thread 0 %0d cycles",
+               2 + offset, longest);
+      if (longest > 4 + SLOT_WAIT_BOUND)
+        fail($sformatf("slot_wait_worst: thread 0 handed over entries %0d cycles apart, the loop and the wait bound allow %0d",
+                       longest, 4 + SLOT_WAIT_BOUND));
+      if (longest > worst) worst = longest;
+    end
+    if (worst != 4 + SLOT_WAIT_BOUND)
+      fail($sformatf("slot_wait_worst: the longest gap was %0d cycles, the worst case gives %0d", worst, 4 + SLOT_WAIT_BOUND));
+    axi_write(REG_CONTROL, 32'h0000_000F);
+    backend_on = 1'b1;
+    start_all();
+  endtask
+
   task automatic test_review();
     build_program();
     power_on();
@@ -3407,6 +3624,8 @@ module frogfish_tb;
     restart_before_retire();
     queue_limits_62_63();
     enable_after_disabled_restores();
+    restore_order_at_port();
+    slot_wait_worst();
     run_traffic(600, 80);
     require(bounds_met > 30, "redirect bounds checked");
     finish_run();
@@ -3464,6 +3683,10 @@ module frogfish_tb;
       last_backlog[t]      = 0;
       last_restart[t]      = 0;
       take_left[t]         = -1;
+      restore_at[t]        = -1;
+      first_new_at[t]      = -1;
+      progress_from[t]     = 0;
+      progress_void[t]     = 1'b1;
       enable_change[t]     = 0;
       enable_moving[t]     = 1'b0;
     end
