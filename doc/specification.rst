@@ -116,6 +116,25 @@ prediction in flight and its queue has room. A restored thread that is disabled
 leaves the restored order and is served round-robin once it is enabled
 again.
 
+An eligible thread is granted P0 no later than 23 cycles after it becomes
+eligible, as long as redirects are accepted at least four cycles apart. The
+bound holds at any rate of training updates and whatever the other threads'
+enables and queue room. A training update takes a read and a write slot, and
+the update port accepts one every third cycle at most, so training takes at
+most two slots in three. Each redirect takes one slot for its restored
+thread, and the round robin grants each other thread at most once ahead of
+the waiting one. In the worst case a training update is accepted every third
+cycle and a redirect every sixth, and each restore takes the slot that the
+training leaves. One slot in six then goes to the round robin, and the
+waiting thread comes after the three others, which are enabled just after
+its previous slot so that none of them has used the round robin yet. The
+figure is the largest wait over every state of the slot model
+(``model/murphi/slot_wait.m``). With redirects closer together no
+bound exists. Two other threads redirected in alternate cycles take every
+slot with their restores, and a redirect every third cycle takes the slot
+that training at its full rate leaves, so a thread waits for as long as such
+a stream lasts.
+
 A redirect is applied in r1, and the restored thread takes P0 in r2 with its
 history and stack pointer taken straight from the queue macro's read data. Its
 first new entry is written at the end of r5, and r6 is spare for one slip of
@@ -303,21 +322,34 @@ block's routed nets, for each signal layer. Placement, clock-tree synthesis
 and global route each carry a fixed setup margin, and no endpoint that meets
 its stage margin may fail sign-off setup by more than 10 ps.
 
-The margins are given in the table. Each covers what the later stages take
-from a path that the stage sees as met: at placement, the clock tree's skew
-(about 30 ps) and the later wire and buffer growth; after the tree, the step
-from estimated to global-routed wires; after global route, the step to
-extraction and the hold buffers added on shared paths. Hold keeps 16 ps in
-the flow, because the flow, with two corners loaded, measured port paths from
-a register 13 ps later than sign-off does with one.
+The margins are given in the table. Each setup margin covers what the later
+stages take from a path that the stage sees as met: at placement, the clock
+tree's skew (about 30 ps) and the later wire and buffer growth; after the
+tree, the step from estimated to global-routed wires; after global route,
+the step to extraction and the hold buffers added on shared paths.
 
-=================== ============= ===========
-Stage               Setup margin  Hold margin
-=================== ============= ===========
-Placement           50 ps         none
-Clock tree          30 ps         16 ps
-Global route        15 ps         16 ps
-=================== ============= ===========
+=================== ============= ============= ==================
+Stage               Setup margin  Hold margin   Hold, port paths
+=================== ============= ============= ==================
+Placement           50 ps         none          none
+Clock tree          30 ps         7 ps          11 ps
+Global route        15 ps         7 ps          11 ps
+=================== ============= ============= ==================
+
+The hold margins come from the flow's fast-corner hold slack at the clock
+tree and global route stages (``4_cts.hold``, ``5_grt.hold``) against
+sign-off's at FF, endpoint by endpoint. The difference that counts is that
+of the endpoints the flow leaves within 30 ps, because hold repair works on
+those. On the register paths of run ``place_3`` no such endpoint read more
+than 6.6 ps worse at sign-off than in the flow (5.3 ps on shift links), and
+on the layout with the chains reordered 6.2 ps, so register paths keep 7 ps.
+Port paths count from the register nearest the mean clock arrival. The flow
+picked it before the stage's wires were estimated, and that register was
+clocked 4 ps after sign-off's mean, so port paths read 4 ps better in the
+flow. The flow now picks it on the stage's own wires, as sign-off does on
+extracted ones. The scan inputs' long port wires still read up to 10.4 ps
+worse at sign-off, so port paths keep 4 ps more, 11 ps in all. The project
+check ``stage_margin`` repeats the comparison on every signed-off layout.
 
 Test
 ====
@@ -327,7 +359,13 @@ separated by clock domain, so no lockup latch is needed, and hold at most 512
 flops each. The block has 20 scan inputs and outputs: 19 chains of 373 to
 377 flops on ``core_clk`` and one of 51 on ``axi_clk`` (run ``place_3``). Every chain ends on a
 flop that keeps its reset value, so that ``scan_out`` is known after reset in
-functional mode. Clock gates are the
+functional mode. Chains are stitched by location after placement. Clock
+gating puts neighbours on different leaves of the tree, and a shift link
+needs hold delay wherever its capturing leaf is clocked later than its
+launching flop by more than the flop's clock-to-output. After the tree,
+each chain therefore keeps its flops and both ends and takes its flops leaf
+by leaf: the nearest leaf comes next, and a leaf clocked later than the
+current one counts as 10 um farther away for each ps. Clock gates are the
 kit's ICG cells behind the ``clock_gate`` wrapper, with their test enable
 driven by ``scan_en``. The scan ports stand in the RTL with their outputs tied
 low until the flow stitches the chains.
@@ -341,10 +379,51 @@ reference model (``model/frogfish_reference.sv``) in twelve runs, which
 and the updates run prints ``FIGURE throughput_trained_pct`` for a stream in
 which every block is trained as it is handed over. Both must reach 98. Every
 run asserts the four-cycle loop, the seven-cycle redirect bound at the port
-(the first new entry presented by r13 with ``fetch_ready`` high), and that
-every output changes only at a rising edge of its domain's clock. The two
-Murphi models (``make model``) are described in the protocol models
-document.
+(the first new entry presented by r13 with ``fetch_ready`` high), the
+progress bound at the port, and that every output changes only at a rising
+edge of its domain's clock. The Murphi models of the queue protocol and the
+prediction pipeline (``make model``) are described in the protocol models
+document. The same target runs the slot model, which checks the 23-cycle
+wait over every state of the arbiter with four threads, and its seeded
+faults (``make model-variants``) fail with the bound set to 22 and with
+redirects three cycles apart.
+
+The wait bound is checked at the fetch port. An entry is presented no
+earlier than six cycles after its P0, and up to six cycles later: one cycle
+for a training update's read of the thread's queue, three behind the other
+threads' entries and two held by violating redirects. With ``fetch_ready``
+held high, an enabled and active thread with fewer than 58 entries handed
+over therefore hands over its entries at most 33 cycles apart (four cycles
+of its loop, the 23-cycle wait and six at the port). The testbench asserts
+this gap in every run wherever redirects have come at least four cycles
+apart since 40 cycles before the earlier hand-over.
+
+The directed cases that show the restored order and the wait bound at the
+port are given in the next table. Both are in the review run.
+
+========================= ===================================================
+Case                      Check
+========================= ===================================================
+restore_order_at_port     Two threads are redirected in consecutive cycles,
+                          with a training update's write slot in r2 of the
+                          first. No other thread is enabled, so each first
+                          new entry is presented three cycles after its
+                          queue write. Both must be presented in r9 of their
+                          own redirect, the first thread's one cycle ahead,
+                          which shows the handshake order and the write at
+                          the end of r6. In a second part thread 1 is
+                          restored while another thread waits, that thread
+                          is redirected again in the next cycle with the
+                          write slot in its r1, and thread 1 must then go
+                          first, both again in r9.
+slot_wait_worst           Thread 0 runs alone under training updates every
+                          third cycle, then threads 1 to 3 are enabled just
+                          after its slot and redirects follow every sixth
+                          cycle. Over ten offsets of the enabling write its
+                          hand-overs must come at most 27 cycles apart (its
+                          loop and the 23-cycle wait, with an empty port),
+                          and 27 must be reached.
+========================= ===================================================
 
 The testbench has limits that are known and not closed. They are listed
 below.
@@ -357,7 +436,8 @@ below.
   restored stack pointer shows only through later returns.
 - The seven-cycle bound is checked at the port, not at the queue write in
   r6, and only with the thread enabled and fewer than 62 entries handed
-  over.
+  over. The write in r6 and the restored order are seen at the port only in
+  ``restore_order_at_port``, where the port holds nothing else.
 - The reset tests take the first clock edge after a reset pin falls as the
   edge at which it is seen, which holds only in zero-delay simulation. The
   requesters drop their valid signals when the pin falls, so no transfer is
@@ -369,8 +449,13 @@ below.
   random redirect storms.
 - The trained throughput is measured on one seed over 3,000 cycles with no
   mispredictions.
-- No bound is specified, and none is tested, on how long a thread can wait
-  for a prediction slot while redirects of other threads and training
-  updates take the slots in turn. The pipeline model found a wait of four
-  cycles, and by reasoning a thread can wait as long as such a stream
-  lasts.
+- The progress bound is checked as a hand-over gap, which allows six cycles
+  of port delay, so in the random runs a wait of up to 29 cycles behind a
+  fast port would pass. Only ``slot_wait_worst`` shows the 23-cycle wait
+  itself.
+- No run counts past 2^30 events, so bits 30 and 31 of the event counters
+  and their wrap are not checked. A counter counts at most one event a
+  cycle, so its bit 30 sets after 2^30 cycles, about a day of the testbench
+  in Verilator, against 40 seconds for all twelve runs. The counters have
+  no write path, and the sign-off command does not allow the testbench to
+  reach inside the design to place a value near the top.
