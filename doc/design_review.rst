@@ -14,7 +14,10 @@ did not reach (AXI collisions, the counters across a core-only reset, the
 return from scan shift, the IR-drop figure, the SLVT share, and hold and scan
 buffers against the instance estimate) and from the protocol models. Rows
 PR-18 to PR-22 come from a second reading of the plan against the
-requirements, each case then driven as a directed test on the design. A
+requirements, each case then driven as a directed test on the design. Rows
+PR-23 to PR-29 come from a reading of the runs, the flow and the
+constraints of the layout ``place_3``, where its pass rested on a blanket
+setting or on a stage that had never run. A
 serious fault breaks function, a bound or a limit. A minor one leaves a
 document wrong or a figure open. Cases marked *new* in the last column are
 not yet in the testbench. The table lists the cover and makes no claim that
@@ -330,3 +333,72 @@ it passes.
        round robin once enabled. No change.
      - enable_after_disabled_restores (test=review), with the write at
        several offsets around the redirect, and the seven-cycle assertion
+   * - PR-23
+     - Hold keeps 16 ps in the flow on every path, for a difference that
+       only port paths show, and the flow picked the port budgets'
+       reference register on a tree without wires. On ``place_3`` that
+       register was clocked 4 ps after sign-off's mean at FF, and 5,600
+       hold buffers were added.
+     - minor
+     - The constraints are read again on each stage's own wires, so the
+       reference register follows sign-off's choice. Register paths keep
+       7 ps and port paths 11 ps, each from the flow-to-sign-off FF hold
+       difference endpoint by endpoint (specification, margin table).
+     - ``stage_margin`` check (hold part) on every signed-off layout,
+       run ``place_4``
+   * - PR-24
+     - Shift links join flops of different clock-tree leaves, because
+       clock gating splits the chains' neighbourhoods. On ``place_3`` 5,339
+       of 7,174 links crossed leaves and carried 4,247 hold buffers, each
+       also on a functional Q net.
+     - minor
+     - After the tree each chain takes its flops leaf by leaf, with a leaf
+       clocked later than the current one counted farther away. Hold repair
+       inserts only the technology set-up's hold buffer.
+     - ``4_cts.hold_buffers`` and ``6_final.hold_buffers`` of each run,
+       ``scan_shift`` check, run ``place_4``
+   * - PR-25
+     - The ECO stage passed the route through in every run, so its repair
+       path had never run. Run once, it timed no wires, because the
+       router's extraction reaches timing only with ``-for_timing``.
+     - minor
+     - The stage times the router's extraction, repairs in an incremental
+       route session and counts what it changed. ``make eco-trial`` runs it
+       with its repairs on a copy of the routed database.
+     - ``make eco-trial`` and its sign-off, run ``place_4``
+   * - PR-26
+     - Every run started detailed routing with global-route overflow left,
+       one track over the reserved capacity of M6 at the queue macros' pin
+       columns, where the write bus shared by the eight macros crosses the
+       row on the only horizontal layer over them.
+     - minor
+     - M6, which holds no cell pins, keeps 10% of its tracks back instead
+       of 15%.
+     - router log of each run, run ``place_4``
+   * - PR-27
+     - Mutant 29 (bit 30 of a counter read stuck at 0) survives, because
+       no run counts past 2^30 events.
+     - minor
+     - Open. A counter gains at most one a cycle and has no write path, so
+       bit 30 sets after 2^30 cycles, about a day of the testbench, and the
+       sign-off refuses a testbench that reaches inside the design to place
+       a value near the top. Listed as a survivor and a known limit.
+     - none
+   * - PR-28
+     - Mutant 22 (restored-thread order inverted) survives, because two
+       restores in a row stay inside the seven-cycle bound at the port.
+     - minor
+     - A directed case restores thread 1 while another thread waits and
+       redirects that thread again with the write slot in its r1. Both
+       first entries must be presented at r9, thread 1 first.
+     - restore_order_at_port (test=review)
+   * - PR-29
+     - The specification gave no bound on how long an eligible thread waits
+       for P0 while other threads' redirects and training updates take the
+       slots.
+     - minor
+     - 23 cycles while redirects come at least four cycles apart, at any
+       training rate, and no bound with redirects closer. The slot model
+       proves it over every arbiter state.
+     - ``model/murphi/slot_wait.m``, check_progress in every run,
+       slot_wait_worst (test=review)

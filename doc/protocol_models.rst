@@ -8,13 +8,14 @@ Models
 ======
 
 The fetch-target queue protocol is checked in two Murphi models before the
-queue RTL is written. Both run with two threads and four queue entries, the
+queue RTL is written, and a third bounds the wait of a thread for the
+prediction slot. Both run with two threads and four queue entries, the
 smallest size at which prediction writes, fetch hand-overs, redirects and
 updates of two threads collide. The limits scale with the queue as 63 and 62
 are to 64: a thread holds at most three unretired entries, so the newest
 retired entry is kept, and at most two of them are handed over, so a redirect
 at the youngest handed-over entry leaves a free entry for its first
-prediction. The table lists the two models.
+prediction. The table lists the three models.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +38,12 @@ prediction. The table lists the two models.
        port registers, one training update waiting for its read slot and one
        for its write slot, per-thread retire, fetch and write pointers, and
        the ``CONTROL`` enables
+   * - ``model/murphi/slot_wait.m``
+     - one rule per ``core_clk`` cycle
+     - the P0 arbiter of four threads with the restored-thread order, the
+       round-robin pointer, the update read and write slots at their full
+       rate, redirects at least four cycles apart, and one waiting thread
+       whose wait must stay within 23 cycles
 
 Queue protocol model
 --------------------
@@ -465,6 +472,15 @@ Variant  Fault                                              Error raised
 14       newest retired entry not accepted as a flush point legal redirect taken as a violation
 15       ``update_ready`` low until the write slot          cover training handshakes three cycles
                                                             apart not hit
+======== ================================================== ======================================
+
+The slot model's variants follow.
+
+======== ================================================== ======================================
+Variant  Fault                                              Error raised
+======== ================================================== ======================================
+1        redirects three cycles apart                       eligible thread waited past the bound
+2        wait bound of 22 cycles                            eligible thread waited past the bound
 ======== ================================================== ======================================
 
 Some checks have not been seen to fire. In the queue protocol model these are

@@ -41,7 +41,9 @@ first retire                    restart_before_retire
 On the RTL of the second freeze, ``signoff run signoff/frogfish.toml --only
 lock,design,bench,coverage,mutants`` passed every check: the twelve bench
 runs, coverage, and the mutant draws with three survivors of 30 and two of
-20 (listed in section 3).
+20 (listed in section 3). With the testbench of run ``place_4`` (the port
+check of the restore order and the progress bound) the same command caught
+29 of 30 and 18 of 20, and only mutant 29 of the first draw survives.
 
 Outline
 =======
