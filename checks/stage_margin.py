@@ -18,6 +18,10 @@ STAGES = ("place", "cts", "grt")
 # compared with sign-off. Slacks above it may read worse without harm.
 HOLD_WINDOW_PS = 30.0
 HOLD_STAGES = ("cts", "grt")
+# Global route times and repairs hold on every endpoint again, so only its
+# margins stand between the flow and sign-off. The tree's difference is
+# reported.
+JUDGED_HOLD_STAGE = "grt"
 
 
 def main():
@@ -137,7 +141,8 @@ def measure(check, arguments):
     signoff_hold = read_signoff(signoff_table(arguments.signoff_hold, arguments.layout), "min")
     for stage in HOLD_STAGES:
         path = getattr(arguments, f"{stage}_hold")
-        judge_hold(check, stage, path, hold_margins[stage], port_margin, signoff_hold, arguments)
+        judge_hold(check, stage, path, hold_margins[stage], port_margin, signoff_hold, arguments,
+                   judged=stage == JUDGED_HOLD_STAGE)
 
 
 def judge_stage(check, stage, path, margin, signoff, arguments):
@@ -180,7 +185,7 @@ def is_port(name):
     return "/" not in name
 
 
-def judge_hold(check, stage, path, margin, port_margin, signoff, arguments):
+def judge_hold(check, stage, path, margin, port_margin, signoff, arguments, judged):
     holds = read_hold(path)
     window = {endpoint: hold for endpoint, hold in holds.items() if hold[0] < HOLD_WINDOW_PS}
     if not window:
@@ -220,7 +225,10 @@ def judge_hold(check, stage, path, margin, port_margin, signoff, arguments):
             flow_slack = differences[endpoint][1]
             print(f"  {stage} hold: {endpoint} {flow_slack:.1f} ps at the stage, "
                   f"{flow_slack + difference:.1f} ps at sign-off ({difference:+.1f} ps)")
-        if beyond:
+        if beyond and not judged:
+            check.note(f"{stage} hold {kind} paths: {endpoints(len(beyond))} beyond the margin, "
+                       f"not judged, since global route repairs hold on every endpoint again")
+        elif beyond:
             named = ", ".join(endpoint for _, endpoint in beyond[:3])
             if len(beyond) > 3:
                 named += f" and {len(beyond) - 3} more"

@@ -350,6 +350,10 @@ flow. The flow now picks it on the stage's own wires, as sign-off does on
 extracted ones. The scan inputs' long port wires still read up to 10.4 ps
 worse at sign-off, so port paths keep 4 ps more, 11 ps in all. The project
 check ``stage_margin`` repeats the comparison on every signed-off layout.
+It judges the global route stage, which times and repairs hold on every
+endpoint again before routing, and reports the clock tree stage, whose
+placement wires read up to 8.1 ps apart from sign-off on a macro's address
+pin (third trial of ``place_4``).
 
 Test
 ====
