@@ -5,15 +5,16 @@
 # least-squares fits of this block's routed nets to sign-off's SS
 # extraction, as printed by make layer-rc-proposal.
 #
-# Capacitance is the fit to the final layout of run place_2 (iteration 4,
-# runs/place_2.rst). Its fit lies within 5% of the fit to iteration 2 on
-# every layer but M4, while the fit to iteration 3 stood up to 18% apart
-# from both, so the table follows the two that agree.
+# Capacitance is the fit to the third trial layout of run place_4
+# (runs/place_4.rst). The fit to place_3 had held every layer within 6%,
+# but the trial carried 3,300 fewer hold buffers, whose short nets in
+# crowded rows had raised M2, and its M6 kept fewer tracks back, so the
+# table read 13% above the fit on M2 and 7% below it on M6.
 #
 # Resistance is the fit to the final layout of run place_3, with each via
-# charged at the via table below (doc/layer_correlation.rst). M6 keeps the
-# kit's published value, to which its fit rounds. The kit's values had read
-# 50% above the extraction on M2 and 11 to 12% above on M3 and M4.
+# charged at the via table below (doc/layer_correlation.rst), and held
+# within 1% on the trial. The kit's values had read 50% above the extraction
+# on M2 and 11 to 12% above on M3 and M4.
 #
 # The vias and the other layers keep the kit's published values, rounded.
 # The extraction charges exactly these values a cut. A fit with the vias
@@ -23,12 +24,12 @@
 # ---------------------------------------------------------------- routing layers
 set layer_rc_table {
   M1  0.0704   0.150
-  M2  0.0309   0.197
-  M3  0.0324   0.130
-  M4  0.0183   0.171
-  M5  0.0191   0.156
-  M6  0.0119   0.165
-  M7  0.0129   0.163
+  M2  0.0309   0.174
+  M3  0.0324   0.138
+  M4  0.0183   0.174
+  M5  0.0191   0.163
+  M6  0.0119   0.177
+  M7  0.0129   0.171
   M8  0.0084   0.150
   M9  0.0089   0.150
 }
