@@ -68,8 +68,10 @@ proc inst_centre {inst} {
 
 # Each macro clock pin gets a buffer of its own beside the pin, a copy of
 # the nearest leaf buffer and fed from the same net, so that the macro is
-# clocked with the registers of that leaf.
-proc attach_macro_clocks {detached halo} {
+# clocked with the registers of that leaf. A master listed in advance
+# (pattern, then levels) is fed that many levels further up the tree
+# instead, so that it is clocked ahead of the registers that feed it.
+proc attach_macro_clocks {detached halo {advance {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set index 0
@@ -101,6 +103,15 @@ proc attach_macro_clocks {detached halo} {
     }
 
     set feed [[$leaf_driver findITerm A] getNet]
+    set levels 0
+    foreach {pattern count} $advance {
+      if {[string match $pattern [[$macro getMaster] getName]]} { set levels $count }
+    }
+    for {set level 0} {$level < $levels} {incr level} {
+      set parent [net_driver $feed]
+      if {$parent eq "NULL" || ![regexp {^BUF} [[$parent getMaster] getName]]} { break }
+      set feed [[$parent findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_macro_$index"]
     set net [odb::dbNet_create $block "clknet_macro_$index"]
     $net setSigType CLOCK
@@ -117,7 +128,8 @@ proc attach_macro_clocks {detached halo} {
     }
     $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
-    puts [format "clock: %s/%s on clkbuf_macro_%d, a copy of %s" $inst_name $pin_name $index [$leaf_driver getName]]
+    puts [format "clock: %s/%s on clkbuf_macro_%d, a copy of %s, %d levels up" $inst_name $pin_name $index \
+      [$leaf_driver getName] $levels]
     incr index
   }
   global_connect

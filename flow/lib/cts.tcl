@@ -14,7 +14,7 @@ set detached [detach_macro_clocks]
 clock_tree_synthesis -buf_list $tech_cts_buffers -root_buf $tech_cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span \
   -max_skew $cts_max_skew
-attach_macro_clocks $detached $macro_halo
+attach_macro_clocks $detached $macro_halo $macro_clock_advance
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
