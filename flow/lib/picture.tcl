@@ -4,13 +4,23 @@
 # Run with openroad -gui under QT_QPA_PLATFORM=offscreen. LAYOUT_TECH names
 # the technology set-up, PICTURE_DEF and PICTURE_PNG the files. PICTURE_WIDTH
 # in pixels and PICTURE_HEATMAP, the name of one of the GUI's heat maps, are
-# optional.
+# optional. With PICTURE_GLOBAL_ROUTE the die is first routed globally with
+# the block's layers and adjustments (FLOW_BLOCK), for the congestion map.
 
 source $::env(LAYOUT_TECH)
 read_lef $tech_technology_lef
 foreach vt $tech_vt_tags { read_lef $tech_cell_lef($vt) }
 foreach macro [lsort [array names tech_macro_lef]] { read_lef $tech_macro_lef($macro) }
 read_def $::env(PICTURE_DEF)
+
+if {[info exists ::env(PICTURE_GLOBAL_ROUTE)]} {
+  source $::env(FLOW_BLOCK)/setup.tcl
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  foreach {layer adjustment} $layer_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+}
 
 # Offscreen there is no view to fit, so the die is named as the area.
 set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
