@@ -34,8 +34,10 @@ proc run_eco {} {
   if {"slew" in $eco_repairs} {
     repair_design -slew_margin 5 -cap_margin 5
   }
+  # On extracted wires the repair also pads endpoints that meet hold
+  # narrowly, about 650 buffers on this block. The stage mends misses only.
   if {"hold" in $eco_repairs} {
-    repair_hold $eco_hold_margin
+    repair_hold $eco_hold_margin -hold_missed_only
   }
   detailed_placement
   check_placement -verbose

@@ -66,7 +66,7 @@ proc read_constraints_on_wires {} {
 # buffers are barred for its duration, then the set-up's own list again.
 # Port paths get hold_margin(port) more, by port delays that the
 # constraints widen while port_hold_margin is set.
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
   global tech_hold_buffer tech_dont_use hold_margin
   set barred {}
   foreach cell [get_lib_cells -quiet BUF*] {
@@ -75,7 +75,7 @@ proc repair_hold {margin} {
   set_dont_use $barred
   set ::port_hold_margin $hold_margin(port)
   read_constraints_on_wires
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$args
   set ::port_hold_margin 0
   read_constraints_on_wires
   unset_dont_use $barred
