@@ -6,9 +6,13 @@ source [file dirname [info script]]/setup.tcl
 open_stage $run_dir/5_route.odb 1
 source $block_dir/eco.tcl
 
-# A trial of the repairs on a copy of the routed database names them here
+# A trial of the repairs on a copy of the routed database names them and
+# its hold margin here
 if {[info exists ::env(LAYOUT_ECO_REPAIRS)]} {
   set eco_repairs $::env(LAYOUT_ECO_REPAIRS)
+}
+if {[info exists ::env(LAYOUT_ECO_HOLD_MARGIN)]} {
+  set eco_hold_margin $::env(LAYOUT_ECO_HOLD_MARGIN)
 }
 
 # The repairs run in a proc so that an empty list can skip them.
