@@ -107,9 +107,11 @@ $(LAYOUT_RUN)/6_final.spef: $(LAYOUT_RUN)/6_final.spef.inputs
 # ---------------------------------------------------------------- ECO trial
 # The ECO stage with its repairs on, run on a copy of the routed database in
 # a folder of its own, through the final stage, extraction and GDS. Sign-off
-# takes it with -D layout=$(ECO_TRIAL_RUN).
-ECO_TRIAL_RUN     := $(BUILD)/$(TOP)_eco_trial
-ECO_TRIAL_REPAIRS ?= hold slew
+# takes it with -D layout=$(ECO_TRIAL_RUN). Its hold margin lies above the
+# flow's, so that a layout without misses still gives the repair some work.
+ECO_TRIAL_RUN         := $(BUILD)/$(TOP)_eco_trial
+ECO_TRIAL_REPAIRS     ?= hold slew
+ECO_TRIAL_HOLD_MARGIN ?= 12
 ECO_TRIAL_ENV     := $(LAYOUT_ENV) LAYOUT_RUN=$(ECO_TRIAL_RUN)
 
 .PHONY: eco-trial
@@ -117,7 +119,7 @@ eco-trial: $(LAYOUT_RUN)/5_route.odb $(ECO_INPUTS) $(FINAL_INPUTS)
 	rm -rf $(ECO_TRIAL_RUN)
 	mkdir -p $(ECO_TRIAL_RUN)
 	cp $(LAYOUT_RUN)/5_route.odb $(ECO_TRIAL_RUN)/
-	$(ECO_TRIAL_ENV) LAYOUT_ECO_REPAIRS='$(ECO_TRIAL_REPAIRS)' $(LAYPNR) -log $(ECO_TRIAL_RUN)/5_eco.log flow/lib/eco.tcl
+	$(ECO_TRIAL_ENV) LAYOUT_ECO_REPAIRS='$(ECO_TRIAL_REPAIRS)' LAYOUT_ECO_HOLD_MARGIN=$(ECO_TRIAL_HOLD_MARGIN) $(LAYPNR) -log $(ECO_TRIAL_RUN)/5_eco.log flow/lib/eco.tcl
 	$(ECO_TRIAL_ENV) $(LAYPNR) -log $(ECO_TRIAL_RUN)/6_final.log flow/lib/final.tcl
 	$(ECO_TRIAL_ENV) $(OPENROAD) -log $(ECO_TRIAL_RUN)/6_final_extract.log flow/lib/extract.tcl
 	$(LAYOUT_PYTHON) flow/lib/merge_gds.py $(LAYOUT_TECH) $(ECO_TRIAL_RUN)/6_final.def $(ECO_TRIAL_RUN)/6_final.gds
