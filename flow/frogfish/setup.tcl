@@ -74,14 +74,14 @@ set setup_margin(cts)   30
 set setup_margin(grt)   15
 
 # Hold slack in ps that the tree and global-route repairs aim for, from the
-# fast-corner hold of 4_cts.hold and 5_grt.hold against sign-off's, endpoint
-# by endpoint (doc/specification.rst). No register path that the flow left
-# within 30 ps read more than 6.2 ps worse at sign-off, so they keep 7. Port
-# paths keep 4 ps more, because the scan inputs' long port wires read up
-# to 10.4 ps worse.
-set hold_margin(cts)    7
-set hold_margin(grt)    7
-set hold_margin(port)   4
+# fast-corner hold of 5_grt.hold against sign-off's, endpoint by endpoint
+# (doc/specification.rst). Of the register paths that the flow left within
+# 30 ps, none read more than 7.5 ps worse at sign-off over five layouts,
+# so they keep that rounded up and 1 ps more. The scan inputs' long port
+# wires read up to 10.4 ps worse, so port paths keep 3 ps more.
+set hold_margin(cts)    9
+set hold_margin(grt)    9
+set hold_margin(port)   3
 set place_density       0.62
 
 # ---------------------------------------------------------------- scan
