@@ -111,7 +111,7 @@ $(LAYOUT_RUN)/6_final.spef: $(LAYOUT_RUN)/6_final.spef.inputs
 # flow's, so that a layout without misses still gives the repair some work.
 ECO_TRIAL_RUN         := $(BUILD)/$(TOP)_eco_trial
 ECO_TRIAL_REPAIRS     ?= hold slew
-ECO_TRIAL_HOLD_MARGIN ?= 12
+ECO_TRIAL_HOLD_MARGIN ?= 14
 ECO_TRIAL_ENV     := $(LAYOUT_ENV) LAYOUT_RUN=$(ECO_TRIAL_RUN)
 
 .PHONY: eco-trial
@@ -212,13 +212,13 @@ floorplan-case-%: $(LAYOUT_TECH)
 # three times its size and scaled down to 600 pixels in 64 colours.
 PICTURE_WIDTH := 600
 PICTURE_SCALE := 3
-PICTURES      := doc/$(TOP)_place.png doc/$(TOP)_place_rudy.png doc/$(TOP)_route.png
+PICTURES      := doc/$(TOP)_place.png doc/$(TOP)_place_rudy.png doc/$(TOP)_route.png doc/$(TOP)_congestion.png
 
 picture: $(PICTURES)
 
-# $(call draw,DEF,PNG,HEATMAP)
+# $(call draw,DEF,PNG,HEATMAP,SETTINGS)
 define draw
-	QT_QPA_PLATFORM=offscreen LAYOUT_TECH=$(LAYOUT_TECH) PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_TECH=$(LAYOUT_TECH) PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) $(4) \
 	  PICTURE_WIDTH=$$(($(PICTURE_WIDTH) * $(PICTURE_SCALE))) $(if $(3),PICTURE_HEATMAP='$(3)') \
 	  openroad -threads $(LAYOUT_THREADS) -gui -no_splash flow/lib/picture.tcl
 	$(LAYOUT_PYTHON) flow/lib/shrink_png.py $(2) $(PICTURE_SCALE)
@@ -237,3 +237,8 @@ doc/$(TOP)_place_rudy.png: $(LAYOUT_RUN)/picture_place.inputs
 
 doc/$(TOP)_route.png: $(LAYOUT_RUN)/picture_route.inputs
 	$(call draw,$(LAYOUT_RUN)/6_final.def,$@,)
+
+# The global router's congestion map of the final layout, with the block's
+# layers and adjustments
+doc/$(TOP)_congestion.png: $(LAYOUT_RUN)/picture_route.inputs
+	$(call draw,$(LAYOUT_RUN)/6_final.def,$@,Routing Congestion,PICTURE_GLOBAL_ROUTE=1 FLOW_BLOCK=$(FLOW_BLOCK))
