@@ -342,7 +342,7 @@ it passes.
      - minor
      - The constraints are read again on each stage's own wires, so the
        reference register follows sign-off's choice. Register paths keep
-       7 ps and port paths 11 ps, each from the flow-to-sign-off FF hold
+       9 ps and port paths 12 ps, each from the flow-to-sign-off FF hold
        difference endpoint by endpoint (specification, margin table).
      - ``stage_margin`` check (hold part) on every signed-off layout,
        run ``place_4``

@@ -332,28 +332,27 @@ the step to extraction and the hold buffers added on shared paths.
 Stage               Setup margin  Hold margin   Hold, port paths
 =================== ============= ============= ==================
 Placement           50 ps         none          none
-Clock tree          30 ps         7 ps          11 ps
-Global route        15 ps         7 ps          11 ps
+Clock tree          30 ps         9 ps          12 ps
+Global route        15 ps         9 ps          12 ps
 =================== ============= ============= ==================
 
-The hold margins come from the flow's fast-corner hold slack at the clock
-tree and global route stages (``4_cts.hold``, ``5_grt.hold``) against
-sign-off's at FF, endpoint by endpoint. The difference that counts is that
-of the endpoints the flow leaves within 30 ps, because hold repair works on
-those. On the register paths of run ``place_3`` no such endpoint read more
-than 6.6 ps worse at sign-off than in the flow (5.3 ps on shift links), and
-on the layout with the chains reordered 6.2 ps, so register paths keep 7 ps.
-Port paths count from the register nearest the mean clock arrival. The flow
-picked it before the stage's wires were estimated, and that register was
-clocked 4 ps after sign-off's mean, so port paths read 4 ps better in the
-flow. The flow now picks it on the stage's own wires, as sign-off does on
-extracted ones. The scan inputs' long port wires still read up to 10.4 ps
-worse at sign-off, so port paths keep 4 ps more, 11 ps in all. The project
-check ``stage_margin`` repeats the comparison on every signed-off layout.
-It judges the global route stage, which times and repairs hold on every
-endpoint again before routing, and reports the clock tree stage, whose
-placement wires read up to 8.1 ps apart from sign-off on a macro's address
-pin (third trial of ``place_4``).
+The hold margins come from the flow's fast-corner hold slack at the global
+route stage (``5_grt.hold``) against sign-off's at FF, endpoint by
+endpoint. The difference that counts is that of the endpoints that the flow
+leaves within 30 ps, because hold repair works on those. Over the layouts
+of ``place_3`` and of the trials of ``place_4``, no register path read more
+than 7.5 ps worse at sign-off than in the flow, so register paths keep that
+figure rounded up and 1 ps more, 9 ps. Port paths count from the register
+nearest the mean clock arrival. The flow picked it before the stage's wires
+were estimated, and that register was clocked 4 ps after sign-off's mean,
+so port paths read 4 ps better in the flow. The flow now picks it on the
+stage's own wires, as sign-off does on extracted ones. The scan inputs' long
+port wires still read up to 10.4 ps worse at sign-off, so port paths keep
+3 ps more, 12 ps in all. The clock tree stage keeps the same margins, and
+its placement wires read up to 8.1 ps apart from sign-off. The project check
+``stage_margin`` repeats the comparison on every signed-off layout. It
+judges the global route stage, which times and repairs hold on every
+endpoint again before routing, and reports the clock tree stage.
 
 Test
 ====
