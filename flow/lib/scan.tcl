@@ -416,41 +416,28 @@ proc leaf_changes {flops} {
 proc reorder_scan_chains {in_prefix chain_count late_penalty} {
   set block [ord::get_db_block]
 
-  # chains as stitched, from each flop's source
-  set successor [dict create]
-  set heads [dict create]
-  foreach inst [$block getInsts] {
-    if {![regexp {^SDFH} [[$inst getMaster] getName]]} { continue }
-    set source [chain_source [[$inst findITerm SI] getNet]]
-    lassign $source kind what
-    if {$kind eq "flop"} {
-      dict set successor [$what getName] $inst
-    } elseif {$kind eq "port" && [regexp "^$in_prefix\\\[(\\d+)\\\]\$" $what -> index]} {
-      dict set heads $index $inst
-    } else {
-      error "scan: [$inst getName] has SI from no flop or scan input"
-    }
-  }
+  lassign [traced_chains $in_prefix $chain_count] chains
 
   set before 0
   set after 0
   set moved 0
   set old_nets {}
-  for {set index 0} {$index < $chain_count} {incr index} {
-    if {![dict exists $heads $index]} { error "scan: no flop behind $in_prefix\[$index\]" }
-    set chain [list [dict get $heads $index]]
-    while {[dict exists $successor [[lindex $chain end] getName]]} {
-      lappend chain [dict get $successor [[lindex $chain end] getName]]
-    }
+  set orders {}
+  foreach chain $chains {
     set order [order_by_leaf $chain $late_penalty]
+    lappend orders $order
     if {[llength $order] != [llength $chain]} { error "scan: chain $index lost flops in reordering" }
     incr before [leaf_changes $chain]
     incr after [leaf_changes $order]
 
+    set was_after [dict create]
+    for {set position 1} {$position < [llength $chain]} {incr position} {
+      dict set was_after [lindex $chain $position] [lindex $chain [expr {$position - 1}]]
+    }
     for {set position 1} {$position < [llength $order]} {incr position} {
       set inst [lindex $order $position]
       set previous [lindex $order [expr {$position - 1}]]
-      if {[lindex $chain $position] eq $inst} { continue }
+      if {[dict get $was_after $inst] eq $previous} { continue }
       set si [$inst findITerm SI]
       if {[$si getNet] ne "NULL"} { lappend old_nets [[$si getNet] getName] }
       $si disconnect
@@ -477,6 +464,49 @@ proc reorder_scan_chains {in_prefix chain_count late_penalty} {
       set net $upstream
     }
   }
+
+  # every chain traced again must run in the new order
+  lassign [traced_chains $in_prefix $chain_count] chains
+  foreach chain $chains order $orders {
+    if {$chain ne $order} { error "scan: a chain traced after reordering differs from its new order" }
+  }
   puts "scan: $moved links restitched, leaf changes $before before and $after after, $removed idle buffers removed"
   return [list $before $after]
+}
+
+# Chains as stitched, traced from each flop's SI source. A flop that feeds
+# two SI pins, or an SI fed from neither a flop nor a scan input, stops the
+# stage.
+proc traced_chains {in_prefix chain_count} {
+  set block [ord::get_db_block]
+  set successor [dict create]
+  set heads [dict create]
+  set flop_count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} { continue }
+    incr flop_count
+    lassign [chain_source [[$inst findITerm SI] getNet]] kind what
+    if {$kind eq "flop"} {
+      if {[dict exists $successor [$what getName]]} { error "scan: [$what getName] feeds two SI pins" }
+      dict set successor [$what getName] $inst
+    } elseif {$kind eq "port" && [regexp "^$in_prefix\\\[(\\d+)\\\]\$" $what -> index]} {
+      dict set heads $index $inst
+    } else {
+      error "scan: [$inst getName] has SI from no flop or scan input"
+    }
+  }
+  set chains {}
+  set traced 0
+  for {set index 0} {$index < $chain_count} {incr index} {
+    if {![dict exists $heads $index]} { error "scan: no flop behind $in_prefix\[$index\]" }
+    set chain [list [dict get $heads $index]]
+    while {[dict exists $successor [[lindex $chain end] getName]]} {
+      lappend chain [dict get $successor [[lindex $chain end] getName]]
+      if {[llength $chain] > $flop_count} { error "scan: chain $index closes on itself" }
+    }
+    incr traced [llength $chain]
+    lappend chains $chain
+  }
+  if {$traced != $flop_count} { error "scan: $traced of $flop_count scan flops on the chains" }
+  return [list $chains]
 }
