@@ -52,4 +52,6 @@ save_stage 3_place
 
 # ---------------------------------------------------------------- congestion
 # A trial global route after the save judges the placement's routability.
+# The router writes its report only where overflow is left.
+file delete -force $run_dir/3_place.congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file $run_dir/3_place.congestion.rpt
