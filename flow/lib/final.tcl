@@ -14,7 +14,6 @@ check_placement -verbose
 # Written before extraction, which drops the router's patches.
 save_stage 6_final
 write_verilog $run_dir/6_final.v
-write_sdc $run_dir/6_final.sdc
 
 # ---------------------------------------------------------------- timing report
 # The report times the router's own parasitics, which hold more net
@@ -25,6 +24,9 @@ extract_parasitics -ext_model_file $tech_platform_dir/rcx_patterns.rules
 write_spef $run_dir/6_final_router.spef
 read_spef $run_dir/6_final_router.spef
 read_constraints_on_wires
+# The hand-off constraints count the port budgets from the register that
+# the extracted wires put nearest the mean arrival
+write_sdc $run_dir/6_final.sdc
 report_stage 6_final
 write_hold_buffers 6_final
 report_clock_skew > $run_dir/6_final.skew
