@@ -2,16 +2,16 @@ name,figure,value
 frogfish,bench_cycles,19526
 frogfish,bench_throughput_pct,100
 frogfish,bench_throughput_trained_pct,100
-frogfish,cell_area_um2,4662
+frogfish,cell_area_um2,4340.85
 frogfish,core_area_um2,20403.8
 frogfish,die_area_um2,21042.1
 frogfish,excepted_endpoints,10788
 frogfish,exceptions,8
-frogfish,hold_slack_ns,0.011071
+frogfish,hold_slack_ns,0.010157
 frogfish,max_delays_ns,13.333
 frogfish,period_ns,1.111
-frogfish,power_mw,81.869
-frogfish,setup_slack_ns,0.103206
-frogfish,synth_cells,18885
+frogfish,power_mw,81.8808
+frogfish,setup_slack_ns,0.055863
+frogfish,synth_cells,18907
 frogfish,timed_endpoints,31734
-frogfish,wire_length_um,273865
+frogfish,wire_length_um,284333
