@@ -159,30 +159,32 @@ the slow clock-to-output of ``fetch_valid`` exceeds the fast one.
 ``make check-views-bad`` shows the check failing on the broken views in
 ``tests/cases/views_bad/``.
 
-The figures below come from the ``6_final.odb`` and ``6_final.def`` of
-run ``place_2``, written on 2026-12-20 at 02:52, with the parasitics
-of ``6_final.spef`` extracted by OpenRCX as above. The views were timed
-with ideal input slews, propagated clocks, a 5 fF load on ``fetch_valid``
-and no uncertainty. The flat figures are the same ports timed on the
-routed database with the same constraints and parasitics.
+The figures below come from the views and the routed database of run
+``place_4``, the layout handed over, as ``make final`` wrote them with the
+parasitics of ``6_final.spef`` extracted by OpenRCX as above. The views were
+timed with ideal input slews, propagated clocks, a 5 fF load on
+``fetch_valid`` and no uncertainty. The flat figures are the same ports
+timed on the routed database with the same constraints and parasitics
+(``frogfish_slow.flat`` and ``frogfish_fast.flat``), without the
+uncertainty. ``fetch_valid`` leaves an output register of the fetch port,
+and ``redirect_valid`` enters the redirect unit's input register.
 
 ======================================= ========= ========= ========= =========
 Figure (ps)                             Slow view Slow flat Fast view Fast flat
 ======================================= ========= ========= ========= =========
-``fetch_valid`` clock to output, late   606.4     606.0     334.0     333.7
-``fetch_valid`` clock to output, early  440.4     440.8     232.2     232.3
-``redirect_valid`` setup to core_clk    -10.7     -10.7     -24.8     -24.8
-``redirect_valid`` hold to core_clk     79.0      79.0      61.7      61.7
+``fetch_valid`` clock to output, late   609.8     609.5     327.7     327.3
+``fetch_valid`` clock to output, early  448.7     449.0     246.0     246.2
+``redirect_valid`` setup to core_clk    -5.3      -5.3      -20.3     -20.3
+``redirect_valid`` hold to core_clk     53.1      53.1      52.3      52.3
 ======================================= ========= ========= ========= =========
 
-The flat setup and hold are taken from the flat reports without the
-uncertainty. On the layout of run ``place_3``, which is the one handed
-over, ``make final`` read the views back with ``fetch_valid`` at 635.8 ps
-(late) and 444.1 ps (early) clock to output in the slow view and 329.0 ps
-and 238.7 ps in the fast view, and ``redirect_valid`` with a setup of
--49.2 ps and -42.5 ps and a hold of 102.6 ps and 73.5 ps. The flat slow
-figures of that run were 635.2 ps and 444.1 ps. On four threads the extraction took 21 s and 25 s in two
-runs of ``make final``, and the three views and the check took 18 s.
+View and flat timing agree within 0.4 ps on every figure. The clock tree
+paths in the views include the queue macros, which are clocked two tree
+levels ahead of the registers. The earliest clock pin, a queue macro's, is
+reached in 139 ps at SS and the latest, a direction-table macro's, in
+256 ps, so a report of the views' clock skew over every clock pin reads
+118 ps at SS and 65 ps at FF. Sign-off's own clock skew figure is given in
+the run record.
 
 Layout flow for other partitions
 ================================
@@ -215,7 +217,9 @@ File                               Contents
                                    ``pin_span(south)`` and ``pin_span(north)``
 ``flow/NAME/pin_order.tcl``        Pin order of each edge, written from the
                                    files of ``pin_order_sources``
-``flow/NAME/clock.tcl``            Clock tree settings
+``flow/NAME/clock.tcl``            Clock tree settings, and the macros
+                                   clocked ahead of their registers
+                                   (``macro_clock_advance``)
 ``flow/NAME/eco.tcl``              Repairs on the routed database
 ``flow/NAME/layer_rc.tcl``         Layer and via resistance and capacitance
                                    for estimates, fitted to the partition's
@@ -268,10 +272,12 @@ use the scan and test ports ``scan_en``, ``test_mode``, ``scan_in`` and
 Layer correlation
 -----------------
 
-The capacitance per um of each signal layer in ``flow/NAME/layer_rc.tcl``
-drives every estimate before routing, and must lie within 8% of a fit to
-sign-off's extraction of the partition's own routed nets. A partition
-starts from this block's table and renews it as follows.
+The resistance and capacitance per um of each signal layer in
+``flow/NAME/layer_rc.tcl`` drive every estimate before routing. The
+capacitance must lie within 8% of a fit to sign-off's extraction of the
+partition's own routed nets, and the resistance is fitted the same way and
+reported without a limit. A partition starts from this block's table and
+renews it as follows.
 
 1. Build the layout and sign it off (``make signoff``). Sign-off's SS
    extraction, ``build/signoff/NAME/parasitics/SS.spef``, must be at least
@@ -280,9 +286,10 @@ starts from this block's table and renews it as follows.
    net's length on every layer from the DEF and its total capacitance from
    the SPEF, leaves out clock and supply nets, and fits one capacitance per
    um for each layer from the bottom to the top of ``signal_layers`` by
-   least squares, with no via term. It fails where the table's value lies
-   more than 8% from the fit, and writes the result to
-   ``doc/layer_correlation.rst``.
+   least squares, with no via term. It fits resistance per um from each
+   net's resistors less its vias at the table's via values. It fails where
+   the table's capacitance lies more than 8% from the fit, and writes the
+   result to ``doc/layer_correlation.rst``.
 3. Run ``make layer-rc-proposal``, which prints a ``layer_rc_table`` with
    the fitted values on the signal layers and the other rows unchanged.
 4. Adopt the proposed table in ``flow/NAME/layer_rc.tcl``, with the run
@@ -305,6 +312,18 @@ functional SS timing of the same layout
 more than 10 ps, or has no sign-off slack. Scan enable pins are held at 0
 in functional mode and are noted, not judged. A partition whose check fails
 raises the stage's margin and rebuilds from that stage.
+
+Hold is compared the same way. The clock tree and global route stages
+write each endpoint's fast-corner hold slack and start point to
+``4_cts.hold`` and ``5_grt.hold``, and the check compares the endpoints
+within 30 ps of hold with sign-off's functional FF timing. At global route,
+the last repair before routing, no register path may read worse at
+sign-off by more than ``hold_margin(grt)``, and no port path by more than
+that plus ``hold_margin(port)``. The clock tree's difference is reported.
+A partition derives its own hold margins from these figures on its first
+signed-off layout, as the specification of this block does. The stages
+also write ``4_cts.hold_buffers``, ``5_grt.hold_buffers`` and
+``6_final.hold_buffers``, the hold buffers by the path that they pad.
 
 The bad cases of ``make checks-bad`` for the correlation and stage margin
 checks read ``flow/NAME/setup.tcl``, so they must be seen to fail again

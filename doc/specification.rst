@@ -212,7 +212,9 @@ RAS_DEPTH Instances   Cell area     Registers
 The depth is set to 24, whose count comes nearest the estimate of 48,000
 instances. The RTL of the second freeze (review rows PR-18 to PR-21)
 synthesizes at depth 24 to 18,899 instances, 7,198 of them registers, and
-3,370.9 um2 of cells (run ``place_3``). The estimate is not reached at any depth in the range, because the
+3,370.9 um2 of cells (run ``place_3``), and to 18,907 instances with the
+layer table of run ``place_4``, which synthesis reads too. The estimate is
+not reached at any depth in the range, because the
 logic needs about 2.6 times fewer cells than it assumed. No logic is added to
 close the gap. Hold buffers, scan flops, taps and clock buffers raise the
 count after layout.
@@ -360,7 +362,7 @@ Test
 Every register except the reset synchronizers is a scan flop. Chains are
 separated by clock domain, so no lockup latch is needed, and hold at most 512
 flops each. The block has 20 scan inputs and outputs: 19 chains of 373 to
-377 flops on ``core_clk`` and one of 51 on ``axi_clk`` (run ``place_3``). Every chain ends on a
+377 flops on ``core_clk`` and one of 51 on ``axi_clk`` (runs ``place_3`` and ``place_4``). Every chain ends on a
 flop that keeps its reset value, so that ``scan_out`` is known after reset in
 functional mode. Chains are stitched by location after placement. Clock
 gating puts neighbours on different leaves of the tree, and a shift link

@@ -10,8 +10,9 @@ Runs
 Each full layout run of Frogfish-FTQ at ``RAS_DEPTH`` = 24 has a row here,
 under the name of its record in ``runs/``. The figures are the flow's at
 the last stage reached, at the slow corner for setup and over both corners
-for hold. Overflow is the global route's count of tracks left over, and the
-DRC count is the detailed router's. Area is the core area, and the instance
+for hold. Overflow is the global route's count of tracks left over (from
+``place_4`` on, after the first route and after the repairs), and the DRC
+count is the detailed router's. Area is the core area, and the instance
 count includes taps, decap and filler cells.
 
 The runs are given in the table.
@@ -25,6 +26,12 @@ place_2 iteration 2 final, GDS   +56.2     0        +11.3     4          0     2
 place_2 iteration 3 final, GDS   +61.8     0        +15.3     4          0     20,403.8    72,391
 place_2             final, GDS   +91.2     0        +12.9     5          0     20,403.8    72,256
 place_3             final, GDS   +96.0     0        +13.8     6          0     20,403.8    73,125
+place_4 trial A     final, GDS   +90.3     0        +6.7      5 / 2      0     20,403.8    not kept
+place_4 trial B     final, GDS   +43.3     0        +9.7      1 / 1      0     20,403.8    68,123
+place_4 trial C     final, GDS   +38.8     0        +7.9      0 / 0      0     20,403.8    68,088
+place_4 trial D     final, GDS   +119.3    0        +10.1     0 / 1      0     20,403.8    68,531
+place_4 trial E     final, GDS   +50.4     0        +10.8     0 / 0      0     20,403.8    68,236
+place_4             final, GDS   +49.9     0        +10.7     0 / 0      0     20,403.8    68,372
 =================== ============ ========= ======== ========= ========== ===== =========== ===========
 
 Notes
@@ -42,7 +49,12 @@ hold slack and 2.17% of drop on VDD.
 fitted to sign-off's extraction. Its sign-off ended SIGNOFF PASS with
 103.2 ps of setup slack, 11.1 ps of hold slack and 2.20% of drop on VSS,
 and the project's six checks passed. ``make signoff`` from a clean clone
-rebuilt it and passed again with the same figures. It is the layout handed
-over.
-Records of the runs are ``runs/place_1.rst``, ``runs/place_2.rst`` and
-``runs/place_3.rst``.
+rebuilt it and passed again with the same figures.
+``place_4`` keeps the RTL and outline of ``place_3`` and closes hold at its
+causes: margins from the flow-to-sign-off correlation, chains ordered by
+clock-tree leaf and the queue macros clocked ahead of their registers. Its
+five trials (A to E) are described in its record, and the sixth layout,
+with the hold margins raised after E, is the one handed over. Its sign-off ended
+SIGNOFF PASS with 55.9 ps of setup slack, 10.2 ps of hold slack and 2.21%
+of drop on VSS, and the project's six checks passed. It is release 1.0.
+Records of the runs are ``runs/place_1.rst`` to ``runs/place_4.rst``.

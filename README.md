@@ -7,46 +7,85 @@ direction counters, and writes the predicted fetch block to that thread's
 64-entry queue, which the fetch unit drains. The block is one flat hard macro
 on ASAP7 with 14 SRAM macros, closing at 900 MHz at the slow corner.
 
-![Placed layout](doc/frogfish_place.png)
+![Routed layout of run place_4](doc/frogfish_route.png)
 
-The whole sign-off (`signoff run signoff/frogfish.toml`) gives **SIGNOFF
-PASS** on the layout of run `place_3`, built from the frozen RTL
-(`runs/rtl_freeze.rst`), and the project's own checks of the targets that
-the command does not measure all pass on it. `signoff/pending` is empty.
-The clean-checkout `make signoff` of this layout is recorded in
-`runs/runs.rst`.
+## Release 1.0
+
+Release 1.0 is the layout of run `place_4` (`runs/place_4.rst`). The whole
+sign-off (`signoff run signoff/frogfish.toml`) gives **SIGNOFF PASS** on it,
+and the project's six checks of the targets that the command does not
+measure all pass. `signoff/pending` is empty. The figures below come from
+that run, built from commit `703bdcd` and signed off with `--record`
+(`runs/signoff.csv`). Later commits up to the release change documents,
+and the final stage, which now writes the hand-off SDC after extraction,
+with the DEF and GDS unchanged. The release commit carries the tag `v1.0`, and the run of `make
+signoff` from a clean clone of it is recorded in `runs/runs.rst`, under
+release 1.0, by the commit that follows the tag.
+
+Closed in this release: hold margins derived from the flow-to-sign-off
+correlation with a margin of their own for port paths, scan chains ordered
+by clock-tree leaf, the queue macros clocked ahead of their registers, no
+global-route overflow before detailed routing, the ECO stage exercised on a
+copy of the routed database, resistance in the layer correlation, a flow
+library without facts of this block, and a bound on a thread's wait for the
+prediction slot.
+
+Open: mutant 29 (bit 30 of a counter read stuck at 0) survives, because no
+test can reach a counter's upper bits (`runs/rtl_freeze.rst`), and the
+instance estimate is not reached (below).
 
 ## Targets and results
 
 The table gives the specification's targets against the measured results.
 Each figure names the run that gave it. The runs are listed in
-`runs/runs.rst`, and `place_3` is the last layout, signed off by the command
-and recorded in `runs/signoff.csv`.
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, `core_clk` at SS 0.63 V 100 C | 1111 ps | setup +103.2 ps (func, SS), hold +11.1 ps (FF) | place_3 sign-off |
-| Scan shift, both clocks | 10 ns | setup +5.6 ns, hold +11.1 ps | place_3 sign-off |
-| Setup and hold uncertainty | 33 ps, 8 ps | sdc check passed in both modes | place_3 sign-off |
-| Fetch port budget | 445 ps | sdc and slack checks passed | place_3 sign-off |
-| Redirect input budget | 610 ps | sdc and slack checks passed | place_3 sign-off |
-| Update input budget | 555 ps | sdc and slack checks passed | place_3 sign-off |
-| AXI4-Lite budget | 890 ps | sdc and slack checks passed | place_3 sign-off |
-| Starting utilization | 53% | 53.0% on the netlist of the first freeze, 53.23% on the final one | place_2, place_3, start_utilization |
-| SLVT share | at most 28% | 2.95% of 27,723 logic cells and macros | place_3, slvt_share |
-| Static IR drop | at most 3% per rail | 2.17% (VDD), 2.20% (VSS) | place_3 sign-off |
-| Pre-route wire capacitance | within 8% per layer | within 6.0% on M2 to M7 (M7 -6.0%, M3 -4.8%) | place_3, wire_cap_correlation |
-| Stage margin to sign-off | no miss over 10 ps | 0 misses at placement, clock tree and global route (15,759 endpoints) | place_3, stage_margin |
-| Throughput, four threads | at least 98% | 100% on the workload, 100% with every block trained | bench, test=workload and test=updates |
+| Clock, `core_clk` at SS 0.63 V 100 C | 1111 ps | setup +55.9 ps (func, SS), hold +10.2 ps (FF) | place_4 sign-off |
+| Scan shift, both clocks | 10 ns | setup +5.589 ns | place_4 sign-off |
+| Setup and hold uncertainty | 33 ps, 8 ps | sdc check passed in both modes | place_4 sign-off |
+| Fetch port budget | 445 ps | sdc and slack checks passed | place_4 sign-off |
+| Redirect input budget | 610 ps | sdc and slack checks passed | place_4 sign-off |
+| Update input budget | 555 ps | sdc and slack checks passed | place_4 sign-off |
+| AXI4-Lite budget | 890 ps | sdc and slack checks passed | place_4 sign-off |
+| Die area, frozen at RTL freeze | at most 21,043 um2 | 21,042.1 um2 (182.088 x 115.560 um) | place_4 sign-off, goals |
+| Starting utilization | 53% | 53.20% | place_4, start_utilization |
+| SLVT share | at most 28% | 6.31% of 23,989 logic cells and macros | place_4, slvt_share |
+| Static IR drop | at most 3% per rail | 2.17% (VDD), 2.21% (VSS) | place_4 sign-off |
+| Pre-route wire capacitance | within 8% per layer | within 2.4% on M2 to M7 (M3 -2.4%, M2 -1.5%) | place_4, wire_cap_correlation |
+| Pre-route wire resistance | fitted, no limit | within 0.4% on M2 to M7 | place_4, wire_cap_correlation |
+| Stage margin to sign-off | no setup miss over 10 ps | no setup miss at placement, tree or global route (15,759 endpoints); hold at global route within 6.3 ps of sign-off on register paths (margin 9 ps) and 8.8 ps on port paths (margin 12 ps) | place_4, stage_margin |
+| Throughput, four threads | at least 98% | 100% on the workload, 100% with every block trained | place_4 sign-off, bench |
 | Prediction loop | 4 cycles per thread | asserted in every bench run | bench |
 | Redirect to first new entry | 7 cycles | asserted at the port in every bench run, model-checked | bench, make model |
-| Instances | about 48,000 | 18,899 synthesized, 27,709 placed without fill, 73,125 with fill | place_3 sign-off |
-| Power, workload at TT | none given | 81.9 mW | place_3 sign-off |
+| Wait for the prediction slot | 23 cycles, redirects at least 4 cycles apart | asserted at the port in every bench run, model-checked | bench, make model |
+| Instances | about 48,000 | 18,907 synthesized, 23,867 placed without fill and taps, 68,342 with them | place_4 sign-off |
+| Power, workload at TT | none given | 81.9 mW | place_4 sign-off |
 
-The instance estimate is not reached: the return-stack depth, which is the
-sizing parameter, is at the top of its range (24), and no logic is added to
-close the gap (`runs/synthesis.rst`). Figures that rest on the SRAM macros'
-typical-only timing view are estimates.
+The instance estimate is not reached. The logic needs about 2.6 times fewer
+cells than estimated, the return-stack depth, which is the sizing parameter,
+is at the top of its range (24), and no logic is added to close the gap
+(`runs/synthesis.rst`). Since `place_3` the layout also carries about 3,500
+fewer hold buffers. Figures that rest on the SRAM macros' typical-only timing view
+are estimates.
+
+## Hand-off views
+
+`make final` builds every hand-off view in `build/frogfish/`, and
+`make views` builds the LEF and Liberty views again from an existing final
+database. The integration notes (`doc/integration.rst`) give their
+contents and compare the views with flat timing on `place_4`.
+
+| View | File | Target |
+|---|---|---|
+| Layout | `6_final.gds` | `make final` |
+| Abstract | `frogfish.lef` | `make final` or `make views` |
+| Timing, SS | `frogfish_slow.lib` | `make final` or `make views` |
+| Timing, FF | `frogfish_fast.lib` | `make final` or `make views` |
+| Netlist | `6_final.v` | `make final` |
+| Parasitics | `6_final.spef` | `make final` or `make views` |
+| Constraints | `6_final.sdc` | `make final` |
 
 ## Building and testing
 
@@ -61,12 +100,13 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make sim`, `make sim-4state` | the twelve testbench runs in each simulator |
-| `make model` | the two protocol models (needs the Debian package rumur, outside CI) |
+| `make model` | the three protocol models (needs the Debian package rumur, outside CI) |
 | `make synth` | the synthesized netlist, `build/frogfish/1_synth.v` |
-| `make place`, `make final` | the layout to global placement, or to GDS with the hand-off views (LEF, slow and fast Liberty, netlist, SPEF, SDC) |
-| `make views` | the LEF and Liberty views alone, from an existing final database |
+| `make place`, `make final` | the layout to global placement, or to GDS with the hand-off views |
+| `make eco-trial` | the ECO stage with its repairs on, on a copy of the routed database |
 | `make signoff` | the whole sign-off on a rebuilt layout, then the project's own checks |
 | `make checks` | the project's own checks on the current build |
+| `make picture` | the layout pictures and congestion maps in `doc/` |
 
 `build/` is a link to a folder outside the checkout, made by hand:
 `mkdir -p /var/cache/frogfish/build && ln -s /var/cache/frogfish/build build`.
@@ -86,11 +126,11 @@ flow is Tcl in OpenROAD's commands, and Python 3 for the checks.
 | `rtl/` | the block's SystemVerilog, one module per file |
 | `model/` | reference model, macro models, protocol models |
 | `tb/` | self-checking testbench |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | technology set-up, layout scripts by stage (`flow/lib/`), the block's layout settings (`flow/frogfish/`) |
+| `constraints/` | SDC for the `func` and `shift` modes and the timing views |
+| `flow/` | technology set-up, the flow library by stage (`flow/lib/`), the block's layout settings (`flow/frogfish/`) |
 | `checks/` | the project's own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, integration notes, review, models |
+| `doc/` | specification, interface, integration notes, review, models, layer correlation |
 | `runs/` | run table and run records |
 | `tools/` | tool-specific rules, synthesis script, versions |
 | `tests/cases/` | bad inputs that the project's checks must refuse |
