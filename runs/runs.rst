@@ -58,3 +58,21 @@ with the hold margins raised after E, is the one handed over. Its sign-off ended
 SIGNOFF PASS with 55.9 ps of setup slack, 10.2 ps of hold slack and 2.21%
 of drop on VSS, and the project's six checks passed. It is release 1.0.
 Records of the runs are ``runs/place_1.rst`` to ``runs/place_4.rst``.
+
+Release 1.0
+===========
+
+Release 1.0 is the layout of ``place_4`` at commit ``846bf71``, which
+carries the annotated tag ``v1.0``. ``make signoff`` was run once from a
+clean clone of that commit, with an empty home folder. It rebuilt the block
+from synthesis to GDS and the hand-off views, whose read-back check passed,
+and gave SIGNOFF PASS with 29 checks passed, ``record`` 18 of 18 against
+``runs/signoff.csv``. The project's six checks then passed. The run took
+18 minutes 18 seconds. Its DEF was identical to the one signed off for the
+record, and every figure equalled the record's (setup +55.9 ps, hold
++10.2 ps, 81.9 mW, 18,907 synthesized instances). The only file that the
+run changed in the clone was ``doc/layer_correlation.rst``, whose header
+gives the dates of its inputs. The CI steps (``.ci/run``) ran from another
+clean clone of the same commit with an empty home folder: 9 passed, 0
+failed, in 7 minutes 46 seconds.
+

@@ -18,9 +18,10 @@ measure all pass. `signoff/pending` is empty. The figures below come from
 that run, built from commit `703bdcd` and signed off with `--record`
 (`runs/signoff.csv`). Later commits up to the release change documents,
 and the final stage, which now writes the hand-off SDC after extraction,
-with the DEF and GDS unchanged. The release commit carries the tag `v1.0`, and the run of `make
-signoff` from a clean clone of it is recorded in `runs/runs.rst`, under
-release 1.0, by the commit that follows the tag.
+with the DEF and GDS unchanged. The release commit `846bf71` carries the tag `v1.0`. `make signoff` from a
+clean clone of it, with an empty home folder, gave SIGNOFF PASS (29 checks,
+`record` 18 of 18) and the six project checks passed, with every figure
+equal to the record, in 18 minutes (`runs/runs.rst`, release 1.0).
 
 Closed in this release: hold margins derived from the flow-to-sign-off
 correlation with a margin of their own for port paths, scan chains ordered
