@@ -351,6 +351,9 @@ The lines below are taken from ``report.json`` of the sign-off run
 Not done or unchecked
 =====================
 
+- ``make signoff`` from a clean clone of the release commit is recorded in
+  ``runs/runs.rst`` (release 1.0). It passed with this record's figures.
+
 - Mutant 29 (bit 30 of a counter read stuck at 0) survives. No test
   reaches the counters' upper bits: a counter gains at most one a cycle and
   has no write path, and the sign-off refuses a testbench that reaches
