@@ -45,18 +45,19 @@ scan-shift-bad-run:
 
 # ---------------------------------------------------------------- reset X
 # Both orders of the two resets, on the RTL and on a netlist.
-# $(1): netlist, $(2): work folder
+# $(1): netlist, $(2): work folder, $(3): design file of the RTL, design.json
+# when empty
 define xprop_reset_run
 	@mkdir -p $(2)
 	$(CHECKS_PYTHON) checks/sim_netlist.py --check xprop_reset --netlist $(1) --top $(TOP) --cells $(CHECKS_CELLS) --out $(2)/netlist
-	$(CHECKS_PYTHON) checks/xprop_reset.py files --design design.json --out $(2)
+	$(CHECKS_PYTHON) checks/xprop_reset.py files --design $(or $(3),design.json) --out $(2)
 	for order in core_first axi_first; do \
 	  $(call checks_simulate,$(2)/rtl_$$order.log,-f $(2)/rtl.f checks/xprop_reset_tb.sv \
 	    --top xprop_reset_tb +order=$$order); \
 	  $(call checks_simulate,$(2)/netlist_$$order.log,$(CHECKS_MACRO_MODELS) $(2)/netlist/netlist.v \
 	    $(2)/netlist/delayed_cells.v checks/xprop_reset_tb.sv --top xprop_reset_tb +order=$$order); \
 	done
-	$(CHECKS_PYTHON) checks/xprop_reset.py judge --sources rtl=design.json netlist=$(1) \
+	$(CHECKS_PYTHON) checks/xprop_reset.py judge --sources rtl=$(or $(3),design.json) netlist=$(1) \
 	  --run rtl core_first $(2)/rtl_core_first.log --run rtl axi_first $(2)/rtl_axi_first.log \
 	  --run netlist core_first $(2)/netlist_core_first.log --run netlist axi_first $(2)/netlist_axi_first.log
 endef
