@@ -28,9 +28,11 @@ FLOORPLAN_BAD_RULES_bad_queue := queue_row_clear_of_btb queue_thread_order
 all: place
 
 # ---------------------------------------------------------------- tool rules
-include $(sort $(wildcard tools/*.mk))
+include $(sort $(filter-out tools/eco.mk,$(wildcard tools/*.mk)))
 -include model/model.mk
 include checks/checks.mk
+# The ECO rules use the stages above
+include tools/eco.mk
 
 clean:
 	rm -rf $(BUILD)/$(TOP) $(BUILD)/tech $(BUILD)/sim $(BUILD)/signoff
@@ -39,10 +41,13 @@ ci:
 	bash .ci/steps
 
 # ---------------------------------------------------------------- sign-off
-# The whole sign-off on a rebuilt layout, then the project's own checks.
-# Both run whatever the other gives, and the target fails if either fails.
-signoff: final
+# The whole sign-off on the rebuilt release layout, then on the ECO built on
+# it, each followed by the project's own checks. Every step runs whatever
+# the others give, and the target fails if any fails.
+signoff: final eco
 	status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run signoff/$(TOP)_$(ECO_NAME).toml || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status

@@ -247,6 +247,51 @@ target. A redirect restores the pointer but not the entries, so an
 entry at or above the restored pointer may hold an address pushed by a
 squashed prediction.
 
+Predictor controls
+------------------
+
+Bits 5:4 of ``CONTROL`` switch off one predictor structure each, so that
+software can run the core on fewer correct predictions while it works round
+a fault in that structure. Both bits are clear after a reset of the AXI
+domain, and with both clear every prediction is made as described above. The
+bits are given in the next table.
+
+=== ================ ==========================================================
+Bit Field            Effect on a prediction while the bit is set
+=== ================ ==========================================================
+4   STATIC_DIRECTION A conditional branch that hits is predicted not taken,
+                     whatever its counter. Training updates go on counting the
+                     counters.
+5   STACK_OFF        A call or a return that hits is predicted as a jump. It
+                     is taken, and its target is ``{a[47:40], target}`` from
+                     its BTB entry. The return stack is neither pushed nor
+                     popped.
+=== ================ ==========================================================
+
+Both bits act on the BTB ways and counters as a prediction reads them.
+Training updates read and write the tables as before, with the branch types
+that the back end reports. With ``STACK_OFF`` set, each entry records the
+return-stack pointer as usual, and the pointer does not move. Neither bit
+leaves any state of its own. After ``STACK_OFF`` is cleared, returns are
+predicted from the entries that were pushed before it was set, until calls
+and returns bring the stack back in step with the program. A return that is
+mispredicted meanwhile is redirected like any other, and the redirect
+restores the pointer from its entry.
+
+A write to bits 5:4 takes effect at a known queue entry. Counting the
+``core_clk`` cycle that begins at the rising edge at which the write's address
+and data are accepted as c1, every entry written in c4 or later is predicted
+with the new bits, and every entry written in c3 or earlier with the old
+ones. The response is presented from c1, so an entry written in any cycle
+that begins at least one ``core_clk`` cycle after the response's handshake
+uses the new bits. Entries already in the queues are not changed. Each
+prediction reads both bits once, so it sees either the old pair or the new
+pair, never a mixture. The enable bits act one stage earlier, when a thread
+is picked, so a changed enable bit applies from the entries written in c5.
+``CONTROL`` takes the write at the handshake edge itself, so a read of
+``CONTROL`` whose address handshake comes after that edge returns the new
+value.
+
 Queue entry
 -----------
 
@@ -405,6 +450,18 @@ or resource.
    * - W1C write and a violation setting the same ``STATUS`` bit in one
        ``core_clk`` cycle
      - The bit ends set.
+   * - ``CONTROL`` write changing bits 5:4 while predictions are in flight
+     - Each entry is predicted with the old or the new pair by the cycle in
+       which it is written, as given under predictor controls. The order is
+       fixed, not free.
+   * - ``CONTROL`` write changing ``STACK_OFF`` and a redirect of *T* in
+       flight
+     - The redirect restores the pointer recorded in entry *R*, whichever
+       pair entry *R* was predicted with. The first new entries follow the
+       same rule as any other entry.
+   * - Training update of a branch while ``STATIC_DIRECTION`` or
+       ``STACK_OFF`` is set
+     - The update trains the counters and BTB as with both bits clear.
    * - ``COUNTER_CLEAR`` taking effect in the cycle of a counted event
      - The event is counted or lost. The order is free.
    * - Counter or ``STATUS`` read and a reset of the core domain alone
@@ -469,8 +526,14 @@ return zero while the core domain is in reset.
 While the AXI domain is in reset, ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low, and a response that
 was waiting is lost. ``CONTROL`` returns to its reset value, so every thread
-is enabled. A reset of the AXI domain alone leaves prediction, the queues and
-the counters running.
+is enabled and both predictor controls are clear. A reset of the AXI domain
+alone leaves prediction, the queues and the counters running. Counting the
+``core_clk`` cycle that begins at the edge at which ``CONTROL`` takes its reset
+value as c1, entries written from c4 on are predicted with both controls
+clear, as after a write.
+
+A reset of the core domain alone leaves ``CONTROL`` as it is, so a set
+predictor control applies from the first prediction after the table sweep.
 
 Registers
 =========
@@ -486,7 +549,7 @@ The register map follows.
 Offset        Name           Access Contents
 ============= ============== ====== ==========================================
 0x000         ID             RO     ``0x46465451``
-0x004         CONTROL        RW     bits 3:0 thread enable, reset ``0xF``
+0x004         CONTROL        RW     see below, reset ``0x0F``
 0x008         STATUS         RO/W1C see below
 0x00C         COUNTER_CLEAR  WO     write 1 to bit 0 to clear every counter
 0x100 + 16t   PREDICTED      RO     entries written to thread *t*'s queue
@@ -494,6 +557,21 @@ Offset        Name           Access Contents
 0x108 + 16t   REDIRECTS      RO     redirects of thread *t* applied
 0x10C + 16t   TRAINED        RO     training updates of thread *t* applied
 ============= ============== ====== ==========================================
+
+The ``CONTROL`` fields are given in the next table. Bits 31:6 read as zero
+and ignore writes.
+
+====== ================ ====== ================================================
+Bits   Field            Access Meaning
+====== ================ ====== ================================================
+3:0    ENABLE           RW     thread is predicted, reset 1
+4      STATIC_DIRECTION RW     conditional branches predicted not taken,
+                               reset 0 (from release 1.1)
+5      STACK_OFF        RW     calls and returns predicted as jumps, reset 0
+                               (from release 1.1)
+====== ================ ====== ================================================
+
+Release 1.0 has bits 3:0 only, and bits 31:4 read as zero.
 
 The ``STATUS`` fields are given in the next table.
 

@@ -1,11 +1,8 @@
 # ============================================================================
-# frogfish.toml : sign-off configuration of Frogfish-FTQ
+# frogfish.toml : sign-off configuration of Frogfish-FTQ release 1.0
 # ============================================================================
-include = "signoff/frogfish.limits.toml"
+include = ["signoff/frogfish.limits.toml", "signoff/frogfish_block.toml"]
 design  = "design.json"
-
-# Both clocks come from one source, axi_clk at half the rate of core_clk
-related_clocks = [["core_clk", "axi_clk"]]
 
 # The layout under sign-off. An ECO trial on a copy names its own folder
 # with -D layout=FOLDER.
@@ -17,302 +14,3 @@ synth = "build/frogfish/1_synth.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
-# ============================================================================
-# Modes
-# ============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/frogfish_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/frogfish_shift.sdc"]
-
-# ============================================================================
-# Port budgets beyond the specification's
-# ============================================================================
-# The specification budgets the interfaces in functional mode only. Shift
-# mode keeps the same outside share for them, and the scan and test ports
-# leave 40% of the mode's period outside in both modes.
-[[timing.port]]
-name      = "fetch_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.445]
-output_ns = [0.0, 0.445]
-
-[[timing.port]]
-name      = "redirect_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.610]
-output_ns = [0.0, 0.610]
-
-[[timing.port]]
-name      = "update_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.555]
-output_ns = [0.0, 0.555]
-
-[[timing.port]]
-name      = "axi_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.890]
-output_ns = [0.0, 0.890]
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name      = "test_mode"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.444]
-output_ns = [0.0, 0.444]
-
-[[timing.port]]
-name      = "test_mode"
-modes     = ["func"]
-input_ns  = [0.0, 0.444]
-
-# ============================================================================
-# Macros
-# ============================================================================
-# The kit's views, with the project's own behavioural models
-[[macro]]
-name  = "fakeram_256x64"
-model = ["model/macros/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["model/macros/fakeram_256x128.v"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["model/macros/fakeregfile_64x64.v"]
-
-# ============================================================================
-# Crossings
-# ============================================================================
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n"]
-modes  = ["func"]
-reason = "sampled by the two-flop synchronizer of the core domain, whose flops have no asynchronous clear, so that assertion and release both reach the logic at a clock edge"
-
-[[crossing]]
-scheme = "reset"
-from   = ["axi_rst_n"]
-modes  = ["func"]
-reason = "sampled by the two-flop synchronizer of the AXI domain, whose flops have no asynchronous clear, so that assertion and release both reach the logic at a clock edge"
-
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "axi_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses both reset synchronizers so that the tester drives the resets, which it holds static while the chains shift"
-
-# ============================================================================
-# Structure
-# ============================================================================
-[[allow]]
-what   = "unread_input"
-names  = ["update_branch0_target[40]", "update_branch0_target[41]", "update_branch0_target[42]", "update_branch0_target[43]",
-          "update_branch0_target[44]", "update_branch0_target[45]", "update_branch0_target[46]", "update_branch0_target[47]",
-          "update_branch1_target[40]", "update_branch1_target[41]", "update_branch1_target[42]", "update_branch1_target[43]",
-          "update_branch1_target[44]", "update_branch1_target[45]", "update_branch1_target[46]", "update_branch1_target[47]"]
-reason = "a BTB entry keeps only target bits 39:2, so bits 47:40 of a resolved target are never stored"
-
-[[allow]]
-what   = "unread_input"
-names  = ["axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]",
-          "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]",
-          "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
-          "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
-          "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
-          "axi_wstrb[2]", "axi_wstrb[3]"]
-reason = "no writable register field lies above bit 11, so the upper write data and its strobes are never used"
-
-[[allow]]
-what   = "constant_output"
-names  = ["axi_bresp[0]", "axi_rresp[0]"]
-reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of a response is always 0"
-
-# ============================================================================
-# Scan
-# ============================================================================
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are inserted after synthesis, and the RTL ties scan_out low until then"
-
-# ============================================================================
-# Power
-# ============================================================================
-# Feed points on the M9 straps under the assumed bump map, for the core of
-# 179.928 x 113.4 um inside a 1.08 um margin. Generated by
-# 'tclsh signoff/bump_sources.tcl 179.928 113.4'. Run it again if the
-# outline changes.
-[power]
-# VDD: 12 bumps, 96 feed points
-sources.VDD = [
-  ["M9", 5.357, 6.500],
-  ["M9", 5.357, 12.500],
-  ["M9", 5.357, 18.500],
-  ["M9", 12.500, 6.500],
-  ["M9", 12.500, 12.500],
-  ["M9", 12.500, 18.500],
-  ["M9", 19.643, 6.500],
-  ["M9", 19.643, 12.500],
-  ["M9", 19.643, 18.500],
-  ["M9", 5.357, 56.500],
-  ["M9", 5.357, 62.500],
-  ["M9", 5.357, 68.500],
-  ["M9", 12.500, 56.500],
-  ["M9", 12.500, 62.500],
-  ["M9", 12.500, 68.500],
-  ["M9", 19.643, 56.500],
-  ["M9", 19.643, 62.500],
-  ["M9", 19.643, 68.500],
-  ["M9", 5.357, 106.500],
-  ["M9", 5.357, 112.500],
-  ["M9", 12.500, 106.500],
-  ["M9", 12.500, 112.500],
-  ["M9", 19.643, 106.500],
-  ["M9", 19.643, 112.500],
-  ["M9", 55.357, 6.500],
-  ["M9", 55.357, 12.500],
-  ["M9", 55.357, 18.500],
-  ["M9", 62.500, 6.500],
-  ["M9", 62.500, 12.500],
-  ["M9", 62.500, 18.500],
-  ["M9", 69.643, 6.500],
-  ["M9", 69.643, 12.500],
-  ["M9", 69.643, 18.500],
-  ["M9", 55.357, 56.500],
-  ["M9", 55.357, 62.500],
-  ["M9", 55.357, 68.500],
-  ["M9", 62.500, 56.500],
-  ["M9", 62.500, 62.500],
-  ["M9", 62.500, 68.500],
-  ["M9", 69.643, 56.500],
-  ["M9", 69.643, 62.500],
-  ["M9", 69.643, 68.500],
-  ["M9", 55.357, 106.500],
-  ["M9", 55.357, 112.500],
-  ["M9", 62.500, 106.500],
-  ["M9", 62.500, 112.500],
-  ["M9", 69.643, 106.500],
-  ["M9", 69.643, 112.500],
-  ["M9", 105.357, 6.500],
-  ["M9", 105.357, 12.500],
-  ["M9", 105.357, 18.500],
-  ["M9", 112.500, 6.500],
-  ["M9", 112.500, 12.500],
-  ["M9", 112.500, 18.500],
-  ["M9", 119.643, 6.500],
-  ["M9", 119.643, 12.500],
-  ["M9", 119.643, 18.500],
-  ["M9", 105.357, 56.500],
-  ["M9", 105.357, 62.500],
-  ["M9", 105.357, 68.500],
-  ["M9", 112.500, 56.500],
-  ["M9", 112.500, 62.500],
-  ["M9", 112.500, 68.500],
-  ["M9", 119.643, 56.500],
-  ["M9", 119.643, 62.500],
-  ["M9", 119.643, 68.500],
-  ["M9", 105.357, 106.500],
-  ["M9", 105.357, 112.500],
-  ["M9", 112.500, 106.500],
-  ["M9", 112.500, 112.500],
-  ["M9", 119.643, 106.500],
-  ["M9", 119.643, 112.500],
-  ["M9", 155.357, 6.500],
-  ["M9", 155.357, 12.500],
-  ["M9", 155.357, 18.500],
-  ["M9", 162.500, 6.500],
-  ["M9", 162.500, 12.500],
-  ["M9", 162.500, 18.500],
-  ["M9", 169.643, 6.500],
-  ["M9", 169.643, 12.500],
-  ["M9", 169.643, 18.500],
-  ["M9", 155.357, 56.500],
-  ["M9", 155.357, 62.500],
-  ["M9", 155.357, 68.500],
-  ["M9", 162.500, 56.500],
-  ["M9", 162.500, 62.500],
-  ["M9", 162.500, 68.500],
-  ["M9", 169.643, 56.500],
-  ["M9", 169.643, 62.500],
-  ["M9", 169.643, 68.500],
-  ["M9", 155.357, 106.500],
-  ["M9", 155.357, 112.500],
-  ["M9", 162.500, 106.500],
-  ["M9", 162.500, 112.500],
-  ["M9", 169.643, 106.500],
-  ["M9", 169.643, 112.500],
-]
-# VSS: 6 bumps, 54 feed points
-sources.VSS = [
-  ["M9", 30.357, 31.500],
-  ["M9", 30.357, 37.500],
-  ["M9", 30.357, 43.500],
-  ["M9", 37.500, 31.500],
-  ["M9", 37.500, 37.500],
-  ["M9", 37.500, 43.500],
-  ["M9", 44.643, 31.500],
-  ["M9", 44.643, 37.500],
-  ["M9", 44.643, 43.500],
-  ["M9", 30.357, 81.500],
-  ["M9", 30.357, 87.500],
-  ["M9", 30.357, 93.500],
-  ["M9", 37.500, 81.500],
-  ["M9", 37.500, 87.500],
-  ["M9", 37.500, 93.500],
-  ["M9", 44.643, 81.500],
-  ["M9", 44.643, 87.500],
-  ["M9", 44.643, 93.500],
-  ["M9", 80.357, 31.500],
-  ["M9", 80.357, 37.500],
-  ["M9", 80.357, 43.500],
-  ["M9", 87.500, 31.500],
-  ["M9", 87.500, 37.500],
-  ["M9", 87.500, 43.500],
-  ["M9", 94.643, 31.500],
-  ["M9", 94.643, 37.500],
-  ["M9", 94.643, 43.500],
-  ["M9", 80.357, 81.500],
-  ["M9", 80.357, 87.500],
-  ["M9", 80.357, 93.500],
-  ["M9", 87.500, 81.500],
-  ["M9", 87.500, 87.500],
-  ["M9", 87.500, 93.500],
-  ["M9", 94.643, 81.500],
-  ["M9", 94.643, 87.500],
-  ["M9", 94.643, 93.500],
-  ["M9", 130.357, 31.500],
-  ["M9", 130.357, 37.500],
-  ["M9", 130.357, 43.500],
-  ["M9", 137.500, 31.500],
-  ["M9", 137.500, 37.500],
-  ["M9", 137.500, 43.500],
-  ["M9", 144.643, 31.500],
-  ["M9", 144.643, 37.500],
-  ["M9", 144.643, 43.500],
-  ["M9", 130.357, 81.500],
-  ["M9", 130.357, 87.500],
-  ["M9", 130.357, 93.500],
-  ["M9", 137.500, 81.500],
-  ["M9", 137.500, 87.500],
-  ["M9", 137.500, 93.500],
-  ["M9", 144.643, 81.500],
-  ["M9", 144.643, 87.500],
-  ["M9", 144.643, 93.500],
-]

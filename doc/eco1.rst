@@ -1,0 +1,197 @@
+==============================================
+Frogfish-FTQ ECO 1: predictor controls
+==============================================
+
+.. sectnum::
+
+Change
+======
+
+ECO 1 adds two read-write bits to ``CONTROL`` (0x004), both reset to 0, that
+switch off one predictor structure each while the core keeps running. Bit 4
+(``STATIC_DIRECTION``) predicts every conditional branch that hits as not
+taken, and bit 5 (``STACK_OFF``) predicts every call and return that hits as a
+jump to its BTB target, with the return stack held still. The interface
+document gives the behaviour at the ports and registers, the cycle at which a
+write takes effect and the effect of each reset. With both bits clear, the
+block behaves exactly as release 1.0.
+
+The change is made on the released layout of release 1.0 (run ``place_4``).
+Its RTL, testbench, reference model, constraints and flow scripts stay as
+they are, so that ``make`` still builds that layout. The change is kept in
+``eco/`` as patches, which ``make`` applies to a copy under ``build/``. The
+resulting release is 1.1.
+
+RTL change
+==========
+
+Both bits act at the inputs of registers that P1 loads for P2, so that the
+prediction loop's P2 and P3 logic stays as it is. The changes are listed in
+the next table.
+
+=================== ==========================================================
+Module              Change
+=================== ==========================================================
+axi_slave           ``CONTROL`` write data and read data widen from 4 to 6
+                    bits
+config_regs         ``CONTROL`` bits 5:4, reset 0 with the AXI domain. One
+                    core-domain copy of each, loaded every ``core_clk`` cycle
+                    without reset, as the thread enables are.
+direction_table     The counter group register takes the high bit of each
+                    counter as 0 while ``STATIC_DIRECTION`` is set. The low
+                    bits are unchanged, and the read-modify-write path of
+                    training does not pass through this register.
+btb                 The way type registers take a call (2) or a return (3) as
+                    a jump (1) while ``STACK_OFF`` is set. Conditional
+                    branches and jumps are unchanged. The training path reads
+                    the macros directly, not these registers.
+frogfish            wiring of the two core-domain bits
+=================== ==========================================================
+
+A prediction's P1 cycle loads both registers at its end, so one prediction
+sees one pair of bits. The core-domain copy changes at the ``core_clk`` edge
+after the AXI write's handshake edge, which is the end of c1. A prediction
+whose P1 is c2 or later, so whose queue entry is written in c4 or later,
+uses the new pair. This is the rule that the interface document states.
+
+Because a call that is predicted as a jump pushes nothing and a return that
+is predicted as a jump pops nothing, the thread's pointer stays still while
+``STACK_OFF`` is set. Nothing else changes state, so clearing the bit needs
+no clean-up.
+
+Timing
+======
+
+The core-domain copies are single-cycle synchronous paths from the AXI
+domain, as the thread enables are, with no timing exception. The new gates
+lie between the table macros' read data and the P2 registers. On the released
+layout at SS these endpoints have the slack given in the next table (func
+mode, extracted parasitics of ``place_4``, a timing session of the final
+database).
+
+=================================== ===============
+Endpoint                            Setup slack, SS
+=================================== ===============
+way type registers (8)              735 to 763 ps
+counter group registers (8)         517 to 574 ps
+``CONTROL`` read data bits 4 and 5  286 and 462 ps
+thread enable copies (4)            793 to 830 ps
+P2 paths from the way type registers 263 ps
+P2 paths from the counter registers 161 ps
+P2 worst (next target registers)    129 ps
+P0 worst (table macro address)      100 ps
+worst endpoint of the block         55.8 ps (an event counter)
+=================================== ===============
+
+The loop's worst path runs from the thread state through the index hash to
+a counter macro's address in P0 (100 ps). Its P2 part ends at the next
+target registers (129 ps, from a way slot register). One gate level at a P1
+endpoint costs about 20 to 40 ps, far inside the slack there, and the paths
+that leave these registers in P2 are not changed in the netlist, so the
+loop's worst path keeps its slack. The core-domain copies' hold paths from
+the AXI domain are those of the thread enables, which have 33 to 50 ps of
+hold slack at FF.
+
+Netlist patch
+=============
+
+No tool computes a functional patch for this flow. The patch is written by
+hand as the smallest netlist change that makes the released netlist equal
+to the resynthesized patched RTL, and the sign-off equivalence check proves
+that it does. Every new cell is named with the prefix ``eco1_``, and new flops
+take the resynthesized netlist's register names. The patch holds the cells
+in the next table.
+
+=================================== ====== ===================================
+Function                            Cells  Kind
+=================================== ====== ===================================
+``CONTROL`` bits 5:4, AXI domain    2      scan flop
+core-domain copies                  2      scan flop
+bit write (hold, write, reset)      6      NOR2, AO21, AND2 for each bit
+flop outputs to true polarity       3      inverter
+read of bits 5:4 at 0x004           6      address decode and one AO21 a bit
+counter high bits                   8      AND2
+way types                           8      AND2 and AO21 for each way
+total                               35
+=================================== ====== ===================================
+
+The write logic reuses the released netlist's own decode of a ``CONTROL``
+write and its AXI reset, and the read logic adds a term to the present read
+data of bits 4 and 5, whose old value at 0x004 is zero.
+
+Layout
+======
+
+The ECO starts from the released database ``6_final.odb`` of ``place_4``,
+which is the database that sign-off passed and that the hand-off views were
+written from. It is routed and filled. The script:
+
+1. reads the database with the constraints, and removes every filler cell;
+2. inserts the netlist patch;
+3. hangs each new flop on the nearest leaf buffer of its clock tree and
+   links it into the nearest scan chain of its domain, between the two flops
+   whose link it lengthens least;
+4. puts each new cell at the mean position of the pins it connects, and
+   legalizes only the new cells, with every start cell locked in place;
+5. routes globally and in detail, incrementally, only the nets whose pins
+   changed;
+6. places the fill again in the free sites, writes the database, netlist
+   and DEF, and then extraction and GDS follow as for the release.
+
+Repairs (buffers or sizing) run only where sign-off finds a miss, in a
+scripted round that the record names.
+
+Sign-off
+========
+
+The ECO has its own configuration, ``signoff/frogfish_eco1.toml``. It includes
+the locked limits unchanged, names the patched design and its resynthesized
+netlist, and has a ``[frozen]`` table against ``6_final.odb`` of ``place_4``
+that keeps ports, pins, pin order, outline, placement and the clock tree. The
+except list names the new cells and the fill that they displace, each with
+its reason. Its own targets stand in that configuration as goals:
+
+================ ========= ===================================================
+Figure           Bound     Reason
+================ ========= ===================================================
+cells_moved      0         no start cell moves
+cells_added      240       1% of the 23,975 cells of ``place_4`` placed
+                           without fill and taps
+nets_rerouted    2% of the signal nets of ``place_4``
+================ ========= ===================================================
+
+The correlation table and the stage margins are judged on the base layout,
+since the ECO runs no placement, tree or global route stage of its own.
+
+Tests
+=====
+
+The patched testbench and reference model add the directed cases of the next
+table to the review run, and the workload runs with both bits clear as
+before.
+
+=========================== ===================================================
+Case                        Check
+=========================== ===================================================
+static_direction_switch     Bit 4 set and cleared in mid-traffic with redirects
+                            and training updates running. Every entry is
+                            checked against the model with the pair that the
+                            c4 rule gives it, and the counters go on training.
+stack_off_switch            Bit 5 set and cleared in mid-traffic with calls
+                            and returns in the BTB, and redirects in flight.
+                            The pointer recorded in each entry, and the stack
+                            after the bit is cleared, are checked.
+controls_reset_axi          Both bits set, then a reset of the AXI domain
+                            alone while core traffic runs. Predictions return
+                            to normal at c4, and ``CONTROL`` reads 0x0F.
+controls_reset_core         Both bits set, then a reset of the core domain
+                            alone. The bits still apply to the first
+                            predictions after the table sweep.
+controls_first_access       A ``CONTROL`` access in the first cycle after each
+                            reset.
+=========================== ===================================================
+
+The four-cycle loop, the seven-cycle redirect bound and the wait bound are
+asserted in every run, and so hold with either bit set. Mutants of the new
+logic are planted as faults of their own, each of which the testbench must
+catch.

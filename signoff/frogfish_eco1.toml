@@ -1,0 +1,45 @@
+# ============================================================================
+# frogfish_eco1.toml : sign-off configuration of ECO 1 (release 1.1)
+# ============================================================================
+include = ["signoff/frogfish.limits.toml", "signoff/frogfish_block.toml"]
+design  = "eco/eco1/design.json"
+
+# The patched sources are copied to build/eco1/src by make eco-src, and the
+# ECO layout is built on the released database of release 1.0.
+[files]
+synth = "build/frogfish_eco1/1_synth.v"
+def   = "build/frogfish_eco1/6_final.def"
+gds   = "build/frogfish_eco1/6_final.gds"
+
+# ============================================================================
+# Frozen against the released layout
+# ============================================================================
+[frozen]
+start  = "build/frogfish/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "eco1_*",
+  "u_config_regs.control[4]$_SDFFE_PP0P_",
+  "u_config_regs.control[5]$_SDFFE_PP0P_",
+  "u_config_regs.static_direction$_DFF_P_",
+  "u_config_regs.stack_off$_DFF_P_",
+]
+reason = "eco1_* are the gates of the netlist patch, and the four flops are the new CONTROL bits 5:4 and their core-domain copies, each on an existing leaf of its clock tree"
+
+# ============================================================================
+# Targets of the ECO
+# ============================================================================
+# No start cell moves
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# 1% of the 23,975 cells of place_4 placed without fill and taps
+[[goal]]
+figure = "cells_added"
+max    = 240
+
+# 2% of the 25,263 signal and clock nets of place_4
+[[goal]]
+figure = "nets_rerouted"
+max    = 505
