@@ -5,6 +5,8 @@
 # tclsh eqcheck_job.tcl libs TECH
 # tclsh eqcheck_job.tcl job TOP LIBS CONSTANTS SETUP
 # tclsh eqcheck_job.tcl strip IN OUT PORTS
+# tclsh eqcheck_job.tcl hold IN OUT VALUE TECH REGISTERS
+# tclsh eqcheck_job.tcl pair_job TOP LIBS CONSTANTS SETUP GOLDEN CANDIDATE
 
 proc fail {message} {
   puts stderr "eqcheck_job: $message"
@@ -76,6 +78,51 @@ switch -- $command {
     set channel [open $out_file w]
     puts -nonewline $channel $text
     close $channel
+  }
+
+  hold {
+    # ---------------------------------------------------------------- registers held
+    # Each named scan flop is replaced by the set-up's tie cell on its QN
+    # net, so that the register holds VALUE in every cycle.
+    lassign [lrange $argv 1 end] in_file out_file value tech registers
+    source $tech
+    lassign [expr {$value ? $tech_tie_low : $tech_tie_high}] tie_cell tie_pin
+    set channel [open $in_file r]
+    set text [read $channel]
+    close $channel
+    foreach register $registers {
+      # an escaped instance name ends at a space
+      set at [string first "\\$register " $text]
+      if {$at < 0} { fail "register $register not in $in_file" }
+      set start [string last "\n" $text $at]
+      set end [string first ";" $text $at]
+      set instance [string range $text $start $end]
+      if {![regexp {^\s*SDFH\w+\s} $instance]} { fail "register $register is no scan flop" }
+      if {![regexp {\.QN\(([^)]+)\)} $instance -> net]} { fail "register $register has no QN" }
+      set name "held_[regsub -all {[^A-Za-z0-9]} $register _]"
+      set text [string replace $text $start $end "\n $tie_cell $name (.$tie_pin\($net\));"]
+    }
+    set channel [open $out_file w]
+    puts -nonewline $channel $text
+    close $channel
+  }
+
+  pair_job {
+    # ---------------------------------------------------------------- job of two netlists
+    # Register by register, from the first frame, with no synthesis hints
+    lassign [lrange $argv 1 end] top libs constants setup golden candidate
+    source $setup
+    puts "input_paths: \['$golden', '$candidate'\]"
+    puts "verilog_design1_top: '$top'"
+    puts "verilog_design2_top: '$top'"
+    puts "liberty_files: \[[join [lmap lib $libs {format '%s' $lib}] {, }]\]"
+    puts "registers: paired"
+    puts "clock: \[[join [lmap clock $block_clocks {format '%s' $clock}] {, }]\]"
+    puts "control_rule: off"
+    puts "constants: $constants"
+    puts "threads: 4"
+    puts "budget_wall_s: 3600"
+    puts "report_json: report.json"
   }
 
   default {
