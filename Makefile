@@ -6,6 +6,10 @@ TOP       := frogfish
 TITLE     := Frogfish-FTQ
 # Name of the layout run that this commit builds, for the run records
 LAYOUT_NAME := place_4
+# The ECO built on that layout, and the registers that it adds
+ECO_NAME          := eco1
+ECO_NEW_REGISTERS := u_config_regs.control[4]$$_SDFFE_PP0P_ u_config_regs.control[5]$$_SDFFE_PP0P_ \
+                     u_config_regs.static_direction$$_DFF_P_ u_config_regs.stack_off$$_DFF_P_
 BUILD     := build
 RUN       := $(BUILD)/$(TOP)
 RAS_DEPTH ?= 24
@@ -44,10 +48,10 @@ ci:
 # The whole sign-off on the rebuilt release layout, then on the ECO built on
 # it, each followed by the project's own checks. Every step runs whatever
 # the others give, and the target fails if any fails.
-signoff: final eco
+signoff: final $(ECO_NAME)
 	status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run signoff/$(TOP)_$(ECO_NAME).toml || status=1; \
-	$(MAKE) --no-print-directory checks-eco || status=1; \
+	$(MAKE) --no-print-directory checks-$(ECO_NAME) || status=1; \
 	exit $$status

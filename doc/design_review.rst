@@ -402,3 +402,148 @@ it passes.
        proves it over every arbiter state.
      - ``model/murphi/slot_wait.m``, check_progress in every run,
        slot_wait_worst (test=review)
+
+ECO 1 review
+============
+
+The plan of ECO 1 (``doc/eco1.rst``) and the interface text of the two new
+``CONTROL`` bits were reviewed before the RTL patch was written, by working
+concrete cases through the requirements, the specification and the plan
+only: a write whose effect lands in each stage of a prediction, a bit
+changed with a redirect in flight, each reset alone with a bit set, and the
+new gates' place on the loop's worst path at SS. The cases that held are
+listed after the table. The faults found are given in the table, with the
+same columns as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ER-1
+     - "Each new flop on the nearest leaf of its clock tree" allows a gated
+       leaf. A core-domain copy on a leaf that opens only with P1 would
+       keep the old bit past c4, and a ``CONTROL`` flop behind a read-data
+       gate would lose writes and ignore an AXI reset. The ``CONTROL`` flops
+       are also port registers, whose clock arrival sign-off judges.
+     - serious
+     - A leaf qualifies only if its buffers reach the clock port through
+       buffers and inverters, with no clock gate. The new ``CONTROL`` flops
+       take the leaf of the nearest ``CONTROL`` flop of bits 3:0, so the
+       port registers keep their arrival, and the copies the nearest
+       free-running ``core_clk`` leaf.
+     - ``flow/frogfish/eco1.tcl``; equiv and port skew in the ECO sign-off
+   * - ER-2
+     - The c4 rule counts from an entry's write, which the ports do not
+       show. In mid-traffic an entry is presented any number of cycles
+       after its write, so an RTL that switches one cycle late passes. The
+       order-free row for a read after a write also covered ``CONTROL``.
+     - serious
+     - A directed case with one thread enabled and the fetch port empty,
+       where each entry is presented exactly three cycles after its write,
+       steps the write over the four phases of the loop. The interface now
+       states that a read of ``CONTROL`` after the write's handshake edge
+       returns the new value.
+     - controls_write_phase (test=review)
+   * - ER-3
+     - The stack case checked the pointer recorded in each entry, which is
+       never seen at the ports, and return checks loosen after a redirect,
+       so an RTL that still pushes on calls with ``STACK_OFF`` set would
+       pass.
+     - serious
+     - The pointer is checked through later returns. Part 1 has no redirect
+       between the set and the returns checked, and part 2 redirects to an
+       entry predicted with the bit set and checks the next returns exactly.
+     - stack_off_switch (test=return_stack), faults
+       ``stack_push_while_off`` and ``stack_pop_while_off``
+   * - ER-4
+     - The netlist patch did not name the nets that it reuses. A write
+       enable without ``axi_wstrb[0]`` would let a write of byte 1 set bits
+       5:4, and a read term outside the load condition would change a
+       response while it waits.
+     - minor
+     - The script finds each reused net from the released netlist by its
+       pins and stops if the structure differs: the write strobe and reset
+       from the AO221 that writes ``CONTROL`` bit 0, and the read handshake
+       from the AO32 that loads read data bit 4. The read term is ANDed with
+       that handshake.
+     - equiv in the ECO sign-off; controls_register (test=registers)
+   * - ER-5
+     - No test wrote ``CONTROL`` with ``axi_wstrb[0]`` low, wrote ones to bits
+       31:6, read bits 5:4 back, or held a response while a new address
+       arrived. A fault in the RTL patch lies on both sides of the
+       equivalence check, so only the testbench can find it.
+     - serious
+     - A register case covers these, and a core reset alone runs with
+       ``CONTROL`` traffic during the reset and the sweep.
+     - controls_register (test=registers), controls_reset
+       (test=reset_core)
+   * - ER-6
+     - Nothing showed that the block with both bits clear equals release
+       1.0. The workload only meets the 98% floor, so an RTL that paused P0
+       after each ``CONTROL`` write would pass.
+     - minor
+     - The ECO netlist with its four new registers held at 0 is proved
+       equal to the released netlist, register by register in functional
+       mode. Its bad case holds them at 1 and must be unequal. The workload
+       figures of both testbenches are compared on the same seeds.
+     - ``make equiv-eco1-release``, ``make equiv-eco1-release-bad``
+   * - ER-7
+     - Taking out and placing again every filler cell would leave thousands
+       of fill cells renamed or moved, against a frozen table that lists
+       only the displaced fill.
+     - minor
+     - The start's fill is put back by name and place, except where a new
+       cell stands, and only those gaps get new fill. Sign-off's placement
+       comparison covers the start's cells and not fill.
+     - frozen in the ECO sign-off; the displaced fill in the record
+   * - ER-8
+     - Chain insertion by distance alone can put a new flop after a flop on
+       an earlier leaf, which needs hold delay in shift mode. One more flop
+       of QN-only scan cells also flips every later bit of its chain, and
+       the chain lengths change.
+     - minor
+     - The insertion point takes the chain order's cost, 10 um for each ps
+       by which the capturing leaf is later. The chain report is written
+       again from the traced chains, and the scan flush runs on the ECO
+       netlist.
+     - scan_shift on the ECO layout; shift hold in the ECO sign-off
+   * - ER-9
+     - The correlation and stage margins are judged on the base layout,
+       though the requirements ask that they hold on the final run.
+     - minor
+     - The ECO runs no placement, tree or global route stage, so their
+       margins have nothing new to compare. Both checks are also run on the
+       ECO layout and recorded.
+     - wire_cap_correlation and stage_margin on the ECO layout (run record)
+   * - ER-10
+     - The c4 sentence read as covering all of ``CONTROL``, but the enable
+       bits act when a thread is picked, so an enable written at c1 still
+       lets the thread be picked in c1.
+     - minor
+     - The sentence covers bits 5:4, and the enable bits are stated to apply
+       from the entries written in c5.
+     - controls_write_phase (test=review)
+   * - ER-11
+     - The timing argument gave no figures for the new paths, and the hold
+       of the new crossing rests on leaves other than the thread enables'.
+     - minor
+     - The ECO record gives setup and hold of the new paths at SS and FF
+       from sign-off.
+     - slack in the ECO sign-off; ``runs/eco1.rst``
+
+The cases that held, each worked through the documents, are listed below.
+
+- A write landing in P0, P1, P2 or P3 of a prediction in flight gives the
+  entry the pair that the c4 rule states, and no entry sees a mixture.
+- The response timing gives the same c4 boundary.
+- A redirect with ``STACK_OFF`` changing in flight restores the pointer of
+  its entry, and the stack after the bit clears is as stated.
+- An AXI reset alone and a core reset alone, each with an access in the
+  first cycle after release, behave as the reset section states.
+- With both bits clear the new gates pass the old values unchanged, and the
+  loop, redirect and wait bounds hold by structure.

@@ -594,7 +594,8 @@ the write's response.
 Return from test
 ================
 
-``test_mode`` bypasses both reset synchronizers, and scan shift leaves every
-register with shifted data. Functional operation therefore starts with both
+``test_mode`` bypasses both reset synchronizers, so the reset pins must be
+held static while ``scan_en`` is high. Scan shift leaves every register with
+shifted data. Functional operation therefore starts with both
 resets asserted, and ``test_mode`` must be low for at least four rising edges
 of each clock before either reset is released.

@@ -108,6 +108,16 @@ P2      hits ordered by slot, first taken of two, target rebuilt, stack top
 P3      next-address mux, history, push or pop, queue and state written
 ======= ======================================================================
 
+From release 1.1 two bits of ``CONTROL`` switch off one predictor structure
+each (interface document, predictor controls). Both act on registers that
+P1 loads for P2. With ``STATIC_DIRECTION`` set, the counter group register
+takes the high bit of every counter as 0, and with ``STACK_OFF`` set, the way
+type registers take a call or a return as a jump, which neither pushes nor
+pops. The core-domain copies of both bits are loaded in every cycle without
+reset, as the thread enables are. The P2 and P3 logic is unchanged, so the
+loop and both bounds below hold with either bit set. The change was made as
+ECO 1 on the released layout (``doc/eco1.rst``).
+
 The arbiter serves, in this order, a training update's write slot (two
 cycles after its read slot), threads restored by a redirect in handshake
 order, a training update's read slot, and the round-robin choice among
@@ -291,8 +301,31 @@ Clock trees
 
 Each clock has one tree. The macros' clock pins hang on the register tree
 rather than a separate macro tree, so that the macros are clocked with the
-registers that feed them. ``axi_clk`` is balanced to ``core_clk`` at the
-registers.
+registers that feed them. The eight queue macros are the exception: they hang
+two tree levels above their registers, because their inputs keep over 160 ps
+of setup and hold buffers in front of them crowded their pin channels.
+``axi_clk`` is balanced to ``core_clk`` at the registers.
+
+Sign-off's clock skew figure is the spread of clock arrival over the
+registers' clock pins only, at SS. The macros are left out, and their
+arrival is judged by the setup and hold of their own paths. On ``place_4``
+it is 34.8 ps, between ``u_return_stack.top[23]`` (214.5 ps) and
+``u_btb.way_target[72]`` (249.3 ps). The spread lies between the tree's
+branches: the 574 leaf buffers differ by 34.6 ps, and the registers under
+one leaf by 5.5 ps at most. The figure was 17.9 ps on ``place_3`` and
+already 30.2 ps on the first trial of ``place_4``, before the queue macros
+were clocked early, whose tree was built on a placement with the refitted
+layer resistance. The early queue macros add the rest: their 16 clock
+buffers hang on two trunk nets that the tree builder did not balance, and
+the registers under those trunks are the latest in the block (236.6 ps
+against a mean of 230.4 ps). The queue macros themselves are clocked at
+164 to 182 ps and keep 169.6 ps of setup on their inputs at SS and 99.6 ps
+of hold on their outputs. No limit applies to the skew figure itself. Port
+skew, on the registers of port paths, is 14.5 ps against the 55.6 ps (5% of
+the period) that sign-off allows. These figures come from a timing session
+on the final DEF and SPEF of ``place_4``, which gave the same latency as
+sign-off for every register. The first trial's larger spread is put down
+to the layer table by reasoning only, since no tree was rebuilt to test it.
 
 Timing budgets
 ==============
@@ -317,6 +350,33 @@ On-chip variation                5% on cells and nets, 10% on the macros
 
 Port delays count from the mean clock arrival at the registers, so the
 budgets hold after the clock tree is built.
+
+The constraints carry eight exceptions. Four set the mode by case analysis
+on ``scan_en`` and ``test_mode``, two in each mode. The other four are on the
+reset pins, in the port constraints that both modes read: each pin is
+bounded by ``set_max_delay -ignore_clock_latency`` to one period of its
+domain's clock, and its hold check is cut. In func mode each reset pin
+reaches only its synchronizer's first flop, which takes an arrival at any
+phase, and the select input of its test bypass. In shift mode ``test_mode``
+bypasses the synchronizers, and the same four exceptions cover every
+register that a reset reaches, so they hold 10,780 of sign-off's 10,788
+excepted endpoints. The bound then holds at the 10 ns shift period. The cut
+hold check is safe in shift mode because the tester holds the reset pins
+static while the chains shift, as the scan flush check does, and functional
+operation starts with both resets asserted and ``test_mode`` low, as the
+interface document requires. No proof or simulation covers a reset pin that
+moves during shift. Case
+analysis adds no excepted endpoint. The endpoints of each exception on
+``place_4`` are given in the next table.
+
+============================================== ====== =======
+Exception                                      func   shift
+============================================== ====== =======
+``set_max_delay`` from ``core_rst_n``          2      5,365
+``set_false_path -hold`` from ``core_rst_n``   2      5,365
+``set_max_delay`` from ``axi_rst_n``           2      25
+``set_false_path -hold`` from ``axi_rst_n``    2      25
+============================================== ====== =======
 
 At most 28% of instances may be SLVT. The per-layer resistance and
 capacitance used before routing must lie within 8% of extraction on this
@@ -362,7 +422,9 @@ Test
 Every register except the reset synchronizers is a scan flop. Chains are
 separated by clock domain, so no lockup latch is needed, and hold at most 512
 flops each. The block has 20 scan inputs and outputs: 19 chains of 373 to
-377 flops on ``core_clk`` and one of 51 on ``axi_clk`` (runs ``place_3`` and ``place_4``). Every chain ends on a
+377 flops on ``core_clk`` and one of 51 on ``axi_clk`` (runs ``place_3`` and
+``place_4``). ECO 1 adds one flop to chains 12 and 13 and two to the
+``axi_clk`` chain, which then holds 53. Every chain ends on a
 flop that keeps its reset value, so that ``scan_out`` is known after reset in
 functional mode. Chains are stitched by location after placement. Clock
 gating puts neighbours on different leaves of the tree, and a shift link

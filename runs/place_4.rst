@@ -293,6 +293,43 @@ Throughput, every block trained     100%             100%
 Mutants caught, all / control       27 of 30, 18/20  29 of 30, 18/20
 =================================== ================ ================
 
+Clock skew
+----------
+
+Sign-off's clock skew is the spread of the registers' clock arrival at SS,
+and it leaves the macros out. It rose from 17.9 ps on ``place_3`` to 30.2 ps
+on trial A, before the queue macros were clocked early, stayed near 31 ps on
+B and C, reached 33.0 ps on E when the macros moved, and stands at 34.8 ps
+on G, between ``u_return_stack.top[23]`` (214.5 ps) and
+``u_btb.way_target[72]`` (249.3 ps). The spread lies between the tree's
+branches. The 574 leaf buffers differ by 34.6 ps, and the registers under
+one leaf differ by 5.5 ps at most. A built its tree on a placement made with
+the refitted layer resistance, the only change of A that reaches the tree
+builder's estimates. On G the 16 queue-macro clock buffers also hang on two
+trunk nets that the tree builder did not balance, and the registers under
+them are the latest in the block (mean 236.6 ps against 225.8 ps). The
+figure is harmless: port skew is 14.5 ps against the 55.6 ps that sign-off
+allows, and the queue macros keep 169.6 ps of setup on their inputs at SS
+and 99.6 ps of hold on their outputs. The figures come from a timing
+session on G's final DEF and SPEF, which gave sign-off's latency for every
+register, and from the sign-off folders of the trials. They are given in
+the table.
+
+=================================== ================== ==================
+Figure                              place_3            place_4 (G)
+=================================== ================== ==================
+Register skew, core_clk SS          17.9 ps            34.8 ps
+Leaf buffer arrival spread          17.7 ps            34.6 ps
+Register mean latency, SS           222.1 ps           230.4 ps
+Queue macro latency, SS             244.2 to 249.5 ps  163.6 to 182.0 ps
+Registers and queue macros          36.7 ps            85.6 ps
+=================================== ================== ==================
+
+Of sign-off's 10,788 excepted endpoints, 10,780 belong to the reset pins'
+bound and hold cut in shift mode, where ``test_mode`` takes each reset
+straight to its registers, and 8 are the synchronizer inputs and bypass
+selects in func mode (specification, timing budgets).
+
 Report excerpt
 --------------
 
@@ -358,10 +395,10 @@ Not done or unchecked
   reaches the counters' upper bits: a counter gains at most one a cycle and
   has no write path, and the sign-off refuses a testbench that reaches
   inside the design to place a value near the top.
-- Sign-off's clock skew rose from 17.9 ps on ``place_3`` to 34.8 ps, and
-  was already 30.3 ps on trial C, before the queue macros were clocked
-  early. The cause was not analysed. The port registers' skew is 14.5 ps
-  against the 55.6 ps that the clock check allows.
+- The first trial's larger spread of the clock tree (below) is put down to
+  the refitted layer table by reasoning only. No tree was rebuilt to test
+  it, and the share of the early queue macros' trunk buffers was not
+  measured alone.
 - Trials A, B, D and E were not signed off in full, and A's database was
   not kept. The chains of A to F were forked, which sign-off does not see. E's sign-off was stopped once its own check had found the
   margin short.

@@ -14,17 +14,20 @@ gds   = "build/frogfish_eco1/6_final.gds"
 # ============================================================================
 # Frozen against the released layout
 # ============================================================================
+# The placement comparison covers the start's cells only, and fill is not
+# compared, so the new gates (eco1_*) and the fill that they displace need
+# no entry. No cell is swept. The ECO script lists the displaced fill in
+# build/frogfish_eco1/6_final.eco.
 [frozen]
 start  = "build/frogfish/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "eco1_*",
   "u_config_regs.control[4]$_SDFFE_PP0P_",
   "u_config_regs.control[5]$_SDFFE_PP0P_",
   "u_config_regs.static_direction$_DFF_P_",
   "u_config_regs.stack_off$_DFF_P_",
 ]
-reason = "eco1_* are the gates of the netlist patch, and the four flops are the new CONTROL bits 5:4 and their core-domain copies, each on an existing leaf of its clock tree"
+reason = "the new CONTROL bits 5:4 and their core-domain copies are new sinks, each on an existing free-running leaf of its clock tree"
 
 # ============================================================================
 # Targets of the ECO

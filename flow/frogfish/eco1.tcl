@@ -14,7 +14,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-remove_fillers
+eco_save_fill
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------- register names
 # New flops take the names that synthesis gives the patched RTL's registers.
@@ -47,10 +48,15 @@ if {![regexp {^AO32} [[$read_driver getMaster] getName]]} { error "eco1: read da
 set read_handshake [[$read_driver findITerm A2] getNet]
 
 # ---------------------------------------------------------------- AXI domain
-# control[b] <= reset ? 0 : write ? wdata[b] : control[b]
+# control[b] <= reset ? 0 : write ? wdata[b] : control[b], on the clock
+# leaf of the nearest CONTROL flop, so that the port registers keep their
+# clock arrival
+set control_flops [lmap bit {0 1 2 3} { set name "u_config_regs.control\[$bit\]\$_SDFFE_PP1P_" }]
 foreach bit {4 5} {
   set anchor [eco_mean_of_nets [list $control_write [eco_input_net "axi_wdata\[$bit\]"]]]
-  set flop [eco_scan_flop $flop_master $control_flop($bit) axi_clk $anchor "eco1_control${bit}_qn"]
+  set leaf [eco_leaf_of_nearest $control_flops $anchor]
+  set flop [eco_scan_flop $flop_master $control_flop($bit) axi_clk $leaf $anchor "eco1_control${bit}_qn" \
+    $scan_late_penalty]
   set q_n [[$flop findITerm QN] getNet]
   set hold [eco_net "eco1_control${bit}_hold"]
   set next [eco_net "eco1_control${bit}_next"]
@@ -70,13 +76,13 @@ foreach bit {4 5} {
 foreach {name bits} {high {11 10 9 8 7} low {6 5 4 3 1}} {
   set inputs {}
   foreach pin {A B C D E} bit $bits { lappend inputs $pin [eco_input_net "axi_araddr\[$bit\]"] }
-  set address_$name [eco_net "eco1_address_$name"]
+  set address_$name [eco_net "eco1_address_${name}_any"]
   eco_cell OR5x1_ASAP7_75t_R "eco1_address_$name" [concat $inputs [list Y [set address_$name]]]
 }
-set address_zeros [eco_net eco1_address_zeros]
+set address_zeros [eco_net eco1_address_rest_zero]
 eco_cell NOR3x1_ASAP7_75t_R eco1_address_zeros \
   [list A $address_high B $address_low C [eco_input_net {axi_araddr[0]}] Y $address_zeros]
-set control_read [eco_net eco1_control_read]
+set control_read [eco_net eco1_control_read_net]
 eco_cell AND3x1_ASAP7_75t_R eco1_control_read \
   [list A $read_handshake B $address_zeros C [eco_input_net {axi_araddr[2]}] Y $control_read]
 foreach bit {4 5} {
@@ -125,11 +131,12 @@ foreach bit {4 5} {
     lappend ys $y
   }
   set anchor [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
-  set flop [eco_scan_flop $flop_master $core_flop($bit) core_clk $anchor "eco1_core${bit}_qn"]
+  set flop [eco_scan_flop $flop_master $core_flop($bit) core_clk [eco_nearest_leaf core_clk $anchor] $anchor \
+    "eco1_core${bit}_qn" $scan_late_penalty]
   [$flop findITerm D] connect $control($bit)
   set core_n($bit) [[$flop findITerm QN] getNet]
 }
-set stack_off [eco_net eco1_stack_off]
+set stack_off [eco_net eco1_stack_off_net]
 eco_cell INVx1_ASAP7_75t_R eco1_stack_off [list A $core_n(5) Y $stack_off]
 
 # ---------------------------------------------------------------- gates
@@ -150,7 +157,7 @@ foreach way [lsort [dict keys $type_flops]] {
 
 # ---------------------------------------------------------------- place and route
 eco_place
-eco_route $run_dir
+eco_route $run_dir eco1_fill_
 
 # ---------------------------------------------------------------- changes
 set added 0
@@ -167,6 +174,11 @@ foreach inst [$block getInsts] {
 puts "eco1: $added instances added, $resized resized, $moved start instances moved,\
   [dict size $eco_touched] nets routed again"
 if {$moved} { error "eco1: $moved start instances moved" }
+set summary [open $run_dir/6_final.eco w]
+puts $summary "added [lsort [lmap inst $eco_new_insts { $inst getName }]]"
+puts $summary "displaced_fill [lsort $eco_displaced_fill]"
+puts $summary "rerouted [lsort [dict keys $eco_touched]]"
+close $summary
 
 # ---------------------------------------------------------------- outputs
 # Saved before extraction, which drops the router's patches

@@ -71,6 +71,7 @@ proc eco_touch {net} {
 proc eco_net {name} {
   set block [ord::get_db_block]
   if {[$block findNet $name] ne "NULL"} { error "eco: net $name exists" }
+  if {[$block findInst $name] ne "NULL"} { error "eco: an instance is named $name" }
   return [odb::dbNet_create $block $name]
 }
 
@@ -82,6 +83,7 @@ proc eco_cell {master_name name connections} {
   set block [ord::get_db_block]
   set name [eco_db_name $name]
   if {[$block findInst $name] ne "NULL"} { error "eco: instance $name exists" }
+  if {[$block findNet $name] ne "NULL"} { error "eco: a net is named $name" }
   set inst [odb::dbInst_create $block $master $name]
   foreach {pin net} $connections {
     set iterm [$inst findITerm $pin]
@@ -125,17 +127,29 @@ proc eco_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Leaf nets of a clock's tree, named as the tree builder names them
+# Leaf nets of a clock's tree that run in every cycle: their buffers reach
+# the clock port through buffers and inverters only, with no clock gate.
+proc eco_free_running {net clock} {
+  while 1 {
+    lassign [eco_driver $net] inst pin
+    if {$inst eq "port"} { return [expr {$pin eq $clock}] }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 proc eco_leaf_nets {clock} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[regexp "^clknet_leaf_\\d+_${clock}\$" [$net getName]]} { lappend leaves $net }
+    if {[regexp "^clknet_leaf_\\d+_${clock}\$" [$net getName]] && [eco_free_running $net $clock]} {
+      lappend leaves $net
+    }
   }
-  if {![llength $leaves]} { error "eco: no leaf nets of $clock" }
+  if {![llength $leaves]} { error "eco: no free-running leaf nets of $clock" }
   return $leaves
 }
 
-# The leaf whose buffer lies nearest to a point
+# The free-running leaf whose buffer lies nearest to a point
 proc eco_nearest_leaf {clock point} {
   set best NULL
   foreach net [eco_leaf_nets $clock] {
@@ -149,25 +163,61 @@ proc eco_nearest_leaf {clock point} {
   return $best
 }
 
-# Links a new scan flop into the chain link of its clock domain that it
-# lengthens least: the flop takes the SI net of the flop behind it, and
-# that flop's SI takes the new flop's output. Both ends of every chain stay.
-proc eco_join_chain {flop clock point} {
+# The clock net of the flop among NAMES that lies nearest to a point, so
+# that a new register of a group shares the group's clock arrival
+proc eco_leaf_of_nearest {names point} {
+  set best NULL
+  foreach name $names {
+    set inst [eco_inst $name]
+    set distance [eco_distance $point [eco_center $inst]]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best [[$inst findITerm CLK] getNet]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Clock arrival of a leaf, read at one of its flops
+proc eco_leaf_arrival {leaf} {
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      return [leaf_arrival [$iterm getInst]]
+    }
+  }
+  error "eco: leaf [$leaf getName] clocks no flop"
+}
+
+# Links a new scan flop into a chain link of its clock domain. The flop
+# takes the SI net of the flop behind it, and that flop's SI takes the new
+# flop's output, so both ends of every chain stay. The link is the one that
+# the flop lengthens least, where a capturing leaf clocked later than its
+# launching leaf counts late_penalty um farther for each ps, as in the
+# chain order after the tree.
+proc eco_join_chain {flop clock point late_penalty} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set leaves [lmap net [eco_leaf_nets $clock] { $net getName }]
+  set arrival [dict create]
+  set flop_arrival [eco_leaf_arrival [[$flop findITerm CLK] getNet]]
   set best NULL
   foreach inst [[ord::get_db_block] getInsts] {
     if {$inst eq $flop || ![regexp {^SDFH} [[$inst getMaster] getName]]} { continue }
     set clock_net [[$inst findITerm CLK] getNet]
     if {$clock_net eq "NULL" || [$clock_net getName] ni $leaves} { continue }
-    set si_net [[$inst findITerm SI] getNet]
-    lassign [eco_driver $si_net] source pin
-    if {$source eq "port"} { continue }
+    lassign [chain_source [[$inst findITerm SI] getNet]] kind source
+    if {$kind ne "flop"} { continue }
     set here [eco_center $inst]
     set there [eco_center $source]
-    set added [expr {[eco_distance $point $here] + [eco_distance $point $there] - [eco_distance $here $there]}]
-    if {$best eq "NULL" || $added < $best_added} {
+    set added [expr {([eco_distance $point $here] + [eco_distance $point $there] - [eco_distance $here $there]) / double($dbu)}]
+    set launch [leaf_arrival $source]
+    set capture [leaf_arrival $inst]
+    set late [expr {max(0.0, $flop_arrival - $launch) + max(0.0, $capture - $flop_arrival) - max(0.0, $capture - $launch)}]
+    set cost [expr {$added + $late_penalty * $late}]
+    if {$best eq "NULL" || $cost < $best_cost} {
       set best $inst
+      set best_cost $cost
       set best_added $added
+      set best_late $late
     }
   }
   if {$best eq "NULL"} { error "eco: no chain link of $clock for [$flop getName]" }
@@ -180,16 +230,16 @@ proc eco_join_chain {flop clock point} {
   set enable [[$best findITerm SE] getNet]
   [$flop findITerm SE] connect $enable
   eco_touch $enable
-  puts [format "eco: %s joins the chain ahead of %s (%.1f um more)" [$flop getName] [$best getName] \
-    [expr {$best_added / 1000.0}]]
+  puts [format "eco: %s joins the chain ahead of %s (%.1f um and %.1f ps later capture more)" \
+    [$flop getName] [$best getName] $best_added $best_late]
 }
 
-# New scan flop on the nearest leaf of its clock, linked into the nearest
-# chain of that clock. Its QN net, named NET, also feeds the next flop of
-# the chain. D is connected by the caller.
-proc eco_scan_flop {master name clock point net} {
-  set flop [eco_cell $master $name [list CLK [eco_nearest_leaf $clock $point] QN [eco_net $net]]]
-  eco_join_chain $flop $clock $point
+# New scan flop on the given clock leaf, linked into the nearest chain of
+# that clock. Its QN net, named NET, also feeds the next flop of the chain.
+# D is connected by the caller.
+proc eco_scan_flop {master name clock leaf point net late_penalty} {
+  set flop [eco_cell $master $name [list CLK $leaf QN [eco_net $net]]]
+  eco_join_chain $flop $clock $point $late_penalty
   set ::eco_anchor([$flop getName]) $point
   return $flop
 }
@@ -286,17 +336,64 @@ proc eco_place {} {
   }
 }
 
+# ---------------------------------------------------------------- fill
+# The start's fill is taken out for the legalizer and put back as it was,
+# except where a new cell now stands. Only the gaps around new cells get
+# fill of new names.
+proc eco_save_fill {} {
+  global eco_fill
+  set eco_fill {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isFiller]} { continue }
+    lappend eco_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  remove_fillers
+  puts "eco: [llength $eco_fill] fill cells taken out"
+}
+
+proc eco_restore_fill {fill_prefix} {
+  global eco_fill eco_new_insts eco_displaced_fill tech_fill_cells
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst $eco_new_insts {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set eco_displaced_fill {}
+  foreach entry $eco_fill {
+    lassign $entry name master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    set x_end [expr {$x + [$master getWidth]}]
+    set y_end [expr {$y + [$master getHeight]}]
+    set overlaps 0
+    foreach box $boxes {
+      lassign $box left bottom right top
+      if {$x < $right && $left < $x_end && $y < $top && $bottom < $y_end} { set overlaps 1 ; break }
+    }
+    if {$overlaps} {
+      lappend eco_displaced_fill $name
+      continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement -prefix $fill_prefix $tech_fill_cells
+  puts "eco: [llength $eco_displaced_fill] fill cells displaced: [lsort $eco_displaced_fill]"
+}
+
 # ---------------------------------------------------------------- routing
 # Touched nets lose their wires and are routed again, and so are the nets
 # of any start cell that the legalizer moved, which must be none.
-proc eco_route {run_dir} {
-  global eco_touched tech_fill_cells signal_layers
+proc eco_route {run_dir fill_prefix} {
+  global eco_touched signal_layers
   foreach net [dict values $eco_touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "eco: [dict size $eco_touched] nets to route again"
   global_route -end_incremental
-  filler_placement $tech_fill_cells
+  eco_restore_fill $fill_prefix
   global_connect
   lassign $signal_layers bottom_layer top_layer
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
