@@ -115,9 +115,17 @@ way types                           8      AND2 and AO21 for each way
 total                               35
 =================================== ====== ===================================
 
-The write logic reuses the released netlist's own decode of a ``CONTROL``
-write and its AXI reset, and the read logic adds a term to the present read
-data of bits 4 and 5, whose old value at 0x004 is zero.
+The patch reuses three nets of the released netlist, and the script finds
+each by its pins and stops if the structure around it differs. The write
+enable of ``CONTROL``, which holds the address decode, the handshake and
+``axi_wstrb[0]``, and the AXI domain's reset (high out of reset) are the B2
+input and the inverted C input of the AO221 that writes bit 0. The read
+handshake is the A2 input of the AO32 that loads read data bit 4. The read
+term, the handshake ANDed with a decode of ``axi_araddr`` = 0x004, is ORed
+into the D input of read data bits 4 and 5, whose old value at 0x004 is
+zero, so a waiting response cannot change. Each bit's write is
+``AND2(reset_n, AO21(write, wdata, NOR2(write, QN)))``, since the scan flops
+have only an inverted output.
 
 Layout
 ======
@@ -126,17 +134,24 @@ The ECO starts from the released database ``6_final.odb`` of ``place_4``,
 which is the database that sign-off passed and that the hand-off views were
 written from. It is routed and filled. The script:
 
-1. reads the database with the constraints, and removes every filler cell;
+1. reads the database with the constraints, and takes out the fill;
 2. inserts the netlist patch;
-3. hangs each new flop on the nearest leaf buffer of its clock tree and
-   links it into the nearest scan chain of its domain, between the two flops
-   whose link it lengthens least;
-4. puts each new cell at the mean position of the pins it connects, and
+3. hangs each new flop on a free-running leaf of its clock tree, whose
+   buffers reach the clock port with no clock gate: the new ``CONTROL`` flops
+   on the leaf of the nearest ``CONTROL`` flop of bits 3:0, so that the port
+   registers keep their clock arrival, and the copies on the nearest
+   ``core_clk`` leaf;
+4. links each new flop into a chain of its domain, at the link that it
+   lengthens least, where a capturing leaf clocked later than the launching
+   one counts 10 um farther for each ps, as in the chain order after the
+   tree;
+5. puts each new cell at the mean position of the pins it connects, and
    legalizes only the new cells, with every start cell locked in place;
-5. routes globally and in detail, incrementally, only the nets whose pins
-   changed;
-6. places the fill again in the free sites, writes the database, netlist
-   and DEF, and then extraction and GDS follow as for the release.
+6. puts the start's fill back by name and place, except where a new cell
+   stands, and fills only those gaps with new cells;
+7. routes globally and in detail, incrementally, only the nets whose pins
+   changed, then writes the database, netlist, DEF and chain report.
+   Extraction, GDS and the hand-off views follow as for the release.
 
 Repairs (buffers or sizing) run only where sign-off finds a miss, in a
 scripted round that the record names.
@@ -148,8 +163,10 @@ The ECO has its own configuration, ``signoff/frogfish_eco1.toml``. It includes
 the locked limits unchanged, names the patched design and its resynthesized
 netlist, and has a ``[frozen]`` table against ``6_final.odb`` of ``place_4``
 that keeps ports, pins, pin order, outline, placement and the clock tree. The
-except list names the new cells and the fill that they displace, each with
-its reason. Its own targets stand in that configuration as goals:
+except list names the four new flops, which are new sinks of the clock tree.
+Sign-off's placement comparison covers the start's cells and not fill, so
+the new gates and the displaced fill need no entry, and no cell is swept.
+Its own targets stand in that configuration as goals:
 
 ================ ========= ===================================================
 Figure           Bound     Reason
@@ -157,11 +174,16 @@ Figure           Bound     Reason
 cells_moved      0         no start cell moves
 cells_added      240       1% of the 23,975 cells of ``place_4`` placed
                            without fill and taps
-nets_rerouted    2% of the signal nets of ``place_4``
+nets_rerouted    505       2% of the 25,263 signal and clock nets of
+                           ``place_4``
 ================ ========= ===================================================
 
 The correlation table and the stage margins are judged on the base layout,
-since the ECO runs no placement, tree or global route stage of its own.
+since the ECO runs no placement, tree or global route stage of its own. Both
+checks are also run on the ECO's extraction and sign-off timing. A proof
+that the ECO netlist, with its four new registers held at their reset value,
+equals the released netlist register by register shows that the block with
+both bits clear is release 1.0.
 
 Tests
 =====

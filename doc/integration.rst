@@ -186,6 +186,14 @@ reached in 139 ps at SS and the latest, a direction-table macro's, in
 118 ps at SS and 65 ps at FF. Sign-off's own clock skew figure is given in
 the run record.
 
+Release 1.1 is handed over as the same views, built by ``make eco1`` in
+``build/frogfish_eco1/`` from the ECO 1 database. Its ports, pins, outline
+and supply pins are those of release 1.0, which the ECO's sign-off checks
+against the released layout, so the top's floorplan and grid stay as they
+are. Its timing views replace release 1.0's. The two new ``CONTROL`` bits
+are internal, and the port paths and clock arrival at the port registers
+are unchanged (port skew 14.5 ps in both releases).
+
 Layout flow for other partitions
 ================================
 

@@ -32,6 +32,7 @@ place_4 trial C     final, GDS   +38.8     0        +7.9      0 / 0      0     2
 place_4 trial D     final, GDS   +119.3    0        +10.1     0 / 1      0     20,403.8    68,531
 place_4 trial E     final, GDS   +50.4     0        +10.8     0 / 0      0     20,403.8    68,236
 place_4             final, GDS   +49.9     0        +10.7     0 / 0      0     20,403.8    68,372
+eco1 on place_4     final, GDS   +49.0     0        +10.7     none       0     20,403.8    68,396
 =================== ============ ========= ======== ========= ========== ===== =========== ===========
 
 Notes
@@ -59,11 +60,21 @@ SIGNOFF PASS with 55.9 ps of setup slack, 10.2 ps of hold slack and 2.21%
 of drop on VSS, and the project's six checks passed. It is release 1.0.
 Records of the runs are ``runs/place_1.rst`` to ``runs/place_4.rst``.
 
+``eco1 on place_4`` is ECO 1, which adds two predictor-disable bits to
+``CONTROL`` as a functional change on the released database of ``place_4``
+(``runs/eco1.rst``). It adds 35 cells, moves none, and reroutes 88 nets.
+It runs no global route of its own, so it has no overflow figure, and its
+router ended with no violation. Its instance count is the component count
+of its DEF, against 68,342 in the DEF of ``place_4``: 35 new cells and 19
+more fill cells, since 45 fill cells gave way to new cells and their gaps
+took 64 narrower ones. Its sign-off figures equal those of ``place_4``
+within 0.1 ps. It is release 1.1.
+
 Release 1.0
 ===========
 
-Release 1.0 is the layout of ``place_4`` at commit ``846bf71``, which
-carries the annotated tag ``v1.0``. ``make signoff`` was run once from a
+Release 1.0 is the layout of ``place_4`` at commit ``846bf71``. ``make
+signoff`` was run once from a
 clean clone of that commit, with an empty home folder. It rebuilt the block
 from synthesis to GDS and the hand-off views, whose read-back check passed,
 and gave SIGNOFF PASS with 29 checks passed, ``record`` 18 of 18 against

@@ -205,7 +205,9 @@ extract_parasitics -ext_model_file $tech_platform_dir/rcx_patterns.rules
 write_spef $run_dir/6_final_router.spef
 read_spef $run_dir/6_final_router.spef
 read_constraints_on_wires
+write_sdc $run_dir/6_final.sdc
 report_stage 6_final
+report_clock_skew > $run_dir/6_final.skew
 report_checks -path_delay max -through [get_pins eco1_*/Y] -digits 1 -format end -group_path_count 20 \
   >> $run_dir/6_final.rpt
 report_checks -path_delay min -through [get_pins eco1_*/Y] -digits 1 -format end -group_path_count 20 \

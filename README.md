@@ -9,60 +9,74 @@ on ASAP7 with 14 SRAM macros, closing at 900 MHz at the slow corner.
 
 ![Routed layout of run place_4](doc/frogfish_route.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the layout of run `place_4` (`runs/place_4.rst`). The whole
-sign-off (`signoff run signoff/frogfish.toml`) gives **SIGNOFF PASS** on it,
-and the project's six checks of the targets that the command does not
-measure all pass. `signoff/pending` is empty. The figures below come from
-that run, built from commit `703bdcd` and signed off with `--record`
-(`runs/signoff.csv`). Later commits up to the release change documents,
-and the final stage, which now writes the hand-off SDC after extraction,
-with the DEF and GDS unchanged. The release commit `846bf71` carries the tag `v1.0`. `make signoff` from a
-clean clone of it, with an empty home folder, gave SIGNOFF PASS (29 checks,
-`record` 18 of 18) and the six project checks passed, with every figure
-equal to the record, in 18 minutes (`runs/runs.rst`, release 1.0).
+The releases are given in the table. Each release's sign-off is the whole
+`signoff run` of its configuration, run by `make signoff` from a clean clone
+of its commit.
 
-Closed in this release: hold margins derived from the flow-to-sign-off
-correlation with a margin of their own for port paths, scan chains ordered
-by clock-tree leaf, the queue macros clocked ahead of their registers, no
-global-route overflow before detailed routing, the ECO stage exercised on a
-copy of the routed database, resistance in the layer correlation, a flow
-library without facts of this block, and a bound on a thread's wait for the
-prediction slot.
+| Release | Commit | Layout run | Sign-off |
+|---|---|---|---|
+| 1.0 | `846bf71` | `place_4` (`runs/place_4.rst`) | SIGNOFF PASS, `signoff/frogfish.toml` |
+| 1.1 | RELEASE_1_1_COMMIT | `place_4` with ECO 1 (`runs/eco1.rst`) | RELEASE_1_1_VERDICT, `signoff/frogfish_eco1.toml` |
 
-Open: mutant 29 (bit 30 of a counter read stuck at 0) survives, because no
-test can reach a counter's upper bits (`runs/rtl_freeze.rst`), and the
-instance estimate is not reached (below).
+Release 1.1 adds bits 4 (`STATIC_DIRECTION`) and 5 (`STACK_OFF`) to
+`CONTROL`, so that software can switch off the direction counters or the
+return stack while the core keeps running (`doc/interface.rst`, predictor
+controls). The change is ECO 1 on the released database of release 1.0
+(`doc/eco1.rst`): patches in `eco/eco1/` that make applies to a copy of the
+sources, and a script that inserts 35 cells into the routed database, moves
+no cell and reroutes 88 nets. The ECO's sign-off configuration freezes the
+ports, pins, pin order, outline, placement and clock tree against the
+released layout. The ECO netlist with both new bits held at 0 is proved
+equal to release 1.0's. RELEASE_1_1_RUN
+
+Release 1.0 is the layout of run `place_4`. Its whole sign-off gives
+SIGNOFF PASS, and the project's six checks of the targets that the command
+does not measure all pass. `make signoff` from a clean clone of `846bf71`,
+with an empty home folder, gave SIGNOFF PASS (29 checks, `record` 18 of 18)
+and the six project checks passed, with every figure equal to the record,
+in 18 minutes (`runs/runs.rst`). The release's sources, constraints and flow
+scripts are unchanged in release 1.1, and `make final` still builds its
+layout.
+
+Closed in release 1.1: the two predictor controls, the cause of the clock
+skew of `place_4` (specification, clock trees) and the exceptions behind
+its excepted endpoints (specification, timing budgets). Open: mutant 29
+(bit 30 of a counter read stuck at 0) survives, because no test can reach a
+counter's upper bits (`runs/rtl_freeze.rst`), and the instance estimate is
+not reached (below). `signoff/pending` is empty.
 
 ## Targets and results
 
-The table gives the specification's targets against the measured results.
-Each figure names the run that gave it. The runs are listed in
-`runs/runs.rst`.
+The table gives the specification's targets against the measured results
+of both releases. The runs are listed in `runs/runs.rst`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 (`place_4`) | Release 1.1 (ECO 1) |
 |---|---|---|---|
-| Clock, `core_clk` at SS 0.63 V 100 C | 1111 ps | setup +55.9 ps (func, SS), hold +10.2 ps (FF) | place_4 sign-off |
-| Scan shift, both clocks | 10 ns | setup +5.589 ns | place_4 sign-off |
-| Setup and hold uncertainty | 33 ps, 8 ps | sdc check passed in both modes | place_4 sign-off |
-| Fetch port budget | 445 ps | sdc and slack checks passed | place_4 sign-off |
-| Redirect input budget | 610 ps | sdc and slack checks passed | place_4 sign-off |
-| Update input budget | 555 ps | sdc and slack checks passed | place_4 sign-off |
-| AXI4-Lite budget | 890 ps | sdc and slack checks passed | place_4 sign-off |
-| Die area, frozen at RTL freeze | at most 21,043 um2 | 21,042.1 um2 (182.088 x 115.560 um) | place_4 sign-off, goals |
-| Starting utilization | 53% | 53.20% | place_4, start_utilization |
-| SLVT share | at most 28% | 6.31% of 23,989 logic cells and macros | place_4, slvt_share |
-| Static IR drop | at most 3% per rail | 2.17% (VDD), 2.21% (VSS) | place_4 sign-off |
-| Pre-route wire capacitance | within 8% per layer | within 2.4% on M2 to M7 (M3 -2.4%, M2 -1.5%) | place_4, wire_cap_correlation |
-| Pre-route wire resistance | fitted, no limit | within 0.4% on M2 to M7 | place_4, wire_cap_correlation |
-| Stage margin to sign-off | no setup miss over 10 ps | no setup miss at placement, tree or global route (15,759 endpoints); hold at global route within 6.3 ps of sign-off on register paths (margin 9 ps) and 8.8 ps on port paths (margin 12 ps) | place_4, stage_margin |
-| Throughput, four threads | at least 98% | 100% on the workload, 100% with every block trained | place_4 sign-off, bench |
-| Prediction loop | 4 cycles per thread | asserted in every bench run | bench |
-| Redirect to first new entry | 7 cycles | asserted at the port in every bench run, model-checked | bench, make model |
-| Wait for the prediction slot | 23 cycles, redirects at least 4 cycles apart | asserted at the port in every bench run, model-checked | bench, make model |
-| Instances | about 48,000 | 18,907 synthesized, 23,867 placed without fill and taps, 68,342 with them | place_4 sign-off |
-| Power, workload at TT | none given | 81.9 mW | place_4 sign-off |
+| Clock, `core_clk` at SS 0.63 V 100 C | 1111 ps | setup +55.9 ps (func, SS), hold +10.2 ps (FF) | setup +55.9 ps, hold +10.2 ps |
+| Scan shift, both clocks | 10 ns | setup +5.589 ns | setup +5.588 ns |
+| Setup and hold uncertainty | 33 ps, 8 ps | sdc check passed in both modes | sdc check passed in both modes |
+| Port budgets: fetch 445 ps, redirect 610 ps, update 555 ps, AXI4-Lite 890 ps | as given | sdc and slack checks passed | sdc and slack checks passed |
+| Die area, frozen at RTL freeze | at most 21,043 um2 | 21,042.1 um2 (182.088 x 115.560 um) | unchanged (frozen outline) |
+| Starting utilization | 53% | 53.20% | base layout's |
+| SLVT share | at most 28% | 6.31% of 23,989 logic cells and macros | 6.30% of 24,024 |
+| Static IR drop | at most 3% per rail | 2.17% (VDD), 2.21% (VSS) | 2.17% (VDD), 2.21% (VSS) |
+| Pre-route wire capacitance | within 8% per layer | within 2.4% on M2 to M7 (M3 -2.4%, M2 -1.5%) | within 8% on the ECO's extraction (base layout's table) |
+| Pre-route wire resistance | fitted, no limit | within 0.4% on M2 to M7 | base layout's table |
+| Stage margin to sign-off | no setup miss over 10 ps | no setup miss at placement, tree or global route (15,759 endpoints); hold at global route within 6.3 ps of sign-off on register paths (margin 9 ps) and 8.8 ps on port paths (margin 12 ps) | base layout's stages against the ECO's sign-off: no setup miss, hold within 6.3 and 8.7 ps |
+| Throughput, four threads | at least 98% | 100% on the workload, 100% with every block trained | RELEASE_1_1_THROUGHPUT |
+| Prediction loop | 4 cycles per thread | asserted in every bench run | asserted in every bench run, either bit set |
+| Redirect to first new entry | 7 cycles | asserted at the port in every bench run, model-checked | asserted in every bench run |
+| Wait for the prediction slot | 23 cycles, redirects at least 4 cycles apart | asserted at the port in every bench run, model-checked | asserted in every bench run |
+| ECO: cells moved, added, nets rerouted | 0, at most 240, at most 505 (2%) | none | 0, 35, 88 |
+| Instances | about 48,000 | 18,907 synthesized; 23,975 standard cells placed, without fill, decap, taps and the 14 macros; 68,342 in the DEF | 24,010 placed without fill, decap and taps; 68,396 in the DEF |
+| Power, workload at TT | none given | 81.9 mW | 81.9 mW |
+
+Release 1.0's figures come from its sign-off with `--record` and `make
+checks`, and release 1.1's from `signoff run signoff/frogfish_eco1.toml`
+and `make checks-eco1` (`runs/eco1.rst`). The placed count is sign-off's
+`placed_cells`.
 
 The instance estimate is not reached. The logic needs about 2.6 times fewer
 cells than estimated, the return-stack depth, which is the sizing parameter,
@@ -73,10 +87,12 @@ are estimates.
 
 ## Hand-off views
 
-`make final` builds every hand-off view in `build/frogfish/`, and
-`make views` builds the LEF and Liberty views again from an existing final
-database. The integration notes (`doc/integration.rst`) give their
-contents and compare the views with flat timing on `place_4`.
+`make final` builds every hand-off view of release 1.0 in `build/frogfish/`,
+and `make views` builds the LEF and Liberty views again from an existing
+final database. `make eco1` builds the same views of release 1.1 in
+`build/frogfish_eco1/`, with the same file names. The integration notes
+(`doc/integration.rst`) give their contents and compare the views with flat
+timing on `place_4`.
 
 | View | File | Target |
 |---|---|---|
@@ -92,6 +108,7 @@ contents and compare the views with flat timing on `place_4`.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the sign-off command's lock, design, bench and mutants checks,
+the same with the planted faults on ECO 1's patched copy,
 the flow through global placement with an equivalence proof and an early
 sign-off of the placed database, and the floorplan, project and hand-off
 view checks on their bad inputs. It ends with a line `N passed, N failed`.
@@ -104,9 +121,11 @@ Other targets:
 | `make model` | the three protocol models (needs the Debian package rumur, outside CI) |
 | `make synth` | the synthesized netlist, `build/frogfish/1_synth.v` |
 | `make place`, `make final` | the layout to global placement, or to GDS with the hand-off views |
-| `make eco-trial` | the ECO stage with its repairs on, on a copy of the routed database |
-| `make signoff` | the whole sign-off on a rebuilt layout, then the project's own checks |
-| `make checks` | the project's own checks on the current build |
+| `make eco-trial` | the release flow's ECO stage with its repairs on, on a copy of the routed database |
+| `make eco1` | ECO 1 on the released database, to GDS and hand-off views (`make eco1-src` makes the patched sources alone) |
+| `make signoff` | the whole sign-off of release 1.0 on a rebuilt layout, then of ECO 1 built on it, each followed by the project's own checks |
+| `make checks`, `make checks-eco1` | the project's own checks on the release layout or on the ECO layout |
+| `make equiv-eco1-release` | proof that the ECO netlist with the new bits at 0 equals release 1.0's |
 | `make picture` | the layout pictures and congestion maps in `doc/` |
 
 `build/` is a link to a folder outside the checkout, made by hand:
@@ -125,6 +144,7 @@ flow is Tcl in OpenROAD's commands, and Python 3 for the checks.
 | Path | Contents |
 |---|---|
 | `rtl/` | the block's SystemVerilog, one module per file |
+| `eco/` | ECO patches of the RTL, reference model and testbench, and the faults of their new logic |
 | `model/` | reference model, macro models, protocol models |
 | `tb/` | self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes and the timing views |
