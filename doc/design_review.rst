@@ -448,7 +448,8 @@ same columns as above.
        steps the write over the four phases of the loop. The interface now
        states that a read of ``CONTROL`` after the write's handshake edge
        returns the new value.
-     - controls_write_phase (test=review)
+     - controls_write_phase (test=review), faults
+       ``static_direction_late`` and ``stack_off_late``
    * - ER-3
      - The stack case checked the pointer recorded in each entry, which is
        never seen at the ports, and return checks loosen after a redirect,
@@ -459,7 +460,7 @@ same columns as above.
        between the set and the returns checked, and part 2 redirects to an
        entry predicted with the bit set and checks the next returns exactly.
      - stack_off_switch (test=return_stack), faults
-       ``stack_push_while_off`` and ``stack_pop_while_off``
+       ``stack_off_returns_only`` and ``stack_off_calls_only``
    * - ER-4
      - The netlist patch did not name the nets that it reuses. A write
        enable without ``axi_wstrb[0]`` would let a write of byte 1 set bits
@@ -480,8 +481,9 @@ same columns as above.
      - serious
      - A register case covers these, and a core reset alone runs with
        ``CONTROL`` traffic during the reset and the sweep.
-     - controls_register (test=registers), controls_reset
-       (test=reset_core)
+     - controls_register (test=registers), controls_reset_core
+       (test=reset_core), faults ``controls_write_byte1`` and
+       ``controls_write_no_strobe``
    * - ER-6
      - Nothing showed that the block with both bits clear equals release
        1.0. The workload only meets the 98% floor, so an RTL that paused P0

@@ -69,19 +69,19 @@ layout at SS these endpoints have the slack given in the next table (func
 mode, extracted parasitics of ``place_4``, a timing session of the final
 database).
 
-=================================== ===============
-Endpoint                            Setup slack, SS
-=================================== ===============
-way type registers (8)              735 to 763 ps
-counter group registers (8)         517 to 574 ps
-``CONTROL`` read data bits 4 and 5  286 and 462 ps
-thread enable copies (4)            793 to 830 ps
-P2 paths from the way type registers 263 ps
-P2 paths from the counter registers 161 ps
-P2 worst (next target registers)    129 ps
-P0 worst (table macro address)      100 ps
-worst endpoint of the block         55.8 ps (an event counter)
-=================================== ===============
+====================================== ==========================
+Endpoint                               Setup slack, SS
+====================================== ==========================
+way type registers (8)                 735 to 763 ps
+counter group registers (8)            517 to 574 ps
+``CONTROL`` read data bits 4 and 5     286 and 462 ps
+thread enable copies (4)               793 to 830 ps
+P2 paths from the way type registers   263 ps
+P2 paths from the counter registers    161 ps
+P2 worst (next target registers)       129 ps
+P0 worst (table macro address)         100 ps
+worst endpoint of the block            55.8 ps (an event counter)
+====================================== ==========================
 
 The loop's worst path runs from the thread state through the index hash to
 a counter macro's address in P0 (100 ps). Its P2 part ends at the next
@@ -188,32 +188,19 @@ both bits clear is release 1.0.
 Tests
 =====
 
-The patched testbench and reference model add the directed cases of the next
-table to the review run, and the workload runs with both bits clear as
-before.
+The patched testbench and reference model add six directed cases to six of
+the twelve runs, and the workload and the other runs without the bits keep
+release 1.0's traffic. The cases are given in the specification's
+verification section: controls_register (registers), controls_write_phase
+(review), static_direction_switch (collisions), stack_off_switch
+(return_stack), controls_reset_axi (reset_axi) and controls_reset_core
+(reset_core). The four-cycle loop, the seven-cycle redirect bound and the
+wait bound are asserted in every run, and so hold with either bit set.
 
-=========================== ===================================================
-Case                        Check
-=========================== ===================================================
-static_direction_switch     Bit 4 set and cleared in mid-traffic with redirects
-                            and training updates running. Every entry is
-                            checked against the model with the pair that the
-                            c4 rule gives it, and the counters go on training.
-stack_off_switch            Bit 5 set and cleared in mid-traffic with calls
-                            and returns in the BTB, and redirects in flight.
-                            The pointer recorded in each entry, and the stack
-                            after the bit is cleared, are checked.
-controls_reset_axi          Both bits set, then a reset of the AXI domain
-                            alone while core traffic runs. Predictions return
-                            to normal at c4, and ``CONTROL`` reads 0x0F.
-controls_reset_core         Both bits set, then a reset of the core domain
-                            alone. The bits still apply to the first
-                            predictions after the table sweep.
-controls_first_access       A ``CONTROL`` access in the first cycle after each
-                            reset.
-=========================== ===================================================
-
-The four-cycle loop, the seven-cycle redirect bound and the wait bound are
-asserted in every run, and so hold with either bit set. Mutants of the new
-logic are planted as faults of their own, each of which the testbench must
-catch.
+Mutants of the new logic are planted as sixteen faults of their own
+(``eco/eco1/faults/``), each listed under ``[[fault]]`` in the ECO's sign-off
+configuration, which the testbench must catch: each bit ignored, the low
+counter bit gated, calls or returns alone turned into jumps, the wrong
+reset value, the bits kept through an AXI reset, the wrong or no write
+strobe, the bits missing from or swapped in the read, the copies swapped,
+and each copy one cycle late or early.

@@ -492,6 +492,49 @@ slot_wait_worst           Thread 0 runs alone under training updates every
                           and 27 must be reached.
 ========================= ===================================================
 
+Release 1.1 keeps the twelve runs and adds the cases of the predictor
+controls to six of them, through patches in ``eco/eco1/`` that make applies
+to a copy of the testbench and the reference model. The model takes a pair
+of control bits for each entry, by the cycle in which the entry is written.
+That cycle is not seen at the ports, so the model bounds it by a window and
+accepts each pair that a switch inside the window allows. Where one thread
+runs alone at an empty port with ``fetch_ready`` high, every entry is
+presented three cycles after its write, and the pair is exact. The cases are
+given in the next table. Sixteen faults of the new logic, each a patch
+against the patched copy, are planted by sign-off's faults check, and the
+testbench must catch each one.
+
+========================= ============ ======================================
+Case                      Run          Check
+========================= ============ ======================================
+controls_register         registers    Ones written to every bit read back as
+                                       0x3F, writes without the byte 0 strobe
+                                       change nothing, and a held read
+                                       returns the value at its own address
+                                       handshake while a write and the next
+                                       address arrive.
+controls_write_phase      review       One thread alone at the port: over
+                                       eight offsets of its loop, entries up
+                                       to c6 show the old pair and from c7
+                                       the new one, for each bit, both, an
+                                       enable written with bit 4 (c8), and an
+                                       AXI reset alone.
+static_direction_switch   collisions   Bit 4 set and cleared eight times with
+                                       redirects and training running, and a
+                                       counter trained while the bit is set
+                                       decides later predictions.
+stack_off_switch          return_stack Calls and returns with bit 5 set, then
+                                       the returns after the clear checked
+                                       exactly, without and with a redirect
+                                       to an entry predicted with the bit set.
+controls_reset_axi        reset_axi    Three AXI resets alone with both bits
+                                       set and traffic running; ``CONTROL``
+                                       reads 0x0F from release.
+controls_reset_core       reset_core   A core reset alone with ``CONTROL``
+                                       written and read during the reset and
+                                       the sweep; the bits apply after it.
+========================= ============ ======================================
+
 The testbench has limits that are known and not closed. They are listed
 below.
 
@@ -520,6 +563,16 @@ below.
   of port delay, so in the random runs a wait of up to 29 cycles behind a
   fast port would pass. Only ``slot_wait_worst`` shows the 23-cycle wait
   itself.
+- Outside controls_write_phase and stack_off_switch the model accepts
+  either pair for an entry whose write window holds a switch of bits 5:4,
+  so in mid-traffic a copy that switches one cycle late passes. The two
+  faults that delay a copy are caught only by those two cases.
+- A call or a return whose pair is in doubt near a switch of bit 5 leaves
+  the stack pointer open, and the thread goes unchecked until a redirect
+  from a known entry (three times in the reset_axi run). The pointer that an
+  entry records is seen only through a redirect to that entry.
+- The random run never sets bits 5:4, so the bits do not meet random
+  enables, counter clears and redirect storms together.
 - No run counts past 2^30 events, so bits 30 and 31 of the event counters
   and their wrap are not checked. A counter counts at most one event a
   cycle, so its bit 30 sets after 2^30 cycles, about a day of the testbench

@@ -46,3 +46,88 @@ max    = 240
 [[goal]]
 figure = "nets_rerouted"
 max    = 505
+
+# ============================================================================
+# Faults of ECO 1
+# ============================================================================
+# Each patch plants one mutant of the new logic in the patched copy under
+# build/eco1/src, which the testbench must catch.
+[[fault]]
+name  = "static_direction_ignored"
+patch = "eco/eco1/faults/static_direction_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name  = "static_direction_low_bit"
+patch = "eco/eco1/faults/static_direction_low_bit.patch"
+fails = "bench"
+
+[[fault]]
+name  = "stack_off_ignored"
+patch = "eco/eco1/faults/stack_off_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name  = "stack_off_returns_only"
+patch = "eco/eco1/faults/stack_off_returns_only.patch"
+fails = "bench"
+
+[[fault]]
+name  = "stack_off_calls_only"
+patch = "eco/eco1/faults/stack_off_calls_only.patch"
+fails = "bench"
+
+[[fault]]
+name  = "controls_reset_ones"
+patch = "eco/eco1/faults/controls_reset_ones.patch"
+fails = "bench"
+
+[[fault]]
+name  = "controls_kept_by_axi_reset"
+patch = "eco/eco1/faults/controls_kept_by_axi_reset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "controls_write_byte1"
+patch = "eco/eco1/faults/controls_write_byte1.patch"
+fails = "bench"
+
+[[fault]]
+name  = "controls_write_no_strobe"
+patch = "eco/eco1/faults/controls_write_no_strobe.patch"
+fails = "bench"
+
+[[fault]]
+name  = "controls_read_zero"
+patch = "eco/eco1/faults/controls_read_zero.patch"
+fails = "bench"
+
+[[fault]]
+name  = "controls_read_swapped"
+patch = "eco/eco1/faults/controls_read_swapped.patch"
+fails = "bench"
+
+[[fault]]
+name  = "core_copies_swapped"
+patch = "eco/eco1/faults/core_copies_swapped.patch"
+fails = "bench"
+
+[[fault]]
+name  = "static_direction_late"
+patch = "eco/eco1/faults/static_direction_late.patch"
+fails = "bench"
+
+[[fault]]
+name  = "stack_off_late"
+patch = "eco/eco1/faults/stack_off_late.patch"
+fails = "bench"
+
+[[fault]]
+name  = "controls_copy_early"
+patch = "eco/eco1/faults/controls_copy_early.patch"
+fails = "bench"
+
+[[fault]]
+name  = "all_copies_early"
+patch = "eco/eco1/faults/all_copies_early.patch"
+fails = "bench"

@@ -1,0 +1,14 @@
+deliberate test bug: CONTROL bits 5:4 keep their value through an AXI reset.
+
+diff -ru a/build/eco1/src/rtl/config_regs.sv b/build/eco1/src/rtl/config_regs.sv
+--- a/build/eco1/src/rtl/config_regs.sv	2026-12-20 12:10:20.835386772 +0000
++++ b/build/eco1/src/rtl/config_regs.sv	2026-12-20 12:10:20.835892663 +0000
+@@ -38,7 +38,7 @@
+   // Clear requests stand for one AXI cycle, which the core samples twice.
+   always_ff @(posedge axi_clock) begin
+     if (!axi_reset_n) begin
+-      control        <= CONTROL_BITS'(6'b00_1111);
++      control        <= {control[5:4], 4'b1111};
+       clear_request  <= 1'b0;
+       status_request <= '0;
+     end else begin
