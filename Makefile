@@ -10,6 +10,9 @@ LAYOUT_NAME := place_4
 ECO_NAME          := eco1
 ECO_NEW_REGISTERS := u_config_regs.control[4]$$_SDFFE_PP0P_ u_config_regs.control[5]$$_SDFFE_PP0P_ \
                      u_config_regs.static_direction$$_DFF_P_ u_config_regs.stack_off$$_DFF_P_
+# Its cells in the picture: the gates and the four flops, not the new fill
+ECO_HIGHLIGHT     := eco1_a* eco1_c* eco1_r* eco1_s* eco1_w* u_config_regs.control*PP0P* \
+                     u_config_regs.static_direction* u_config_regs.stack_off*
 BUILD     := build
 RUN       := $(BUILD)/$(TOP)
 RAS_DEPTH ?= 24

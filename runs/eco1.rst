@@ -65,6 +65,15 @@ the ``axi_clk`` chain 53.
 Place and route
 ===============
 
+The picture shows the ECO layout's cells without their wires, with the 35
+new cells highlighted (``make eco1-picture``). The ``CONTROL`` logic lies in
+the north, by the AXI port registers, and the gates of the P1 registers in
+the middle, between the BTB and counter macros.
+
+.. image:: ../doc/frogfish_eco1.png
+   :width: 600
+   :alt: Cells of the ECO 1 layout with the new cells highlighted
+
 The legalizer moved the new cells 0.02 to 1.7 um from their start
 positions, with every start cell locked. Of the start's 40,419 fill and
 decap cells, 45 stood where new cells went, and the others were put back
@@ -169,5 +178,3 @@ Not done or unchecked
 
 - The new gates' timing was judged at sign-off only. No flow stage times
   them, since the ECO runs no placement, tree or global route stage.
-- The ECO's layout pictures were not drawn. The 35 cells do not show at
-  the scale of the block's picture.

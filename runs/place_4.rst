@@ -59,7 +59,7 @@ C      M6 10% instead of M5 15%                   +53.1     +7.9      2,296     
 D      capacitance fitted to C                    not run   not run   2,295        0 / 1
 E      queue macros two levels ahead              +58.6     +10.2     2,002        0 / 0
 F      hold margins 9 ps and 12 ps                +58.9     +10.8     2,107        0 / 0
-G      chains restitched by predecessor           +55.9     +10.2    2,137        0 / 0
+G      chains restitched by predecessor           +55.9     +10.2     2,137        0 / 0
 ====== ========================================== ========= ========= ============ ===========
 
 A's hold buffers were counted by a first form of the class report, which

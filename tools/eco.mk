@@ -19,7 +19,7 @@ ECO_SCRIPT    := $(FLOW_BLOCK)/$(ECO_NAME).tcl
 ECO_ENV       := $(LAYOUT_ENV) LAYOUT_RUN=$(ECO_RUN) LAYOUT_NETLIST=$(ECO_RUN)/1_synth.v \
                  LAYOUT_ECO_BASE=$(ECO_BASE) LAYOUT_ECO_BASE_SCAN=$(ECO_BASE_SCAN)
 
-.PHONY: equiv-$(ECO_NAME)-release equiv-$(ECO_NAME)-release-bad $(ECO_NAME) $(ECO_NAME)-src $(ECO_NAME)-synth $(ECO_NAME)-layout $(ECO_NAME)-views checks-$(ECO_NAME)
+.PHONY: $(ECO_NAME)-picture equiv-$(ECO_NAME)-release equiv-$(ECO_NAME)-release-bad $(ECO_NAME) $(ECO_NAME)-src $(ECO_NAME)-synth $(ECO_NAME)-layout $(ECO_NAME)-views checks-$(ECO_NAME)
 
 $(ECO_NAME): $(ECO_RUN)/6_final.gds $(ECO_RUN)/6_final.spef $(ECO_RUN)/$(TOP)_views.check
 
@@ -164,3 +164,17 @@ equiv-$(ECO_NAME)-release-bad: $(ECO_RUN)/6_final.v $(RUN)/6_final.v
 .PHONY: equiv-release-held-high
 equiv-release-held-high:
 	$(call equiv_release,1,$(EQCHECK_DIR)/$(ECO_NAME)_release_bad)
+
+# ---------------------------------------------------------------- picture
+# The ECO layout's cells without wires, the new ones highlighted
+ECO_PICTURE := doc/$(TOP)_$(ECO_NAME).png
+
+$(ECO_NAME)-picture: $(ECO_PICTURE)
+
+$(ECO_RUN)/picture.inputs: $(ECO_RUN)/6_final.odb flow/lib/picture.tcl flow/lib/shrink_png.py FORCE
+	$(call content_stamp,$@,$(ECO_RUN)/6_final.def flow/lib/picture.tcl flow/lib/shrink_png.py,$(ECO_HIGHLIGHT))
+
+# Drawn twice as wide as the block's pictures, so that single cells show
+$(ECO_PICTURE): PICTURE_WIDTH := 1200
+$(ECO_PICTURE): $(ECO_RUN)/picture.inputs
+	$(call draw,$(ECO_RUN)/6_final.def,$@,,PICTURE_HIGHLIGHT='$(ECO_HIGHLIGHT)' PICTURE_LAYERS=)

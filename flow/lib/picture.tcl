@@ -6,6 +6,9 @@
 # in pixels and PICTURE_HEATMAP, the name of one of the GUI's heat maps, are
 # optional. With PICTURE_GLOBAL_ROUTE the die is first routed globally with
 # the block's layers and adjustments (FLOW_BLOCK), for the congestion map.
+# PICTURE_HIGHLIGHT, a list of instance name patterns, highlights those
+# instances, such as the cells of an ECO, and PICTURE_LAYERS names the
+# layers drawn (M1 to M7 by default, none for cells alone).
 
 source $::env(LAYOUT_TECH)
 read_lef $tech_technology_lef
@@ -28,12 +31,22 @@ set die  [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}]
 gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+set layers {M1 M2 M3 M4 M5 M6 M7}
+if {[info exists ::env(PICTURE_LAYERS)]} { set layers $::env(PICTURE_LAYERS) }
+foreach layer $layers {
   gui::set_display_controls "Layers/$layer" visible true
 }
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+  foreach pattern $::env(PICTURE_HIGHLIGHT) {
+    if {![select -type Inst -name $pattern -highlight 0]} {
+      puts stderr "picture: no instance matches $pattern"
+      exit 1
+    }
+  }
+}
 if {[info exists ::env(PICTURE_HEATMAP)]} {
   gui::set_display_controls "Heat Maps/$::env(PICTURE_HEATMAP)" visible true
 }

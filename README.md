@@ -108,7 +108,7 @@ timing on `place_4`.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the sign-off command's lock, design, bench and mutants checks,
-the same with the planted faults on ECO 1's patched copy,
+the same on ECO 1's patched copy,
 the flow through global placement with an equivalence proof and an early
 sign-off of the placed database, and the floorplan, project and hand-off
 view checks on their bad inputs. It ends with a line `N passed, N failed`.
@@ -123,6 +123,7 @@ Other targets:
 | `make place`, `make final` | the layout to global placement, or to GDS with the hand-off views |
 | `make eco-trial` | the release flow's ECO stage with its repairs on, on a copy of the routed database |
 | `make eco1` | ECO 1 on the released database, to GDS and hand-off views (`make eco1-src` makes the patched sources alone) |
+| `make eco1-picture` | the picture of the ECO layout with its new cells highlighted, `doc/frogfish_eco1.png` |
 | `make signoff` | the whole sign-off of release 1.0 on a rebuilt layout, then of ECO 1 built on it, each followed by the project's own checks |
 | `make checks`, `make checks-eco1` | the project's own checks on the release layout or on the ECO layout |
 | `make equiv-eco1-release` | proof that the ECO netlist with the new bits at 0 equals release 1.0's |
