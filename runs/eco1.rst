@@ -88,10 +88,16 @@ Sign-off
 
 The ECO's sign-off configuration (``signoff/frogfish_eco1.toml``) includes
 the locked limits and the block's settings of release 1.0, and adds the
-frozen table and the ECO's targets. The figures before and after are given
-in the next table. The layout and timing figures come from
-``signoff run signoff/frogfish_eco1.toml`` on the layout of ``make eco1``,
-and those of release 1.0 from its record.
+frozen table, the ECO's targets and the sixteen faults of the new logic.
+The whole sign-off with ``--record`` gave SIGNOFF PASS with 30 checks
+passed, in 52 minutes at four jobs, and wrote the ECO's rows of
+``runs/signoff.csv`` beside those of release 1.0, which it left unchanged.
+Equivalence passed against the resynthesized patched RTL, and the rtl check
+against the patched RTL. The patched testbench passed its twelve runs, on
+the RTL and, in gatesim, on both netlists. Mutants caught were 29 of 30 and
+18 of 20, the survivors of release 1.0, and all sixteen faults were caught.
+The figures before and after are given in the next table, those of release
+1.0 from its record.
 
 =================================== ================ ================
 Figure                              place_4          place_4 + ECO 1
@@ -138,6 +144,31 @@ The P1 endpoints lose setup to the new gate, and their hold now comes from
 the short path of the new copy through one gate, far above the margin. The
 P2 paths (next target registers) and the block's worst path (+55.9 ps, an
 event counter) are unchanged. No repair was needed.
+
+Report excerpt
+--------------
+
+The lines below are taken from the sign-off run's output (checks with their
+item counts, then the main figures).
+
+::
+
+    PASS  frozen       7 of 7 items passed, 174 s
+    PASS  equiv        6 of 6 items passed, 184 s
+    PASS  rtl          6 of 6 items passed, 922 s
+    PASS  slack        36 of 36 items passed, 1056 s
+    PASS  ir           2 of 2 items passed, 1267 s
+    PASS  bench        16 of 16 items passed, 1294 s
+    PASS  gatesim      24 of 24 items passed, 2193 s
+    PASS  drc          3 of 3 items passed, 2289 s
+    PASS  mutants      2 of 2 items passed, 2392 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       16 of 16 items passed, 699 s
+    figures: bench_throughput_pct=100 bench_cycles=19526 bench_throughput_trained_pct=100
+      synth_cells=18702 die_area_um2=21042 core_area_um2=20404 cell_area_um2=4345
+      wire_length_um=2.855e+05 power_mw=81.893 period_ns=1.111 setup_slack_ns=0.055933
+      hold_slack_ns=0.010157 timed_endpoints=31750 exceptions=8 excepted_endpoints=10792
+    SIGNOFF PASS frogfish_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
 
 Project checks
 ==============

@@ -15,3 +15,19 @@ frogfish,setup_slack_ns,0.055863
 frogfish,synth_cells,18907
 frogfish,timed_endpoints,31734
 frogfish,wire_length_um,284333
+frogfish_eco1,bench_cycles,19526
+frogfish_eco1,bench_throughput_pct,100
+frogfish_eco1,bench_throughput_trained_pct,100
+frogfish_eco1,cell_area_um2,4345.01
+frogfish_eco1,core_area_um2,20403.8
+frogfish_eco1,die_area_um2,21042.1
+frogfish_eco1,excepted_endpoints,10792
+frogfish_eco1,exceptions,8
+frogfish_eco1,hold_slack_ns,0.010157
+frogfish_eco1,max_delays_ns,13.333
+frogfish_eco1,period_ns,1.111
+frogfish_eco1,power_mw,81.8935
+frogfish_eco1,setup_slack_ns,0.055933
+frogfish_eco1,synth_cells,18702
+frogfish_eco1,timed_endpoints,31750
+frogfish_eco1,wire_length_um,285497

@@ -18,7 +18,7 @@ of its commit.
 | Release | Commit | Layout run | Sign-off |
 |---|---|---|---|
 | 1.0 | `846bf71` | `place_4` (`runs/place_4.rst`) | SIGNOFF PASS, `signoff/frogfish.toml` |
-| 1.1 | RELEASE_1_1_COMMIT | `place_4` with ECO 1 (`runs/eco1.rst`) | RELEASE_1_1_VERDICT, `signoff/frogfish_eco1.toml` |
+| 1.1 | the commit that records it, in `runs/runs.rst` | `place_4` with ECO 1 (`runs/eco1.rst`) | SIGNOFF PASS, `signoff/frogfish_eco1.toml` |
 
 Release 1.1 adds bits 4 (`STATIC_DIRECTION`) and 5 (`STACK_OFF`) to
 `CONTROL`, so that software can switch off the direction counters or the
@@ -29,7 +29,9 @@ sources, and a script that inserts 35 cells into the routed database, moves
 no cell and reroutes 88 nets. The ECO's sign-off configuration freezes the
 ports, pins, pin order, outline, placement and clock tree against the
 released layout. The ECO netlist with both new bits held at 0 is proved
-equal to release 1.0's. RELEASE_1_1_RUN
+equal to release 1.0's. The whole sign-off of the ECO with `--record` gave
+SIGNOFF PASS (30 checks, 16 planted faults caught), and the project's checks
+on the ECO layout passed.
 
 Release 1.0 is the layout of run `place_4`. Its whole sign-off gives
 SIGNOFF PASS, and the project's six checks of the targets that the command
@@ -65,7 +67,7 @@ of both releases. The runs are listed in `runs/runs.rst`.
 | Pre-route wire capacitance | within 8% per layer | within 2.4% on M2 to M7 (M3 -2.4%, M2 -1.5%) | within 8% on the ECO's extraction (base layout's table) |
 | Pre-route wire resistance | fitted, no limit | within 0.4% on M2 to M7 | base layout's table |
 | Stage margin to sign-off | no setup miss over 10 ps | no setup miss at placement, tree or global route (15,759 endpoints); hold at global route within 6.3 ps of sign-off on register paths (margin 9 ps) and 8.8 ps on port paths (margin 12 ps) | base layout's stages against the ECO's sign-off: no setup miss, hold within 6.3 and 8.7 ps |
-| Throughput, four threads | at least 98% | 100% on the workload, 100% with every block trained | RELEASE_1_1_THROUGHPUT |
+| Throughput, four threads | at least 98% | 100% on the workload, 100% with every block trained | 100% on the workload, 100% with every block trained, in the same cycles as 1.0 |
 | Prediction loop | 4 cycles per thread | asserted in every bench run | asserted in every bench run, either bit set |
 | Redirect to first new entry | 7 cycles | asserted at the port in every bench run, model-checked | asserted in every bench run |
 | Wait for the prediction slot | 23 cycles, redirects at least 4 cycles apart | asserted at the port in every bench run, model-checked | asserted in every bench run |
