@@ -38,9 +38,13 @@ SIGNOFF PASS, and the project's six checks of the targets that the command
 does not measure all pass. `make signoff` from a clean clone of `846bf71`,
 with an empty home folder, gave SIGNOFF PASS (29 checks, `record` 18 of 18)
 and the six project checks passed, with every figure equal to the record,
-in 18 minutes (`runs/runs.rst`). The release's sources, constraints and flow
-scripts are unchanged in release 1.1, and `make final` still builds its
-layout.
+in 18 minutes (`runs/runs.rst`). Its RTL, testbench, reference model,
+constraints and layout scripts and settings are unchanged in release 1.1,
+and `make final` still builds its layout. Release 1.1 only split the sign-off
+configuration, so that the ECO shares the block's settings
+(`signoff/frogfish_block.toml`), gave the picture script an optional
+highlight, and let the reset check's make rule take the design file of the
+patched sources.
 
 Closed in release 1.1: the two predictor controls, the cause of the clock
 skew of `place_4` (specification, clock trees) and the exceptions behind
