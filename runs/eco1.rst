@@ -21,7 +21,7 @@ database that the release was signed off and handed off from: routed,
 filled, and unchanged by the ECO stage of the release flow, which found
 nothing to repair. The routed database before the final stage
 (``5_route.odb``) holds the same cells and wires, but the final one is what
-the chip has, so the frozen comparison is made against it.
+was handed off, so the frozen comparison is made against it.
 
 The ECO was built and signed off with::
 
@@ -58,8 +58,8 @@ The new ``CONTROL`` flops take ``clknet_leaf_0_axi_clk`` and
 ``clknet_leaf_3_axi_clk``, the leaves of the nearest ``CONTROL`` flops of
 bits 3:0, so the port registers keep their arrival. The copies take the
 nearest free-running ``core_clk`` leaves, 82 and 102. Each flop joined a
-chain at a link of its own domain on a leaf no later than its own, which
-added 4.7 um of chain wire in all. Chains 12 and 13 now hold 377 flops and
+chain of its own domain at a link whose capturing flop is clocked at most
+0.3 ps later than before, which added 4.7 um of chain wire in all. Chains 12 and 13 now hold 377 flops and
 the ``axi_clk`` chain 53.
 
 Place and route

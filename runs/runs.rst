@@ -87,3 +87,23 @@ gives the dates of its inputs. The CI steps (``.ci/run``) ran from another
 clean clone of the same commit with an empty home folder: 9 passed, 0
 failed, in 7 minutes 46 seconds.
 
+Release 1.1
+===========
+
+Release 1.1 is ECO 1 on the layout of ``place_4``, at commit ``de5111c``.
+``make signoff`` was run once from a clean clone of that commit, with an
+empty home folder and an empty build folder. It rebuilt release 1.0 from
+synthesis to GDS and the hand-off views and gave SIGNOFF PASS with 29
+checks passed and ``record`` 18 of 18, and the project's six checks passed.
+It then applied the patches of ``eco/eco1/``, synthesized the patched RTL,
+ran the ECO script on the rebuilt ``6_final.odb``, built the ECO's GDS and
+views, and gave SIGNOFF PASS with 31 checks passed, ``record`` 18 of 18 and
+all sixteen faults caught, and the seven checks of ``make checks-eco1``
+passed. The run took 35 minutes 8 seconds. The DEFs of both layouts were
+identical to the ones signed off for the records, and every figure equalled
+the records' (release 1.0: setup +55.9 ps, hold +10.2 ps, 81.9 mW; ECO 1:
+setup +55.9 ps, hold +10.2 ps, 81.9 mW, 18,702 synthesized instances). The
+only file that the run changed in the clone was ``doc/layer_correlation.rst``,
+whose header gives the dates of its inputs. The CI steps (``.ci/run``) ran
+from a clean clone of an earlier commit of the same release work, with an
+empty home folder: 11 passed, 0 failed, in 10 minutes 45 seconds.

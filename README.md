@@ -18,7 +18,7 @@ of its commit.
 | Release | Commit | Layout run | Sign-off |
 |---|---|---|---|
 | 1.0 | `846bf71` | `place_4` (`runs/place_4.rst`) | SIGNOFF PASS, `signoff/frogfish.toml` |
-| 1.1 | the commit that records it, in `runs/runs.rst` | `place_4` with ECO 1 (`runs/eco1.rst`) | SIGNOFF PASS, `signoff/frogfish_eco1.toml` |
+| 1.1 | `de5111c` | `place_4` with ECO 1 (`runs/eco1.rst`) | SIGNOFF PASS, `signoff/frogfish_eco1.toml` |
 
 Release 1.1 adds bits 4 (`STATIC_DIRECTION`) and 5 (`STACK_OFF`) to
 `CONTROL`, so that software can switch off the direction counters or the
@@ -31,7 +31,12 @@ ports, pins, pin order, outline, placement and clock tree against the
 released layout. The ECO netlist with both new bits held at 0 is proved
 equal to release 1.0's. The whole sign-off of the ECO with `--record` gave
 SIGNOFF PASS (30 checks, 16 planted faults caught), and the project's checks
-on the ECO layout passed.
+on the ECO layout passed. `make signoff` from a clean clone of `de5111c`,
+with an empty home folder and an empty build folder, rebuilt release 1.0
+and gave SIGNOFF PASS (29 checks, `record` 18 of 18) with its six project
+checks passing, then built ECO 1 on it and gave SIGNOFF PASS (31 checks,
+`record` 18 of 18) with its seven project checks passing, in 35 minutes
+(`runs/runs.rst`, release 1.1).
 
 Release 1.0 is the layout of run `place_4`. Its whole sign-off gives
 SIGNOFF PASS, and the project's six checks of the targets that the command
