@@ -35,11 +35,12 @@ FLOORPLAN_BAD_RULES_bad_queue := queue_row_clear_of_btb queue_thread_order
 all: place
 
 # ---------------------------------------------------------------- tool rules
-include $(sort $(filter-out tools/eco.mk,$(wildcard tools/*.mk)))
+include $(sort $(filter-out tools/eco.mk tools/grade.mk,$(wildcard tools/*.mk)))
 -include model/model.mk
 include checks/checks.mk
-# The ECO rules use the stages above
+# The ECO rules use the stages above, and the grade's rules the ECO's sources
 include tools/eco.mk
+include tools/grade.mk
 
 clean:
 	rm -rf $(BUILD)/$(TOP) $(BUILD)/tech $(BUILD)/sim $(BUILD)/signoff

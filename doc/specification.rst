@@ -17,7 +17,8 @@ and retired branches train the tables.
 
 The block is one hardened level, ``frogfish``, implemented flat on ASAP7. It
 has about 48,000 instances and 14 SRAM macros, and closes at 900 MHz at the
-slow corner (SS, 0.63 V, 100 C). The chip carries one instance per core.
+slow corner (SS, 0.63 V, 100 C). A second grade of the same RTL closes at
+1.0 GHz on the same outline and pins (section "Speed grade 1.0 GHz"). The chip carries one instance per core.
 There are no partitions below it, so flat timing across a hierarchy does not
 apply.
 
@@ -579,3 +580,187 @@ below.
   in Verilator, against 40 seconds for all twelve runs. The counters have
   no write path, and the sign-off command does not allow the testbench to
   reach inside the design to place a value near the top.
+
+Speed grade 1.0 GHz
+===================
+
+This section is the plan of release 2.0, a second grade of the block at
+1.0 GHz. It was written from a timing session of the released layout at
+the grade's clock and from the grade's first netlist, before any layout of
+the grade was judged.
+
+Scope
+-----
+
+The grade re-implements the signed-off RTL of release 1.1 (``rtl/`` with
+``eco/eco1/rtl.patch``, as ``make eco1-src`` builds it) with no RTL change,
+on release 1.0's outline, pins and pin order, so that the core can take
+either grade's abstract in the same slot. Only synthesis, sizing, SLVT,
+clock placement and floorplan may close it.
+
+==================================== ==========================================
+Item                                 Grade
+==================================== ==========================================
+Level and sign-off configuration     ``frogfish_1ghz``, ``signoff/frogfish_1ghz.toml``
+Limits                               ``signoff/frogfish_1ghz.limits.toml``
+Clocks, func mode                    ``core_clk`` 1000 ps, ``axi_clk`` 2000 ps, synchronous
+Shift mode                           10 ns on both clocks, as release 1.0
+Corners, uncertainty, derates        as release 1.0 (SS for setup, FF for hold,
+                                     33 and 8 ps, 5% and 10% on the macros)
+Port outside delays                  unchanged in ps: fetch 445, redirect 610,
+                                     update 555, AXI4-Lite 890
+Stage margins                        the project's fixed ones, as in the
+                                     timing budgets above
+Outline, pins, pin order             release 1.0's, held by a [frozen] table
+                                     against release 1.0's final DEF
+Constraints                          ``constraints/frogfish_1ghz_clocks.sdc``
+                                     (the periods, set once),
+                                     ``frogfish_1ghz_func.sdc``,
+                                     ``frogfish_1ghz_views.sdc``; the
+                                     interface file ``frogfish_ports.sdc``
+                                     and ``frogfish_shift.sdc`` are shared
+Layout settings                      ``flow/frogfish_1ghz/``; floorplan, pin
+                                     order and layer table are release 1.0's
+Build folder                         ``build/frogfish_1ghz/``
+Testbench                            release 1.1's, twelve runs with the same
+                                     seeds and lengths, at a 1.0 ns period
+==================================== ==========================================
+
+Budgets at 1000 ps
+------------------
+
+After the 33 ps of setup uncertainty a register path has 967 ps. A port
+path keeps inside the block what its outside delay and the uncertainty
+leave, counted from the mean clock arrival at the registers.
+
+============== ========= ============ ============ =====================
+Port           Outside   Inside at    Inside at    Worst slack of the
+               (ps)      1111 ps      1000 ps      class on ``place_4``
+                         (ps)         (ps)         at 1000 ps
+============== ========= ============ ============ =====================
+Fetch          445       633          522          +77.3 ps
+Redirect       610       468          357          +41.7 ps
+Update         555       523          412          +38.6 ps
+AXI4-Lite      890       1,299        1,077        +322.0 ps
+============== ========= ============ ============ =====================
+
+The path classes of the loop come from a timing session of ``place_4``'s
+final database and its OpenRCX parasitics at 1000 ps (SS, propagated
+clocks, the grade's functional constraints): ``make grade-budget``, which
+runs ``tools/path_classes.tcl`` and sorts each endpoint's worst path into
+the first class of ``tools/path_classes.py`` that takes it.
+
+========================================== ========= ========= ====== ======
+Class                                      Endpoints Worst     Below  Below
+                                                     (ps)      0      50 ps
+========================================== ========= ========= ====== ======
+fetch port, in and out                           249     +77.3      0      0
+redirect port, in and out                         57     +41.7      0      1
+update port, in and out                          101     +38.6      0      1
+AXI4-Lite port, in and out                        83    +322.0      0      0
+scan and test ports                               42    +159.4      0      0
+axi_clk registers                                 60    +174.9      0      0
+event counter carry                              914     -55.2     17     27
+P0 table address and enables                      60     -10.7      2     19
+table write data                                 512     +39.5      0      1
+P1 table read                                    321     +71.5      0      0
+queue macro inputs                               624     +58.3      0      0
+queue macro read                                 808    +680.6      0      0
+P2 stack top and next address                    212      +7.2      0     25
+P3 thread state, stack and queue pointers      9,811     +56.1      0      0
+fetch port registers                           1,151     +29.8      0     77
+update, redirect and training registers          820     +41.7      0      1
+configuration and other core_clk registers        43    +101.2      0      0
+========================================== ========= ========= ====== ======
+
+What each class needs:
+
+- Event counter carry (``counts[64]`` to ``counts[95]``, -55.2 ps). The
+  netlist of release 1.0 was mapped for 1111 ps. The carry must gain about
+  105 ps to meet the placement margin of 50 ps, which is the work of
+  synthesis at 1000 ps and of sizing and SLVT after placement.
+- P0 table address (``write_pointer`` through the queue room, the arbiter's
+  pick and the index hash to a counter macro's ``addr_in``, -10.7 ps). It
+  needs about 60 ps for the placement margin: synthesis at 1000 ps, SLVT on
+  the hash and the macros' late clock below.
+- P2 (``p1_thread`` to the stack top, +7.2 ps), fetch port registers
+  (``retire_pointer`` to ``output_payload``, +29.8 ps) and the redirect and
+  update ready outputs (``tables_ready``, +41.7 and +38.6 ps) are short of
+  the placement margin but met. Sizing and SLVT serve them.
+- Every other class keeps 39 ps or more at 1000 ps as laid out for 1111 ps.
+
+Intended fixes
+--------------
+
+1. Synthesis at the grade's clock, with the release's script and flow
+   library, against the grade's functional constraints. The outline is
+   fixed, so the starting-utilization target of 53% within one point leaves
+   the grade's cells at most 3,527.4 um2, 168.2 um2 more than release 1.1's
+   netlist at 1111 ps (3,359.2 um2). The first netlist at 1000 ps has
+   18,783 instances and 3,380.0 um2 of cells, 53.28% on the fixed outline
+   (``start_utilization`` on the netlist and release 1.0's floorplan DEF),
+   so it is taken without a limit on its growth. Its estimate misses by
+   40 ps on ``update_ready``, a port path that ``place_4`` keeps at
+   +38.6 ps at 1000 ps; layout judges it. SLVT stays out of synthesis.
+2. Sizing and SLVT in the layout's repairs, by path class: the repairs of
+   placement, the tree and global route already take SLVT cells, and the
+   share is reported at each stage against the cap.
+3. The table macros clocked later than their registers, the lever for P0.
+   A macro clocked D later gives its address and enable paths D and takes
+   D from its read paths and from the hold of its inputs. The limits on D
+   on ``place_4`` at 1000 ps are the BTB ways' read into
+   ``u_btb.pending_second`` (+71.5 ps) and the counters' read into
+   ``u_direction_table.pending_row`` (+132 ps); the way type and counter
+   group registers keep 517 ps and more. Each table macro's address comes
+   through a 2:1 mux from the sweep (``u_thread_arbiter.sweep_row`` and the
+   sweep flag ``tables_ready``) and its write data and enables from the
+   training registers (``u_btb.pending_*``,
+   ``u_direction_table.pending_row``). Those short paths need 50 ps of hold
+   at the macro, and D more once the macro is late, which hold repair would
+   put on the mux-to-pin nets that P0 shares (design review SG-1). The
+   registers that launch them therefore go on the late branch with the
+   macros, and the planned latency is given to both in the constraints
+   that placement times. ``tables_ready`` also drives the redirect and
+   update ready outputs, which keep +38.6 ps, so D stays at or under 30 ps
+   unless those outputs gain. The lever is judged on P0 after hold repair,
+   with the hold buffers on the table macros' inputs counted, against a
+   layout without it, and dropped if it does not help.
+4. The last violations on the routed database by the flow's ECO stage,
+   scripted in ``flow/frogfish_1ghz/eco.tcl``.
+
+A path class that does not close after three different, well-founded
+attempts is listed in ``signoff/pending`` with its best figure, what limits
+it and the RTL change that it would need. That change is not made in the
+grade.
+
+Macro clocking
+--------------
+
+The queue macros stay two tree levels ahead of their registers, as in
+release 1.0: their inputs keep +58.3 ps at 1000 ps on ``place_4``. The
+table macros keep their registers' clock unless item 3 above earns its
+place.
+
+SLVT and congestion
+-------------------
+
+At most 28% of instances may be SLVT. ``place_4`` used 4.3% (2,968 of
+68,342 instances, fill included), all from timing repair after placement.
+An SLVT swap keeps the cell's footprint, so it costs leakage but no area
+and no routing; upsizing and buffering cost both. The south side, with the
+285 port pins, the read-ahead buffers and the queue row's pin channels, is
+where congestion would show first, and ``place_4`` left no global-route
+overflow there. The grade prefers SLVT swaps to upsizing on the classes
+above and judges the south side at placement and global route from the
+congestion map before timing repair grows cells there.
+
+Power and IR drop at 1 GHz
+--------------------------
+
+The block's power at TT on the workload was 81.9 mW at 900 MHz on
+``place_4``. Leakage at TT is small, so the figure scales with the clock to
+about 91 mW at 1 GHz before any SLVT that the grade adds. Static drop
+scales the same way, from 2.21% to about 2.46% against the 3% limit per
+rail. The SRAM power figures for the drop analysis are the 900 MHz
+estimates scaled by the clock: 1.67, 2.78 and 1.12 mW. Power has no limit
+and is reported at 1 GHz on the workload.

@@ -13,8 +13,11 @@ LAYOUT_THREADS := 4
 LAYPNR        := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 LAYOUT_ENV    := FLOW_BLOCK=$(FLOW_BLOCK) LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
                  LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_TECH=$(LAYOUT_TECH)
+# LAYOUT_MORE_INPUTS names further files that the block's settings source,
+# such as another block's files that a grade shares
+LAYOUT_MORE_INPUTS ?=
 LAYOUT_COMMON := flow/lib/setup.tcl $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/layer_rc.tcl \
-                 $(LAYOUT_SDC) $(wildcard constraints/$(TOP)_ports.sdc) $(LAYOUT_TECH)
+                 $(LAYOUT_SDC) $(wildcard constraints/$(TOP)_ports.sdc) $(LAYOUT_TECH) $(LAYOUT_MORE_INPUTS)
 
 .PHONY: floorplan place cts route eco final picture check-floorplan check-floorplan-bad views check-views-bad
 
@@ -183,7 +186,8 @@ check-views-bad: $(LAYOUT_TECH)
 # The block's own floorplan rules. FLOORPLAN_BAD_CASES, set with the block,
 # names its bad DEFs, and FLOORPLAN_BAD_RULES_<case> the rules that each
 # must be reported as failed.
-FLOORPLAN_CHECK := python3 $(FLOW_BLOCK)/check_floorplan.py --tech $(LAYOUT_TECH) --setup $(FLOW_BLOCK)/setup.tcl
+FLOORPLAN_SCRIPT ?= $(FLOW_BLOCK)/check_floorplan.py
+FLOORPLAN_CHECK := python3 $(FLOORPLAN_SCRIPT) --tech $(LAYOUT_TECH) --setup $(FLOW_BLOCK)/setup.tcl
 FLOORPLAN_BAD   := tests/cases/floorplan_bad
 
 check-floorplan: $(LAYOUT_RUN)/3_place.odb

@@ -9,7 +9,9 @@ SYNTH_DIR    := $(BUILD)/synth
 EQCHECK_DIR  := $(BUILD)/equiv
 FUNC_SDC     := constraints/$(TOP)_func.sdc
 LAYER_RC     := flow/$(TOP)/layer_rc.tcl
-SDC_FILES    := $(wildcard constraints/*.sdc)
+# The release's constraint files, in the order of the stamps; the grade's
+# are listed in tools/grade.mk
+SDC_FILES    := $(addprefix constraints/$(TOP)_,func.sdc ports.sdc shift.sdc views.sdc)
 RAS_SWEEP    ?= 8 12 16 20 24
 
 .PHONY: tech synth synth-sweep equiv-synth equiv-place

@@ -1,0 +1,26 @@
+# ============================================================================
+# clock.tcl : Frogfish-FTQ clock tree settings
+# ============================================================================
+
+# ---------------------------------------------------------------- tree
+# Skew at the registers counts against the port budgets, so the tree is held
+# to 25 ps and does not trade skew for slack.
+set cts_max_skew        25
+set cts_cluster_size    24
+set cts_cluster_span    30
+
+# ---------------------------------------------------------------- balance
+# axi_clk is balanced to core_clk at the registers. A mean arrival that
+# trails by more than this is made up with buffers at the root.
+set clock_balance_pair  {core_clk axi_clk}
+set clock_balance_limit 10
+set clock_balance_cell  BUFx4_ASAP7_75t_R
+
+# ---------------------------------------------------------------- macro clocks
+# The queue macros need 50 ps of hold at every input, which clocked with
+# their registers took two or three hold buffers a pin in the narrow pin
+# channels of the queue row, where they crowded the write bus. Their inputs
+# keep over 180 ps of setup at SS, so they are clocked two tree levels ahead
+# of the registers. The table macros keep their registers' clock, because
+# their address and enable paths have under 100 ps.
+set macro_clock_advance {fakeregfile_64x64 2}

@@ -1,0 +1,78 @@
+# ============================================================================
+# grade.mk : the 1.0 GHz speed grade of release 1.1's RTL
+# ============================================================================
+# The grade re-implements the signed-off RTL of release 1.1, the release's
+# sources with ECO 1's patches as $(ECO_NAME)-src builds them, at the
+# grade's clock. It is synthesized with the release's script against the
+# grade's constraints, and laid out by the release's stages (tools/layout.mk)
+# with the grade's own settings in $(GRADE_BLOCK), in a make of its own.
+
+GRADE_NAME      := 1ghz
+GRADE_TOP       := $(TOP)_$(GRADE_NAME)
+GRADE_RUN       := $(BUILD)/$(GRADE_TOP)
+GRADE_BLOCK     := flow/$(GRADE_TOP)
+GRADE_SDC       := constraints/$(GRADE_TOP)_func.sdc
+GRADE_VIEWS_SDC := constraints/$(GRADE_TOP)_views.sdc
+GRADE_SDC_FILES := $(GRADE_SDC) constraints/$(GRADE_TOP)_clocks.sdc constraints/$(TOP)_ports.sdc
+GRADE_SYNTH_DIR := $(SYNTH_DIR)/$(GRADE_NAME)
+GRADE_CONFIG    := signoff/$(GRADE_TOP).toml
+GRADE_SIGNOFF   := $(BUILD)/signoff/$(GRADE_TOP)
+# Files of the release that the grade's settings source, so that a change
+# to one of them rebuilds the grade's stages too
+GRADE_SHARED    := flow/$(TOP)/layer_rc.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pin_order.tcl \
+                   constraints/$(GRADE_TOP)_clocks.sdc
+
+GRADE_MAKE := $(MAKE) --no-print-directory FLOW_BLOCK=$(GRADE_BLOCK) LAYOUT_RUN=$(GRADE_RUN) \
+              LAYOUT_NETLIST=$(GRADE_RUN)/1_synth.v LAYOUT_SDC=$(GRADE_SDC) VIEWS_SDC=$(GRADE_VIEWS_SDC) \
+              LAYOUT_MORE_INPUTS='$(GRADE_SHARED)' FLOORPLAN_SCRIPT=flow/$(TOP)/check_floorplan.py
+
+GRADE_STAGES := floorplan place cts route eco final views check-floorplan
+
+.PHONY: grade grade-synth $(addprefix grade-,$(GRADE_STAGES)) equiv-grade-synth equiv-grade-place \
+        grade-picture checks-grade
+
+grade: grade-final
+	$(GRADE_MAKE) $(GRADE_RUN)/6_final.spef
+
+# ---------------------------------------------------------------- synthesis
+# The release's script on the patched RTL, against the grade's clocks
+grade-synth: $(GRADE_RUN)/1_synth.v
+
+GRADE_SYNTH_INPUTS := $(ECO_RTL_FILES) $(TECH_FILE) tools/synth.tcl $(GRADE_SDC_FILES) $(LAYER_RC)
+
+$(GRADE_SYNTH_DIR)/synth.inputs: $(ECO_SRC)/patched $(TECH_FILE) tools/synth.tcl $(GRADE_SDC_FILES) $(LAYER_RC) FORCE
+	$(call content_stamp,$@,$(GRADE_SYNTH_INPUTS),ras_depth=$(RAS_DEPTH))
+
+$(GRADE_RUN)/1_synth.v: RTL_FILES := $(ECO_RTL_FILES)
+$(GRADE_RUN)/1_synth.v: FUNC_SDC := $(GRADE_SDC)
+$(GRADE_RUN)/1_synth.v: $(GRADE_SYNTH_DIR)/synth.inputs
+	$(call synthesize,$(RAS_DEPTH),$@,$(GRADE_SYNTH_DIR),$(GRADE_SYNTH_DIR)/stages)
+
+# ---------------------------------------------------------------- layout
+# Each stage of tools/layout.mk in the grade's folder
+$(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_RUN)/1_synth.v
+	$(GRADE_MAKE) $*
+
+# ---------------------------------------------------------------- equivalence
+# The grade's netlists against the patched RTL
+equiv-grade-synth: RTL_FILES := $(ECO_RTL_FILES)
+equiv-grade-synth: $(GRADE_RUN)/1_synth.v
+	$(call eqcheck_netlist,$(GRADE_NAME)_synth,$(GRADE_RUN)/1_synth.v,$(GRADE_SYNTH_DIR)/stages,,)
+
+equiv-grade-place: RTL_FILES := $(ECO_RTL_FILES)
+equiv-grade-place: grade-place
+	$(call eqcheck_netlist,$(GRADE_NAME)_place,$(GRADE_RUN)/3_place.v,$(GRADE_SYNTH_DIR)/stages,$(EQCHECK_SCAN_CONSTANTS),scan_out)
+
+# ---------------------------------------------------------------- budget at the grade's clock
+# The released layout of place_4 timed at the grade's clock, each
+# endpoint's worst path sorted into the loop's path classes (the
+# specification's table of the grade's budgets)
+GRADE_BUDGET := $(BUILD)/analysis/$(LAYOUT_NAME)_$(GRADE_NAME)
+
+.PHONY: grade-budget
+grade-budget: $(RUN)/6_final.odb $(RUN)/6_final.spef
+	@mkdir -p $(GRADE_BUDGET)
+	$(LAYOUT_ENV) LAYOUT_RUN=$(GRADE_BUDGET) LAYOUT_SDC=$(GRADE_SDC) PATHS_ODB=$(RUN)/6_final.odb \
+	  PATHS_SPEF=$(RUN)/6_final.spef PATHS_OUT=$(GRADE_BUDGET)/paths.tsv \
+	  $(LAYPNR) -log $(GRADE_BUDGET)/paths.log tools/path_classes.tcl
+	python3 tools/path_classes.py $(GRADE_BUDGET)/paths.tsv --rst | tee $(GRADE_BUDGET)/classes.rst
