@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl : Frogfish-FTQ clock tree settings
+# clock.tcl : Frogfish-FTQ 1.0 GHz grade, clock tree settings
 # ============================================================================
 
 # ---------------------------------------------------------------- tree
@@ -24,3 +24,12 @@ set clock_balance_cell  BUFx4_ASAP7_75t_R
 # of the registers. The table macros keep their registers' clock, because
 # their address and enable paths have under 100 ps.
 set macro_clock_advance {fakeregfile_64x64 2}
+
+# ---------------------------------------------------------------- late branch
+# Instances whose clock pins move behind one buffer of late_clock_cell on
+# each leaf. Clocking the table macros and the registers that launch their
+# sweep and write paths later was tried for P0 at 1000 ps and dropped,
+# since P0 met its margins without it and the late registers needed more
+# hold buffers than the macros saved (runs/grade_1ghz.rst).
+set late_clock_insts {}
+set late_clock_cell  BUFx4_ASAP7_75t_R

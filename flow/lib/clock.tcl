@@ -135,6 +135,36 @@ proc attach_macro_clocks {detached halo {advance {}}} {
   global_connect
 }
 
+# ---------------------------------------------------------------- late branch
+# Clock pins of the instances that match the patterns move behind one
+# buffer of the given cell on each leaf net that they share, so that they
+# are clocked one buffer later than their neighbours.
+proc delay_clock_pins {patterns cell} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set late 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set late 1 }
+    }
+    if {!$late} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isSpecial] || ![$iterm isInputSignal]} { continue }
+      if {![get_property [sta::db_to_sta_pin $iterm] is_clock]} { continue }
+      dict lappend groups [$net getName] [get_pins "$name/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set index 0
+  set pin_count 0
+  dict for {net pins} $groups {
+    insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name late_clock_$index -net_name late_clock_$index
+    incr pin_count [llength $pins]
+    incr index
+  }
+  puts "clock: $pin_count clock pins moved behind $index late buffers"
+}
+
 # ---------------------------------------------------------------- balance
 # Mean register arrival of each clock at the slow corner, by the helper that
 # the constraints use for port budgets.

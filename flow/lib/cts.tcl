@@ -15,6 +15,9 @@ clock_tree_synthesis -buf_list $tech_cts_buffers -root_buf $tech_cts_root_buffer
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span \
   -max_skew $cts_max_skew
 attach_macro_clocks $detached $macro_halo $macro_clock_advance
+if {[info exists late_clock_insts] && [llength $late_clock_insts]} {
+  delay_clock_pins $late_clock_insts $late_clock_cell
+}
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -46,18 +46,25 @@ if {$view eq "check"} {
   }
 
   # The views' constraints name every port of the block, and the wrapper
-  # has a few, so only their create_clock commands are run.
-  proc read_sdc_clocks {path} {
+  # has a few, so only their create_clock commands are run, with the
+  # variables that they use and the files that they source.
+  proc read_sdc_clocks {path {top 1}} {
+    set outer [info script]
+    info script $path
     set stream [open $path]
     set command ""
     foreach line [split [read $stream] \n] {
       append command $line \n
       if {![info complete $command]} { continue }
-      if {[regexp {^\s*create_clock\s} $command]} { uplevel #0 $command }
+      if {[regexp {^\s*(create_clock|set)\s} $command]} { uplevel #0 $command }
+      if {[regexp {^\s*source\s+(.*\S)\s*$} $command -> argument]} {
+        read_sdc_clocks [uplevel #0 [list subst $argument]] 0
+      }
       set command ""
     }
     close $stream
-    if {![llength [all_clocks]]} { error "views: no create_clock in $path" }
+    info script $outer
+    if {$top && ![llength [all_clocks]]} { error "views: no create_clock in $path" }
   }
 
   # ---------------------------------------------------------------- netlist ports
