@@ -74,5 +74,57 @@ grade-budget: $(RUN)/6_final.odb $(RUN)/6_final.spef
 	@mkdir -p $(GRADE_BUDGET)
 	$(LAYOUT_ENV) LAYOUT_RUN=$(GRADE_BUDGET) LAYOUT_SDC=$(GRADE_SDC) PATHS_ODB=$(RUN)/6_final.odb \
 	  PATHS_SPEF=$(RUN)/6_final.spef PATHS_OUT=$(GRADE_BUDGET)/paths.tsv \
-	  $(LAYPNR) -log $(GRADE_BUDGET)/paths.log tools/path_classes.tcl
-	python3 tools/path_classes.py $(GRADE_BUDGET)/paths.tsv --rst | tee $(GRADE_BUDGET)/classes.rst
+	  $(LAYPNR) -log $(GRADE_BUDGET)/paths.log flow/lib/path_classes.tcl
+	python3 flow/lib/path_classes.py $(GRADE_BUDGET)/paths.tsv --rst | tee $(GRADE_BUDGET)/classes.rst
+
+# ---------------------------------------------------------------- own checks on the grade's layout
+# The project's six checks with the grade's files. The correlation check
+# reads release 1.0's layer table, which the grade shares, and writes its
+# table under the build folder, leaving the committed one to release 1.0.
+GRADE_CHECKS := $(addprefix check-grade-,slvt_share wire_cap_correlation stage_margin start_utilization \
+                  scan_shift xprop_reset)
+
+.PHONY: $(GRADE_CHECKS)
+
+checks-grade: $(ECO_NAME)-src
+	$(call count_targets,$(GRADE_CHECKS))
+
+check-grade-slvt_share:
+	$(MAKE) $(CHECKS_MAKEFILES) --no-print-directory check-slvt_share RUN=$(GRADE_RUN)
+
+check-grade-start_utilization:
+	$(MAKE) $(CHECKS_MAKEFILES) --no-print-directory check-start_utilization RUN=$(GRADE_RUN)
+
+check-grade-wire_cap_correlation:
+	@mkdir -p $(CHECKS_BUILD)/$(GRADE_NAME)
+	$(CHECKS_PYTHON) checks/wire_cap_correlation.py --def $(GRADE_RUN)/6_final.def \
+	  --signoff-spef $(GRADE_SIGNOFF)/parasitics/SS.spef \
+	  --layer-rc flow/$(TOP)/layer_rc.tcl --setup $(GRADE_BLOCK)/setup.tcl --tech $(CHECKS_TECH) \
+	  --doc $(CHECKS_BUILD)/$(GRADE_NAME)/layer_correlation.rst --title '$(TITLE) $(GRADE_NAME) layer correlation' \
+	  --run $(GRADE_TOP)
+
+check-grade-stage_margin:
+	$(CHECKS_PYTHON) checks/stage_margin.py --setup $(GRADE_BLOCK)/setup.tcl \
+	  --place $(GRADE_RUN)/3_place.slack --cts $(GRADE_RUN)/4_cts.slack \
+	  --grt $(GRADE_RUN)/5_grt.slack --signoff $(GRADE_SIGNOFF)/timing/func/SS/sta.tsv \
+	  --cts-hold $(GRADE_RUN)/4_cts.hold --grt-hold $(GRADE_RUN)/5_grt.hold \
+	  --signoff-hold $(GRADE_SIGNOFF)/timing/func/FF/sta.tsv --layout $(GRADE_RUN)/6_final.def
+
+check-grade-scan_shift:
+	$(call scan_shift_run,$(GRADE_RUN)/6_final.v,$(GRADE_RUN)/3_place.scan,$(CHECKS_BUILD)/$(GRADE_NAME)/scan_shift)
+
+check-grade-xprop_reset:
+	$(call xprop_reset_run,$(GRADE_RUN)/6_final.v,$(CHECKS_BUILD)/$(GRADE_NAME)/xprop_reset,$(GRADE_BLOCK)/design.json)
+
+# ---------------------------------------------------------------- picture
+# The grade's routed layout for the README; release 1.0's pictures stay
+GRADE_PICTURE := doc/$(GRADE_TOP)_route.png
+
+.PHONY: grade-picture
+grade-picture: $(GRADE_PICTURE)
+
+$(GRADE_RUN)/picture_route.inputs: grade-final flow/lib/picture.tcl flow/lib/shrink_png.py FORCE
+	$(call content_stamp,$@,$(GRADE_RUN)/6_final.def flow/lib/picture.tcl flow/lib/shrink_png.py,)
+
+$(GRADE_PICTURE): $(GRADE_RUN)/picture_route.inputs
+	$(call draw,$(GRADE_RUN)/6_final.def,$@,)
