@@ -5,22 +5,12 @@
 related_clocks = [["core_clk", "axi_clk"]]
 
 # ============================================================================
-# Modes
-# ============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/frogfish_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/frogfish_shift.sdc"]
-
-# ============================================================================
 # Port budgets beyond the specification's
 # ============================================================================
 # The specification budgets the interfaces in functional mode only. Shift
 # mode keeps the same outside share for them, and the scan and test ports
-# leave 40% of the mode's period outside in both modes.
+# leave 40% of the mode's period outside in both modes. The functional
+# mode's scan budgets follow each grade's period and stand with its modes.
 [[timing.port]]
 name      = "fetch_*"
 modes     = ["shift"]
@@ -55,17 +45,6 @@ output_ns = [0.0, 4.0]
 name      = "test_mode"
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.444]
-output_ns = [0.0, 0.444]
-
-[[timing.port]]
-name      = "test_mode"
-modes     = ["func"]
-input_ns  = [0.0, 0.444]
 
 # ============================================================================
 # Macros
