@@ -549,3 +549,150 @@ The cases that held, each worked through the documents, are listed below.
   first cycle after release, behave as the reset section states.
 - With both bits clear the new gates pass the old values unchanged, and the
   loop, redirect and wait bounds hold by structure.
+
+Speed grade review
+==================
+
+The plan of the 1.0 GHz grade (specification, section "Speed grade 1.0
+GHz") was reviewed twice before its layouts were judged, each time by
+working concrete cases through the requirements, the specification and the
+grade's section only. Rows SG-1 to SG-4 come from the first reading, which
+recomputed the budgets at 1000 ps, and rows GR-1 to GR-8 from the second.
+The columns are as above. The specification's grade section carries every
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SG-1
+     - Each table macro's address and enable come through a 2:1 mux from
+       short sweep and write paths that already take hold buffers against
+       the macros' 50 ps input hold. Clocking a macro D later needs about
+       1.1 D more hold delay on those paths, which hold repair puts on the
+       mux-to-pin nets that P0 shares, and at SS that costs P0 about
+       1.16 D against the 0.95 D that it gains.
+     - serious
+     - The registers that launch those short paths go on the late branch
+       with the macros, and the lever is judged on P0 after hold repair,
+       with the hold buffers on the table macros' inputs counted, and
+       dropped if it does not help.
+     - trials A and B of ``runs/grade_1ghz.rst``
+   * - SG-2
+     - The outline is fixed, and release 1.0 started at 53.20%. Within the
+       one point that the starting-utilization target allows, the grade's
+       cells may grow by only about 160 um2, and a synthesis at 1000 ps
+       that grows the hash and the carry by 6% would start at 54.2%.
+     - serious
+     - The target holds for the grade. The first 1000 ps netlist is
+       checked against it before layout, SLVT and sizing in layout are
+       preferred, and a netlist that is over is synthesized again with its
+       growth limited.
+     - ``start_utilization`` on the grade's layout
+   * - SG-3
+     - Read as placed slack of at least 5% of the period, the plan's rule
+       on the four-cycle loop asks for RTL fixes on P0 and P2 at 1000 ps,
+       while the grade allows no RTL change.
+     - minor
+     - The grade is limited to synthesis, sizing, SLVT, clock placement and
+       floorplan. A class that still misses after three different,
+       well-founded attempts is listed in ``signoff/pending`` with its best
+       figure and the RTL change that it would need.
+     - ``signoff/pending`` and ``runs/grade_1ghz.rst``
+   * - SG-4
+     - A 180.0 x 115.56 um die (20,801 um2) or a moved pin passes the goal
+       on die area, and the core could then not take either grade's
+       abstract in the same slot.
+     - minor
+     - ``signoff/frogfish_1ghz.toml`` has a [frozen] table against release
+       1.0's final DEF that keeps ports, pins, pin order and outline.
+     - sign-off's ``frozen`` check on the grade
+   * - GR-1
+     - The plan limited D by the BTB read into ``u_btb.pending_second``
+       (+71.5 ps) and the counter read into ``pending_row`` (+132 ps), but
+       both registers go on the late branch, where those paths keep their
+       slack. The limits that apply are the late registers' paths to the
+       register tree, the tree's short paths into them at FF and the
+       macros' reads into registers left on the tree, and none was given.
+       The late set was given by wildcards.
+     - serious
+     - The plan states those three limits and the rule for joining the
+       late branch. Trial B names its late set exactly (the six table
+       macros and 231 register clock pins) and its record gives D at SS
+       and the slack of every class.
+     - trial B of ``runs/grade_1ghz.rst``
+   * - GR-2
+     - ``tables_ready`` launches the sweep's mux select and also drives the
+       redirect and update ready outputs and the port handshakes. On a
+       late branch it would take D from the ready outputs, which keep
+       +38.6 ps on ``place_4`` at 1000 ps, and the grade's first netlist
+       misses ``update_ready`` by 40 ps in the synthesis estimate.
+     - serious
+     - ``tables_ready`` stays on the register tree, and its select path
+       takes its hold delay on the select side of the mux.
+     - trial B's late set; the ready outputs' slack in both trials
+   * - GR-3
+     - Port skew is limited to 5% of the period, 50.0 ps at 1000 ps, and
+       the plan did not state it. A port register on a late branch would
+       widen the spread by D.
+     - minor
+     - The budgets state 50.0 ps. No port register joins the late branch.
+     - sign-off's ``clocks`` check on the grade
+   * - GR-4
+     - The plan gave ``place_4``'s SLVT share as 4.3% of every instance,
+       fill included. With that count the cap of 28% would allow more SLVT
+       cells than the grade has logic cells, and the stage reports divide
+       by other counts.
+     - minor
+     - The specification states that the share counts logic cells and
+       macros, without taps, fill and decap, as the project's check does
+       (6.31% on ``place_4``).
+     - ``slvt_share`` on the grade's layout
+   * - GR-5
+     - The plan judged 2.46% of drop against the 3% limit without saying
+       what the limit covers, gave one figure for two rails and scaled the
+       64x64 macro's 1.0 mW to 1.12 mW where 1.11 mW is exact.
+     - minor
+     - The limit covers the drop from the bump pads to the cells, as the
+       integration notes state. The grade's record gives both rails from
+       sign-off, and the SRAM figures are the limits' own, rounded up.
+     - sign-off's ``ir`` check on the grade
+   * - GR-6
+     - The hold requirement at a table macro was given as 50 ps and D more.
+       At FF it is the derated 55 ps, the 8 ps of uncertainty and the
+       flow's 9 ps margin, and the short paths that stay on the register
+       tree (the P0 read's own shortest paths, the read enable) were not
+       listed.
+     - minor
+     - The plan gives the 72 ps requirement. The trials count the hold
+       buffers on the table macros' inputs by master.
+     - trials A and B of ``runs/grade_1ghz.rst``
+   * - GR-7
+     - After the tree the chains take a later leaf as 10 um farther for
+       each ps, so a late branch of 30 ps costs 300 um, more than the
+       core's half-perimeter, and every chain with late flops would visit
+       them last.
+     - minor
+     - The late branch was dropped after trial B, so the chains keep the
+       release's rule. Trial B's shift-link hold buffers are given beside
+       trial A's.
+     - trial B of ``runs/grade_1ghz.rst``; ``scan_shift`` on the grade
+   * - GR-8
+     - The plan allowed the floorplan as a lever and also said that the
+       floorplan is release 1.0's. It named no file for the placement-only
+       latency, said nothing of the reset bounds at the new periods, and
+       left CI out.
+     - minor
+     - The grade starts from release 1.0's macro arrangement and moves a
+       macro only with cause. The reset bounds take the period from the
+       clocks. CI runs the grade's flow through global placement, its
+       equivalence proof, its early sign-off and its floorplan check.
+       Trial B applied its late branch after the tree only, because the
+       placement that it shared with trial A had already met every
+       margin.
+     - ``.ci/steps``; ``runs/grade_1ghz.rst``

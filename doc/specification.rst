@@ -596,7 +596,8 @@ The grade re-implements the signed-off RTL of release 1.1 (``rtl/`` with
 ``eco/eco1/rtl.patch``, as ``make eco1-src`` builds it) with no RTL change,
 on release 1.0's outline, pins and pin order, so that the core can take
 either grade's abstract in the same slot. Only synthesis, sizing, SLVT,
-clock placement and floorplan may close it.
+clock placement and floorplan may close it. The grade starts from release
+1.0's macro arrangement, and a macro moves only if a trial shows cause.
 
 ==================================== ==========================================
 Item                                 Grade
@@ -619,8 +620,9 @@ Constraints                          ``constraints/frogfish_1ghz_clocks.sdc``
                                      ``frogfish_1ghz_views.sdc``; the
                                      interface file ``frogfish_ports.sdc``
                                      and ``frogfish_shift.sdc`` are shared
-Layout settings                      ``flow/frogfish_1ghz/``; floorplan, pin
-                                     order and layer table are release 1.0's
+Layout settings                      ``flow/frogfish_1ghz/``; macro
+                                     arrangement, pin order and layer table
+                                     are release 1.0's files
 Build folder                         ``build/frogfish_1ghz/``
 Testbench                            release 1.1's, twelve runs with the same
                                      seeds and lengths, at a 1.0 ns period
@@ -631,7 +633,10 @@ Budgets at 1000 ps
 
 After the 33 ps of setup uncertainty a register path has 967 ps. A port
 path keeps inside the block what its outside delay and the uncertainty
-leave, counted from the mean clock arrival at the registers.
+leave, counted from the mean clock arrival at the registers. The registers
+of port paths must lie within 50.0 ps of that mean (5% of the period,
+against 55.6 ps at 1111 ps). The reset pins' bounds take the period from
+the clock definitions, so they are 1000 ps and 2000 ps in the grade.
 
 ============== ========= ============ ============ =====================
 Port           Outside   Inside at    Inside at    Worst slack of the
@@ -647,8 +652,8 @@ AXI4-Lite      890       1,299        1,077        +322.0 ps
 The path classes of the loop come from a timing session of ``place_4``'s
 final database and its OpenRCX parasitics at 1000 ps (SS, propagated
 clocks, the grade's functional constraints): ``make grade-budget``, which
-runs ``tools/path_classes.tcl`` and sorts each endpoint's worst path into
-the first class of ``tools/path_classes.py`` that takes it.
+runs ``flow/lib/path_classes.tcl`` and sorts each endpoint's worst path into
+the first class of ``flow/lib/path_classes.py`` that takes it.
 
 ========================================== ========= ========= ====== ======
 Class                                      Endpoints Worst     Below  Below
@@ -707,24 +712,28 @@ Intended fixes
    share is reported at each stage against the cap.
 3. The table macros clocked later than their registers, the lever for P0.
    A macro clocked D later gives its address and enable paths D and takes
-   D from its read paths and from the hold of its inputs. The limits on D
-   on ``place_4`` at 1000 ps are the BTB ways' read into
-   ``u_btb.pending_second`` (+71.5 ps) and the counters' read into
-   ``u_direction_table.pending_row`` (+132 ps); the way type and counter
-   group registers keep 517 ps and more. Each table macro's address comes
-   through a 2:1 mux from the sweep (``u_thread_arbiter.sweep_row`` and the
-   sweep flag ``tables_ready``) and its write data and enables from the
-   training registers (``u_btb.pending_*``,
-   ``u_direction_table.pending_row``). Those short paths need 50 ps of hold
-   at the macro, and D more once the macro is late, which hold repair would
-   put on the mux-to-pin nets that P0 shares (design review SG-1). The
-   registers that launch them therefore go on the late branch with the
-   macros, and the planned latency is given to both in the constraints
-   that placement times. ``tables_ready`` also drives the redirect and
-   update ready outputs, which keep +38.6 ps, so D stays at or under 30 ps
-   unless those outputs gain. The lever is judged on P0 after hold repair,
-   with the hold buffers on the table macros' inputs counted, against a
-   layout without it, and dropped if it does not help.
+   D from its read paths and from the hold of its inputs. Each table
+   macro's address comes through a 2:1 mux from the sweep
+   (``u_thread_arbiter.sweep_row`` and the sweep flag ``tables_ready``), and
+   its write data and enables come from the training registers
+   (``u_btb.pending_*``, ``u_direction_table.pending_row``). At FF those
+   short paths need the macro's 50 ps of hold derated by 10%, the 8 ps of
+   uncertainty and the flow's 9 ps margin, 72 ps in all, and D more once
+   the macro is late. Hold repair would put that delay on the mux-to-pin
+   nets that P0 shares (design review SG-1), so the registers that launch
+   those paths go on the late branch with the macros. A register joins the
+   late branch only if the table macros are the reason for its short
+   paths, and ``tables_ready`` stays on the register tree because it also
+   drives the redirect and update ready outputs and the port handshakes.
+   With the training registers late, the BTB read into
+   ``u_btb.pending_second`` and the counter read into
+   ``u_direction_table.pending_row`` keep their slack, so D is limited by
+   the late registers' paths to the register tree (setup), by the register
+   tree's short paths into them (hold at FF) and by the macros' reads into
+   the way type and counter group registers (517 ps and more on
+   ``place_4``). The lever is judged on P0 after hold repair, with the hold
+   buffers on the table macros' inputs counted and D measured at SS,
+   against a layout without it, and dropped if it does not help.
 4. The last violations on the routed database by the flow's ECO stage,
    scripted in ``flow/frogfish_1ghz/eco.tcl``.
 
@@ -744,8 +753,12 @@ place.
 SLVT and congestion
 -------------------
 
-At most 28% of instances may be SLVT. ``place_4`` used 4.3% (2,968 of
-68,342 instances, fill included), all from timing repair after placement.
+At most 28% of instances may be SLVT. The share counts logic cells and
+macros, and leaves out taps, fill and decap, whose SLVT flavours would
+otherwise dilute it. ``place_4`` used 6.31% (1,514 of 23,989 instances by
+the project's check ``slvt_share``), all from timing repair after
+placement. The flow's stage reports divide by every instance and read
+lower.
 An SLVT swap keeps the cell's footprint, so it costs leakage but no area
 and no routing; upsizing and buffering cost both. The south side, with the
 285 port pins, the read-ahead buffers and the queue row's pin channels, is
@@ -760,7 +773,9 @@ Power and IR drop at 1 GHz
 The block's power at TT on the workload was 81.9 mW at 900 MHz on
 ``place_4``. Leakage at TT is small, so the figure scales with the clock to
 about 91 mW at 1 GHz before any SLVT that the grade adds. Static drop
-scales the same way, from 2.21% to about 2.46% against the 3% limit per
-rail. The SRAM power figures for the drop analysis are the 900 MHz
-estimates scaled by the clock: 1.67, 2.78 and 1.12 mW. Power has no limit
-and is reported at 1 GHz on the workload.
+scales the same way, from 2.21% to about 2.46% on the worse rail. The
+limit of 3% per rail covers the drop from the bump pads to the cells, as
+the integration notes state, and drop in the bumps and package comes on
+top at the chip. The SRAM power figures for the drop analysis are the
+900 MHz estimates scaled by the clock and rounded up: 1.67, 2.78 and
+1.12 mW. Power has no limit and is reported at 1 GHz on the workload.
