@@ -50,12 +50,15 @@ ci:
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off on the rebuilt release layout, then on the ECO built on
-# it, each followed by the project's own checks. Every step runs whatever
-# the others give, and the target fails if any fails.
-signoff: final $(ECO_NAME)
+# it, then on the 1.0 GHz grade, each followed by the project's own checks.
+# Every step runs whatever the others give, and the target fails if any
+# fails.
+signoff: final $(ECO_NAME) grade
 	status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run signoff/$(TOP)_$(ECO_NAME).toml || status=1; \
 	$(MAKE) --no-print-directory checks-$(ECO_NAME) || status=1; \
+	signoff run $(GRADE_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks-grade || status=1; \
 	exit $$status
