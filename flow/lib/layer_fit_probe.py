@@ -12,6 +12,9 @@ the share of wire sides with a wire of the same layer one track away.
         --layer-rc flow/frogfish/layer_rc.tcl --tech build/tech/tech.tcl \\
         [--layer M7 --below M6 --pitch 0.064] [--pins] [--vias]
 
+With --pool DEF SPEF, given once or more, it instead fits the check's model
+over the nets of every layout named, together.
+
 Macro outlines come from the DEF's components and the macros' LEFs, which
 the technology set-up names. The layer is taken as vertical and the layer
 below as horizontal.
@@ -130,6 +133,24 @@ def pin_counts(text, path):
     return counts
 
 
+def pooled_fit(arguments):
+    table = correlation.layer_table(arguments.layer_rc)
+    layers = [layer for layer in table if layer not in ("M1", "M8", "M9")]
+    rows, targets = [], []
+    for def_file, spef_file in arguments.pool:
+        routed = correlation.routed_nets(common.read_text(def_file), def_file, table)
+        caps = correlation.extraction(spef_file).caps
+        for net, lengths in routed.lengths.items():
+            if net in caps:
+                rows.append([lengths.get(layer, 0.0) for layer in layers])
+                targets.append(caps[net])
+    values, errors, explained = correlation.least_squares(rows, targets, "no fit")
+    print(f"{len(rows)} signal nets of {len(arguments.pool)} layouts, fit explains {explained:.2f}%")
+    for layer, value, error in zip(layers, values, errors):
+        c_table = table[layer][1]
+        print(f"{layer:4} {value:8.4f} +/- {2 * error:.4f}  table {c_table:.3f}  {100 * (c_table - value) / value:+.1f}%")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -141,7 +162,12 @@ def main():
     parser.add_argument("--pitch", type=float, default=0.064, help="track pitch of the layer, um")
     parser.add_argument("--pins", action="store_true", help="fit a capacitance for each pin of a net too")
     parser.add_argument("--vias", action="store_true", help="fit a capacitance for each via cut too")
+    parser.add_argument("--pool", nargs=2, action="append", metavar=("DEF", "SPEF"), default=[],
+                        help="fit the check's model over these layouts together")
     arguments = parser.parse_args()
+    if arguments.pool:
+        pooled_fit(arguments)
+        return
     table = correlation.layer_table(arguments.layer_rc)
     text = common.read_text(arguments.def_file)
     routed = correlation.routed_nets(text, arguments.def_file, table)
