@@ -19,8 +19,9 @@ GRADE_CONFIG    := signoff/$(GRADE_TOP).toml
 GRADE_SIGNOFF   := $(BUILD)/signoff/$(GRADE_TOP)
 # Files of the release that the grade's settings source, so that a change
 # to one of them rebuilds the grade's stages too
-GRADE_SHARED    := flow/$(TOP)/layer_rc.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pin_order.tcl \
-                   constraints/$(GRADE_TOP)_clocks.sdc
+GRADE_SHARED    := flow/$(TOP)/floorplan.tcl flow/$(TOP)/pin_order.tcl constraints/$(GRADE_TOP)_clocks.sdc
+# The grade's layer table differs from the release's on M7 alone
+GRADE_LAYER_RC  := $(GRADE_BLOCK)/layer_rc.tcl
 
 GRADE_MAKE := $(MAKE) --no-print-directory FLOW_BLOCK=$(GRADE_BLOCK) LAYOUT_RUN=$(GRADE_RUN) \
               LAYOUT_NETLIST=$(GRADE_RUN)/1_synth.v LAYOUT_SDC=$(GRADE_SDC) VIEWS_SDC=$(GRADE_VIEWS_SDC) \
@@ -38,13 +39,14 @@ grade: grade-final
 # The release's script on the patched RTL, against the grade's clocks
 grade-synth: $(GRADE_RUN)/1_synth.v
 
-GRADE_SYNTH_INPUTS := $(ECO_RTL_FILES) $(TECH_FILE) tools/synth.tcl $(GRADE_SDC_FILES) $(LAYER_RC)
+GRADE_SYNTH_INPUTS := $(ECO_RTL_FILES) $(TECH_FILE) tools/synth.tcl $(GRADE_SDC_FILES) $(GRADE_LAYER_RC)
 
-$(GRADE_SYNTH_DIR)/synth.inputs: $(ECO_SRC)/patched $(TECH_FILE) tools/synth.tcl $(GRADE_SDC_FILES) $(LAYER_RC) FORCE
+$(GRADE_SYNTH_DIR)/synth.inputs: $(ECO_SRC)/patched $(TECH_FILE) tools/synth.tcl $(GRADE_SDC_FILES) $(GRADE_LAYER_RC) FORCE
 	$(call content_stamp,$@,$(GRADE_SYNTH_INPUTS),ras_depth=$(RAS_DEPTH))
 
 $(GRADE_RUN)/1_synth.v: RTL_FILES := $(ECO_RTL_FILES)
 $(GRADE_RUN)/1_synth.v: FUNC_SDC := $(GRADE_SDC)
+$(GRADE_RUN)/1_synth.v: LAYER_RC := $(GRADE_LAYER_RC)
 $(GRADE_RUN)/1_synth.v: $(GRADE_SYNTH_DIR)/synth.inputs
 	$(call synthesize,$(RAS_DEPTH),$@,$(GRADE_SYNTH_DIR),$(GRADE_SYNTH_DIR)/stages)
 
@@ -79,8 +81,8 @@ grade-budget: $(RUN)/6_final.odb $(RUN)/6_final.spef
 
 # ---------------------------------------------------------------- own checks on the grade's layout
 # The project's six checks with the grade's files. The correlation check
-# reads release 1.0's layer table, which the grade shares, and writes its
-# table under the build folder, leaving the committed one to release 1.0.
+# writes its table under the build folder, leaving the committed one to
+# release 1.0.
 GRADE_CHECKS := $(addprefix check-grade-,slvt_share wire_cap_correlation stage_margin start_utilization \
                   scan_shift xprop_reset)
 
@@ -99,7 +101,7 @@ check-grade-wire_cap_correlation:
 	@mkdir -p $(CHECKS_BUILD)/$(GRADE_NAME)
 	$(CHECKS_PYTHON) checks/wire_cap_correlation.py --def $(GRADE_RUN)/6_final.def \
 	  --signoff-spef $(GRADE_SIGNOFF)/parasitics/SS.spef \
-	  --layer-rc flow/$(TOP)/layer_rc.tcl --setup $(GRADE_BLOCK)/setup.tcl --tech $(CHECKS_TECH) \
+	  --layer-rc $(GRADE_LAYER_RC) --setup $(GRADE_BLOCK)/setup.tcl --tech $(CHECKS_TECH) \
 	  --doc $(CHECKS_BUILD)/$(GRADE_NAME)/layer_correlation.rst --title '$(TITLE) $(GRADE_NAME) layer correlation' \
 	  --run $(GRADE_TOP)
 
