@@ -27,6 +27,6 @@ source [file join [file dirname [info script]] frogfish_ports.sdc]
 # period outside, as in shift mode, so that the chain ends stay timed. Every
 # axi_clk edge is also a core_clk edge, so chains of either domain are timed
 # against core_clk alone.
-frogfish_port_budget $core_outside [expr {0.4 * $core_period}] \
+frogfish_port_budget $core_outside [expr {round(0.4 * $core_period)}] \
   [get_ports {scan_in* scan_en test_mode}] \
   [get_ports scan_out*]

@@ -11,16 +11,7 @@
 # Clocks
 # ============================================================================
 
-# ---------------------------------------------------------------- core_clk, 900 MHz
-create_clock -name core_clk -period 1111 -waveform {0 555.5} [get_ports core_clk]
-
-# ---------------------------------------------------------------- axi_clk, 450 MHz
-# Synchronous to core_clk, as in the functional constraints
-create_clock -name axi_clk -period 2222 -waveform {0 1111} [get_ports axi_clk]
-
-# ---------------------------------------------------------------- uncertainty
-set_clock_uncertainty -setup 33 [all_clocks]
-set_clock_uncertainty -hold  8  [all_clocks]
+source [file join [file dirname [info script]] frogfish_clocks.sdc]
 
 # ============================================================================
 # Test pins
