@@ -86,7 +86,7 @@ $(ECO_NAME)-views: $(ECO_RUN)/$(TOP)_views.check
 $(ECO_RUN)/$(TOP).lef: $(ECO_RUN)/6_final.odb flow/lib/views.tcl
 	$(ECO_ENV) LAYOUT_VIEW=lef $(LAYPNR) -log $(ECO_RUN)/$(TOP)_lef.log flow/lib/views.tcl
 
-$(ECO_RUN)/$(TOP)_%.lib: $(ECO_RUN)/6_final.odb $(ECO_RUN)/6_final.spef flow/lib/views.tcl $(VIEWS_SDC)
+$(ECO_RUN)/$(TOP)_%.lib: $(ECO_RUN)/6_final.odb $(ECO_RUN)/6_final.spef flow/lib/views.tcl $(VIEWS_SDC) $(LAYOUT_CLOCKS)
 	$(ECO_ENV) LAYOUT_SDC=$(VIEWS_SDC) LAYOUT_VIEW=$* $(LAYPNR) -log $(ECO_RUN)/$(TOP)_$*.log flow/lib/views.tcl
 
 $(ECO_RUN)/$(TOP)_views.check: $(ECO_RUN)/$(TOP).lef $(ECO_RUN)/$(TOP)_slow.lib $(ECO_RUN)/$(TOP)_fast.lib $(ECO_RUN)/6_final.v

@@ -19,12 +19,13 @@ GRADE_CONFIG    := signoff/$(GRADE_TOP).toml
 GRADE_SIGNOFF   := $(BUILD)/signoff/$(GRADE_TOP)
 # Files of the release that the grade's settings source, so that a change
 # to one of them rebuilds the grade's stages too
-GRADE_SHARED    := flow/$(TOP)/floorplan.tcl flow/$(TOP)/pin_order.tcl constraints/$(GRADE_TOP)_clocks.sdc
+GRADE_SHARED    := flow/$(TOP)/floorplan.tcl flow/$(TOP)/pin_order.tcl
 # The grade's layer table differs from the release's on M7 alone
 GRADE_LAYER_RC  := $(GRADE_BLOCK)/layer_rc.tcl
 
 GRADE_MAKE := $(MAKE) --no-print-directory FLOW_BLOCK=$(GRADE_BLOCK) LAYOUT_RUN=$(GRADE_RUN) \
               LAYOUT_NETLIST=$(GRADE_RUN)/1_synth.v LAYOUT_SDC=$(GRADE_SDC) VIEWS_SDC=$(GRADE_VIEWS_SDC) \
+              LAYOUT_CLOCKS=constraints/$(GRADE_TOP)_clocks.sdc \
               LAYOUT_MORE_INPUTS='$(GRADE_SHARED)' FLOORPLAN_SCRIPT=flow/$(TOP)/check_floorplan.py
 
 GRADE_STAGES := floorplan place cts route eco final views check-floorplan

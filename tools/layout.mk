@@ -16,8 +16,11 @@ LAYOUT_ENV    := FLOW_BLOCK=$(FLOW_BLOCK) LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_NETLIS
 # LAYOUT_MORE_INPUTS names further files that the block's settings source,
 # such as another block's files that a grade shares
 LAYOUT_MORE_INPUTS ?=
+# The clock file that the functional and view constraints source
+LAYOUT_CLOCKS ?= constraints/$(TOP)_clocks.sdc
 LAYOUT_COMMON := flow/lib/setup.tcl $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/layer_rc.tcl \
-                 $(LAYOUT_SDC) $(wildcard constraints/$(TOP)_ports.sdc) $(LAYOUT_TECH) $(LAYOUT_MORE_INPUTS)
+                 $(LAYOUT_SDC) $(LAYOUT_CLOCKS) $(wildcard constraints/$(TOP)_ports.sdc) $(LAYOUT_TECH) \
+                 $(LAYOUT_MORE_INPUTS)
 
 .PHONY: floorplan place cts route eco final picture check-floorplan check-floorplan-bad views check-views-bad
 
@@ -135,7 +138,7 @@ VIEWS_SDC    ?= constraints/$(TOP)_views.sdc
 VIEWS        := $(LAYOUT_RUN)/$(TOP).lef $(LAYOUT_RUN)/$(TOP)_slow.lib $(LAYOUT_RUN)/$(TOP)_fast.lib
 VIEWS_COMMON := $(LAYOUT_RUN)/6_final.odb flow/lib/views.tcl flow/lib/setup.tcl $(FLOW_BLOCK)/setup.tcl $(LAYOUT_TECH)
 LEF_INPUTS   := $(VIEWS_COMMON)
-LIB_INPUTS   := $(VIEWS_COMMON) $(LAYOUT_RUN)/6_final.spef $(VIEWS_SDC)
+LIB_INPUTS   := $(VIEWS_COMMON) $(LAYOUT_RUN)/6_final.spef $(VIEWS_SDC) $(LAYOUT_CLOCKS)
 VIEWS_CHECK  := LAYOUT_SDC=$(VIEWS_SDC) $(OPENROAD) flow/lib/views.tcl
 
 views: $(LAYOUT_RUN)/$(TOP)_views.check
@@ -147,8 +150,8 @@ $(LAYOUT_RUN)/$(TOP).lef.inputs: $(LEF_INPUTS) FORCE
 	$(call content_stamp,$@,$(LEF_INPUTS),)
 $(LAYOUT_RUN)/$(TOP)_%.lib.inputs: $(LIB_INPUTS) FORCE
 	$(call content_stamp,$@,$(LIB_INPUTS),corner=$*)
-$(LAYOUT_RUN)/$(TOP)_views.check.inputs: $(VIEWS) $(LAYOUT_RUN)/6_final.v flow/lib/views.tcl $(VIEWS_SDC) FORCE
-	$(call content_stamp,$@,$(VIEWS) $(LAYOUT_RUN)/6_final.v flow/lib/views.tcl $(VIEWS_SDC),)
+$(LAYOUT_RUN)/$(TOP)_views.check.inputs: $(VIEWS) $(LAYOUT_RUN)/6_final.v flow/lib/views.tcl $(VIEWS_SDC) $(LAYOUT_CLOCKS) FORCE
+	$(call content_stamp,$@,$(VIEWS) $(LAYOUT_RUN)/6_final.v flow/lib/views.tcl $(VIEWS_SDC) $(LAYOUT_CLOCKS),)
 
 $(LAYOUT_RUN)/$(TOP).lef: $(LAYOUT_RUN)/$(TOP).lef.inputs
 	$(LAYOUT_ENV) LAYOUT_VIEW=lef $(LAYPNR) -log $(LAYOUT_RUN)/$(TOP)_lef.log flow/lib/views.tcl

@@ -11,7 +11,7 @@ FUNC_SDC     := constraints/$(TOP)_func.sdc
 LAYER_RC     := flow/$(TOP)/layer_rc.tcl
 # The release's constraint files, in the order of the stamps; the grade's
 # are listed in tools/grade.mk
-SDC_FILES    := $(addprefix constraints/$(TOP)_,func.sdc ports.sdc shift.sdc views.sdc)
+SDC_FILES    := $(addprefix constraints/$(TOP)_,func.sdc ports.sdc shift.sdc views.sdc clocks.sdc)
 RAS_SWEEP    ?= 8 12 16 20 24
 
 .PHONY: tech synth synth-sweep equiv-synth equiv-place
