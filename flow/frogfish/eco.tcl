@@ -4,6 +4,6 @@
 
 # ---------------------------------------------------------------- repairs
 # Repairs that the routed layout gets before the final stage, from the
-# list {hold slew}. Empty passes the route through unchanged.
+# list {ports hold slew}. Empty passes the route through unchanged.
 set eco_repairs     {}
 set eco_hold_margin 9

@@ -19,10 +19,10 @@ set clock_balance_cell  BUFx4_ASAP7_75t_R
 # ---------------------------------------------------------------- macro clocks
 # The queue macros need 50 ps of hold at every input, which clocked with
 # their registers took two or three hold buffers a pin in the narrow pin
-# channels of the queue row, where they crowded the write bus. Their inputs
-# keep over 180 ps of setup at SS, so they are clocked two tree levels ahead
-# of the registers. The table macros keep their registers' clock, because
-# their address and enable paths have under 100 ps.
+# channels of the queue row, where they crowded the write bus. They are
+# clocked two tree levels ahead of the registers, as in release 1.0, and
+# their inputs keep about 60 ps of setup at SS at 1000 ps. The table macros
+# keep their registers' clock.
 set macro_clock_advance {fakeregfile_64x64 2}
 
 # ---------------------------------------------------------------- late branch

@@ -3,7 +3,7 @@
 # ============================================================================
 # Units are kohm/um and fF/um. Every value is release 1.0's
 # (flow/frogfish/layer_rc.tcl) except M7's capacitance. M7 carries 6% of
-# the signal wire on about 1,200 nets, and its fit to sign-off's extraction
+# the signal wire on 1,141 to 1,235 nets, and its fit to sign-off's extraction
 # moved from layout to layout with how densely its wires ran: 0.1694 fF/um
 # on release 1.0's layout, and 0.1505, 0.1469 and 0.1624 on the grade's
 # three layouts with M7 at 0.171, 0.160 and 0.149 (runs/grade_1ghz.rst).

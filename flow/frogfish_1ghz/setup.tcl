@@ -2,10 +2,10 @@
 # setup.tcl : Frogfish-FTQ 1.0 GHz grade, corners, floorplan, layers and margins
 # ============================================================================
 # The grade keeps release 1.0's outline, pins, pin order, macro arrangement,
-# power grid, scan rules and the project's fixed stage margins. Where a
-# setting differs from flow/frogfish/setup.tcl, its comment says why. The
-# floorplan, pin order and layer table are the release's own files, which
-# this folder's files of those names source.
+# power grid, scan rules and the project's fixed stage margins, and every
+# setting here equals flow/frogfish/setup.tcl. The floorplan and pin order
+# are the release's own files, which this folder's files of those names
+# source. The layer table differs from the release's on M7 alone.
 
 set design_name  frogfish
 set thread_count 4

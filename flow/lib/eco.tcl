@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : hold and slew repair on the routed database
+# eco.tcl : port, hold and slew repair on the routed database
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -15,9 +15,27 @@ if {[info exists ::env(LAYOUT_ECO_HOLD_MARGIN)]} {
   set eco_hold_margin $::env(LAYOUT_ECO_HOLD_MARGIN)
 }
 
+# A switching port whose net reaches logic without a buffer gets one of the
+# given cell. Clock nets and ports that only a tie cell drives are left out.
+proc buffer_bare_ports {cell} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {![llength $masters] || [llength [lsearch -all -inline -not -regexp $masters {^BUF}]] == 0} { continue }
+    if {[llength [lsearch -all -inline -regexp $masters {^TIE}]]} { continue }
+    insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name port_eco_$index -net_name port_eco_$index
+    puts "eco: port [$bterm getName] had no buffer, port_eco_$index added"
+    incr index
+  }
+  return $index
+}
+
 # The repairs run in a proc so that an empty list can skip them.
 proc run_eco {} {
-  global run_dir tech_platform_dir tech_fill_cells signal_layers eco_repairs eco_hold_margin
+  global run_dir tech_platform_dir tech_fill_cells signal_layers eco_repairs eco_hold_margin tech_port_driver
   # ---------------------------------------------------------------- parasitics
   extract_parasitics -for_timing -ext_model_file $tech_platform_dir/rcx_patterns.rules
   read_constraints_on_wires
@@ -35,6 +53,9 @@ proc run_eco {} {
   # ---------------------------------------------------------------- repair
   global_route -start_incremental
   remove_fillers
+  if {"ports" in $eco_repairs} {
+    buffer_bare_ports $tech_port_driver
+  }
   if {"slew" in $eco_repairs} {
     repair_design -slew_margin 5 -cap_margin 5
   }
