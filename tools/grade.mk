@@ -1,11 +1,8 @@
 # ============================================================================
 # grade.mk : the 1.0 GHz speed grade of release 1.1's RTL
 # ============================================================================
-# The grade re-implements the signed-off RTL of release 1.1, the release's
-# sources with ECO 1's patches as $(ECO_NAME)-src builds them, at the
-# grade's clock. It is synthesized with the release's script against the
-# grade's constraints, and laid out by the release's stages (tools/layout.mk)
-# with the grade's own settings in $(GRADE_BLOCK), in a make of its own.
+# The layout stages of tools/layout.mk run in a make of their own, with the
+# grade's settings and build folder.
 
 GRADE_NAME      := 1ghz
 GRADE_TOP       := $(TOP)_$(GRADE_NAME)
