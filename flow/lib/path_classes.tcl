@@ -13,6 +13,9 @@ source [file dirname [info script]]/setup.tcl
 foreach name {PATHS_ODB PATHS_SPEF PATHS_OUT} {
   if {![info exists ::env($name)]} { error "path_classes: $name is not set" }
 }
+# The slow corner alone, as in sign-off's own session, which picks the port
+# budgets' reference register at that corner
+set corner_names {slow}
 read_physical
 read_timing
 read_db $::env(PATHS_ODB)
@@ -24,6 +27,8 @@ source $block_dir/layer_rc.tcl
 read_spef -corner slow $::env(PATHS_SPEF)
 read_constraints_on_wires
 set_case_analysis 0 [get_ports scan_en]
+# A load set after the parasitics is timed wrongly until they are read again
+read_spef -corner slow $::env(PATHS_SPEF)
 
 # An unclocked start (an input under a max delay) has no clock
 proc clock_name {clock} {
