@@ -622,20 +622,21 @@ fix.
        The late set was given by wildcards.
      - serious
      - The plan states those three limits and the rule for joining the
-       late branch. Trial B names its late set exactly (the six table
-       macros and 231 register clock pins) and its record gives D at SS
-       and the slack of every class.
+       late branch. Trial B's record gives its late set (the six table
+       macros and the clock pins of 231 registers of three named groups),
+       D at SS and the slack of the classes that the branch touches.
      - trial B of ``runs/grade_1ghz.rst``
    * - GR-2
      - ``tables_ready`` launches the sweep's mux select and also drives the
        redirect and update ready outputs and the port handshakes. On a
        late branch it would take D from the ready outputs, which keep
-       +38.6 ps on ``place_4`` at 1000 ps, and the grade's first netlist
+       +37.2 ps on ``place_4`` at 1000 ps, and the grade's first netlist
        misses ``update_ready`` by 40 ps in the synthesis estimate.
      - serious
      - ``tables_ready`` stays on the register tree, and its select path
        takes its hold delay on the select side of the mux.
-     - trial B's late set; the ready outputs' slack in both trials
+     - trial B's late set; the ready outputs' slack on the layout handed
+       over
    * - GR-3
      - Port skew is limited to 5% of the period, 50.0 ps at 1000 ps, and
        the plan did not state it. A port register on a late branch would

@@ -194,6 +194,43 @@ are. Its timing views replace release 1.0's. The two new ``CONTROL`` bits
 are internal, and the port paths and clock arrival at the port registers
 are unchanged (port skew 14.5 ps in both releases).
 
+Speed grades
+============
+
+The block comes in two speed grades. Releases 1.0 and 1.1 are the 900 MHz
+grade, and release 2.0, built from release 1.1's RTL, is the 1.0 GHz grade.
+Either grade's abstract takes the same slot in the core, and the
+differences that the core sees are given in the table.
+
+=================================== ========================= =========================
+Item                                900 MHz (1.0, 1.1)        1.0 GHz (2.0)
+=================================== ========================= =========================
+``core_clk``, ``axi_clk``           1111 ps, 2222 ps          1000 ps, 2000 ps
+Port outside delays                 445, 610, 555, 890 ps     the same
+Outline, pins, pin order, supplies  release 1.0's             identical LEF
+Timing views                        ``build/frogfish/``,      ``build/frogfish_1ghz/``
+                                    ``build/frogfish_eco1/``
+Power, workload at TT               81.9 mW                   91.0 mW
+Static drop, VDD and VSS            2.17% and 2.21%           2.41% and 2.44%
+SRAM power for the drop analysis    1.5, 2.5, 1.0 mW          1.67, 2.78, 1.12 mW
+=================================== ========================= =========================
+
+The power and drop figures come from the whole sign-off of each grade's
+layout, ``place_4`` and the grade's trial E (``runs/grade_1ghz.rst``).
+
+``make grade`` builds the grade's views with the same names and by the
+same runs as release 1.0's, from ``constraints/frogfish_1ghz_views.sdc``.
+The grade's sign-off holds its outline, ports, pins and pin order to
+release 1.0's final DEF, and the grid is the same, so its ``frogfish.lef``
+is release 1.0's (``cmp`` of the two files of the last builds found no
+difference). The top's floorplan, grid and bump map therefore serve both
+grades. Its timing must be closed again with the grade's Liberty, whose arcs
+come from another netlist and tree. In the view checks of the last builds
+the slow clock-to-output of ``fetch_valid`` is 613.2 ps against 609.8 ps,
+and ``redirect_valid`` needs -19.5 ps of setup at SS against -5.3 ps. The
+drop adds to the chip's as before, and a grade at 1 GHz draws more current
+from the same bumps.
+
 Layout flow for other partitions
 ================================
 

@@ -598,6 +598,7 @@ on release 1.0's outline, pins and pin order, so that the core can take
 either grade's abstract in the same slot. Only synthesis, sizing, SLVT,
 clock placement and floorplan may close it. The grade starts from release
 1.0's macro arrangement, and a macro moves only if a trial shows cause.
+The grade's items are given in the table.
 
 ==================================== ==========================================
 Item                                 Grade
@@ -619,10 +620,13 @@ Constraints                          ``constraints/frogfish_1ghz_clocks.sdc``
                                      ``frogfish_1ghz_func.sdc``,
                                      ``frogfish_1ghz_views.sdc``; the
                                      interface file ``frogfish_ports.sdc``
-                                     and ``frogfish_shift.sdc`` are shared
+                                     and ``frogfish_shift.sdc`` are shared,
+                                     and the 900 MHz grade's periods are
+                                     set once in ``frogfish_clocks.sdc``
 Layout settings                      ``flow/frogfish_1ghz/``; macro
-                                     arrangement, pin order and layer table
-                                     are release 1.0's files
+                                     arrangement and pin order are release
+                                     1.0's files, and the layer table is
+                                     release 1.0's but for M7's capacitance
 Build folder                         ``build/frogfish_1ghz/``
 Testbench                            release 1.1's, twelve runs with the same
                                      seeds and lengths, at a 1.0 ns period
@@ -636,16 +640,18 @@ path keeps inside the block what its outside delay and the uncertainty
 leave, counted from the mean clock arrival at the registers. The registers
 of port paths must lie within 50.0 ps of that mean (5% of the period,
 against 55.6 ps at 1111 ps). The reset pins' bounds take the period from
-the clock definitions, so they are 1000 ps and 2000 ps in the grade.
+the clock definitions, so they are 1000 ps and 2000 ps in the grade. Each
+port's inside share and the worst slack of its class on ``place_4`` at
+1000 ps are given in the table.
 
 ============== ========= ============ ============ =====================
 Port           Outside   Inside at    Inside at    Worst slack of the
                (ps)      1111 ps      1000 ps      class on ``place_4``
                          (ps)         (ps)         at 1000 ps
 ============== ========= ============ ============ =====================
-Fetch          445       633          522          +77.3 ps
-Redirect       610       468          357          +41.7 ps
-Update         555       523          412          +38.6 ps
+Fetch          445       633          522          +75.9 ps
+Redirect       610       468          357          +40.3 ps
+Update         555       523          412          +37.2 ps
 AXI4-Lite      890       1,299        1,077        +322.0 ps
 ============== ========= ============ ============ =====================
 
@@ -659,11 +665,11 @@ the first class of ``flow/lib/path_classes.py`` that takes it.
 Class                                      Endpoints Worst     Below  Below
                                                      (ps)      0      50 ps
 ========================================== ========= ========= ====== ======
-fetch port, in and out                           249     +77.3      0      0
-redirect port, in and out                         57     +41.7      0      1
-update port, in and out                          101     +38.6      0      1
+fetch port, in and out                           249     +75.9      0      0
+redirect port, in and out                         57     +40.3      0      1
+update port, in and out                          101     +37.2      0      1
 AXI4-Lite port, in and out                        83    +322.0      0      0
-scan and test ports                               42    +159.4      0      0
+scan and test ports                               42    +158.0      0      0
 axi_clk registers                                 60    +174.9      0      0
 event counter carry                              914     -55.2     17     27
 P0 table address and enables                      60     -10.7      2     19
@@ -690,7 +696,7 @@ What each class needs:
   the hash and the macros' late clock below.
 - P2 (``p1_thread`` to the stack top, +7.2 ps), fetch port registers
   (``retire_pointer`` to ``output_payload``, +29.8 ps) and the redirect and
-  update ready outputs (``tables_ready``, +41.7 and +38.6 ps) are short of
+  update ready outputs (``tables_ready``, +40.3 and +37.2 ps) are short of
   the placement margin but met. Sizing and SLVT serve them.
 - Every other class keeps 39 ps or more at 1000 ps as laid out for 1111 ps.
 
@@ -706,7 +712,7 @@ Intended fixes
    (``start_utilization`` on the netlist and release 1.0's floorplan DEF),
    so it is taken without a limit on its growth. Its estimate misses by
    40 ps on ``update_ready``, a port path that ``place_4`` keeps at
-   +38.6 ps at 1000 ps; layout judges it. SLVT stays out of synthesis.
+   +37.2 ps at 1000 ps, and layout judges it. SLVT stays out of synthesis.
 2. Sizing and SLVT in the layout's repairs, by path class: the repairs of
    placement, the tree and global route already take SLVT cells, and the
    share is reported at each stage against the cap.
@@ -760,7 +766,7 @@ the project's check ``slvt_share``), all from timing repair after
 placement. The flow's stage reports divide by every instance and read
 lower.
 An SLVT swap keeps the cell's footprint, so it costs leakage but no area
-and no routing; upsizing and buffering cost both. The south side, with the
+and no routing, while upsizing and buffering cost both. The south side, with the
 285 port pins, the read-ahead buffers and the queue row's pin channels, is
 where congestion would show first, and ``place_4`` left no global-route
 overflow there. The grade prefers SLVT swaps to upsizing on the classes
@@ -779,3 +785,18 @@ the integration notes state, and drop in the bumps and package comes on
 top at the chip. The SRAM power figures for the drop analysis are the
 900 MHz estimates scaled by the clock and rounded up: 1.67, 2.78 and
 1.12 mW. Power has no limit and is reported at 1 GHz on the workload.
+
+Outcome
+-------
+
+The grade was closed by synthesis at 1000 ps and the flow's repairs alone,
+on release 1.0's macro arrangement and clock tree settings. Every path
+class of the table above closed with positive slack at sign-off, and P0
+kept more than the placement margin. The table macros' late branch was
+tried and dropped, because P0 already had that margin without it and the
+branch cost more hold buffers than it saved (SG-1). The clock tree stage's
+repair ended under its 30 ps margin on the layout handed over, and the
+global route stage met its 15 ps. M7's capacitance in
+the layer table is the grade's own, since the grade's M7 wires read about
+10% less than release 1.0's. The trials, the layout handed over (E) and
+its sign-off are in ``runs/grade_1ghz.rst``.

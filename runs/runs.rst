@@ -33,6 +33,11 @@ place_4 trial D     final, GDS   +119.3    0        +10.1     0 / 1      0     2
 place_4 trial E     final, GDS   +50.4     0        +10.8     0 / 0      0     20,403.8    68,236
 place_4             final, GDS   +49.9     0        +10.7     0 / 0      0     20,403.8    68,372
 eco1 on place_4     final, GDS   +49.0     0        +10.7     none       0     20,403.8    68,396
+grade_1ghz A        final, GDS   +40.2     0        +9.7      0 / 0      0     20,403.8    68,834
+grade_1ghz B        final, GDS   +50.4     0        +10.9     0 / 0      0     20,403.8    69,002
+grade_1ghz C        final, GDS   +40.7     0        +10.9     0 / 0      0     20,403.8    68,212
+grade_1ghz D        final, GDS   +27.0     0        +11.0     0 / 0      0     20,403.8    67,836
+grade_1ghz E        final, GDS   +12.1     0        +11.0     0 / 0      0     20,403.8    68,729
 =================== ============ ========= ======== ========= ========== ===== =========== ===========
 
 Notes
@@ -69,6 +74,16 @@ of its DEF, against 68,342 in the DEF of ``place_4``: 35 new cells and 19
 more fill cells, since 45 fill cells gave way to new cells and their gaps
 took 64 narrower ones. Its sign-off figures equal those of ``place_4``
 within 0.1 ps. It is release 1.1.
+
+``grade_1ghz`` is the 1.0 GHz grade of release 2.0: release 1.1's RTL
+synthesized and laid out again at a 1000 ps ``core_clk`` period on release
+1.0's outline, pins and pin order (``runs/grade_1ghz.rst``). Its WNS is
+timed against 1000 ps. Trial B added a late clock branch for the table
+macros, which was dropped, and C to E refitted M7's capacitance in the
+grade's own layer table. E is the layout of release 2.0, and its sign-off
+ended SIGNOFF PASS with 16.0 ps of setup slack and 10.4 ps of hold slack
+after its ECO stage put back a port buffer, and the project's six checks
+passed.
 
 Release 1.0
 ===========

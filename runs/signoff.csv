@@ -15,6 +15,22 @@ frogfish,setup_slack_ns,0.055863
 frogfish,synth_cells,18907
 frogfish,timed_endpoints,31734
 frogfish,wire_length_um,284333
+frogfish_1ghz,bench_cycles,19526
+frogfish_1ghz,bench_throughput_pct,100
+frogfish_1ghz,bench_throughput_trained_pct,100
+frogfish_1ghz,cell_area_um2,4410.3
+frogfish_1ghz,core_area_um2,20403.8
+frogfish_1ghz,die_area_um2,21042.1
+frogfish_1ghz,excepted_endpoints,10792
+frogfish_1ghz,exceptions,8
+frogfish_1ghz,hold_slack_ns,0.010356
+frogfish_1ghz,max_delays_ns,13
+frogfish_1ghz,period_ns,1
+frogfish_1ghz,power_mw,90.9537
+frogfish_1ghz,setup_slack_ns,0.016002
+frogfish_1ghz,synth_cells,18769
+frogfish_1ghz,timed_endpoints,31750
+frogfish_1ghz,wire_length_um,281423
 frogfish_eco1,bench_cycles,19526
 frogfish_eco1,bench_throughput_pct,100
 frogfish_eco1,bench_throughput_trained_pct,100

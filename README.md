@@ -5,9 +5,13 @@ server core. One prediction pipeline serves four SMT threads: each cycle it
 picks a thread, reads a 1,024-entry four-way BTB and a table of 2-bit
 direction counters, and writes the predicted fetch block to that thread's
 64-entry queue, which the fetch unit drains. The block is one flat hard macro
-on ASAP7 with 14 SRAM macros, closing at 900 MHz at the slow corner.
+on ASAP7 with 14 SRAM macros, closing at 900 MHz at the slow corner, with a
+second grade of the same RTL at 1.0 GHz on the same outline and pins.
 
-![Routed layout of run place_4](doc/frogfish_route.png)
+![Routed layout of the 1.0 GHz grade](doc/frogfish_1ghz_route.png)
+
+The picture is the 1.0 GHz grade's routed layout, trial E of
+`runs/grade_1ghz.rst`. Release 1.0's is `doc/frogfish_route.png`.
 
 ## Releases
 
@@ -19,6 +23,35 @@ of its commit.
 |---|---|---|---|
 | 1.0 | `846bf71` | `place_4` (`runs/place_4.rst`) | SIGNOFF PASS, `signoff/frogfish.toml` |
 | 1.1 | `de5111c` | `place_4` with ECO 1 (`runs/eco1.rst`) | SIGNOFF PASS, `signoff/frogfish_eco1.toml` |
+| 2.0 | this commit | `grade_1ghz`, trial E (`runs/grade_1ghz.rst`) | SIGNOFF PASS, `signoff/frogfish_1ghz.toml` |
+
+Release 2.0 is the 1.0 GHz grade, level `frogfish_1ghz`: release 1.1's RTL
+(`rtl/` with ECO 1's patch) synthesized and laid out again at a `core_clk`
+period of 1000 ps and an `axi_clk` period of 2000 ps, with no RTL change,
+on release 1.0's outline, pins and pin order. Its sign-off configuration
+holds the outline, ports, pins and pin order to release 1.0's final DEF,
+and its LEF view compared equal to release 1.0's, so the core takes either
+grade in the same slot (`doc/integration.rst`, speed grades). Its plan,
+budgets and reviews are in the specification (speed grade 1.0 GHz) and in
+`doc/design_review.rst` (SG-1 to SG-4, GR-1 to GR-8). Synthesis at the
+grade's clock and the flow's repairs closed every path class. Clocking the
+table macros later was tried for P0 and dropped, the grade's layer table
+takes its own M7 capacitance, and the flow's ECO stage put back a port
+buffer that placement's repair had absorbed (`runs/grade_1ghz.rst`). The
+whole sign-off with `--record` gave SIGNOFF PASS (29 checks), with setup
++16.0 ps and hold +10.4 ps at 1000 ps, and the project's six checks on the
+grade's layout passed.
+
+Release 2.0 changed these files of the earlier releases, without changing
+either release's DEF or recorded figures:
+
+- The sign-off modes and functional scan budgets moved from the shared
+  block file into each configuration.
+- The 900 MHz periods moved to a clock file of their own, which the
+  functional and view constraints source.
+- The view check follows the clock files that constraints source.
+- The tree stage has an optional late clock branch and the ECO stage a
+  port repair, which neither release uses.
 
 Release 1.1 adds bits 4 (`STATIC_DIRECTION`) and 5 (`STACK_OFF`) to
 `CONTROL`, so that software can switch off the direction counters or the
@@ -51,38 +84,44 @@ configuration, so that the ECO shares the block's settings
 highlight, and let the reset check's make rule take the design file of the
 patched sources.
 
-Closed in release 1.1: the two predictor controls, the cause of the clock
+Closed in release 2.0: the 1.0 GHz grade, signed off, with the reviews of
+its plan. Closed in release
+1.1: the two predictor controls, the cause of the clock
 skew of `place_4` (specification, clock trees) and the exceptions behind
 its excepted endpoints (specification, timing budgets). Open: mutant 29
 (bit 30 of a counter read stuck at 0) survives, because no test can reach a
 counter's upper bits (`runs/rtl_freeze.rst`), and the instance estimate is
-not reached (below). `signoff/pending` is empty.
+not reached (below). In the grade the layout flow's placement stage can
+lose a port buffer to setup repair, which the ECO stage mends, and the hold
+buffer count moved by up to 925 between its trials without a traced cause
+(`runs/grade_1ghz.rst`). `signoff/pending` is empty.
 
 ## Targets and results
 
 The table gives the specification's targets against the measured results
-of both releases. The runs are listed in `runs/runs.rst`.
+of the three releases. Where the 1.0 GHz grade's target differs, it is given
+in its column. The runs are listed in `runs/runs.rst`.
 
-| Target | Specification | Release 1.0 (`place_4`) | Release 1.1 (ECO 1) |
-|---|---|---|---|
-| Clock, `core_clk` at SS 0.63 V 100 C | 1111 ps | setup +55.9 ps (func, SS), hold +10.2 ps (FF) | setup +55.9 ps, hold +10.2 ps |
-| Scan shift, both clocks | 10 ns | setup +5.589 ns | setup +5.588 ns |
-| Setup and hold uncertainty | 33 ps, 8 ps | sdc check passed in both modes | sdc check passed in both modes |
-| Port budgets: fetch 445 ps, redirect 610 ps, update 555 ps, AXI4-Lite 890 ps | as given | sdc and slack checks passed | sdc and slack checks passed |
-| Die area, frozen at RTL freeze | at most 21,043 um2 | 21,042.1 um2 (182.088 x 115.560 um) | unchanged (frozen outline) |
-| Starting utilization | 53% | 53.20% | base layout's |
-| SLVT share | at most 28% | 6.31% of 23,989 logic cells and macros | 6.30% of 24,024 |
-| Static IR drop | at most 3% per rail | 2.17% (VDD), 2.21% (VSS) | 2.17% (VDD), 2.21% (VSS) |
-| Pre-route wire capacitance | within 8% per layer | within 2.4% on M2 to M7 (M3 -2.4%, M2 -1.5%) | within 8% on the ECO's extraction (base layout's table) |
-| Pre-route wire resistance | fitted, no limit | within 0.4% on M2 to M7 | base layout's table |
-| Stage margin to sign-off | no setup miss over 10 ps | no setup miss at placement, tree or global route (15,759 endpoints); hold at global route within 6.3 ps of sign-off on register paths (margin 9 ps) and 8.8 ps on port paths (margin 12 ps) | base layout's stages against the ECO's sign-off: no setup miss, hold within 6.3 and 8.7 ps |
-| Throughput, four threads | at least 98% | 100% on the workload, 100% with every block trained | 100% on the workload, 100% with every block trained, in the same cycles as 1.0 |
-| Prediction loop | 4 cycles per thread | asserted in every bench run | asserted in every bench run, either bit set |
-| Redirect to first new entry | 7 cycles | asserted at the port in every bench run, model-checked | asserted in every bench run |
-| Wait for the prediction slot | 23 cycles, redirects at least 4 cycles apart | asserted at the port in every bench run, model-checked | asserted in every bench run |
-| ECO: cells moved, added, nets rerouted | 0, at most 240, at most 505 (2%) | none | 0, 35, 88 |
-| Instances | about 48,000 | 18,907 synthesized; 23,975 standard cells placed, without fill, decap, taps and the 14 macros; 68,342 in the DEF | 24,010 placed without fill, decap and taps; 68,396 in the DEF |
-| Power, workload at TT | none given | 81.9 mW | 81.9 mW |
+| Target | Specification | Release 1.0 (`place_4`) | Release 1.1 (ECO 1) | Release 2.0 (1.0 GHz) |
+|---|---|---|---|---|
+| Clock, `core_clk` at SS 0.63 V 100 C | 1111 ps | setup +55.9 ps (func, SS), hold +10.2 ps (FF) | setup +55.9 ps, hold +10.2 ps | 1000 ps: setup +16.0 ps, hold +10.4 ps |
+| Scan shift, both clocks | 10 ns | setup +5.589 ns | setup +5.588 ns | setup +5.596 ns |
+| Setup and hold uncertainty | 33 ps, 8 ps | sdc check passed in both modes | sdc check passed in both modes | sdc check passed in both modes |
+| Port budgets: fetch 445 ps, redirect 610 ps, update 555 ps, AXI4-Lite 890 ps | as given | sdc and slack checks passed | sdc and slack checks passed | unchanged in ps; sdc and slack checks passed, port skew 21.8 ps (limit 50.0) |
+| Die area, frozen at RTL freeze | at most 21,043 um2 | 21,042.1 um2 (182.088 x 115.560 um) | unchanged (frozen outline) | release 1.0's outline, pins and pin order, frozen check passed |
+| Starting utilization | 53% | 53.20% | base layout's | 53.28% on the fixed outline |
+| SLVT share | at most 28% | 6.31% of 23,989 logic cells and macros | 6.30% of 24,024 | 4.61% of 24,360 |
+| Static IR drop | at most 3% per rail | 2.17% (VDD), 2.21% (VSS) | 2.17% (VDD), 2.21% (VSS) | 2.41% (VDD), 2.44% (VSS), SRAM power scaled by 1000/900 |
+| Pre-route wire capacitance | within 8% per layer | within 2.4% on M2 to M7 (M3 -2.4%, M2 -1.5%) | within 8% on the ECO's extraction (base layout's table) | within 2.6% on M2 to M7 with the grade's table (M4 -2.6%, M3 +2.5%) |
+| Pre-route wire resistance | fitted, no limit | within 0.4% on M2 to M7 | base layout's table | within 1.0% on M2 to M7 |
+| Stage margin to sign-off | no setup miss over 10 ps | no setup miss at placement, tree or global route (15,759 endpoints); hold at global route within 6.3 ps of sign-off on register paths (margin 9 ps) and 8.8 ps on port paths (margin 12 ps) | base layout's stages against the ECO's sign-off: no setup miss, hold within 6.3 and 8.7 ps | no setup miss (15,767 endpoints); hold at global route within 7.0 ps (register) and 3.5 ps (port) |
+| Throughput, four threads | at least 98% | 100% on the workload, 100% with every block trained | 100% on the workload, 100% with every block trained, in the same cycles as 1.0 | 100% on the workload, 100% with every block trained, at 1.0 ns |
+| Prediction loop | 4 cycles per thread | asserted in every bench run | asserted in every bench run, either bit set | asserted in every bench run |
+| Redirect to first new entry | 7 cycles | asserted at the port in every bench run, model-checked | asserted in every bench run | asserted in every bench run |
+| Wait for the prediction slot | 23 cycles, redirects at least 4 cycles apart | asserted at the port in every bench run, model-checked | asserted in every bench run | asserted in every bench run |
+| ECO: cells moved, added, nets rerouted | 0, at most 240, at most 505 (2%) | none | 0, 35, 88 | not an ECO; its own ECO stage added 2 port buffers |
+| Instances | about 48,000 | 18,907 synthesized; 23,975 standard cells placed, without fill, decap, taps and the 14 macros; 68,342 in the DEF | 24,010 placed without fill, decap and taps; 68,396 in the DEF | 18,769 synthesized; 24,346 placed without fill, decap and taps; 68,729 in the DEF |
+| Power, workload at TT | none given | 81.9 mW | 81.9 mW | 91.0 mW at 1 GHz |
 
 Release 1.0's figures come from its sign-off with `--record` and `make
 checks`, and release 1.1's from `signoff run signoff/frogfish_eco1.toml`
@@ -101,7 +140,8 @@ are estimates.
 `make final` builds every hand-off view of release 1.0 in `build/frogfish/`,
 and `make views` builds the LEF and Liberty views again from an existing
 final database. `make eco1` builds the same views of release 1.1 in
-`build/frogfish_eco1/`, with the same file names. The integration notes
+`build/frogfish_eco1/`, and `make grade` those of release 2.0 in
+`build/frogfish_1ghz/`, with the same file names. The integration notes
 (`doc/integration.rst`) give their contents and compare the views with flat
 timing on `place_4`.
 
@@ -122,7 +162,10 @@ needs. It runs the sign-off command's lock, design, bench and mutants checks,
 the same on ECO 1's patched copy,
 the flow through global placement with an equivalence proof and an early
 sign-off of the placed database, and the floorplan, project and hand-off
-view checks on their bad inputs. It ends with a line `N passed, N failed`.
+view checks on their bad inputs. For the 1.0 GHz grade it runs the lock,
+design and bench checks, the flow through global placement with its
+equivalence proof, the early sign-off of the placed database and the
+floorplan check. It ends with a line `N passed, N failed`.
 
 Other targets:
 
@@ -135,9 +178,13 @@ Other targets:
 | `make eco-trial` | the release flow's ECO stage with its repairs on, on a copy of the routed database |
 | `make eco1` | ECO 1 on the released database, to GDS and hand-off views (`make eco1-src` makes the patched sources alone) |
 | `make eco1-picture` | the picture of the ECO layout with its new cells highlighted, `doc/frogfish_eco1.png` |
-| `make signoff` | the whole sign-off of release 1.0 on a rebuilt layout, then of ECO 1 built on it, each followed by the project's own checks |
+| `make signoff` | the whole sign-off of release 1.0 on a rebuilt layout, then of ECO 1 built on it, then of the 1.0 GHz grade, each followed by the project's own checks |
 | `make checks`, `make checks-eco1` | the project's own checks on the release layout or on the ECO layout |
 | `make equiv-eco1-release` | proof that the ECO netlist with the new bits at 0 equals release 1.0's |
+| `make grade` | the 1.0 GHz grade, from synthesis to GDS with its hand-off views, in `build/frogfish_1ghz/` (`make grade-place` stops at placement) |
+| `make checks-grade`, `make equiv-grade-place` | the project's checks on the grade's layout, and the proof that its placed netlist equals the RTL |
+| `make grade-budget` | the path classes of release 1.0's layout timed at 1000 ps |
+| `make grade-picture` | the picture of the grade's routed layout, `doc/frogfish_1ghz_route.png` |
 | `make picture` | the layout pictures and congestion maps in `doc/` |
 
 `build/` is a link to a folder outside the checkout, made by hand:
@@ -159,8 +206,8 @@ flow is Tcl in OpenROAD's commands, and Python 3 for the checks.
 | `eco/` | ECO patches of the RTL, reference model and testbench, and the faults of their new logic |
 | `model/` | reference model, macro models, protocol models |
 | `tb/` | self-checking testbench |
-| `constraints/` | SDC for the `func` and `shift` modes and the timing views |
-| `flow/` | technology set-up, the flow library by stage (`flow/lib/`), the block's layout settings (`flow/frogfish/`) |
+| `constraints/` | SDC for the `func` and `shift` modes and the timing views, the interface file that both grades share and each grade's clocks |
+| `flow/` | technology set-up, the flow library by stage (`flow/lib/`), the block's layout settings (`flow/frogfish/`) and the 1.0 GHz grade's (`flow/frogfish_1ghz/`) |
 | `checks/` | the project's own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, review, models, layer correlation |
