@@ -122,3 +122,27 @@ only file that the run changed in the clone was ``doc/layer_correlation.rst``,
 whose header gives the dates of its inputs. The CI steps (``.ci/run``) ran
 from a clean clone of an earlier commit of the same release work, with an
 empty home folder: 11 passed, 0 failed, in 10 minutes 45 seconds.
+
+Release 2.0
+===========
+
+Release 2.0 is the 1.0 GHz grade, the layout of ``grade_1ghz`` E, at commit
+``921390d``. ``make signoff`` was run once from a clean clone of that
+commit, with an empty home folder and an empty build folder. It rebuilt
+release 1.0 and gave SIGNOFF PASS with 28 checks passed and ``record`` 18
+of 18, and its six project checks passed. It then built ECO 1 on it and
+gave SIGNOFF PASS with 30 checks passed, ``record`` 18 of 18 and all
+sixteen faults caught, and its seven project checks passed. Last it built
+the grade from synthesis to GDS and the hand-off views and gave SIGNOFF
+PASS with 29 checks passed and ``record`` 18 of 18, and its six project
+checks passed. The lock check had nothing to judge in that clone, which
+has no locked copy beside it, so each run counts one check fewer than in
+the project's own folder. The run took 57 minutes 27 seconds. The DEFs of
+all three layouts were identical to the ones signed off for the records,
+every figure equalled the records' (release 1.0: setup +55.9 ps, hold
++10.2 ps, 81.9 mW; ECO 1: setup +55.9 ps, hold +10.2 ps, 81.9 mW; grade:
+setup +16.0 ps, hold +10.4 ps, 91.0 mW at 1000 ps), and the grade's LEF was
+byte for byte release 1.0's. The only file that the run changed in the
+clone was ``doc/layer_correlation.rst``, whose header gives the dates of
+its inputs.
+

@@ -23,7 +23,7 @@ of its commit.
 |---|---|---|---|
 | 1.0 | `846bf71` | `place_4` (`runs/place_4.rst`) | SIGNOFF PASS, `signoff/frogfish.toml` |
 | 1.1 | `de5111c` | `place_4` with ECO 1 (`runs/eco1.rst`) | SIGNOFF PASS, `signoff/frogfish_eco1.toml` |
-| 2.0 | this commit | `grade_1ghz`, trial E (`runs/grade_1ghz.rst`) | SIGNOFF PASS, `signoff/frogfish_1ghz.toml` |
+| 2.0 | `921390d` | `grade_1ghz`, trial E (`runs/grade_1ghz.rst`) | SIGNOFF PASS, `signoff/frogfish_1ghz.toml` |
 
 Release 2.0 is the 1.0 GHz grade, level `frogfish_1ghz`: release 1.1's RTL
 (`rtl/` with ECO 1's patch) synthesized and laid out again at a `core_clk`
@@ -40,10 +40,15 @@ takes its own M7 capacitance, and the flow's ECO stage put back a port
 buffer that placement's repair had absorbed (`runs/grade_1ghz.rst`). The
 whole sign-off with `--record` gave SIGNOFF PASS (29 checks), with setup
 +16.0 ps and hold +10.4 ps at 1000 ps, and the project's six checks on the
-grade's layout passed.
+grade's layout passed. `make signoff` from a clean clone of `921390d`, with
+an empty home folder and an empty build folder, rebuilt and signed off
+release 1.0, ECO 1 and the grade, each with SIGNOFF PASS and `record` 18
+of 18 and each followed by its project checks, all of which passed, in 57
+minutes. All three DEFs equalled the recorded ones (`runs/runs.rst`,
+release 2.0).
 
 Release 2.0 changed these files of the earlier releases, without changing
-either release's DEF or recorded figures:
+either release's DEF or recorded figures, as the same run showed:
 
 - The sign-off modes and functional scan budgets moved from the shared
   block file into each configuration.
