@@ -145,4 +145,7 @@ setup +16.0 ps, hold +10.4 ps, 91.0 mW at 1000 ps), and the grade's LEF was
 byte for byte release 1.0's. The only file that the run changed in the
 clone was ``doc/layer_correlation.rst``, whose header gives the dates of
 its inputs.
+The CI steps (``.ci/run``) ran from a clean clone of the record commit
+``40edbdd``, with an empty home folder: 16 passed, 0 failed, in 13 minutes
+15 seconds.
 
