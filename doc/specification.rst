@@ -800,3 +800,120 @@ global route stage met its 15 ps. M7's capacitance in
 the layer table is the grade's own, since the grade's M7 wires read about
 10% less than release 1.0's. The trials, the layout handed over (E) and
 its sign-off are in ``runs/grade_1ghz.rst``.
+
+Spare cells
+===========
+
+This section is the plan of the spare base, ``frogfish_1ghz_spares``,
+which lays the 1.0 GHz grade's synthesized netlist out again with spare
+cells in its base layers, so that a later change of function can be made
+by metal and via masks alone. It was written before the first layout of
+the spare base was routed or judged, from the placement step's own
+figures on the grade's floorplan.
+
+Scope
+-----
+
+The spare base takes release 2.0's netlist unchanged, with the grade's
+constraints, settings, outline, pins and pin order. Its sign-off
+configuration, ``signoff/frogfish_1ghz_spares.toml``, includes the locked
+limits of the grade unchanged and holds ports, pins, pin order and outline
+to release 1.0's final DEF, as the grade's does. Its settings are in
+``flow/frogfish_1ghz_spares/``, which equal the grade's but for the spare
+cells and the port-buffer hold, and its build folder is
+``build/frogfish_1ghz_spares/``. Releases 1.0, 1.1 and 2.0 name no spares in
+their settings and get none.
+
+Cluster
+-------
+
+A cluster holds the cells in the table, all RVT. Each input is tied to the
+level given, by one tie-low and one tie-high cell of the cluster's own, so
+that every output is static, and every output is left open. An input sits
+at the level that lets a change use a subset of the inputs (high on a
+NAND2, low on a NOR2), and an AOI22 or OAI22 at the level that makes it
+inert. The flop is the scan flop that the flow maps every register to.
+
+============== ======== ==================== ============ ================
+Cell           Count    Inputs tied          Output       Width (um)
+============== ======== ==================== ============ ================
+INVx2          2        A low                high         0.216
+BUFx4          1        A low                low          0.378
+NAND2x1        2        A, B high            low          0.324
+NOR2x1         2        A, B low             high         0.324
+AOI22x1        1        all low              high         0.540
+OAI22x1        1        all high             low          0.540
+XOR2x2         1        A, B low             low          0.594
+SDFHx1         1        D low                on a chain   1.350
+TIELOx1        1        none                 low          0.162
+TIEHIx1        1        none                 high         0.162
+============== ======== ==================== ============ ================
+
+The eleven spare cells of a cluster are 5.13 um wide, 1.385 um2, and
+1.473 um2 with the two tie cells. The BUFx4 drives a long ECO net, and the
+AOI22 and OAI22 make a register's write multiplexer or a gated term in one
+stage.
+
+Grid and count
+--------------
+
+The clusters stand on a grid of 20.0 um by 16.0 um from the core's lower
+left corner. A grid point that falls on a macro or its 2 um halo moves to
+the nearest free one-row strip within half a pitch, or is dropped. Logic
+cells that are then farther than 20.0 um from every cluster get a cluster
+at the free strip nearest them; on the grade's floorplan these are the
+queue macros' pin channels, which are 5 um wide between their halos and
+hold no cluster. On the grade's global placement the grid gives 38
+clusters and the cover step one more (at 78.4, 12.7 um, below the queue
+row), 39 clusters in all: 429 spare cells, 2.3% of the 18,769 cells of the
+synthesized netlist without its macros, with every logic cell within
+19.4 um of a cluster.
+
+Area and congestion
+-------------------
+
+The netlist is unchanged, so the starting utilization is release 2.0's
+53.28%. The spares and their ties take 57.4 um2, 1.7% of the netlist's
+3,380.0 um2, and raise the placed density of the standard-cell area
+(12,913 um2 between the macros) by 0.44 points. A cluster routes only its
+tie connections inside a one-row strip of 5.5 um, so it adds almost no
+routing demand. The south side, with the 285 port pins and the queue row's
+pin channels, gets the grid's lowest row and the cover cluster below the
+queue row, and is judged at placement and global route from the congestion
+map as for the grade.
+
+Flops, clocks and chains
+------------------------
+
+A spare flop can serve only a register of its own clock. Each cluster's
+flop takes the clock of most of the 16 registers nearest to it, and at
+least three take ``axi_clk``, chosen nearest the ``axi_clk`` registers of
+the AXI4-Lite slave and the configuration registers. On the grade's
+placement this gives 36 ``core_clk`` and 3 ``axi_clk`` flops. A flop's
+clock pin is placed on its clock's root net before the tree is built, so
+the tree puts it on a free-running leaf, never behind a clock gate. The
+flops are stitched into the chains of their clock with the other flops, by
+location, so a flop that a change takes stays on its chain and the chains
+need no new link. No spare flop ends a chain, because a change can make one
+a register without reset.
+
+Keeping repairs off the spares
+------------------------------
+
+Every spare gate and tie cell is dont_touch from the moment it is
+inserted, so no repair sizes, moves, buffers or removes it, and the tie
+fan-out repair leaves the clusters' ties shared. A dont_touch flop stops
+the tree builder, so the spare flops are dont_touch from placement's
+repairs onwards except while the tree is built and the chains are
+reordered after it. Legalization may shift a cluster's cells by a few
+sites. The spare base's ECO stage runs no repair.
+
+Port buffers
+------------
+
+Setup repair at placement rebuilt the logic behind ``fetch_ready`` with
+its port buffer in it in release 2.0, and the routed layout needed a port
+repair. The placement stage can now make every port buffer dont_touch as
+soon as it is inserted. The hold is off by default and on in the spare
+base's settings, so that the released settings stay as they are, and the
+spare base's ECO stage has no port repair.
