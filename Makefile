@@ -35,12 +35,16 @@ FLOORPLAN_BAD_RULES_bad_queue := queue_row_clear_of_btb queue_thread_order
 all: place
 
 # ---------------------------------------------------------------- tool rules
-include $(sort $(filter-out tools/eco.mk tools/grade.mk,$(wildcard tools/*.mk)))
+include $(sort $(filter-out tools/eco.mk tools/grade.mk tools/spares.mk tools/eco2.mk tools/eco2_layout.mk,$(wildcard tools/*.mk)))
 -include model/model.mk
 include checks/checks.mk
-# The ECO rules use the stages above, and the grade's rules the ECO's sources
+# The ECO rules use the stages above, the grade's rules the ECO's sources,
+# the spare base the grade's netlist, and ECO 2's layout the spare base's
 include tools/eco.mk
 include tools/grade.mk
+include tools/spares.mk
+include tools/eco2.mk
+include tools/eco2_layout.mk
 
 clean:
 	rm -rf $(BUILD)/$(TOP) $(BUILD)/tech $(BUILD)/sim $(BUILD)/signoff

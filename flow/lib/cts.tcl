@@ -5,11 +5,13 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/spares.tcl
 source $block_dir/clock.tcl
 open_stage $run_dir/3_place.odb
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- trees
+free_spare_flops
 set detached [detach_macro_clocks]
 clock_tree_synthesis -buf_list $tech_cts_buffers -root_buf $tech_cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span \
@@ -34,6 +36,7 @@ report_clock_latency >> $run_dir/4_cts.skew
 
 # ---------------------------------------------------------------- scan order
 reorder_scan_chains scan_in $scan_chain_ports $scan_late_penalty
+hold_spare_flops
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair

@@ -4,10 +4,17 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/spares.tcl
 open_stage $run_dir/2_floorplan.odb
 
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -routability_driven -density $place_density
+
+# ---------------------------------------------------------------- spare cells
+# Only levels whose settings name spare cells get them
+if {[info exists spare_cells]} {
+  insert_spares
+}
 
 # ---------------------------------------------------------------- scan chains
 # Chains are cut by clock domain, so no lockup latch is needed.
@@ -25,6 +32,12 @@ buffer_ports -buffer_cell $tech_port_driver
 set test_mode_net [[[ord::get_db_block] findBTerm test_mode] getNet]
 insert_buffer -net [$test_mode_net getName] -buffer_cell $tech_port_driver \
   -buffer_name test_mode_port -net_name test_mode_port
+if {[info exists port_buffer_hold] && $port_buffer_hold} {
+  hold_port_buffers $tech_port_driver
+}
+if {[info exists spare_cells]} {
+  hold_spare_flops
+}
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement

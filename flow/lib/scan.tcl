@@ -264,6 +264,11 @@ proc chains_by_clock {flop_counts chain_limit chains_available} {
 # ---------------------------------------------------------------- stitch
 proc stitch_scan_chains {clock_names chain_limit chains_available reset_pins idle_inputs in_prefix out_prefix} {
   set resettable [held_reset_flops [reset_flops $reset_pins 0] $reset_pins $idle_inputs]
+  # A spare flop can become a register without reset in an ECO, so none
+  # ends a chain
+  dict for {name value} $resettable {
+    if {[string match spare_* $name]} { dict unset resettable $name }
+  }
   set flops_by_clock [dict create]
   foreach clock $clock_names {
     set flops {}

@@ -1,0 +1,4 @@
+# ============================================================================
+# layer_rc.tcl : the spare base takes the 1.0 GHz grade's file unchanged
+# ============================================================================
+source [file join [file dirname [info script]] .. frogfish_1ghz layer_rc.tcl]
