@@ -46,8 +46,8 @@ FORCE:
 
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_COMMON) flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl \
                     $(FLOW_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/pin_order.tcl $(RTL_FILES)
-PLACE_INPUTS     := $(LAYOUT_RUN)/2_floorplan.odb $(LAYOUT_COMMON) flow/lib/place.tcl flow/lib/scan.tcl
-CTS_INPUTS       := $(LAYOUT_RUN)/3_place.odb $(LAYOUT_COMMON) flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/scan.tcl $(FLOW_BLOCK)/clock.tcl
+PLACE_INPUTS     := $(LAYOUT_RUN)/2_floorplan.odb $(LAYOUT_COMMON) flow/lib/place.tcl flow/lib/scan.tcl flow/lib/spares.tcl
+CTS_INPUTS       := $(LAYOUT_RUN)/3_place.odb $(LAYOUT_COMMON) flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/scan.tcl flow/lib/spares.tcl $(FLOW_BLOCK)/clock.tcl
 ROUTE_INPUTS     := $(LAYOUT_RUN)/4_cts.odb $(LAYOUT_COMMON) flow/lib/route.tcl
 ECO_INPUTS       := $(LAYOUT_RUN)/5_route.odb $(LAYOUT_COMMON) flow/lib/eco.tcl $(FLOW_BLOCK)/eco.tcl
 FINAL_INPUTS     := $(LAYOUT_RUN)/5_eco.odb $(LAYOUT_COMMON) flow/lib/final.tcl
