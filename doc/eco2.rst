@@ -1,0 +1,166 @@
+==============================================
+Frogfish-FTQ ECO 2: training off
+==============================================
+
+.. sectnum::
+
+Change
+======
+
+ECO 2 adds bit 6 of ``CONTROL`` (0x004), ``TRAIN_OFF``, read and write,
+reset to 0 with the AXI domain. While it is set, a training update is
+accepted, checked and retired as before, and ``TRAINED`` counts it, but it
+writes no BTB entry, changes no direction counter and does not advance the
+BTB's victim counter. Predictions, redirects and the table sweep are
+unchanged. A reset of the AXI domain alone clears the bit, and a reset of
+the core domain alone leaves it as it is. The interface document gives the
+update from which a write of the bit takes effect.
+
+The change is made on the spare base, ``frogfish_1ghz_spares``, by spare
+cells and metal alone. No cell is added, removed, resized or moved. The
+RTL, model and testbench changes are patches in ``eco/eco2/``, applied on
+top of ECO 1's patched copy, and the resulting release is 2.1.
+
+RTL change
+==========
+
+The bit gates the two branch-valid bits of the update port's u0 registers
+as they load, which the next table lists with the other changes.
+
+=================== ==========================================================
+Module              Change
+=================== ==========================================================
+frogfish_pkg        ``CONTROL_BITS`` from 6 to 7
+axi_slave           ``CONTROL`` write and read data widen to 7 bits
+config_regs         ``CONTROL`` bit 6, reset 0 with the AXI domain, and its
+                    core-domain copy ``train_off``, loaded every ``core_clk``
+                    cycle without reset, as the other copies are
+update_unit         ``branch_valid`` loads ``update_branch_valid`` with both
+                    bits cleared while ``train_off`` is set
+frogfish            wiring of ``train_off``
+=================== ==========================================================
+
+With both branch-valid bits clear, the BTB's decision in u3 finds no branch
+to rewrite or allocate, so its write slot enables no way and the victim
+counter holds. The direction table's read-modify-write finds no branch to
+count, so its write slot writes the row back exactly as it was read. The
+queue read, the retire, the event counters and both table slots keep their
+cycles, so predictions see the same tables at the same times.
+
+Gating points
+=============
+
+A metal-only change can neither add nor resize a cell, so each spare stage
+and its wire must fit into the slack that the point has on the spare base.
+One spare stage costs 23 to 41 ps at SS, and two stages with a 20 um detour
+50 to 70 ps. The points were chosen by timing the spare base's final
+database at 1000 ps, each corner in a session of its own, with the flow's
+extraction of the final layout (``flow/frogfish_1ghz_spares/eco2_points.tcl``,
+``make eco2-points``). The next table gives each candidate point's setup
+slack at SS and hold slack at FF before the change.
+
+=============================================== ============ ============ ============================
+Endpoint                                        Setup at SS  Hold at FF   Role
+=============================================== ============ ============ ============================
+``u_update_unit.branch_valid[0]`` D             +133.6 ps    +41.2 ps     gated, two stages
+``u_update_unit.branch_valid[1]`` D             +154.8 ps    +33.5 ps     gated, two stages
+``u_config_regs.control[5]`` D                  +604.8 ps    +21.7 ps     write path that bit 6 copies
+``u_config_regs.stack_off`` D                   +730.7 ps    +37.1 ps     core copy that bit 6 copies
+``u_axi_slave.read_data[6]`` D                  +379.6 ps    +43.3 ps     read-back, one stage
+=============================================== ============ ============ ============================
+
+The branch-valid registers are port registers of the update class, whose
+inside share at 1000 ps is 412 ps, and lie on the south edge beside the
+update pins. They are off the P0 class, which ends on the table macros'
+address and enable pins, and off every table macro input, whose 72 ps hold
+requirement a metal-only change could not pad. The training decision reads
+``branch_valid`` in u3 beside the macros' read data, which keeps its slack,
+since the gate sits in front of the register. Gating the BTB's write
+enables or the direction table's write enable directly would have put a
+spare stage on a table macro input in the P0 cycle.
+
+Spares used
+===========
+
+The spares are taken from the clusters nearest the registers that they
+serve. Their clock arrivals were read from the same sessions.
+
+============================= =============== =====================================================
+Spare                         Cluster at (um) Function
+============================= =============== =====================================================
+``spare_33_flop``             (53.1, 104.9)   ``CONTROL`` bit 6, ``axi_clk``, 9 um from bit 5
+``spare_33_inv0``                             bit 6 from the flop's inverted output
+``spare_33_inv1``                             AXI reset, asserted high
+``spare_33_aoi``                              write multiplexer, inverted
+``spare_33_nor0``                             reset gate into the flop
+``spare_33_buf``                              drive of the long net to the core copy
+``spare_06_flop``             (133.2, 8.8)    core copy, ``core_clk``, between both gated registers
+``spare_06_nand0``, ``nand1``                 each branch-valid bit with the copy's inverted output
+``spare_06_inv0``, ``inv1``                   each gated bit into its register
+``spare_29_nor0``             (73.3, 88.7)    ``CONTROL`` selected by the read address
+``spare_29_inv0``                             read multiplexer input of bit 6, inverted
+``spare_29_aoi``                              bit 6 joined to the read data
+============================= =============== =====================================================
+
+The write of bit 6 copies bit 5's: ``AO33(reset_n, write_n, q, reset_n,
+write, wdata)`` becomes ``NOR2(AOI22(write, wdata[6], write_n, q),
+INV(reset_n))``, from the same write strobe, its inverse and the reset net,
+which the ECO script finds at bit 5's gate and checks. The flop keeps its
+place on its scan chain, and its D leaves its tie. The core copy loads bit
+6 through the BUFx4, and each branch-valid register loads
+``INV(NAND2(update_branch_valid, train_off_n))``. Both new flops hold the
+register's own value, so their inverted outputs are the RTL's inverses.
+
+The read data register of bit 6 loads ``OAI22(q_n, handshake, X,
+handshake_n)``, in which X is the inverse of the read value. X becomes
+``AOI22(select, bit6, INV(X), INV(X))``, where select is ``NOR2`` of the two
+address terms that select ``CONTROL`` in bit 5's read gate. Bit 6's read
+value elsewhere stays as it is.
+
+Hold
+====
+
+No hold buffer can be added, so each new path is checked for hold before
+the patch is made, against a path of the same kind on the spare base:
+
+- The write path into ``spare_33_flop`` starts at the nets that feed bit
+  5's ``AO33``, whose D has +21.7 ps at FF. The new path adds a second stage
+  and about 10 um of wire, and the spare flop's clock arrives within 1 ps of
+  bit 5's (120.3 ps against 120.1 ps at FF).
+- The core copy takes bit 6 across the block, from the north side to the
+  south, through a BUFx4 and about 180 um of wire, into a flop whose clock
+  arrives 10 ps after the AXI flop's.
+- The gated registers' clocks arrive 6 and 8 ps after the copy's (136.1 and
+  138.1 ps against 130.1 ps at FF), and the copy reaches them through a NOR2
+  and up to 20 um of wire.
+- The gates in front of the branch-valid registers only add delay to paths
+  that already meet hold with 33.5 ps or more.
+
+Nets and masks
+==============
+
+The change takes 15 spares and reconnects their inputs and outputs, the D
+pins of ``branch_valid[1:0]`` and one input of ``read_data[6]``'s
+``OAI22``. About 30 nets are routed
+again: the new nets, the nets that gain or lose a pin, and the clusters'
+tie nets. The router may move neighbouring wires too, which the sign-off's
+``nets_rerouted`` counts against its limit of 2% of the spare base's nets.
+Only wires and vias from M1 to M7 can change, since signal routing ends on
+M7, so V7, M8, V8 and M9 and every base layer stay as they are. The run
+record gives the layers whose shapes changed, from a comparison of the two
+GDS files.
+
+Verification
+============
+
+- The bench patch adds directed runs for the bit's read and write, updates
+  with the bit set leaving every table row and the victim counter as they
+  were, the exact update at which a set and a clear take effect, the bit
+  with bits 5:4, a reset of each domain alone with the bit set, and the
+  workload's throughput with the bit clear.
+- Planted faults of the new logic, each of which the bench must catch.
+- A proof that the ECO netlist with both new registers held at 0 equals
+  the spare base's netlist.
+- The whole sign-off of ``frogfish_eco2``, with its own goals: cells added,
+  removed, resized and moved 0, and nets rerouted at most 2% of the spare
+  base's nets, and a [frozen] table against the spare base's final DEF.
