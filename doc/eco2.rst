@@ -43,9 +43,11 @@ frogfish            wiring of ``train_off``
 With both branch-valid bits clear, the BTB's decision in u3 finds no branch
 to rewrite or allocate, so its write slot enables no way and the victim
 counter holds. The direction table's read-modify-write finds no branch to
-count, so its write slot writes the row back exactly as it was read. The
-queue read, the retire, the event counters and both table slots keep their
-cycles, so predictions see the same tables at the same times.
+count, so its write slot writes the row back exactly as it was read, with
+every counter unchanged. The direction table is therefore still written
+while the bit is set, and the bit is no guard against a fault in that write
+path. The queue read, the retire, the event counters and both table slots
+keep their cycles, so predictions see the same tables at the same times.
 
 Gating points
 =============
@@ -93,6 +95,7 @@ Spare                         Cluster at (um) Function
 ``spare_33_inv1``                             AXI reset, asserted high
 ``spare_33_aoi``                              write multiplexer, inverted
 ``spare_33_nor0``                             reset gate into the flop
+``spare_33_nand0``, ``nor1``                  two stages of hold delay on ``axi_wdata[6]``
 ``spare_33_buf``                              drive of the long net to the core copy
 ``spare_06_flop``             (133.2, 8.8)    core copy, ``core_clk``, between both gated registers
 ``spare_06_nand0``, ``nand1``                 each branch-valid bit with the copy's inverted output
@@ -104,7 +107,8 @@ Spare                         Cluster at (um) Function
 
 The write of bit 6 copies bit 5's: ``AO33(reset_n, write_n, q, reset_n,
 write, wdata)`` becomes ``NOR2(AOI22(write, wdata[6], write_n, q),
-INV(reset_n))``, from the same write strobe, its inverse and the reset net,
+INV(reset_n))``, with ``wdata[6]`` delayed as the next section gives, from
+the same write strobe, its inverse and the reset net,
 which the ECO script finds at bit 5's gate and checks. The flop keeps its
 place on its scan chain, and its D leaves its tie. The core copy loads bit
 6 through the BUFx4, and each branch-valid register loads
@@ -120,26 +124,36 @@ value elsewhere stays as it is.
 Hold
 ====
 
-No hold buffer can be added, so each new path is checked for hold before
-the patch is made, against a path of the same kind on the spare base:
+No hold buffer can be added, so every new path must meet hold at FF as
+built. A first trial of the script on the spare base timed the write path
+from ``axi_wdata[6]`` through the multiplexer alone at +9.7 ps at FF, below
+the 12 ps that port paths keep for the difference from sign-off's
+extraction. Bit 5's data input meets hold through a hold buffer in front of
+its port buffer, which ``axi_wdata[6]`` lacks, so bit 5's +21.7 ps did not
+carry over. The write data therefore passes two more spares of the AXI
+cluster, ``spare_33_nand0`` and ``spare_33_nor1``, each with its other input
+left on its tie. The next table gives each new path's hold at FF from the
+same trial's session with the router's parasitics.
 
-- The write path into ``spare_33_flop`` starts at the nets that feed bit
-  5's ``AO33``, whose D has +21.7 ps at FF. The new path adds a second stage
-  and about 10 um of wire, and the spare flop's clock arrives within 1 ps of
-  bit 5's (120.3 ps against 120.1 ps at FF).
-- The core copy takes bit 6 across the block, from the north side to the
-  south, through a BUFx4 and about 180 um of wire, into a flop whose clock
-  arrives 10 ps after the AXI flop's.
-- The gated registers' clocks arrive 6 and 8 ps after the copy's (136.1 and
-  138.1 ps against 130.1 ps at FF), and the copy reaches them through a NOR2
-  and up to 20 um of wire.
-- The gates in front of the branch-valid registers only add delay to paths
-  that already meet hold with 33.5 ps or more.
+=================================================== ============
+New path                                            Hold at FF
+=================================================== ============
+``axi_wdata[6]`` to ``spare_33_flop`` D              +28.1 ps
+``spare_33_flop`` to ``spare_06_flop`` D             +88.5 ps
+``spare_06_flop`` to ``branch_valid[0]`` D           +40.5 ps
+``spare_06_flop`` to ``branch_valid[1]`` D           +38.0 ps
+paths into ``read_data[6]`` D                        +52.0 ps
+=================================================== ============
+
+The gated registers' clocks arrive 6 and 8 ps after the copy's (136.1 and
+138.1 ps against 130.1 ps at FF), which the NAND2, the inverter and up to
+20 um of wire cover. The sign-off's hold at FF in both modes judges every
+path on its own extraction.
 
 Nets and masks
 ==============
 
-The change takes 15 spares and reconnects their inputs and outputs, the D
+The change takes 16 spares and reconnects their inputs and outputs, the D
 pins of ``branch_valid[1:0]`` and one input of ``read_data[6]``'s
 ``OAI22``. About 30 nets are routed
 again: the new nets, the nets that gain or lose a pin, and the clusters'
@@ -154,8 +168,9 @@ Verification
 ============
 
 - The bench patch adds directed runs for the bit's read and write, updates
-  with the bit set leaving every table row and the victim counter as they
-  were, the exact update at which a set and a clear take effect, the bit
+  with the bit set leaving the trained branches' predictions and the BTB's
+  next victim as they were (the bench sees the tables through predictions
+  only), the exact update at which a set and a clear take effect, the bit
   with bits 5:4, a reset of each domain alone with the bit set, and the
   workload's throughput with the bit clear.
 - Planted faults of the new logic, each of which the bench must catch.

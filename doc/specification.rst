@@ -661,6 +661,23 @@ clocks, the grade's functional constraints): ``make grade-budget``, which
 runs ``flow/lib/path_classes.tcl`` and sorts each endpoint's worst path into
 the first class of ``flow/lib/path_classes.py`` that takes it.
 
+The session runs in the router, whose timer reads a port budget on an
+output otherwise than sign-off's timer. For the setup check of an output
+the router takes the early clock arrival of the budgets' reference register
+and gives back the clock reconvergence pessimism of the tree that it shares
+with the launching register, while sign-off takes the late arrival with no
+credit. Output paths therefore read lower in the session by the
+register's early-to-late spread less that credit, 5 to 35 ps on the
+grade's final database (``redirect_ready`` +49.2 ps against +69.4 ps at
+sign-off, ``update_ready`` +76.1 ps against +96.3 ps). Input paths take the
+late arrival in both, and the fetch port's class agrees within 0.7 ps. The
+constraints as the session reads them equal sign-off's, and the same
+script run in sign-off's timer on sign-off's database matches sign-off
+within 0.3 ps on every endpoint, so the script is left as it is and its
+output figures are the more cautious reading. Some register classes also
+read lower in the session (P3 +82.0 ps against +88.6 ps), where the router
+reports another worst path, and that difference was not traced.
+
 ========================================== ========= ========= ====== ======
 Class                                      Endpoints Worst     Below  Below
                                                      (ps)      0      50 ps

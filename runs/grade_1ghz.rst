@@ -161,8 +161,10 @@ ECO stage, beside ``place_4``'s at 1000 ps from the plan, from the same
 session and sorting. The session agrees with sign-off on register paths
 (the counter carry on E, +44.7 ps against +44.8 ps) and on the fetch port
 (+15.3 ps against +16.0 ps), but reads the ready outputs lower
-(``redirect_ready`` +49.2 ps against +69.4 ps), and that difference was not
-traced.
+(``redirect_ready`` +49.2 ps against +69.4 ps). The difference was later
+traced to the two timers' reading of an output's reference register
+(specification, section "Budgets at 1000 ps"): the session's figures on
+output paths are the more cautious.
 
 ========================================== ============ ============
 Class                                      ``place_4``  Grade (E)
