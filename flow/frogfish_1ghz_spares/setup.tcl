@@ -86,6 +86,10 @@ set setup_margin(grt)   15
 set hold_margin(cts)    9
 set hold_margin(grt)    9
 set hold_margin(port)   3
+# The tree stage estimates its wires again before hold repair and repairs
+# setup once more after it, so that hold buffers on P0's table address
+# paths do not leave it under its setup margin.
+set cts_setup_after_hold 1
 set place_density       0.62
 
 # ---------------------------------------------------------------- scan

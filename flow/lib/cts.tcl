@@ -42,7 +42,18 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------- repair
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin(cts)
+# Hold repair after setup repair can spend the setup margin on P0's table
+# address paths. Where the settings ask for it, the wires are estimated
+# again before hold repair and setup repair runs once more after it.
+set setup_after_hold [expr {[info exists cts_setup_after_hold] && $cts_setup_after_hold}]
+if {$setup_after_hold} {
+  estimate_parasitics -placement
+  read_constraints_on_wires
+}
 repair_hold $hold_margin(cts)
+if {$setup_after_hold} {
+  repair_timing -setup -setup_margin $setup_margin(cts)
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

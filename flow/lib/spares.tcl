@@ -252,8 +252,10 @@ proc free_spare_flops {} {
 }
 
 # ---------------------------------------------------------------- port buffers
-# Every port buffer that placement inserted is made dont_touch, so that no
-# repair rebuilds it into logic.
+# Every port buffer that placement inserted is made dont_touch, and the
+# design keeps a buffer behind each port through every later repair. The
+# repairs remove or rebuild a dont_touch port buffer all the same, so the
+# optimizer's own port-buffer setting does the holding.
 proc hold_port_buffers {cell} {
   set held 0
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -267,6 +269,7 @@ proc hold_port_buffers {cell} {
       }
     }
   }
+  set_opt_config -keep_port_buffers 1
   puts "ports: $held port buffers held"
   return $held
 }
