@@ -7,8 +7,9 @@
 # optional. With PICTURE_GLOBAL_ROUTE the die is first routed globally with
 # the block's layers and adjustments (FLOW_BLOCK), for the congestion map.
 # PICTURE_HIGHLIGHT, a list of instance name patterns, highlights those
-# instances, such as the cells of an ECO, and PICTURE_LAYERS names the
-# layers drawn (M1 to M7 by default, none for cells alone).
+# instances, such as the cells of an ECO, PICTURE_HIGHLIGHT_2 a second list
+# in another colour, and PICTURE_LAYERS names the layers drawn (M1 to M7 by
+# default, none for cells alone).
 
 source $::env(LAYOUT_TECH)
 read_lef $tech_technology_lef
@@ -39,9 +40,10 @@ foreach layer $layers {
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
-if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
-  foreach pattern $::env(PICTURE_HIGHLIGHT) {
-    if {![select -type Inst -name $pattern -highlight 0]} {
+foreach {variable group} {PICTURE_HIGHLIGHT 0 PICTURE_HIGHLIGHT_2 1} {
+  if {![info exists ::env($variable)]} { continue }
+  foreach pattern $::env($variable) {
+    if {![select -type Inst -name $pattern -highlight $group]} {
       puts stderr "picture: no instance matches $pattern"
       exit 1
     }
