@@ -697,3 +697,112 @@ fix.
        placement that it shared with trial A had already met every
        margin.
      - ``.ci/steps``; ``runs/grade_1ghz.rst``
+
+Spare cells and ECO 2 review
+============================
+
+The plan of the spare base (specification, section "Spare cells") and the
+plan of ECO 2 (``doc/eco2.rst``) were reviewed twice. Rows SP-1 to SP-3 come
+from a reading of the first plan, which had ECO 2 as a hold bit of the
+event counters, before any spare layout. Rows SR-1 to SR-6 come from a
+second reading by a reviewer with no part in the work, who had the
+requirements, the specification, both plans and the RTL, and worked
+concrete cases through them against the spare base's first layout and a
+first trial of the ECO script. The columns are as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SP-1
+     - A hold bit of the ``FETCHED`` counter needs a spare gate in series
+       with ``fetch_ready``, the block's worst path in release 2.0
+       (+16.0 ps). One spare NAND2 stage costs 23 to 41 ps at SS, and no
+       cell can be sized or added afterwards, so that ECO could not close
+       at 1000 ps.
+     - serious
+     - ECO 2 is ``TRAIN_OFF``, which gates training writes. Its gating
+       points were chosen by timing on the spare base before the patch,
+       off P0 and every table macro input, with slack for one or two
+       spare stages.
+     - gating table of ``doc/eco2.rst``; sign-off of ECO 2
+   * - SP-2
+     - Spares created after the placement stage, which stitches the
+       chains, would be on no chain, and the tree stage's chain reorder
+       stops on a flop whose scan input is not driven.
+     - medium
+     - Spare insertion is a step of the placement stage after global
+       placement and before the chains are stitched.
+     - ``scan_shift`` and ``spare_set`` on the spare base
+   * - SP-3
+     - A port-buffer hold that is on by default needs an "off" line in the
+       released settings, which stay as they are.
+     - minor
+     - The hold is off by default and on in the spare base's settings.
+     - releases 1.0, 1.1 and 2.0 rebuilt to identical DEFs by ``make
+       signoff``
+   * - SR-1
+     - The interface document had no bit 6. The bench's register test
+       writes ``0xFFFF_FFF5``, which sets bit 6, and ECO 1's register case
+       expects ``0x3F`` on a read that gives ``0x7F`` with ECO 2, and any
+       later training in that run would go untrained against the model.
+     - serious
+     - The interface document gives bit 6, its reset, the cycle rule and
+       rows in "Requests that meet". The model learns the bit, and the
+       bench's expectations come from the model.
+     - ECO 2's bench runs, with the register cases
+   * - SR-2
+     - The plan took the hold of the write path from CONTROL bit 5's
+       +21.7 ps, but bit 5's data passes a hold buffer that
+       ``axi_wdata[6]`` lacks. The first trial read +9.7 ps at FF, under
+       the 12 ps that port paths keep.
+     - medium
+     - Two more spares of the AXI cluster delay the write data (+28.1 ps).
+       The plan gives the measured hold of every new path.
+     - hold table of ``doc/eco2.rst``; sign-off hold at FF in both modes
+   * - SR-3
+     - The router of the ECO's first trial rerouted a clock trunk
+       (``clknet_0__08309_``) beside the touched nets, which moved a
+       leaf's arrival by 0.95 ps and the block's worst hold in the flow
+       from 9.10 to 8.16 ps. The [frozen] clock tree item compares cells,
+       places and sinks, not wires.
+     - medium
+     - The metal-only stage records every clock net whose wire the router
+       changed in its ``6_final.eco``, and sign-off times the result. The
+       router offers no hold on existing wires, so the change is not
+       prevented, and the run record lists the clock nets rerouted.
+     - ``runs/eco2.rst``; sign-off hold of ECO 2
+   * - SR-4
+     - On the spare base's final layout, 869 cells lie 20 to 32 um from
+       the nearest cluster: hold and slew buffers that the flow adds on
+       the table macros' inputs in the 4 um channels between the counter
+       macros and the BTB columns, where no cluster fits. A later change
+       there, in the P0 cycle with 33 ps of slack, could not close in
+       any case.
+     - medium
+     - The specification states the rule's scope: it holds for the cells
+       of the synthesized netlist, which a change of function reconnects,
+       and the buffers that the flow adds on the table macros' inputs are
+       outside it. The spare set check measures it on the final layout.
+     - ``spare_set`` on the spare base
+   * - SR-5
+     - With ``TRAIN_OFF`` set, the direction table's write slot still
+       writes the row that it read, so a fault in that write path would
+       still corrupt counters, and the bench sees the tables only through
+       predictions.
+     - minor
+     - The interface document and the plan say that the row is rewritten
+       with its own contents, and the verification item speaks of the
+       trained branches' predictions and the BTB's next victim.
+     - ECO 2's bench runs
+   * - SR-6
+     - The plan gave 14 spares in one place and 15 in another, and a NOR2
+       where the netlist has a NAND2 and an inverter.
+     - minor
+     - The plan matches the script: 16 spares, NAND2 and inverter.
+     - ``6_final.eco`` of ECO 2

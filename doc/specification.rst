@@ -838,7 +838,8 @@ limits of the grade unchanged and holds ports, pins, pin order and outline
 to release 1.0's final DEF, as the grade's does. Its settings are in
 ``flow/frogfish_1ghz_spares/``, which equal the grade's but for the spare
 cells and the port-buffer hold, and its build folder is
-``build/frogfish_1ghz_spares/``. Releases 1.0, 1.1 and 2.0 name no spares in
+``build/frogfish_1ghz_spares/``. Two more settings came from the first
+layout and are given under "Outcome" below. Releases 1.0, 1.1 and 2.0 name no spares in
 their settings and get none.
 
 Cluster
@@ -886,6 +887,14 @@ row), 39 clusters in all: 429 spare cells, 2.3% of the 18,769 cells of the
 synthesized netlist without its macros, with every logic cell within
 19.4 um of a cluster.
 
+The rule covers the logic that a change of function reconnects: the cells
+of the synthesized netlist as the repairs leave them. The hold buffers,
+repeaters and macro clock buffers that the flow adds later are outside it.
+Most of these stand in the 4 um channels between the counter macros and
+the BTB columns, on the table macros' inputs, up to about 33 um from a
+cluster. A change there would fall in the P0 cycle, which has no room for
+a spare stage in any case (design review SP-1 and SR-4).
+
 Area and congestion
 -------------------
 
@@ -930,7 +939,11 @@ Port buffers
 
 Setup repair at placement rebuilt the logic behind ``fetch_ready`` with
 its port buffer in it in release 2.0, and the routed layout needed a port
-repair. The placement stage can now make every port buffer dont_touch as
-soon as it is inserted. The hold is off by default and on in the spare
-base's settings, so that the released settings stay as they are, and the
-spare base's ECO stage has no port repair.
+repair. The placement stage can now hold every port buffer as soon as it is
+inserted. The hold makes each port buffer dont_touch and sets the
+optimizer to keep a buffer behind every port through all later repairs,
+because the repairs remove or rebuild a dont_touch port buffer all the
+same, as the first spare layout showed on ``fetch_ready``. The hold is off
+by default and on in the spare base's settings, so that the released
+settings stay as they are, and the spare base's ECO stage has no port
+repair.
