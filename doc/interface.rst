@@ -292,6 +292,31 @@ is picked, so a changed enable bit applies from the entries written in c5.
 ``CONTROL`` whose address handshake comes after that edge returns the new
 value.
 
+Training off
+------------
+
+Bit 6 of ``CONTROL`` (``TRAIN_OFF``) stops training, so that software can
+keep the tables as they are while the core goes on running. The bit is
+clear after a reset of the AXI domain. While it is set, a training update
+is accepted, checked and retired as described under retire update, and
+``TRAINED`` counts it, but it writes no BTB entry, changes no direction
+counter and does not advance the victim counter. The update still takes
+its read slot and its write slot, and ``update_ready`` follows the same
+rule as with the bit clear. In the write slot the direction table writes
+the row back exactly as it was read, and the BTB enables no way.
+Predictions read the tables as before, with or without bits 5:4 set, and
+the table sweep after a core reset clears them whatever the bit holds.
+
+A training update takes the bit at its handshake, and its later read and
+write slots do not change which value it uses. Counting the ``core_clk``
+cycle that begins at the rising edge at which the write's address and data
+are accepted as c1, a training update accepted in c2 or later sees the new
+value, and one accepted in c1 or earlier the old value. The rule is the
+same for setting and for clearing the bit, and a write that changes bits
+5:4 alone leaves it as it is. Because the response cannot be taken before
+the end of c2, every training update accepted in a cycle that begins at or
+after the response's handshake sees the new value.
+
 Queue entry
 -----------
 
@@ -411,6 +436,9 @@ update's write slot, so every update reads the rows as the updates before it
 left them. A prediction that reads a row in or before the write slot sees
 the old contents.
 
+A training update accepted while ``TRAIN_OFF`` is set takes the same read
+and write slots but writes nothing, as given under training off.
+
 Requests that meet
 ==================
 
@@ -462,6 +490,23 @@ or resource.
    * - Training update of a branch while ``STATIC_DIRECTION`` or
        ``STACK_OFF`` is set
      - The update trains the counters and BTB as with both bits clear.
+   * - ``CONTROL`` write changing ``TRAIN_OFF`` and a training update
+       accepted in the cycles around it
+     - The update sees the new value when it is accepted in c2 of the
+       write or later, and the old value when it is accepted in c1 or
+       earlier, as given under training off. The order is fixed, not free.
+   * - Training update while ``TRAIN_OFF`` is set
+     - The update is checked, retires its entries and counts in
+       ``TRAINED``. No BTB entry, direction counter or victim counter
+       changes.
+   * - Training update and a reset of the AXI domain alone
+     - Counting the ``core_clk`` cycle that begins at the edge at which
+       ``CONTROL`` takes its reset value as c1, an update accepted in c2 or
+       later sees ``TRAIN_OFF`` clear.
+   * - Reset of the core domain alone while ``TRAIN_OFF`` is set
+     - The bit stays set. The sweep clears the tables, and a training update
+       held from the first cycle after release is accepted in the first
+       cycle of ``update_ready`` and writes nothing.
    * - ``COUNTER_CLEAR`` taking effect in the cycle of a counted event
      - The event is counted or lost. The order is free.
    * - Counter or ``STATUS`` read and a reset of the core domain alone
@@ -530,10 +575,13 @@ is enabled and both predictor controls are clear. A reset of the AXI domain
 alone leaves prediction, the queues and the counters running. Counting the
 ``core_clk`` cycle that begins at the edge at which ``CONTROL`` takes its reset
 value as c1, entries written from c4 on are predicted with both controls
-clear, as after a write.
+clear, as after a write. Training updates from c2 on see ``TRAIN_OFF``
+clear.
 
 A reset of the core domain alone leaves ``CONTROL`` as it is, so a set
 predictor control applies from the first prediction after the table sweep.
+A set ``TRAIN_OFF`` likewise applies from the first training update after
+the sweep, while the sweep itself clears the tables.
 
 Registers
 =========
@@ -558,7 +606,7 @@ Offset        Name           Access Contents
 0x10C + 16t   TRAINED        RO     training updates of thread *t* applied
 ============= ============== ====== ==========================================
 
-The ``CONTROL`` fields are given in the next table. Bits 31:6 read as zero
+The ``CONTROL`` fields are given in the next table. Bits 31:7 read as zero
 and ignore writes.
 
 ====== ================ ====== ================================================
@@ -569,9 +617,12 @@ Bits   Field            Access Meaning
                                reset 0 (from release 1.1)
 5      STACK_OFF        RW     calls and returns predicted as jumps, reset 0
                                (from release 1.1)
+6      TRAIN_OFF        RW     training updates write no table, reset 0
+                               (from release 2.1)
 ====== ================ ====== ================================================
 
-Release 1.0 has bits 3:0 only, and bits 31:4 read as zero.
+Release 1.0 has bits 3:0 only, and bits 31:4 read as zero. Release 1.1 has
+bits 5:0, as does release 2.0, and bits 31:6 read as zero.
 
 The ``STATUS`` fields are given in the next table.
 
