@@ -83,12 +83,19 @@ $(ECO2_RUN)/$(TOP)_views.check: $(ECO2_RUN)/$(TOP).lef $(ECO2_RUN)/$(TOP)_slow.l
 # margins are judged on its stage files against the ECO's sign-off.
 ECO2_CHECKS := check-$(ECO2_NAME)-slvt_share check-$(ECO2_NAME)-scan_shift check-$(ECO2_NAME)-xprop_reset \
                check-$(ECO2_NAME)-wire_cap_correlation check-$(ECO2_NAME)-stage_margin \
-               equiv-$(ECO2_NAME)-spares equiv-$(ECO2_NAME)-spares-bad
+               equiv-$(ECO2_NAME)-spares equiv-$(ECO2_NAME)-spares-bad check-$(ECO2_NAME)-spare_set \
+               check-$(ECO2_NAME)-mask_layers check-$(ECO2_NAME)-mask_layers-bad
 
 .PHONY: $(ECO2_CHECKS)
 
 checks-$(ECO2_NAME): $(ECO2_NAME)-src
 	$(call count_targets,$(ECO2_CHECKS))
+
+# The spares that the ECO took are listed and left out of the tie and
+# open-output rules
+check-$(ECO2_NAME)-spare_set:
+	$(MAKE) $(CHECKS_MAKEFILES) --no-print-directory check-spares-spare_set SPARE_SET_DEF=$(ECO2_RUN)/6_final.def \
+	  SPARE_SET_NETLIST=$(ECO2_RUN)/6_final.v SPARE_SET_OPTIONS=--used
 
 check-$(ECO2_NAME)-slvt_share:
 	$(MAKE) $(CHECKS_MAKEFILES) --no-print-directory check-slvt_share RUN=$(ECO2_RUN)

@@ -37,9 +37,10 @@ equiv-spares-place: spares-place
 	$(call eqcheck_netlist,$(SPARES_NAME)_place,$(SPARES_RUN)/3_place.v,$(GRADE_SYNTH_DIR)/stages,$(EQCHECK_SCAN_CONSTANTS),scan_out)
 
 # ---------------------------------------------------------------- own checks on the spare base
-# The project's six checks with the spare base's files, as for the grade
+# The project's six checks with the spare base's files, as for the grade,
+# and the spare set's own check with its bad case (checks/spares.mk)
 SPARES_CHECKS := $(addprefix check-spares-,slvt_share wire_cap_correlation stage_margin start_utilization \
-                   scan_shift xprop_reset)
+                   scan_shift xprop_reset spare_set spare_set-bad)
 
 .PHONY: $(SPARES_CHECKS)
 
