@@ -45,6 +45,7 @@ include tools/grade.mk
 include tools/spares.mk
 include tools/eco2.mk
 include tools/eco2_layout.mk
+include checks/spares.mk
 
 clean:
 	rm -rf $(BUILD)/$(TOP) $(BUILD)/tech $(BUILD)/sim $(BUILD)/signoff
@@ -54,10 +55,10 @@ ci:
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off on the rebuilt release layout, then on the ECO built on
-# it, then on the 1.0 GHz grade, each followed by the project's own checks.
-# Every step runs whatever the others give, and the target fails if any
-# fails.
-signoff: final $(ECO_NAME) grade
+# it, on the 1.0 GHz grade, on the spare base and on ECO 2 built on it, each
+# followed by the project's own checks. Every step runs whatever the others
+# give, and the target fails if any fails.
+signoff: final $(ECO_NAME) grade spares $(ECO2_NAME) $(ECO2_NAME)-synth
 	status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -65,4 +66,8 @@ signoff: final $(ECO_NAME) grade
 	$(MAKE) --no-print-directory checks-$(ECO_NAME) || status=1; \
 	signoff run $(GRADE_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks-grade || status=1; \
+	signoff run $(SPARES_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks-spares || status=1; \
+	signoff run $(ECO2_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks-$(ECO2_NAME) || status=1; \
 	exit $$status

@@ -231,6 +231,72 @@ and ``redirect_valid`` needs -19.5 ps of setup at SS against -5.3 ps. The
 drop adds to the chip's as before, and a grade at 1 GHz draws more current
 from the same bumps.
 
+Spare cells and metal-only changes
+==================================
+
+Release 2.1 is the 1.0 GHz grade laid out again with spare cells, the spare
+base ``frogfish_1ghz_spares``, with ECO 2 made on it by metal and via masks
+alone. Its outline, pins, pin order and LEF abstract are release 1.0's, so
+it takes the same slot as the other releases. The spare base carries 39
+clusters of eleven spare cells (two inverters, a BUFx4, two NAND2, two
+NOR2, an AOI22, an OAI22, an XOR2 and a scan flop), 429 spares in all, each
+cluster with its own tie cells. Their flops are on the scan chains, 36 on
+free-running leaves of ``core_clk`` and 3 of ``axi_clk`` near the AXI4-Lite
+slave. The specification's section "Spare cells" gives the set and its
+rules, and ``make check-spares-spare_set`` measures it on a final layout.
+
+A partition gets spares by naming them in its settings, with the variables
+of the next table, and none if it names none.
+
+=========================== ==================================================
+Variable                    Use
+=========================== ==================================================
+``spare_cells``             Master, role and input tie levels of each cell of
+                            a cluster
+``spare_pitch``             Grid pitch in x and y, in um
+``spare_max_distance``      Distance in um from every logic cell to a cluster,
+                            which the placement step covers with extra
+                            clusters and the spare set check judges
+``spare_distance_exempt``   Name patterns of the cells that the flow inserts
+                            after placement, left out of the distance rule
+``spare_clock_sample``      Registers near a cluster that vote on its flop's
+                            clock
+``spare_min_flops(CLOCK)``  Least count of spare flops on a clock
+``port_buffer_hold``        1 keeps a buffer behind every port through all
+                            repairs
+``cts_setup_after_hold``    1 makes the tree stage repair setup again after
+                            hold repair
+=========================== ==================================================
+
+A metal-only change is a script of the partition, run on its base's final
+database by the make rules of ``tools/eco2_layout.mk``, with the procedures
+of ``flow/lib/eco_metal.tcl``:
+
+1. ``metal_eco_open`` opens the base's ``6_final.odb`` and starts an
+   incremental global route.
+2. ``metal_eco_spare NAME`` takes a spare by name, and fails on a cell that
+   is not a spare or whose output is already used. ``metal_eco_output``
+   gives a spare's output net, and ``metal_eco_connect`` moves a pin to a
+   net. A pin of a base cell may only move onto a spare's output.
+3. ``metal_eco_route`` removes the wires of every net whose pins changed,
+   ends the incremental global route and routes in detail between the fill
+   and the cells as they stand.
+4. ``metal_eco_finish`` stops if any cell, fill included, was added,
+   removed, resized, moved or turned, and writes ``6_final.eco`` with the
+   spares used, the nets routed again and any clock net whose wire the
+   router changed.
+
+The gating points must be chosen before the script is written, by timing
+the base's final database one corner at a time
+(``flow/frogfish_1ghz_spares/eco2_points.tcl``): every new path must meet
+setup and hold as built, since no cell can be sized or added. The change's
+sign-off configuration holds the base's final DEF with a [frozen] table
+(``base_layers``, ``clock_tree``, and the layers above the signal routing)
+and sets the goals of 0 cells added, removed, resized and moved. The masks
+that changed are found by ``make check-eco2-mask_layers``, which compares
+the two GDS files layer by layer and fails if a layer outside the metal and
+via layers differs.
+
 Layout flow for other partitions
 ================================
 

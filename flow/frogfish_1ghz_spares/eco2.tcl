@@ -27,10 +27,11 @@ proc port_logic_net {port} {
 }
 
 # ---------------------------------------------------------------- nets of CONTROL bit 5
-# Bit 5 is written by AO33(reset_n, write_n, q, reset_n, write, wdata[5])
-# straight into its D. Its reset, write strobe and inverse serve bit 6.
+# Bit 5 is written by AO33(reset_n, write_n, q, reset_n, write, wdata[5]),
+# through any hold buffers, into its D. Its reset, write strobe and inverse
+# serve bit 6.
 set bit5 {u_config_regs.control[5]$_SDFFE_PP0P_}
-lassign [eco_driver [eco_pin_net $bit5 D]] write_gate pin
+lassign [eco_driver [eco_unbuffered [eco_pin_net $bit5 D]]] write_gate pin
 if {![regexp {^AO33} [[$write_gate getMaster] getName]]} {
   error "eco2: CONTROL bit 5 is written by [[$write_gate getMaster] getName], not AO33"
 }
@@ -96,12 +97,12 @@ foreach bit {0 1} {
 }
 
 # ---------------------------------------------------------------- CONTROL read
-# read_data[6] loads OAI22(q_n, handshake, X, handshake_n), X being the
-# inverse of the read value. Bit 5's read gate takes control[5]'s QN beside
+# read_data[6] loads OAI22(q_n, handshake, X, handshake_n), through any
+# hold buffers, X being the inverse of the read value. Bit 5's read gate takes control[5]'s QN beside
 # the two address terms that are both low when CONTROL is read, on A1 and
 # A2, with A1 again on B1.
 set read6 {u_axi_slave.read_data[6]$_DFFE_PP_}
-lassign [eco_driver [eco_pin_net $read6 D]] read_gate pin
+lassign [eco_driver [eco_unbuffered [eco_pin_net $read6 D]]] read_gate pin
 if {![regexp {^OAI22} [[$read_gate getMaster] getName]]} {
   error "eco2: read data bit 6 is loaded by [[$read_gate getMaster] getName], not OAI22"
 }
