@@ -58,17 +58,19 @@ One spare stage costs 23 to 41 ps at SS, and two stages with a 20 um detour
 50 to 70 ps. The points were chosen by timing the spare base's final
 database at 1000 ps, each corner in a session of its own, with the flow's
 extraction of the final layout (``flow/frogfish_1ghz_spares/eco2_points.tcl``,
-``make eco2-points``). The next table gives each candidate point's setup
-slack at SS and hold slack at FF before the change.
+``make eco2-points``). They were first chosen on the spare base's first
+layout, where the branch-valid registers had +133.6 and +154.8 ps at SS,
+and the choice held on the layout handed over, whose figures the next
+table gives before the change.
 
 =============================================== ============ ============ ============================
 Endpoint                                        Setup at SS  Hold at FF   Role
 =============================================== ============ ============ ============================
-``u_update_unit.branch_valid[0]`` D             +133.6 ps    +41.2 ps     gated, two stages
-``u_update_unit.branch_valid[1]`` D             +154.8 ps    +33.5 ps     gated, two stages
-``u_config_regs.control[5]`` D                  +604.8 ps    +21.7 ps     write path that bit 6 copies
-``u_config_regs.stack_off`` D                   +730.7 ps    +37.1 ps     core copy that bit 6 copies
-``u_axi_slave.read_data[6]`` D                  +379.6 ps    +43.3 ps     read-back, one stage
+``u_update_unit.branch_valid[0]`` D             +211.3 ps    +27.6 ps     gated, two stages
+``u_update_unit.branch_valid[1]`` D             +223.3 ps    +23.2 ps     gated, two stages
+``u_config_regs.control[5]`` D                  +562.0 ps    +23.6 ps     write path that bit 6 copies
+``u_config_regs.stack_off`` D                   +703.3 ps    +39.9 ps     core copy that bit 6 copies
+``u_axi_slave.read_data[6]`` D                  +368.0 ps    +51.2 ps     read-back, one stage
 =============================================== ============ ============ ============================
 
 The branch-valid registers are port registers of the update class, whose
@@ -133,22 +135,23 @@ its port buffer, which ``axi_wdata[6]`` lacks, so bit 5's +21.7 ps did not
 carry over. The write data therefore passes two more spares of the AXI
 cluster, ``spare_33_nand0`` and ``spare_33_nor1``, each with its other input
 left on its tie. The next table gives each new path's hold at FF from the
-same trial's session with the router's parasitics.
+points' sessions on the ECO's final database, built on the spare base as
+handed over (``make eco2-points-after``).
 
 =================================================== ============
 New path                                            Hold at FF
 =================================================== ============
-``axi_wdata[6]`` to ``spare_33_flop`` D              +28.1 ps
-``spare_33_flop`` to ``spare_06_flop`` D             +88.5 ps
-``spare_06_flop`` to ``branch_valid[0]`` D           +40.5 ps
-``spare_06_flop`` to ``branch_valid[1]`` D           +38.0 ps
-paths into ``read_data[6]`` D                        +52.0 ps
+``axi_wdata[6]`` to ``spare_33_flop`` D              +28.7 ps
+``spare_33_flop`` to ``spare_06_flop`` D             +95.5 ps
+``spare_06_flop`` to ``branch_valid[0]`` D           +47.6 ps
+``spare_06_flop`` to ``branch_valid[1]`` D           +41.1 ps
+paths into ``read_data[6]`` D                        +52.4 ps
 =================================================== ============
 
-The gated registers' clocks arrive 6 and 8 ps after the copy's (136.1 and
-138.1 ps against 130.1 ps at FF), which the NAND2, the inverter and up to
-20 um of wire cover. The sign-off's hold at FF in both modes judges every
-path on its own extraction.
+On the spare base as handed over the copy's clock arrives about 4 ps after
+the gated registers' (126.7 ps against 122.6 and 123.3 ps at FF), so the
+copy's paths gain that much hold. The sign-off's hold at FF in both modes
+judges every path on its own extraction.
 
 Nets and masks
 ==============

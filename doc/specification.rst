@@ -947,3 +947,22 @@ same, as the first spare layout showed on ``fetch_ready``. The hold is off
 by default and on in the spare base's settings, so that the released
 settings stay as they are, and the spare base's ECO stage has no port
 repair.
+
+Outcome
+-------
+
+The spare base was laid out twice from the same netlist and spare step
+(``runs/spares.rst``). The first layout lost ``fetch_ready``'s port buffer
+to setup repair at placement although the buffer was dont_touch, so the
+hold now also sets the optimizer to keep a buffer behind every port. Its
+queue macros' clock buffers, two tree levels ahead as in the grade, landed
+on the root net of this tree, which spread the registers' arrivals and
+grew every hold class, so the spare base clocks the queue macros one level
+ahead. Its tree stage ended at +7.0 ps of setup, below the 30 ps margin,
+because hold repair after setup repair put buffers on P0's table address
+paths, so the spare base's tree stage repairs setup once more after hold
+repair (``cts_setup_after_hold``). The second layout's tree stage ended at
++60.0 ps, and its hold buffers fell from 2,908 to 2,181. On it one shift
+link read 9.7 ps worse in hold at sign-off than at global route, over the
+9 ps margin, so the spare base's global route keeps 10 ps, and the third
+layout, rebuilt from global route, is the one handed over.

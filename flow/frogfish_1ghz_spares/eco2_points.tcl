@@ -59,8 +59,15 @@ foreach name [list {u_update_unit.branch_valid[0]$_DFF_P_} {u_update_unit.branch
 }
 
 # ---------------------------------------------------------------- spare flops
+# A spare flop whose D has left its tie is a register of a change, and its
+# D is reported as a point too.
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match spare_*_flop [$inst getName]]} { continue }
+  set driver_master ""
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver_master [[[$iterm getInst] getMaster] getName] }
+  }
+  if {![string match TIE* $driver_master]} { endpoint_line used "[$inst getName]/D" }
   set clock_pin [get_pins "[$inst getName]/CLK"]
   set clock [get_name [lindex [get_property $clock_pin clocks] 0]]
   puts $out [join [list spare_$clock [$inst getName] "" [format %.1f [get_property $clock_pin $arrival_field]] \

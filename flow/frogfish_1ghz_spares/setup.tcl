@@ -82,9 +82,11 @@ set setup_margin(grt)   15
 # (doc/specification.rst). Of the register paths that the flow left within
 # 30 ps, none read more than 7.5 ps worse at sign-off over five layouts,
 # so they keep that rounded up and 1 ps more. The scan inputs' long port
-# wires read up to 10.4 ps worse, so port paths keep 3 ps more.
+# wires read up to 10.4 ps worse, so port paths keep 3 ps more. On the spare
+# base's second layout one shift link read 9.7 ps worse at sign-off than at
+# global route, so the spare base's global route keeps 10 ps.
 set hold_margin(cts)    9
-set hold_margin(grt)    9
+set hold_margin(grt)    10
 set hold_margin(port)   3
 # The tree stage estimates its wires again before hold repair and repairs
 # setup once more after it, so that hold buffers on P0's table address
@@ -147,6 +149,10 @@ set spare_cells {
 # spare_max_distance from every cluster get clusters of their own.
 set spare_pitch         {20.0 16.0}
 set spare_max_distance  20.0
+# Cells that the flow inserts after the cover step (hold buffers, repair
+# buffers, clock buffers, port buffers) are left out of the distance rule,
+# which covers the logic that a change of function reconnects.
+set spare_distance_exempt {hold* rebuffer* load_slew* clkbuf* clkload* input* output* *_balance* test_mode_port*}
 
 # A cluster's flop takes the clock of most of the spare_clock_sample
 # registers nearest to it. At least spare_min_flops(clock) clusters get a
