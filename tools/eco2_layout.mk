@@ -15,7 +15,8 @@ ECO2_ENV       := FLOW_BLOCK=$(SPARES_BLOCK) LAYOUT_RUN=$(ECO2_RUN) LAYOUT_NETLI
                   LAYOUT_ECO_BASE=$(ECO2_BASE) LAYOUT_ECO_BASE_SCAN=$(ECO2_BASE_SCAN)
 ECO2_VIEWS_ENV := $(ECO2_ENV) LAYOUT_CLOCKS=constraints/$(GRADE_TOP)_clocks.sdc
 
-.PHONY: $(ECO2_NAME) $(ECO2_NAME)-layout $(ECO2_NAME)-views $(ECO2_NAME)-points $(ECO2_NAME)-picture checks-$(ECO2_NAME)
+.PHONY: $(ECO2_NAME) $(ECO2_NAME)-layout $(ECO2_NAME)-views $(ECO2_NAME)-points $(ECO2_NAME)-points-after \
+        $(ECO2_NAME)-picture checks-$(ECO2_NAME)
 
 $(ECO2_NAME): $(ECO2_RUN)/6_final.gds $(ECO2_RUN)/6_final.spef $(ECO2_RUN)/$(TOP)_views.check
 
@@ -32,6 +33,18 @@ $(ECO2_NAME)-points: spares
 	    $(LAYPNR) -log $(ECO2_POINTS)/$$corner.log $(SPARES_BLOCK)/eco2_points.tcl || exit 1; \
 	done
 	paste $(ECO2_POINTS)/slow.tsv $(ECO2_POINTS)/fast.tsv | cut -f 1-6,9,10
+
+# The same sessions on the ECO's final database, for the slack after
+ECO2_POINTS_AFTER := $(BUILD)/analysis/$(ECO2_NAME)_points_after
+
+$(ECO2_NAME)-points-after: $(ECO2_NAME)
+	@mkdir -p $(ECO2_POINTS_AFTER)
+	for corner in slow fast; do \
+	  $(ECO2_ENV) LAYOUT_RUN=$(ECO2_POINTS_AFTER) POINTS_ODB=$(ECO2_RUN)/6_final.odb POINTS_SPEF=$(ECO2_RUN)/6_final.spef \
+	    POINTS_CORNER=$$corner POINTS_OUT=$(ECO2_POINTS_AFTER)/$$corner.tsv \
+	    $(LAYPNR) -log $(ECO2_POINTS_AFTER)/$$corner.log $(SPARES_BLOCK)/eco2_points.tcl || exit 1; \
+	done
+	paste $(ECO2_POINTS_AFTER)/slow.tsv $(ECO2_POINTS_AFTER)/fast.tsv | cut -f 1-6,9,10
 
 # ---------------------------------------------------------------- layout
 $(ECO2_NAME)-layout: $(ECO2_RUN)/6_final.odb

@@ -91,8 +91,9 @@ switch -- $command {
     set text [read $channel]
     close $channel
     foreach register $registers {
-      # an escaped instance name ends at a space
+      # an escaped instance name ends at a space, a plain one before its pins
       set at [string first "\\$register " $text]
+      if {$at < 0} { set at [string first " $register (" $text] }
       if {$at < 0} { fail "register $register not in $in_file" }
       set start [string last "\n" $text $at]
       set end [string first ";" $text $at]
