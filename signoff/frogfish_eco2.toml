@@ -62,10 +62,10 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# 2% of the spare base's 26,475 nets
+# 2% of the spare base's 25,802 nets
 [[goal]]
 figure = "nets_rerouted"
-max    = 529
+max    = 516
 
 # ============================================================================
 # Planted faults of the new logic, each of which the bench must catch
