@@ -38,6 +38,10 @@ grade_1ghz B        final, GDS   +50.4     0        +10.9     0 / 0      0     2
 grade_1ghz C        final, GDS   +40.7     0        +10.9     0 / 0      0     20,403.8    68,212
 grade_1ghz D        final, GDS   +27.0     0        +11.0     0 / 0      0     20,403.8    67,836
 grade_1ghz E        final, GDS   +12.1     0        +11.0     0 / 0      0     20,403.8    68,729
+spares S1           final, GDS   +33.1     0        +9.1      0 / 0      0     20,403.8    69,234
+spares S2           final, GDS   +70.0     0        +11.2     0 / 0      0     20,403.8    69,049
+spares S3           final, GDS   +64.3     0        +11.1     0 / 0      0     20,403.8    69,043
+eco2 on spares S3   final, GDS   +64.3     0        +11.1     none       0     20,403.8    69,043
 =================== ============ ========= ======== ========= ========== ===== =========== ===========
 
 Notes
@@ -84,6 +88,19 @@ grade's own layer table. E is the layout of release 2.0, and its sign-off
 ended SIGNOFF PASS with 16.0 ps of setup slack and 10.4 ps of hold slack
 after its ECO stage put back a port buffer, and the project's six checks
 passed.
+
+``spares`` is the spare base of release 2.1: the grade's synthesized
+netlist laid out again with 39 clusters of spare cells
+(``runs/spares.rst``). S1 lost ``fetch_ready``'s port buffer and its tree
+stage ended under its margin. S2 keeps a buffer behind every port, clocks
+the queue macros one level ahead and repairs setup again after the tree's
+hold repair, which took its hold buffers from 2,908 to 2,181; its sign-off
+passed and one shift link missed the stage margin check by 0.7 ps. S3 keeps
+10 ps of hold margin at global route, is rebuilt from that stage, and is
+the spare base handed over. ``eco2 on spares S3`` is ECO 2, ``TRAIN_OFF``
+made from 16 spares by metal alone: it adds, removes, resizes and moves no
+cell, so its instance count is S3's, and it reroutes 30 nets with no router
+violation (``runs/eco2.rst``). The two are release 2.1.
 
 Release 1.0
 ===========

@@ -31,6 +31,22 @@ frogfish_1ghz,setup_slack_ns,0.016002
 frogfish_1ghz,synth_cells,18769
 frogfish_1ghz,timed_endpoints,31750
 frogfish_1ghz,wire_length_um,281423
+frogfish_1ghz_spares,bench_cycles,19526
+frogfish_1ghz_spares,bench_throughput_pct,100
+frogfish_1ghz_spares,bench_throughput_trained_pct,100
+frogfish_1ghz_spares,cell_area_um2,4469.08
+frogfish_1ghz_spares,core_area_um2,20403.8
+frogfish_1ghz_spares,die_area_um2,21042.1
+frogfish_1ghz_spares,excepted_endpoints,10792
+frogfish_1ghz_spares,exceptions,8
+frogfish_1ghz_spares,hold_slack_ns,0.010879
+frogfish_1ghz_spares,max_delays_ns,13
+frogfish_1ghz_spares,period_ns,1
+frogfish_1ghz_spares,power_mw,90.9774
+frogfish_1ghz_spares,setup_slack_ns,0.07349
+frogfish_1ghz_spares,synth_cells,18769
+frogfish_1ghz_spares,timed_endpoints,31828
+frogfish_1ghz_spares,wire_length_um,286447
 frogfish_eco1,bench_cycles,19526
 frogfish_eco1,bench_throughput_pct,100
 frogfish_eco1,bench_throughput_trained_pct,100
