@@ -63,3 +63,19 @@ frogfish_eco1,setup_slack_ns,0.055933
 frogfish_eco1,synth_cells,18702
 frogfish_eco1,timed_endpoints,31750
 frogfish_eco1,wire_length_um,285497
+frogfish_eco2,bench_cycles,19528
+frogfish_eco2,bench_throughput_pct,100
+frogfish_eco2,bench_throughput_trained_pct,100
+frogfish_eco2,cell_area_um2,4469.08
+frogfish_eco2,core_area_um2,20403.8
+frogfish_eco2,die_area_um2,21042.1
+frogfish_eco2,excepted_endpoints,10794
+frogfish_eco2,exceptions,8
+frogfish_eco2,hold_slack_ns,0.010879
+frogfish_eco2,max_delays_ns,13
+frogfish_eco2,period_ns,1
+frogfish_eco2,power_mw,90.9803
+frogfish_eco2,setup_slack_ns,0.073464
+frogfish_eco2,synth_cells,18789
+frogfish_eco2,timed_endpoints,31832
+frogfish_eco2,wire_length_um,286830
