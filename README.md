@@ -6,12 +6,15 @@ picks a thread, reads a 1,024-entry four-way BTB and a table of 2-bit
 direction counters, and writes the predicted fetch block to that thread's
 64-entry queue, which the fetch unit drains. The block is one flat hard macro
 on ASAP7 with 14 SRAM macros, closing at 900 MHz at the slow corner, with a
-second grade of the same RTL at 1.0 GHz on the same outline and pins.
+second grade of the same RTL at 1.0 GHz on the same outline and pins, and
+a 1.0 GHz layout with spare cells for changes by metal masks alone.
 
-![Routed layout of the 1.0 GHz grade](doc/frogfish_1ghz_route.png)
+![Cells of ECO 2's layout with the spares and the used spares marked](doc/frogfish_eco2.png)
 
-The picture is the 1.0 GHz grade's routed layout, trial E of
-`runs/grade_1ghz.rst`. Release 1.0's is `doc/frogfish_route.png`.
+The picture shows the cells of release 2.1, ECO 2 on the spare base, with
+every spare cell in green and the 16 spares that ECO 2 used in yellow
+(`runs/eco2.rst`). The 1.0 GHz grade's routed layout is
+`doc/frogfish_1ghz_route.png` and release 1.0's is `doc/frogfish_route.png`.
 
 ## Releases
 
@@ -20,10 +23,39 @@ The releases are given in the table. Each release's sign-off is the whole
 of its commit.
 
 | Release | Commit | Layout run | Sign-off |
-|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | `846bf71` | `place_4` (`runs/place_4.rst`) | SIGNOFF PASS, `signoff/frogfish.toml` |
 | 1.1 | `de5111c` | `place_4` with ECO 1 (`runs/eco1.rst`) | SIGNOFF PASS, `signoff/frogfish_eco1.toml` |
 | 2.0 | `921390d` | `grade_1ghz`, trial E (`runs/grade_1ghz.rst`) | SIGNOFF PASS, `signoff/frogfish_1ghz.toml` |
+| 2.1 | this commit | spare base S3 (`runs/spares.rst`) with ECO 2 (`runs/eco2.rst`) | SIGNOFF PASS, `signoff/frogfish_1ghz_spares.toml` and `signoff/frogfish_eco2.toml` |
+
+Release 2.1 is the 1.0 GHz grade laid out again with spare cells, the
+spare base `frogfish_1ghz_spares`, and ECO 2 made on it by metal masks
+alone, level `frogfish_eco2`. The spare base takes release 2.0's
+synthesized netlist unchanged and carries 39 clusters of eleven spare cells
+(429 spares, 2.3% of the logic cells, 57.4 um2) on a 20 by 16 um grid, with
+every logic cell within 19.8 um of a cluster and the spare flops on the
+scan chains and on free-running leaves of both clocks (specification,
+spare cells; `runs/spares.rst`). Its placement holds every port buffer, so
+it needs no port repair, and its `fetch_ready` paths keep +91.2 ps against
+release 2.0's +16.0 ps. A trace of its first layout found the queue macros'
+clock buffers on the tree's root net as the cause of the grown hold classes
+and the hold repair after the tree's setup repair as the cause of that
+stage ending under its margin; the fixes took its hold buffers from 2,908
+to 2,185. Its whole sign-off with `--record` gave SIGNOFF PASS (29 checks,
+setup +73.5 ps, hold +10.9 ps at 1000 ps), and its eight project checks
+passed, the spare set check among them. ECO 2 adds bit 6 of `CONTROL`,
+`TRAIN_OFF`, which stops training writes while updates retire and count as
+before (`doc/interface.rst`, training off; `doc/eco2.rst`). Its gating
+points were chosen by timing on the spare base before the patch, off P0 and
+the table macros' inputs, and the flow library's metal-only stage built it
+from 16 spares: no cell added, removed, resized or moved, 30 nets rerouted,
+and only M2 to M7 and V1 to V6 changed in the GDS (`runs/eco2.rst`). Its
+whole sign-off with `--record` gave SIGNOFF PASS (30 checks, 13 planted
+faults caught, every [frozen] item of the spare base unchanged), and its ten
+project checks passed, with the proof that ECO 2 with its new registers at
+0 equals the spare base. The reviews of both plans are rows SP-1 to SP-3 and
+SR-1 to SR-6 of `doc/design_review.rst`. The release run, `make signoff` from a clean clone of this commit, is recorded in `runs/runs.rst` once made.
 
 Release 2.0 is the 1.0 GHz grade, level `frogfish_1ghz`: release 1.1's RTL
 (`rtl/` with ECO 1's patch) synthesized and laid out again at a `core_clk`
@@ -89,44 +121,55 @@ configuration, so that the ECO shares the block's settings
 highlight, and let the reset check's make rule take the design file of the
 patched sources.
 
-Closed in release 2.0: the 1.0 GHz grade, signed off, with the reviews of
-its plan. Closed in release
+Closed in release 2.1: the spare base and ECO 2, signed off, with the
+reviews of both plans; the placement stage's port-buffer hold; the hold
+buffer growth traced to the queue macros' clock buffers on the root net of
+the spare base's tree; the tree stage's shortfall traced to hold repair
+after setup repair; and the path-class session's lower reading of the
+ready outputs traced to the two timers' reading of an output's reference
+register (specification, budgets at 1000 ps). Closed in release 2.0: the
+1.0 GHz grade, signed off, with the reviews of its plan. Closed in release
 1.1: the two predictor controls, the cause of the clock
 skew of `place_4` (specification, clock trees) and the exceptions behind
 its excepted endpoints (specification, timing budgets). Open: mutant 29
 (bit 30 of a counter read stuck at 0) survives, because no test can reach a
 counter's upper bits (`runs/rtl_freeze.rst`), and the instance estimate is
-not reached (below). In the grade the layout flow's placement stage can
-lose a port buffer to setup repair, which the ECO stage mends, and the hold
-buffer count moved by up to 925 between its trials without a traced cause
-(`runs/grade_1ghz.rst`). `signoff/pending` is empty.
+not reached (below). Release 2.0's own layout keeps its settings, so its
+placement still loses a port buffer that its ECO stage mends, and its tree
+stage still ends under its margin. The shift-link hold class of the spare
+base was traced to the skew between leaves and left as it is. A metal-only
+change cannot keep the router off clock wires beside its nets, and the
+stage records any that it moves. Hold buffers on the table macros' inputs
+stand up to 33 um from a cluster, where no change could close in any case.
+`signoff/pending` is empty.
 
 ## Targets and results
 
 The table gives the specification's targets against the measured results
-of the three releases. Where the 1.0 GHz grade's target differs, it is given
-in its column. The runs are listed in `runs/runs.rst`.
+of the four releases. Where the 1.0 GHz grade's target differs, it is given
+in its column, and release 2.1's figures are those of ECO 2 on the spare
+base, with the spare base's where they differ. The runs are listed in `runs/runs.rst`.
 
-| Target | Specification | Release 1.0 (`place_4`) | Release 1.1 (ECO 1) | Release 2.0 (1.0 GHz) |
-|---|---|---|---|---|
-| Clock, `core_clk` at SS 0.63 V 100 C | 1111 ps | setup +55.9 ps (func, SS), hold +10.2 ps (FF) | setup +55.9 ps, hold +10.2 ps | 1000 ps: setup +16.0 ps, hold +10.4 ps |
-| Scan shift, both clocks | 10 ns | setup +5.589 ns | setup +5.588 ns | setup +5.596 ns |
-| Setup and hold uncertainty | 33 ps, 8 ps | sdc check passed in both modes | sdc check passed in both modes | sdc check passed in both modes |
-| Port budgets: fetch 445 ps, redirect 610 ps, update 555 ps, AXI4-Lite 890 ps | as given | sdc and slack checks passed | sdc and slack checks passed | unchanged in ps; sdc and slack checks passed, port skew 21.8 ps (limit 50.0) |
-| Die area, frozen at RTL freeze | at most 21,043 um2 | 21,042.1 um2 (182.088 x 115.560 um) | unchanged (frozen outline) | release 1.0's outline, pins and pin order, frozen check passed |
-| Starting utilization | 53% | 53.20% | base layout's | 53.28% on the fixed outline |
-| SLVT share | at most 28% | 6.31% of 23,989 logic cells and macros | 6.30% of 24,024 | 4.61% of 24,360 |
-| Static IR drop | at most 3% per rail | 2.17% (VDD), 2.21% (VSS) | 2.17% (VDD), 2.21% (VSS) | 2.41% (VDD), 2.44% (VSS), SRAM power scaled by 1000/900 |
-| Pre-route wire capacitance | within 8% per layer | within 2.4% on M2 to M7 (M3 -2.4%, M2 -1.5%) | within 8% on the ECO's extraction (base layout's table) | within 2.6% on M2 to M7 with the grade's table (M4 -2.6%, M3 +2.5%) |
-| Pre-route wire resistance | fitted, no limit | within 0.4% on M2 to M7 | base layout's table | within 1.0% on M2 to M7 |
-| Stage margin to sign-off | no setup miss over 10 ps | no setup miss at placement, tree or global route (15,759 endpoints); hold at global route within 6.3 ps of sign-off on register paths (margin 9 ps) and 8.8 ps on port paths (margin 12 ps) | base layout's stages against the ECO's sign-off: no setup miss, hold within 6.3 and 8.7 ps | no setup miss (15,767 endpoints); hold at global route within 7.0 ps (register) and 3.5 ps (port) |
-| Throughput, four threads | at least 98% | 100% on the workload, 100% with every block trained | 100% on the workload, 100% with every block trained, in the same cycles as 1.0 | 100% on the workload, 100% with every block trained, at 1.0 ns |
-| Prediction loop | 4 cycles per thread | asserted in every bench run | asserted in every bench run, either bit set | asserted in every bench run |
-| Redirect to first new entry | 7 cycles | asserted at the port in every bench run, model-checked | asserted in every bench run | asserted in every bench run |
-| Wait for the prediction slot | 23 cycles, redirects at least 4 cycles apart | asserted at the port in every bench run, model-checked | asserted in every bench run | asserted in every bench run |
-| ECO: cells moved, added, nets rerouted | 0, at most 240, at most 505 (2%) | none | 0, 35, 88 | not an ECO; its own ECO stage added 2 port buffers |
-| Instances | about 48,000 | 18,907 synthesized; 23,975 standard cells placed, without fill, decap, taps and the 14 macros; 68,342 in the DEF | 24,010 placed without fill, decap and taps; 68,396 in the DEF | 18,769 synthesized; 24,346 placed without fill, decap and taps; 68,729 in the DEF |
-| Power, workload at TT | none given | 81.9 mW | 81.9 mW | 91.0 mW at 1 GHz |
+| Target | Specification | Release 1.0 (`place_4`) | Release 1.1 (ECO 1) | Release 2.0 (1.0 GHz) | Release 2.1 (spare base, ECO 2) |
+|---|---|---|---|---|---|
+| Clock, `core_clk` at SS 0.63 V 100 C | 1111 ps | setup +55.9 ps (func, SS), hold +10.2 ps (FF) | setup +55.9 ps, hold +10.2 ps | 1000 ps: setup +16.0 ps, hold +10.4 ps | 1000 ps: setup +73.5 ps, hold +10.9 ps (both levels) |
+| Scan shift, both clocks | 10 ns | setup +5.589 ns | setup +5.588 ns | setup +5.596 ns | setup +5.662 ns |
+| Setup and hold uncertainty | 33 ps, 8 ps | sdc check passed in both modes | sdc check passed in both modes | sdc check passed in both modes | sdc check passed in both modes |
+| Port budgets: fetch 445 ps, redirect 610 ps, update 555 ps, AXI4-Lite 890 ps | as given | sdc and slack checks passed | sdc and slack checks passed | unchanged in ps; sdc and slack checks passed, port skew 21.8 ps (limit 50.0) | unchanged in ps; sdc and slack checks passed, port skew 14.7 ps (limit 50.0), `fetch_ready` paths +91.2 ps |
+| Die area, frozen at RTL freeze | at most 21,043 um2 | 21,042.1 um2 (182.088 x 115.560 um) | unchanged (frozen outline) | release 1.0's outline, pins and pin order, frozen check passed | release 1.0's outline, pins and pin order, frozen check passed on the spare base; ECO 2 frozen to the spare base |
+| Starting utilization | 53% | 53.20% | base layout's | 53.28% on the fixed outline | 53.28% (release 2.0's netlist); placed density +0.44 points for the spares |
+| SLVT share | at most 28% | 6.31% of 23,989 logic cells and macros | 6.30% of 24,024 | 4.61% of 24,360 | 6.78% of 24,918 |
+| Static IR drop | at most 3% per rail | 2.17% (VDD), 2.21% (VSS) | 2.17% (VDD), 2.21% (VSS) | 2.41% (VDD), 2.44% (VSS), SRAM power scaled by 1000/900 | 2.42% (VDD), 2.44% (VSS) |
+| Pre-route wire capacitance | within 8% per layer | within 2.4% on M2 to M7 (M3 -2.4%, M2 -1.5%) | within 8% on the ECO's extraction (base layout's table) | within 2.6% on M2 to M7 with the grade's table (M4 -2.6%, M3 +2.5%) | within 3.6% on M2 to M7 with the grade's table (M7 -3.6%, M3 +3.5%) |
+| Pre-route wire resistance | fitted, no limit | within 0.4% on M2 to M7 | base layout's table | within 1.0% on M2 to M7 | within 1.2% on M2 to M7 |
+| Stage margin to sign-off | no setup miss over 10 ps | no setup miss at placement, tree or global route (15,759 endpoints); hold at global route within 6.3 ps of sign-off on register paths (margin 9 ps) and 8.8 ps on port paths (margin 12 ps) | base layout's stages against the ECO's sign-off: no setup miss, hold within 6.3 and 8.7 ps | no setup miss (15,767 endpoints); hold at global route within 7.0 ps (register) and 3.5 ps (port) | no setup miss (15,806 endpoints); hold at global route within 9.9 ps (register, margin 10 ps) and 3.1 ps (port) on the spare base, 10.0 and 3.2 ps against ECO 2's sign-off |
+| Throughput, four threads | at least 98% | 100% on the workload, 100% with every block trained | 100% on the workload, 100% with every block trained, in the same cycles as 1.0 | 100% on the workload, 100% with every block trained, at 1.0 ns | 100% on the workload with `TRAIN_OFF` clear, 100% with every block trained, at 1.0 ns |
+| Prediction loop | 4 cycles per thread | asserted in every bench run | asserted in every bench run, either bit set | asserted in every bench run | asserted in every bench run |
+| Redirect to first new entry | 7 cycles | asserted at the port in every bench run, model-checked | asserted in every bench run | asserted in every bench run | asserted in every bench run |
+| Wait for the prediction slot | 23 cycles, redirects at least 4 cycles apart | asserted at the port in every bench run, model-checked | asserted in every bench run | asserted in every bench run | asserted in every bench run |
+| ECO: cells moved, added, nets rerouted | 0, at most 240, at most 505 (2%) | none | 0, 35, 88 | not an ECO; its own ECO stage added 2 port buffers | ECO 2: 0 added, removed, resized and moved, 30 nets rerouted (at most 516, 2%), 16 spares used |
+| Instances | about 48,000 | 18,907 synthesized; 23,975 standard cells placed, without fill, decap, taps and the 14 macros; 68,342 in the DEF | 24,010 placed without fill, decap and taps; 68,396 in the DEF | 18,769 synthesized; 24,346 placed without fill, decap and taps; 68,729 in the DEF | 18,769 synthesized; 24,904 placed without fill, decap and taps, among them the 429 spares and their 78 ties; 69,043 in the DEF |
+| Power, workload at TT | none given | 81.9 mW | 81.9 mW | 91.0 mW at 1 GHz | 91.0 mW at 1 GHz |
 
 Release 1.0's figures come from its sign-off with `--record` and `make
 checks`, and release 1.1's from `signoff run signoff/frogfish_eco1.toml`
@@ -145,13 +188,15 @@ are estimates.
 `make final` builds every hand-off view of release 1.0 in `build/frogfish/`,
 and `make views` builds the LEF and Liberty views again from an existing
 final database. `make eco1` builds the same views of release 1.1 in
-`build/frogfish_eco1/`, and `make grade` those of release 2.0 in
-`build/frogfish_1ghz/`, with the same file names. The integration notes
+`build/frogfish_eco1/`, `make grade` those of release 2.0 in
+`build/frogfish_1ghz/`, and `make spares` and `make eco2` those of the
+spare base and of release 2.1 in `build/frogfish_1ghz_spares/` and
+`build/frogfish_eco2/`, with the same file names. The integration notes
 (`doc/integration.rst`) give their contents and compare the views with flat
 timing on `place_4`.
 
 | View | File | Target |
-|---|---|---|
+|---|---|---|---|
 | Layout | `6_final.gds` | `make final` |
 | Abstract | `frogfish.lef` | `make final` or `make views` |
 | Timing, SS | `frogfish_slow.lib` | `make final` or `make views` |
@@ -163,19 +208,27 @@ timing on `place_4`.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the sign-off command's lock, design, bench and mutants checks,
-the same on ECO 1's patched copy,
-the flow through global placement with an equivalence proof and an early
-sign-off of the placed database, and the floorplan, project and hand-off
-view checks on their bad inputs. For the 1.0 GHz grade it runs the lock,
-design and bench checks, the flow through global placement with its
-equivalence proof, the early sign-off of the placed database and the
-floorplan check. It ends with a line `N passed, N failed`.
+needs. It runs the sign-off command's lock, design, bench and mutants checks
+on release 1.0's sources, on ECO 1's patched copy and on ECO 2's, the lock,
+design and bench checks of the 1.0 GHz grade, release 1.0's flow through
+global placement with an equivalence proof and an early sign-off of the
+placed database, and the floorplan, project and hand-off view checks on
+their bad inputs. For the newest base, the spare base, it runs the flow
+through global placement with its spare step, the equivalence proof of the
+placed netlist, the early sign-off of the placed database and the floorplan
+check. It ends with a line `N passed, N failed`, in about 20 minutes.
+
+CI leaves to `make signoff` everything after global placement: the tree,
+routing, extraction, GDS and views of every level, the 1.0 GHz grade's own
+layout, the metal-only ECO 2 and its held-register proof, the whole
+sign-offs with drop, power, DRC, LVS and gate-level simulation, the planted
+faults of both ECOs, and the project checks on the final layouts, among them
+the spare set and mask layer checks and their bad cases.
 
 Other targets:
 
 | Target | Result |
-|---|---|
+|---|---|---|
 | `make sim`, `make sim-4state` | the twelve testbench runs in each simulator |
 | `make model` | the three protocol models (needs the Debian package rumur, outside CI) |
 | `make synth` | the synthesized netlist, `build/frogfish/1_synth.v` |
@@ -183,13 +236,19 @@ Other targets:
 | `make eco-trial` | the release flow's ECO stage with its repairs on, on a copy of the routed database |
 | `make eco1` | ECO 1 on the released database, to GDS and hand-off views (`make eco1-src` makes the patched sources alone) |
 | `make eco1-picture` | the picture of the ECO layout with its new cells highlighted, `doc/frogfish_eco1.png` |
-| `make signoff` | the whole sign-off of release 1.0 on a rebuilt layout, then of ECO 1 built on it, then of the 1.0 GHz grade, each followed by the project's own checks |
+| `make signoff` | the whole sign-off of release 1.0 on a rebuilt layout, then of ECO 1 built on it, of the 1.0 GHz grade, of the spare base and of ECO 2 built on it, each followed by the project's own checks |
 | `make checks`, `make checks-eco1` | the project's own checks on the release layout or on the ECO layout |
 | `make equiv-eco1-release` | proof that the ECO netlist with the new bits at 0 equals release 1.0's |
 | `make grade` | the 1.0 GHz grade, from synthesis to GDS with its hand-off views, in `build/frogfish_1ghz/` (`make grade-place` stops at placement) |
 | `make checks-grade`, `make equiv-grade-place` | the project's checks on the grade's layout, and the proof that its placed netlist equals the RTL |
 | `make grade-budget` | the path classes of release 1.0's layout timed at 1000 ps |
 | `make grade-picture` | the picture of the grade's routed layout, `doc/frogfish_1ghz_route.png` |
+| `make spares` | the spare base, the grade's netlist with spare cells, to GDS with its hand-off views, in `build/frogfish_1ghz_spares/` (`make spares-place` stops at placement) |
+| `make checks-spares`, `make equiv-spares-place` | the project's checks on the spare base with the spare set check, and the proof that its placed netlist equals the RTL |
+| `make eco2` | ECO 2 by spares and metal on the spare base, to GDS and hand-off views (`make eco2-src`, `make eco2-synth` make its sources and netlist alone) |
+| `make eco2-points`, `make eco2-points-after` | the slack at ECO 2's gating points on the spare base and on the ECO |
+| `make checks-eco2`, `make equiv-eco2-spares` | the project's checks on ECO 2's layout with the spare set and mask layer checks, and the proof that ECO 2 with its new registers at 0 equals the spare base |
+| `make eco2-picture` | the picture of ECO 2's cells with the spares and used spares marked, `doc/frogfish_eco2.png` |
 | `make picture` | the layout pictures and congestion maps in `doc/` |
 
 `build/` is a link to a folder outside the checkout, made by hand:
@@ -206,13 +265,13 @@ flow is Tcl in OpenROAD's commands, and Python 3 for the checks.
 ## Contents
 
 | Path | Contents |
-|---|---|
+|---|---|---|
 | `rtl/` | the block's SystemVerilog, one module per file |
 | `eco/` | ECO patches of the RTL, reference model and testbench, and the faults of their new logic |
 | `model/` | reference model, macro models, protocol models |
 | `tb/` | self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes and the timing views, the interface file that both grades share and each grade's clocks |
-| `flow/` | technology set-up, the flow library by stage (`flow/lib/`), the block's layout settings (`flow/frogfish/`) and the 1.0 GHz grade's (`flow/frogfish_1ghz/`) |
+| `flow/` | technology set-up, the flow library by stage (`flow/lib/`), the block's layout settings (`flow/frogfish/`), the 1.0 GHz grade's (`flow/frogfish_1ghz/`) and the spare base's with ECO 2's script (`flow/frogfish_1ghz_spares/`) |
 | `checks/` | the project's own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, review, models, layer correlation |
