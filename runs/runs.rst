@@ -166,3 +166,46 @@ The CI steps (``.ci/run``) ran from a clean clone of the record commit
 ``40edbdd``, with an empty home folder: 16 passed, 0 failed, in 13 minutes
 15 seconds.
 
+
+Release 2.1
+===========
+
+Release 2.1 is the spare base ``spares`` S3 with ECO 2, at commit
+``93bfb5e``. ``make signoff`` was run once from a clean clone of that
+commit, with an empty home folder and an empty build folder. It built all
+five levels first, from synthesis to GDS and the hand-off views, then
+signed each off and ran its project checks:
+
+- release 1.0: SIGNOFF PASS with 28 checks passed and ``record`` 18 of 18,
+  and its six project checks passed;
+- ECO 1: SIGNOFF FAIL on its faults check alone, with every other check
+  passed (29) and ``record`` 18 of 18, and its seven project checks passed.
+  The faults check copies the whole project once for each of the 16
+  faults at the same time, and the copies stopped with "No space left on
+  device": the disk held about 44 GB of copies that earlier runs had left
+  in ``/var/tmp``. Once these were removed, ``signoff run
+  signoff/frogfish_eco1.toml`` in the same clone gave SIGNOFF PASS with 30
+  checks passed, all 16 faults caught and ``record`` 18 of 18, in 34
+  minutes, with ``/var/tmp`` at 46 GB at its peak;
+- release 2.0: SIGNOFF PASS with 29 checks passed and ``record`` 18 of 18,
+  and its six project checks passed;
+- the spare base: SIGNOFF PASS with 29 checks passed and ``record`` 18 of
+  18, and its eight project checks passed;
+- ECO 2: SIGNOFF PASS with 30 checks passed, all 13 faults caught and
+  ``record`` 18 of 18, and its ten project checks passed.
+
+The lock check had nothing to judge in that clone, which has no locked
+copy beside it, so each run counts one check fewer than in the project's
+own folder. The run took 114 minutes 35 seconds and ended with exit 2, for
+ECO 1's faults check alone. The DEFs of all five layouts were identical to
+the ones signed off for the records, those of releases 1.0, 1.1 and 2.0 to
+the ones of release 2.0's run, and every recorded figure equalled the
+records' (spare base and ECO 2: setup +73.5 ps, hold +10.9 ps, 91.0 mW at
+1000 ps). The LEF views of the grade, the spare base and ECO 2 were byte
+for byte release 1.0's. The only file that the run changed in the clone
+was ``doc/layer_correlation.rst``, whose header gives the dates of its
+inputs.
+
+The CI steps (``.ci/run``) ran from a clean clone of the release commit
+``93bfb5e``, with an empty home folder, beside the release run: 18 passed,
+0 failed, in 19 minutes 27 seconds.

@@ -27,7 +27,7 @@ of its commit.
 | 1.0 | `846bf71` | `place_4` (`runs/place_4.rst`) | SIGNOFF PASS, `signoff/frogfish.toml` |
 | 1.1 | `de5111c` | `place_4` with ECO 1 (`runs/eco1.rst`) | SIGNOFF PASS, `signoff/frogfish_eco1.toml` |
 | 2.0 | `921390d` | `grade_1ghz`, trial E (`runs/grade_1ghz.rst`) | SIGNOFF PASS, `signoff/frogfish_1ghz.toml` |
-| 2.1 | this commit | spare base S3 (`runs/spares.rst`) with ECO 2 (`runs/eco2.rst`) | SIGNOFF PASS, `signoff/frogfish_1ghz_spares.toml` and `signoff/frogfish_eco2.toml` |
+| 2.1 | `93bfb5e` | spare base S3 (`runs/spares.rst`) with ECO 2 (`runs/eco2.rst`) | SIGNOFF PASS, `signoff/frogfish_1ghz_spares.toml` and `signoff/frogfish_eco2.toml` |
 
 Release 2.1 is the 1.0 GHz grade laid out again with spare cells, the
 spare base `frogfish_1ghz_spares`, and ECO 2 made on it by metal masks
@@ -55,7 +55,14 @@ whole sign-off with `--record` gave SIGNOFF PASS (30 checks, 13 planted
 faults caught, every [frozen] item of the spare base unchanged), and its ten
 project checks passed, with the proof that ECO 2 with its new registers at
 0 equals the spare base. The reviews of both plans are rows SP-1 to SP-3 and
-SR-1 to SR-6 of `doc/design_review.rst`. The release run, `make signoff` from a clean clone of this commit, is recorded in `runs/runs.rst` once made.
+SR-1 to SR-6 of `doc/design_review.rst`. `make signoff` from a clean clone of `93bfb5e`, with an empty home folder
+and an empty build folder, rebuilt all five levels to identical DEFs and
+gave SIGNOFF PASS with `record` 18 of 18 on release 1.0, release 2.0, the
+spare base and ECO 2, each with all its project checks passing, in 115
+minutes. ECO 1's faults check could not copy the project for lack of disk
+space, which copies that earlier runs had left in `/var/tmp` took; run
+again in the same clone once they were removed, ECO 1's sign-off gave
+SIGNOFF PASS with all 16 faults caught (`runs/runs.rst`, release 2.1).
 
 Release 2.0 is the 1.0 GHz grade, level `frogfish_1ghz`: release 1.1's RTL
 (`rtl/` with ECO 1's patch) synthesized and laid out again at a `core_clk`
@@ -250,6 +257,10 @@ Other targets:
 | `make checks-eco2`, `make equiv-eco2-spares` | the project's checks on ECO 2's layout with the spare set and mask layer checks, and the proof that ECO 2 with its new registers at 0 equals the spare base |
 | `make eco2-picture` | the picture of ECO 2's cells with the spares and used spares marked, `doc/frogfish_eco2.png` |
 | `make picture` | the layout pictures and congestion maps in `doc/` |
+
+The faults checks of `make signoff` copy the whole project once for each
+fault at the same time, in `/var/tmp`: ECO 1's sixteen took up to 46 GB, so
+the disk needs about 50 GB free beyond the build folder.
 
 `build/` is a link to a folder outside the checkout, made by hand:
 `mkdir -p /var/cache/frogfish/build && ln -s /var/cache/frogfish/build build`.
