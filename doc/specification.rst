@@ -1309,3 +1309,273 @@ from the derivative's settings. The spare grid is 20.0 x 16.0 um over the
 new outline, and a cluster is added wherever a logic cell is more than
 20.0 um from one. Releases 1.0, 1.1, 2.0 and 2.1 stay buildable from the
 same checkout with identical DEFs.
+
+Derivative with 128-entry fetch-target queues
+=============================================
+
+A server core with a longer fetch-ahead wants each thread's fetch-target
+queue twice as deep, so that the predictor can hold up to 127 unretired
+fetch blocks of a thread ahead of a stalled fetch unit. Release 4.0,
+``frogfish_queue128``, is that derivative: release 2.1's function with
+128-entry queues in the kit's ``fakeregfile_128x64`` register files, at
+the 1.0 GHz grade's clocks, with spare cells, in its own outline for the
+south-facing slot. It is the first level with other memories. This
+section is its plan, written from the derivative's first synthesized
+netlist and first floorplan before any layout of it was judged.
+
+Scope
+-----
+
+The sources are ``rtl/`` with ECO 1's and ECO 2's patches and then
+``derivatives/queue128/rtl.patch``, applied by make to a copy in
+``build/queue128/src``. The model and the testbench take the same order of
+patches with the derivative's ``model.patch`` and ``tb.patch``. ``rtl/``,
+``eco/`` and the testbench in ``tb/`` are not edited. Clocks, modes, port
+budgets, uncertainty, OCV, the stage setup margins and the hold margins
+are the east-facing derivative's, which are the 1.0 GHz grade's with 12 ps
+of hold at global route. Spare cells, the port-buffer hold and the chains
+dealt out by clock leaf with lock-up latches are the east-facing
+derivative's.
+
+The settings are in ``flow/frogfish_queue128/``, the build folder is
+``build/frogfish_queue128/`` and the sign-off configuration,
+``signoff/frogfish_queue128.toml``, includes the locked
+``signoff/frogfish_queue128.limits.toml``. It has no [frozen] table,
+because no earlier level shares its outline or macros.
+
+Function
+--------
+
+Each thread's queue has 128 entries in two ``fakeregfile_128x64`` macros,
+bits 63:0 and 127:64, and the entry layout is unchanged. The queue index
+is 7 bits on the three ports and in every register that holds one, and the
+queue pointers carry one more wrap bit, 8 bits. A thread's queue holds at
+most 127 unretired entries (``QUEUE_ENTRIES`` - 1) and the fetch port
+hands over at most 126 of them (``HANDOVER_LIMIT``, ``QUEUE_ENTRIES`` -
+2), both from the package. The slot after the last unretired entry keeps
+the newest retired entry, and a redirect at the last entry handed over
+still leaves one free entry for the thread's first new prediction, so the
+seven-cycle redirect bound holds in a full queue. A limit of 127 handed
+over would leave the queue full after such a redirect until an update
+retires an entry.
+
+Everything else is release 2.1's: the register map, the event counters,
+``CONTROL`` with bits 6:0, the reset behaviour, the redirect and update
+sequences and their timing, the seven-cycle redirect bound and the
+four-thread throughput of at least 98% on the sustained workload. No
+parameter of the released RTL changes. A redirect or update that names an
+entry outside the handed-over range is treated as in release 2.1 at every
+index.
+
+Changes to the sources
+----------------------
+
+Before the patch was written the RTL was searched for every literal that
+holds a queue depth, an entry index width or a width derived from them
+(the numbers 6, 62, 63, 64, 101, 107, 127 and 128 and the ranges ``[5:0]``
+and ``[63:0]``). The RTL patch changes the items of the table, and
+nothing else. Every other width follows from ``QUEUE_ENTRIES``,
+``ENTRY_BITS``, ``QUEUE_POINTER_BITS`` or ``HANDOVER_LIMIT`` in the
+package.
+
+=============================== ============================== ==============================
+Item                            Release 2.1                    Derivative
+=============================== ============================== ==============================
+``QUEUE_ENTRIES``               64                             128
+``ENTRY_BITS``                  6                              7
+``PAYLOAD_BITS``                107, a literal                 ``PAYLOAD_INDEX_LSB`` +
+                                                               ``ENTRY_BITS``, 108
+``fetch_entry``,                ``[5:0]``                      ``[6:0]``
+``redirect_entry``,
+``update_entry``
+Queue wrapper                   ``regfile_64x64``              ``regfile_128x64`` on
+                                                               ``fakeregfile_128x64``
+=============================== ============================== ==============================
+
+``PAYLOAD_BITS`` is the one width that held the index width as a number.
+Left at 107, the index field ``[PAYLOAD_INDEX_LSB +: ENTRY_BITS]`` would
+reach bit 107 of a 107-bit payload, so entries 64 to 127 would leave the
+fetch port with bit 6 lost. The comments that gave the limits as 62 and 63
+now name the package constants. The model and the testbench were searched
+in the same way, and their patches replace each literal queue depth, limit
+and index width by the package's constants. The new behavioural model
+``fakeregfile_128x64.v`` uses the LEF's pin names, as the other macro
+models do.
+
+Outline
+-------
+
+The derivative's first synthesized netlist, at 1000 ps with the release's
+script, has 18,927 cells, 3,413.8 um2 of cells and 7,865.1 um2 of macros
+(LEF footprints), 33.4 um2 and 374.5 um2 more than release 2.1's. At 53%
+that needs a core of 21,281 um2. At 1.6:1 with the long edge south, and
+with the core's north edge on the eight-row step of the released levels,
+the core is 428 rows of 0.27 um by 3,411 sites of 0.054 um, with the
+released 1.08 um margin to the die edge. The figures are the floorplan's
+report.
+
+==================== ========================================
+Figure               Value
+==================== ========================================
+Core                 184.194 x 115.560 um
+Core area            21,285.5 um2
+Die                  186.354 x 117.720 um
+Die area             21,937.6 um2, limit 22,000 um2
+Aspect ratio         1.594, long edge south
+Starting utilization 52.99%
+==================== ========================================
+
+The outline leaves 62.4 um2 of die under the limit, about 34 um2 of cells
+at 53%. A larger netlist would keep the outline and raise the starting
+utilization, which the project holds within one point of 53%.
+
+Pins
+----
+
+The pins follow release 1.0's plan and order rule: the fetch, redirect and
+update buses on the south edge, and the AXI4-Lite port, clocks, resets,
+scan and test pins on the north edge between the BTB columns, both on M5.
+Each group keeps the order in which its ports are declared, and buses run
+least significant bit first from west to east. The pin order file is
+generated from the patched top and the settings' pin plan at the
+floorplan stage, so it holds all 288 south ports. The figures of the first
+floorplan are given in the table.
+
+====== ===== ===== ===========================================================
+Edge   Layer Pins  Span and spacing
+====== ===== ===== ===========================================================
+South  M5    288   x = 3.372 to 182.940 um, 0.624 um apart: fetch to
+                   72.8 um, redirect 73.5 to 109.1 um, update from 109.7 um
+North  M5    152   x = 44.844 to 141.516 um, at least 0.624 um apart
+====== ===== ===== ===========================================================
+
+Macro arrangement
+-----------------
+
+The arrangement of release 1.0 is kept and checked again for the taller
+queue row. The floorplan script finds the macros of each role by the
+settings' masters (``macro_roles``) and places them as the table gives,
+with origins in die coordinates.
+
+======================================= ====== ========= ==========
+Macro                                   Orient x (um)    y (um)
+======================================= ====== ========= ==========
+``u_direction_table.g_macro[0]``        MY     1.080     32.640
+``u_direction_table.g_macro[1]``        R0     168.554   32.640
+``u_btb.g_way[0]``, ``g_way[1]``        MY     25.800    74.640,
+                                                         31.680
+``u_btb.g_way[2]``, ``g_way[3]``        R0     143.834   74.640,
+                                                         31.680
+``u_target_queue.g_thread[t].u_low``    MY     49.734 +  15.120
+                                               21.72 t
+``u_target_queue.g_thread[t].u_high``   R0     63.094 +  15.120
+                                               21.72 t
+======================================= ====== ========= ==========
+
+The counter macros stand at the west and east core edges and the BTB
+columns inboard behind 8 um channels, all flush north, so the counters end
+31.56 um and the BTB columns 30.60 um above the south edge. The queue row
+is 86.88 um wide (four threads of two 8.36 um macros and a 5 um channel)
+and stands between the BTB columns, which are 101.31 um apart, so 7.22 um
+are left on each side for the lower ways' pins, against the 4 um of two
+halos. The row starts 14.04 um above the south edge, on the M4 track
+step, and at 33.6 um tall reaches 47.64 um, 5.6 um higher than release
+1.0's row. It rises 17.0 um beside the lower ways and stays 25.9 um below
+the upper ways (73.56 um). The middle band for P1, P2 and the thread state
+is 67.92 um tall between the row and the north edge, against 71.35 um in
+release 1.0. The port band under the row keeps its 14 um. The floorplan
+script stops before placement if the row's sides fall under two halos or
+its top comes within two halos of the upper ways.
+
+Macro masters
+-------------
+
+The released scripts named the three masters of release 1.0. Each of them
+now takes its masters from the level's settings, and the released levels
+keep their lists as defaults, so their DEFs and sign-off figures do not
+move.
+
+==================================== =========================================
+Where                                Source of the masters
+==================================== =========================================
+Technology set-up                    ``macro_masters=`` of
+                                     ``flow/tech/make_tech.tcl``; the
+                                     derivative has its own set-up in
+                                     ``build/tech_queue128/``
+SRAM derate of the constraints       ``frogfish_macro_masters``, set by
+                                     ``constraints/frogfish_queue128_*.sdc``
+                                     ahead of the shared files
+Sign-off macro models                ``signoff/frogfish_macros.toml`` for
+                                     the released levels, the derivative's
+                                     own entries in its configuration
+Floorplan and its check              ``macro_roles`` of the level's settings
+Pin order                            ``pin_order_sources`` of the settings,
+                                     the patched top
+==================================== =========================================
+
+The queue macros take the 10% derate of the SRAMs. At 5% their 218 ps
+clock to output would be timed 10.9 ps short.
+
+Power grid and IR drop
+----------------------
+
+The grid is the released one on the new outline. The feed points come from
+the generator of the released levels (``make power-sources``) for the
+derivative's core, in ``signoff/frogfish_queue128_power.toml``: 12 VDD
+bumps with 96 feed points and 6 VSS bumps with 54, as over release 1.0's
+core. SRAM power for the analysis is 1.67 and 2.78 mW for the table
+macros and 1.34 mW for each ``fakeregfile_128x64``, the 64x64 estimate
+scaled by the footprint and the clock, an estimate. Three M5 straps of
+each rail still cross every queue macro.
+
+Hold buffers and scan
+---------------------
+
+The plan is the east-facing derivative's. The chains of each clock are
+dealt out again leaf by leaf after the tree, and a link that still crosses
+leaves gets a lock-up latch, so shift links need almost no hold buffers.
+Port paths keep their buffers, since an input's minimum outside delay of
+0 stands against the tree's insertion delay at the port registers. The
+table macro inputs keep theirs, since P0 ends on the table address pins
+and a launch-side delay would cost it. The run record gives the classes by
+cause against the east-facing derivative's (1 shift link, 586 port, 669
+table macro, 236 other, 802 latches). The spare cover step keeps a margin
+under the distance rule (``spare_cover_margin``), because the spare set
+check measures on the final layout to the cluster's median cell.
+
+Path classes
+------------
+
+The queue read (redirect r1, update u1, fetch drain) and the queue write
+in P3 keep their cycles, because the 128-entry macro has the 64-entry
+one's timing view. The wider index adds one level to three compares. The
+queue-full compare feeds P0's thread pick and so ends on the table
+address pins, the P0 class. The handover-limit compare feeds the drain
+read request and ends on the queue macros' read enable and address. The
+redirect's offset arithmetic and its range compare end on the queue
+pointers. These classes, with the P0, table and port classes of the
+grade, are timed at placement against the placement margin and judged
+after hold repair at global route.
+
+Verification and sign-off
+-------------------------
+
+The testbench patch adds tests of what the deeper queue changes: a fetch
+stall that fills a thread's queue to 127 unretired entries with 126 handed
+over while the other threads run, a fetch entry index above 63 checked
+against the model and an update naming it, a redirect and an update
+naming entries above 63 and across the wrap from 127 to 0, a redirect at
+the last entry handed over in a full queue with its first new entry
+within seven cycles, and a redirect or update naming an entry not handed
+over at an index above 63. Each reset alone in mid-traffic and an access
+in the first cycle after each reset ends run again on the derivative, and
+its mutants run on its bench.
+
+The derivative's placed netlist, with its spares and chains, is proved
+equal to the patched RTL. The whole sign-off runs on its configuration,
+and only SIGNOFF PASS signs it off. The project's checks run on its
+layout: ``slvt_share``, ``wire_cap_correlation``, ``stage_margin``,
+``start_utilization``, ``scan_shift``, ``xprop_reset``, ``spare_set``, the
+floorplan check with the queue row's band from the macro's height, and the
+pin order check on the patched top. Releases 1.0 to 3.0 stay buildable
+from the same checkout with identical DEFs.
