@@ -81,8 +81,12 @@ set_false_path -hold -from [get_ports axi_rst_n]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAMs have a typical view only, so their arcs take a wider derate
-foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_64x64} {
+# The SRAMs have a typical view only, so their arcs take a wider derate. A
+# level with other memories names its masters before this file is sourced.
+if {![info exists frogfish_macro_masters]} {
+  set frogfish_macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_64x64}
+}
+foreach macro $frogfish_macro_masters {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
 }

@@ -1,7 +1,7 @@
 # ============================================================================
 # frogfish.toml : sign-off configuration of Frogfish-FTQ release 1.0
 # ============================================================================
-include = ["signoff/frogfish.limits.toml", "signoff/frogfish_block.toml", "signoff/frogfish_power.toml"]
+include = ["signoff/frogfish.limits.toml", "signoff/frogfish_block.toml", "signoff/frogfish_macros.toml", "signoff/frogfish_power.toml"]
 design  = "design.json"
 
 # The layout under sign-off. An ECO trial on a copy names its own folder

@@ -1,7 +1,7 @@
 # ============================================================================
 # frogfish_1ghz.toml : sign-off configuration of the 1.0 GHz grade
 # ============================================================================
-include = ["signoff/frogfish_1ghz.limits.toml", "signoff/frogfish_block.toml", "signoff/frogfish_power.toml"]
+include = ["signoff/frogfish_1ghz.limits.toml", "signoff/frogfish_block.toml", "signoff/frogfish_macros.toml", "signoff/frogfish_power.toml"]
 design  = "flow/frogfish_1ghz/design.json"
 
 # The grade is release 1.1's RTL, the patched copy that make eco1-src

@@ -1,7 +1,7 @@
 # ============================================================================
 # frogfish_1ghz_spares.toml : sign-off configuration of the spare base
 # ============================================================================
-include = ["signoff/frogfish_1ghz.limits.toml", "signoff/frogfish_block.toml", "signoff/frogfish_power.toml"]
+include = ["signoff/frogfish_1ghz.limits.toml", "signoff/frogfish_block.toml", "signoff/frogfish_macros.toml", "signoff/frogfish_power.toml"]
 design  = "flow/frogfish_1ghz/design.json"
 
 # The spare base is the 1.0 GHz grade's synthesized netlist laid out again

@@ -47,22 +47,6 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 
 # ============================================================================
-# Macros
-# ============================================================================
-# The kit's views, with the project's own behavioural models
-[[macro]]
-name  = "fakeram_256x64"
-model = ["model/macros/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["model/macros/fakeram_256x128.v"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["model/macros/fakeregfile_64x64.v"]
-
-# ============================================================================
 # Crossings
 # ============================================================================
 [[crossing]]

@@ -1,7 +1,7 @@
 # ============================================================================
 # frogfish_east.toml : sign-off configuration of the east-facing derivative
 # ============================================================================
-include = ["signoff/frogfish_east.limits.toml", "signoff/frogfish_block.toml", "signoff/frogfish_east_power.toml"]
+include = ["signoff/frogfish_east.limits.toml", "signoff/frogfish_block.toml", "signoff/frogfish_macros.toml", "signoff/frogfish_east_power.toml"]
 design  = "flow/frogfish_east/design.json"
 
 # The derivative is ECO 2's RTL synthesized at the grade's clocks and laid

@@ -1,7 +1,7 @@
 # ============================================================================
 # frogfish_eco1.toml : sign-off configuration of ECO 1 (release 1.1)
 # ============================================================================
-include = ["signoff/frogfish.limits.toml", "signoff/frogfish_block.toml", "signoff/frogfish_power.toml"]
+include = ["signoff/frogfish.limits.toml", "signoff/frogfish_block.toml", "signoff/frogfish_macros.toml", "signoff/frogfish_power.toml"]
 design  = "eco/eco1/design.json"
 
 # The patched sources are copied to build/eco1/src by make eco-src, and the

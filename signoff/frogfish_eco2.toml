@@ -1,7 +1,7 @@
 # ============================================================================
 # frogfish_eco2.toml : sign-off configuration of ECO 2, TRAIN_OFF
 # ============================================================================
-include = ["signoff/frogfish_1ghz.limits.toml", "signoff/frogfish_block.toml", "signoff/frogfish_power.toml"]
+include = ["signoff/frogfish_1ghz.limits.toml", "signoff/frogfish_block.toml", "signoff/frogfish_macros.toml", "signoff/frogfish_power.toml"]
 design  = "eco/eco2/design.json"
 
 # ECO 2's RTL is the 1.0 GHz grade's with eco/eco2's patches, made by spare

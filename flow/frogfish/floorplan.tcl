@@ -81,16 +81,22 @@ proc put_macro {inst x y orientation} {
 
 set channel_boxes {}
 
+# ---------------------------------------------------------------- masters by role
+# A level with other memories names its masters in its settings
+if {![info exists macro_roles]} {
+  set macro_roles {counter fakeram_256x128 btb fakeram_256x64 queue fakeregfile_64x64}
+}
+
 # ---------------------------------------------------------------- counter columns
 # Full height columns on the west and east edges, flush north, pins inward.
-lassign [macros_of fakeram_256x128] counter_west counter_east
+lassign [macros_of [dict get $macro_roles counter]] counter_west counter_east
 lassign [macro_size $counter_west] counter_w counter_h
 put_macro $counter_west $core_lx [expr {$core_uy - $counter_h}] MY
 put_macro $counter_east [expr {$core_ux - $counter_w}] [expr {$core_uy - $counter_h}] R0
 
 # ---------------------------------------------------------------- BTB columns
 # Two ways above two, inboard of each counter column behind a routing channel.
-lassign [macros_of fakeram_256x64] way0 way1 way2 way3
+lassign [macros_of [dict get $macro_roles btb]] way0 way1 way2 way3
 lassign [macro_size $way0] btb_w btb_h
 set btb_west_x [expr {$core_lx + $counter_w + $counter_channel}]
 set btb_east_x [expr {$core_ux - $counter_w - $counter_channel - $btb_w}]
@@ -109,7 +115,7 @@ lappend channel_boxes \
 # columns reach below the row, so the row is centred between them, and the
 # gap on either side serves the lower ways' pins. The row keeps the tap
 # distance from the south edge, on the M4 track step.
-set queue_threads [queue_macros_by_thread [macros_of fakeregfile_64x64]]
+set queue_threads [queue_macros_by_thread [macros_of [dict get $macro_roles queue]]]
 lassign [macro_size [lindex $queue_threads 0 0]] queue_w queue_h
 set group_w    [expr {2 * $queue_w + $queue_channel}]
 set row_w      [expr {4 * $group_w}]
@@ -122,6 +128,18 @@ if {$row_side < 2 * $macro_halo} {
 }
 set queue_x [snap [expr {[lindex $row_span_x 0] + $row_side}] 0.054]
 set queue_y [expr {ceil(($core_ly + $macro_edge_gap) / 0.048 - 1e-9) * 0.048}]
+
+# The row may rise beside the lower ways, whose pins the side gaps serve,
+# but must stay below the upper ways, so that the middle band keeps its
+# full width under them.
+set queue_top [expr {$queue_y + $queue_h}]
+set upper_ways_y [expr {$core_uy - $btb_h}]
+puts [format "floorplan: queue row %.3f to %.3f um, lower ways from %.3f um, upper ways from %.3f um, middle band %.3f um" \
+  [expr {$queue_y - $core_ly}] [expr {$queue_top - $core_ly}] [expr {$btb_lower_y - $core_ly}] \
+  [expr {$upper_ways_y - $core_ly}] [expr {$core_uy - $queue_top}]]
+if {$queue_top > $upper_ways_y - 2 * $macro_halo} {
+  error "floorplan: queue row reaches the upper BTB ways ([format %.3f $queue_top] against [format %.3f $upper_ways_y] um)"
+}
 lappend channel_boxes \
   [list [lindex $row_span_x 0] $queue_y $queue_x [expr {$queue_y + $queue_h}]] \
   [list [expr {$queue_x + $row_w}] $queue_y [lindex $row_span_x 1] [expr {$queue_y + $queue_h}]]

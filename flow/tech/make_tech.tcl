@@ -3,7 +3,8 @@
 # make_tech.tcl : writes the ASAP7 technology set-up from the kit
 # ============================================================================
 # Usage: tclsh make_tech.tcl PLATFORM_DIR OUT_DIR [name=value ...]
-# A name=value word replaces one of the cell choices below, for trials.
+# A name=value word replaces one of the cell choices below, for trials, or
+# the list of macro masters.
 
 package require Tcl 8.6
 
@@ -52,7 +53,15 @@ set project_bars {
   FAx1_ASAP7_75t_*     "slow at SS, adders are built from gates"
 }
 
+# ---------------------------------------------------------------- macro masters
+# A level with other memories names its own, as macro_masters=A,B,C
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_64x64}
+
 foreach word [lrange $argv 2 end] {
+  if {[regexp {^macro_masters=(.+)$} $word -> value]} {
+    set macro_masters [split $value ,]
+    continue
+  }
   if {![regexp {^([a-z_]+)=(.*)$} $word -> name value] || ![info exists choice($name)]} {
     fail "unknown setting '$word'"
   }
@@ -92,7 +101,6 @@ foreach vt $vt_tags {
   }
 }
 
-set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_64x64}
 foreach macro $macro_masters {
   set macro_lef($macro) [require_file $lef_dir/$macro.lef]
   set macro_lib($macro) [require_file $lib_dir/$macro.lib]
