@@ -18,6 +18,8 @@ LAYOUT_ENV    := FLOW_BLOCK=$(FLOW_BLOCK) LAYOUT_RUN=$(LAYOUT_RUN) LAYOUT_NETLIS
 LAYOUT_MORE_INPUTS ?=
 # The clock file that the functional and view constraints source
 LAYOUT_CLOCKS ?= constraints/$(TOP)_clocks.sdc
+# The sources whose top the pin order reads
+LAYOUT_RTL    ?= $(RTL_FILES)
 LAYOUT_COMMON := flow/lib/setup.tcl $(FLOW_BLOCK)/setup.tcl $(FLOW_BLOCK)/layer_rc.tcl \
                  $(LAYOUT_SDC) $(LAYOUT_CLOCKS) $(wildcard constraints/$(TOP)_ports.sdc) $(LAYOUT_TECH) \
                  $(LAYOUT_MORE_INPUTS)
@@ -45,7 +47,7 @@ endef
 FORCE:
 
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_COMMON) flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl \
-                    $(FLOW_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/pin_order.tcl $(RTL_FILES)
+                    $(FLOW_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/pin_order.tcl flow/lib/pin_order.tcl $(LAYOUT_RTL)
 PLACE_INPUTS     := $(LAYOUT_RUN)/2_floorplan.odb $(LAYOUT_COMMON) flow/lib/place.tcl flow/lib/scan.tcl flow/lib/spares.tcl
 CTS_INPUTS       := $(LAYOUT_RUN)/3_place.odb $(LAYOUT_COMMON) flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/scan.tcl flow/lib/spares.tcl $(FLOW_BLOCK)/clock.tcl
 ROUTE_INPUTS     := $(LAYOUT_RUN)/4_cts.odb $(LAYOUT_COMMON) flow/lib/route.tcl
