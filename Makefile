@@ -35,7 +35,7 @@ FLOORPLAN_BAD_RULES_bad_queue := queue_row_clear_of_btb queue_thread_order
 all: place
 
 # ---------------------------------------------------------------- tool rules
-include $(sort $(filter-out tools/eco.mk tools/grade.mk tools/spares.mk tools/eco2.mk tools/eco2_layout.mk tools/east.mk,$(wildcard tools/*.mk)))
+include $(sort $(filter-out tools/eco.mk tools/grade.mk tools/spares.mk tools/eco2.mk tools/eco2_layout.mk tools/east.mk tools/queue128.mk,$(wildcard tools/*.mk)))
 -include model/model.mk
 include checks/checks.mk
 # The ECO rules use the stages above, the grade's rules the ECO's sources,
@@ -46,17 +46,19 @@ include tools/spares.mk
 include tools/eco2.mk
 include tools/eco2_layout.mk
 include tools/east.mk
+include tools/queue128.mk
 include checks/east.mk
 include checks/spares.mk
 
 # ---------------------------------------------------------------- IR feed points
 # Each outline's feed points under the assumed bump map
-POWER_SOURCES := signoff/$(TOP)_power.toml signoff/$(TOP)_east_power.toml
+POWER_SOURCES := signoff/$(TOP)_power.toml signoff/$(TOP)_east_power.toml signoff/$(TOP)_queue128_power.toml
 
 .PHONY: power-sources
 power-sources:
 	tclsh signoff/bump_sources.tcl 179.928 113.4 1.08 $(TOP)_power.toml > signoff/$(TOP)_power.toml
 	tclsh signoff/bump_sources.tcl 113.4 179.82 1.08 $(TOP)_east_power.toml > signoff/$(TOP)_east_power.toml
+	tclsh signoff/bump_sources.tcl 184.194 115.56 1.08 $(TOP)_queue128_power.toml > signoff/$(TOP)_queue128_power.toml
 
 clean:
 	rm -rf $(BUILD)/$(TOP) $(BUILD)/tech $(BUILD)/sim $(BUILD)/signoff
