@@ -813,7 +813,7 @@ Derivative review
 The derivative's plan (specification, section "Derivative for an
 east-facing slot") was reviewed twice. Rows DE-1 to DE-3 come from a
 reading of the first plan, before the derivative's section was written.
-Rows ER-1 to ER-6 come from a second reading by a reviewer with no part in
+Rows ES-1 to ES-6 come from a second reading by a reviewer with no part in
 the work, who had the requirements, the specification with the
 derivative's section, its settings and floorplan scripts and its first
 floorplan, and worked concrete cases through them. The columns are as
@@ -863,7 +863,7 @@ above.
        route.
      - Hold buffers by class and P0 at global route and sign-off in
        ``runs/east.rst``
-   * - ER-1
+   * - ES-1
      - Lock-up latches on the chains fail sign-off's structure check,
        which takes no latch unless it is listed, and the project's chain
        tracers (the flow's, the scan shift check's, the spare set
@@ -879,7 +879,7 @@ above.
        of the latches' polarity and clocking.
      - Sign-off ``structure`` and ``slack`` in shift mode; ``scan_shift``
        and ``spare_set`` on the derivative, each with its bad case
-   * - ER-2
+   * - ES-2
      - Removing the tree stage's hold buffers at global route and
        repairing hold again puts the hold buffers on P0's table address
        paths back after the stage's setup repair, with no setup repair
@@ -890,7 +890,7 @@ above.
        the lock-up latches it cost P0 8 ps, so the derivative leaves it
        off.
      - Trials with and without it in ``runs/east.rst``
-   * - ER-3
+   * - ES-3
      - The plan takes hold from the launch side of the table macros'
        address and enable pins only where P0 keeps its slack, but no step
        makes such a delay, and the short paths share the last gate and
@@ -900,7 +900,7 @@ above.
        of the shared gate. Hold repair pads the pins, and P0 keeps its
        setup margin after it. The specification says so.
      - P0 at global route and sign-off in ``runs/east.rst``
-   * - ER-4
+   * - ES-4
      - The derivative's east pin wall and long east edge depart from the
        requirements' floorplan items (south pin wall, long edge south)
        without saying so.
@@ -909,14 +909,14 @@ above.
        derivative departs from and the slot it serves.
      - The floorplan and pin order checks, which read the edges from the
        derivative's settings
-   * - ER-5
+   * - ES-5
      - The section "Test" says that no lock-up latch is needed; the
        derivative's global-route hold margin omits the 3 ps more of port
        paths; the port-path and other hold-buffer classes get no plan.
      - minor
      - The specification is amended on all three.
      - The specification
-   * - ER-6
+   * - ES-6
      - The grade's layer table is taken unchanged on a floorplan turned a
        quarter turn, where the direction of most long wires changes.
      - minor

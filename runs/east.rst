@@ -12,7 +12,7 @@ synthesized netlist, ``build/frogfish_eco2/1_synth.v``) at the 1.0 GHz
 grade's clocks, in a new outline with its pin wall on the east edge and
 with spare cells. Its plan is the specification's section "Derivative for
 an east-facing slot", and the reviews of that plan are rows DE-1 to DE-3
-and ER-1 to ER-6 of ``doc/design_review.rst``. Its settings are in
+and ES-1 to ES-6 of ``doc/design_review.rst``. Its settings are in
 ``flow/frogfish_east/``.
 
 The layout handed over (E4 below) was built and signed off with::
@@ -171,7 +171,7 @@ E4's 1,492 hold buffers and 802 latches stand against the spare base's
   one shift link.
 - Table macro inputs, 692 to 669. The table macros keep their registers'
   clock arrival for P0, and hold repair pads their inputs. No launch-side
-  delay was scripted (design review ER-3).
+  delay was scripted (design review ES-3).
 - Port paths, 570 to 586. An input with 0 ps of minimum outside delay
   needs about the tree's insertion delay in front of its first register.
 - Others, 206 to 236: short register paths between leaves.

@@ -46,7 +46,7 @@ quarter turn and cut to 666 whole rows, a die of 115.56 x 181.98 um
 from the data flow: two table groups at the west edge, the queue macros in
 two columns by thread in the south-east, and a floorplan script that adds
 up the width budget before it places a macro. The reviews of its plan are
-rows DE-1 to DE-3 and ER-1 to ER-6 of `doc/design_review.rst`. Its hold
+rows DE-1 to DE-3 and ES-1 to ES-6 of `doc/design_review.rst`. Its hold
 buffers were planned at their causes: the chains of each clock are dealt
 out again leaf by leaf after the tree and every link between leaves gets a
 lock-up latch, which took the shift-link hold buffers from the spare base's
