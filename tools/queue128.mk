@@ -110,3 +110,56 @@ equiv-$(Q128_NAME)-place: RTL_FILES := $(Q128_RTL_FILES)
 equiv-$(Q128_NAME)-place: TECH_FILE := $(Q128_TECH_FILE)
 equiv-$(Q128_NAME)-place: $(Q128_NAME)-place
 	$(call eqcheck_netlist,$(Q128_NAME)_place,$(Q128_RUN)/3_place.v,$(Q128_SYNTH_DIR)/stages,$(EQCHECK_SCAN_CONSTANTS),scan_out)
+
+# ---------------------------------------------------------------- path classes
+# Each endpoint's worst setup path at SS sorted into the block's path
+# classes: on the placed database with placement wire estimates, and on the
+# final database with its extracted parasitics
+Q128_CLASSES := $(BUILD)/analysis/$(Q128_TOP)
+Q128_PATHS_ENV := $(LAYOUT_ENV) FLOW_BLOCK=$(Q128_BLOCK) LAYOUT_NETLIST=$(Q128_NETLIST) LAYOUT_SDC=$(Q128_SDC) \
+                  LAYOUT_TECH=$(Q128_TECH_FILE)
+
+.PHONY: $(Q128_NAME)-classes-place $(Q128_NAME)-classes
+
+$(Q128_NAME)-classes-place: $(Q128_NAME)-place
+	@mkdir -p $(Q128_CLASSES)/place
+	$(Q128_PATHS_ENV) LAYOUT_RUN=$(Q128_CLASSES)/place PATHS_ODB=$(Q128_RUN)/3_place.odb PATHS_SPEF=placement \
+	  PATHS_OUT=$(Q128_CLASSES)/place/paths.tsv \
+	  $(LAYPNR) -log $(Q128_CLASSES)/place/paths.log flow/lib/path_classes.tcl
+	python3 flow/lib/path_classes.py $(Q128_CLASSES)/place/paths.tsv --classes flow/$(TOP)/path_classes.tsv --rst \
+	  | tee $(Q128_CLASSES)/place/classes.rst
+
+$(Q128_NAME)-classes: $(Q128_NAME)
+	@mkdir -p $(Q128_CLASSES)/final
+	$(Q128_PATHS_ENV) LAYOUT_RUN=$(Q128_CLASSES)/final PATHS_ODB=$(Q128_RUN)/6_final.odb PATHS_SPEF=$(Q128_RUN)/6_final.spef \
+	  PATHS_OUT=$(Q128_CLASSES)/final/paths.tsv \
+	  $(LAYPNR) -log $(Q128_CLASSES)/final/paths.log flow/lib/path_classes.tcl
+	python3 flow/lib/path_classes.py $(Q128_CLASSES)/final/paths.tsv --classes flow/$(TOP)/path_classes.tsv --rst \
+	  | tee $(Q128_CLASSES)/final/classes.rst
+
+# ---------------------------------------------------------------- pictures
+# The placed layout with its estimated congestion, the routed layout and
+# the global router's congestion map, for the README and the run record
+Q128_PICTURES := doc/$(Q128_TOP)_place.png doc/$(Q128_TOP)_place_rudy.png doc/$(Q128_TOP)_route.png \
+                 doc/$(Q128_TOP)_congestion.png
+
+.PHONY: $(Q128_NAME)-picture
+$(Q128_PICTURES): LAYOUT_TECH := $(Q128_TECH_FILE)
+$(Q128_NAME)-picture: $(Q128_PICTURES)
+
+$(Q128_RUN)/picture_place.inputs: $(Q128_NAME)-place flow/lib/picture.tcl flow/lib/shrink_png.py FORCE
+	$(call content_stamp,$@,$(Q128_RUN)/3_place.def flow/lib/picture.tcl flow/lib/shrink_png.py,)
+$(Q128_RUN)/picture_route.inputs: $(Q128_NAME)-final flow/lib/picture.tcl flow/lib/shrink_png.py FORCE
+	$(call content_stamp,$@,$(Q128_RUN)/6_final.def flow/lib/picture.tcl flow/lib/shrink_png.py,)
+
+doc/$(Q128_TOP)_place.png: $(Q128_RUN)/picture_place.inputs
+	$(call draw,$(Q128_RUN)/3_place.def,$@,)
+
+doc/$(Q128_TOP)_place_rudy.png: $(Q128_RUN)/picture_place.inputs
+	$(call draw,$(Q128_RUN)/3_place.def,$@,Estimated Congestion (RUDY))
+
+doc/$(Q128_TOP)_route.png: $(Q128_RUN)/picture_route.inputs
+	$(call draw,$(Q128_RUN)/6_final.def,$@,)
+
+doc/$(Q128_TOP)_congestion.png: $(Q128_RUN)/picture_route.inputs
+	$(call draw,$(Q128_RUN)/6_final.def,$@,Routing Congestion,PICTURE_GLOBAL_ROUTE=1 FLOW_BLOCK=$(Q128_BLOCK))
