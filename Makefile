@@ -25,11 +25,13 @@ MACRO_MODELS := $(sort $(wildcard model/macros/*.v))
 # Rules that each bad case breaks, each of which must be reported as failed
 VIEWS_BAD_RULES := lef_pins lef_supply_VDD lef_supply_VSS lib_pins_slow clock_arcs_slow_axi_clk \
                    clock_arcs_fast_axi_clk corner_order
-FLOORPLAN_BAD_CASES := bad bad_queue
+FLOORPLAN_BAD_CASES := bad bad_queue bad_clock_root pin_groups
 FLOORPLAN_BAD_RULES_bad := outline_aspect macro_orientation macro_edge_distance macro_halo \
                            pins_north pins_south_order signal_layers_used scan_stitched scan_ports_used \
                            scan_plain_flops
 FLOORPLAN_BAD_RULES_bad_queue := queue_row_clear_of_btb queue_thread_order
+FLOORPLAN_BAD_RULES_bad_clock_root := scan_clock_domains
+FLOORPLAN_BAD_RULES_pin_groups := pins_north_order
 
 .PHONY: all model sim synth tech floorplan place cts route final views signoff ci clean
 all: place
@@ -49,6 +51,7 @@ include tools/east.mk
 include tools/queue128.mk
 include checks/east.mk
 include checks/spares.mk
+include checks/queue128.mk
 
 # ---------------------------------------------------------------- IR feed points
 # Each outline's feed points under the assumed bump map

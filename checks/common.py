@@ -126,6 +126,100 @@ def tcl_words(text):
     return [braced or bare for braced, bare in re.findall(r"\{([^{}]*)\}|([^\s{}]+)", text)]
 
 
+def level_settings(path):
+    """Plain settings of a Tcl file and the files it sources, and the texts read, its own last."""
+    text = read_text(require(path))
+    settings = {}
+    texts = []
+    for match in re.finditer(r"^\s*source\s+(.*?)\s*$", text, re.M):
+        sourced = re.fullmatch(r"\[file join \[file dirname \[info script\]\]\s+([^\[\]]+)\]", match.group(1))
+        if not sourced:
+            raise CannotRun(f"{path}: cannot follow '{match.group(0).strip()}'")
+        more, more_texts = level_settings(os.path.join(os.path.dirname(path), *sourced.group(1).split()))
+        settings.update(more)
+        texts += more_texts
+    settings.update(tcl_settings(path))
+    return settings, texts + [(path, text)]
+
+
+# ---------------------------------------------------------------- pin plan
+PIN_EDGES = ("south", "east", "north", "west")
+
+
+def pin_plan(value, path):
+    """Edge to its port name prefixes in order along the edge, from the value of pin_plan."""
+    words = tcl_words(value)
+    if not words or len(words) % 2:
+        raise CannotRun(f"{path}: pin_plan is not a list of edges, each with its port groups")
+    plan = {}
+    for edge, prefixes in zip(words[0::2], words[1::2]):
+        if edge not in PIN_EDGES or edge in plan or not prefixes.split():
+            raise CannotRun(f"{path}: pin_plan edge '{edge}' is unknown, repeated or without groups")
+        plan[edge] = prefixes.split()
+    return plan
+
+
+def plan_order(plan, ports):
+    """Pins of each planned edge in order along it. A port joins the group of
+    its longest matching prefix and keeps its declaration order there."""
+    groups = [(edge, prefix) for edge, prefixes in plan.items() for prefix in prefixes]
+    members = {group: [] for group in groups}
+    for name, pin in ports:
+        matching = [group for group in groups if name.startswith(group[1])]
+        if not matching:
+            raise CannotRun(f"port {name} matches no group of pin_plan")
+        members[max(matching, key=lambda group: len(group[1]))].append(pin)
+    return {edge: [pin for prefix in plan[edge] for pin in members[(edge, prefix)]] for edge in plan}
+
+
+# ---------------------------------------------------------------- RTL ports
+def integer(expression, constants):
+    """Value of a sum or product of numbers and known constants, or None."""
+    text = re.sub(r"\b[A-Za-z_]\w*\b", lambda m: str(constants.get(m.group(0), m.group(0))), expression)
+    if not re.fullmatch(r"[\d+\-*() ]+", text):
+        return None
+    return int(eval(text))
+
+
+def package_constants(path):
+    """Integer localparams of a package in order, each from a number or from
+    constants defined above it. Others are left out."""
+    constants = {}
+    for name, expression in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", strip_comments(read_text(path))):
+        value = integer(expression, constants)
+        if value is not None:
+            constants[name] = value
+    return constants
+
+
+def rtl_ports(top_path, package_path):
+    """(name, pin) for every port bit of a top module in declaration order, buses LSB first."""
+    constants = package_constants(package_path)
+
+    def bound(text):
+        value = integer(text, constants)
+        if value is None:
+            raise CannotRun(f"{top_path}: cannot evaluate bus bound {text}")
+        return value
+
+    ports = []
+    for line in read_text(top_path).splitlines():
+        line = re.sub(r"//.*", "", line)
+        match = re.match(r"\s*(input|output|inout)\s+(?:logic|wire)?\s*(\[[^\]]+\])?\s*(\w+)\s*,?\s*$", line)
+        if not match:
+            continue
+        _, width, name = match.groups()
+        if not width:
+            ports.append((name, name))
+            continue
+        msb, lsb = [bound(part) for part in width[1:-1].split(":")]
+        step = 1 if msb >= lsb else -1
+        ports.extend((name, f"{name}[{bit}]") for bit in range(lsb, msb + step, step))
+    if not ports:
+        raise CannotRun(f"{top_path}: no ports")
+    return ports
+
+
 # ---------------------------------------------------------------- LEF
 def lef_files(tech_path):
     files = []

@@ -8,7 +8,6 @@ import re
 
 import common
 
-EDGES = ("south", "east", "north", "west")
 # A pin lies on an edge when its centre is this close to it, in um
 EDGE_REACH = 1.0
 MIN_PITCH = 0.2
@@ -27,64 +26,9 @@ def main():
 
 
 # ---------------------------------------------------------------- settings
-def read_plan(path):
-    words = common.tcl_words(common.tcl_braced(path, "pin_plan"))
-    if not words or len(words) % 2:
-        raise common.CannotRun(f"{path}: pin_plan is not a list of edges, each with its port groups")
-    plan = {}
-    for edge, prefixes in zip(words[0::2], words[1::2]):
-        if edge not in EDGES or edge in plan or not prefixes.split():
-            raise common.CannotRun(f"{path}: pin_plan edge '{edge}' is unknown, repeated or without groups")
-        plan[edge] = prefixes.split()
-    return plan
-
-
 def edge_layer(settings, edge, path):
     name = "pin_layer_ns" if edge in ("south", "north") else "pin_layer_ew"
     return common.setting(settings, name, path)
-
-
-# ---------------------------------------------------------------- RTL ports
-def read_ports(top_path, package_path):
-    """(name, pin) for every port bit in declaration order, buses LSB first."""
-    constants = {name: int(value) for name, value in
-                 re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", common.read_text(package_path))}
-
-    def bound(text):
-        expression = re.sub(r"\b[A-Za-z_]\w*\b", lambda m: str(constants.get(m.group(0), m.group(0))), text)
-        if not re.fullmatch(r"[\d+\-*() ]+", expression):
-            raise common.CannotRun(f"{top_path}: cannot evaluate bus bound {text}")
-        return int(eval(expression))
-
-    ports = []
-    for line in common.read_text(top_path).splitlines():
-        line = re.sub(r"//.*", "", line)
-        match = re.match(r"\s*(input|output|inout)\s+(?:logic|wire)?\s*(\[[^\]]+\])?\s*(\w+)\s*,?\s*$", line)
-        if not match:
-            continue
-        _, width, name = match.groups()
-        if not width:
-            ports.append((name, name))
-            continue
-        msb, lsb = [bound(part) for part in width[1:-1].split(":")]
-        step = 1 if msb >= lsb else -1
-        ports.extend((name, f"{name}[{bit}]") for bit in range(lsb, msb + step, step))
-    if not ports:
-        raise common.CannotRun(f"{top_path}: no ports")
-    return ports
-
-
-def plan_order(plan, ports):
-    """Pins of each planned edge in order along it. A port joins the group of
-    its longest matching prefix and keeps its declaration order there."""
-    groups = [(edge, prefix) for edge, prefixes in plan.items() for prefix in prefixes]
-    members = {group: [] for group in groups}
-    for name, pin in ports:
-        matching = [group for group in groups if name.startswith(group[1])]
-        if not matching:
-            raise common.CannotRun(f"port {name} matches no group of pin_plan")
-        members[max(matching, key=lambda group: len(group[1]))].append(pin)
-    return {edge: [pin for prefix in plan[edge] for pin in members[(edge, prefix)]] for edge in plan}
 
 
 # ---------------------------------------------------------------- DEF pins
@@ -131,15 +75,15 @@ def listed(misses):
 # ---------------------------------------------------------------- rules
 def measure(check, arguments):
     settings = common.tcl_settings(common.require(arguments.setup))
-    plan = read_plan(arguments.setup)
+    plan = common.pin_plan(common.tcl_braced(arguments.setup, "pin_plan"), arguments.setup)
     layers = {edge: edge_layer(settings, edge, arguments.setup) for edge in plan}
     sources = common.setting(settings, "pin_order_sources", arguments.setup).split()
     if len(sources) != 2:
         raise common.CannotRun(f"{arguments.setup}: pin_order_sources is not a top module and a package")
     top = common.require(arguments.rtl or sources[0])
     package = common.require(arguments.package or sources[1])
-    ports = read_ports(top, package)
-    order = plan_order(plan, ports)
+    ports = common.rtl_ports(top, package)
+    order = common.plan_order(plan, ports)
     die, pins = read_pins(arguments.def_file)
     signal = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
     print(f"  {len(ports)} ports in {top}, {len(signal)} signal pins in {arguments.def_file}")
@@ -185,7 +129,7 @@ def measure(check, arguments):
                 + f", at least {MIN_PITCH} um")
 
     # edges outside the plan
-    other = [edge for edge in EDGES if edge not in plan]
+    other = [edge for edge in common.PIN_EDGES if edge not in plan]
     misses = [f"{name} on the {side} edge" for name, side in sorted(edge_of.items()) if side in other]
     verdict("pins_other_edges", misses, f"no signal pins on the {' or '.join(other)} edges")
 

@@ -6,7 +6,6 @@
 import argparse
 import fnmatch
 import math
-import os
 import re
 import statistics
 
@@ -40,22 +39,6 @@ def main():
 
 
 # ---------------------------------------------------------------- settings
-def level_settings(path):
-    """Plain settings of a setup.tcl and the files it sources, and the texts read, its own last."""
-    text = common.read_text(common.require(path))
-    settings = {}
-    texts = []
-    for match in re.finditer(r"^\s*source\s+(.*?)\s*$", text, re.M):
-        sourced = re.fullmatch(r"\[file join \[file dirname \[info script\]\]\s+([^\[\]]+)\]", match.group(1))
-        if not sourced:
-            raise common.CannotRun(f"{path}: cannot follow '{match.group(0).strip()}'")
-        more, more_texts = level_settings(os.path.join(os.path.dirname(path), *sourced.group(1).split()))
-        settings.update(more)
-        texts += more_texts
-    settings.update(common.tcl_settings(path))
-    return settings, texts + [(path, text)]
-
-
 def braced_setting(texts, name):
     for path, text in reversed(texts):
         match = re.search(rf"^\s*set\s+{re.escape(name)}\s+\{{", text, re.M)
@@ -269,7 +252,9 @@ class Layout:
         """Lock-up latches that the chains pass through, and why each other latch
         is not passed. A lock-up latch is of the level's cell, with D from a scan
         flop's QN through buffers and inverters, Q on to one scan flop's SI
-        through buffers and CLK on a leaf of the launching flop's block clock."""
+        through buffers and CLK on the launching flop's leaf net itself, where
+        the flow puts it. A latch on another leaf of the same clock is skewed
+        against the launching flop and does not hold the link."""
         passed = set()
         refused = {}
         for inst, master in self.master.items():
@@ -287,8 +272,9 @@ class Layout:
                 refused[inst] = f"CLK from {describe(clock)}, no block clock"
             elif not (source[0] == "cell" and source[2] == "QN" and SCAN_FLOP.match(self.master[source[1]])):
                 refused[inst] = f"D from {describe(source)}"
-            elif self.trace_back(self.net_of.get((source[1], "CLK")), gates=True) != clock:
-                refused[inst] = f"CLK on {clock[1]}, not the clock of {source[1]}"
+            elif pins["CLK"] != self.net_of.get((source[1], "CLK")):
+                refused[inst] = (f"CLK on {pins['CLK']}, not on the leaf "
+                                 f"{self.net_of.get((source[1], 'CLK'))} of the launching flop {source[1]}")
             elif len(loads) != 1 or not (loads[0][0] is not None and loads[0][1] == "SI"
                                          and SCAN_FLOP.match(self.master[loads[0][0]])):
                 refused[inst] = f"Q reaches {listed([end_name(end) for end in loads]) or 'nothing'}"
@@ -326,7 +312,7 @@ def netlist_spares(path, top):
 
 # ---------------------------------------------------------------- measure
 def measure(check, arguments):
-    settings, texts = level_settings(arguments.setup)
+    settings, texts = common.level_settings(arguments.setup)
     cells = spare_cells(texts)
     pitch = [float(value) for value in common.setting(settings, "spare_pitch", arguments.setup).split()]
     if len(pitch) != 2:

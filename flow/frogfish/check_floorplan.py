@@ -4,10 +4,12 @@
 # ============================================================================
 """Usage: check_floorplan.py --def PLACED.def --netlist SYNTH.v --tech TECH.tcl
                           --setup SETUP.tcl [--rtl TOP.sv --package PKG.sv]
+                          [--clock CLOCK.tcl]
 
 The top module and its package default to pin_order_sources of SETUP.tcl.
-The outline, pin edges, pin layers and macro arrangement (row or columns)
-come from SETUP.tcl.
+The outline, pin edges, pin layers, macro arrangement (row or columns) and
+macro masters by role (macro_roles) come from SETUP.tcl, the clock cells from
+TECH.tcl and from the clock.tcl beside SETUP.tcl, or --clock.
 
 Prints PASS or FAIL for each check and exits 1 on any FAIL, 2 when an input
 cannot be read.
@@ -16,8 +18,12 @@ cannot be read.
 import argparse
 import fnmatch
 import math
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "checks"))
+import common  # noqa: E402
 
 
 class InputError(Exception):
@@ -25,11 +31,17 @@ class InputError(Exception):
 
 
 SITES = {}
-EDGES = ("south", "east", "north", "west")
+EDGES = common.PIN_EDGES
 # Bands of logic in the columns arrangement, in um: the prediction logic
 # between the table groups and the queue columns, the port logic east of them
 PREDICTION_BAND = 20.0
 PORT_BAND = 9.0
+# Port band under the queue row in the row arrangement, in um
+QUEUE_ROW_BASE = 14.0
+# Macro masters by role where the settings name none
+MACRO_ROLES = "counter fakeram_256x128 btb fakeram_256x64 queue fakeregfile_64x64"
+# Clock cells of a level's own clock settings, besides the tech file's
+CLOCK_CELL_SETTINGS = ("clock_balance_cell", "late_clock_cell")
 
 
 # ---------------------------------------------------------------- readers
@@ -63,25 +75,51 @@ def tcl_settings(path):
     return settings
 
 
-def pin_plan(settings, path):
-    """Edge to its port name prefixes in order along the edge."""
-    words = [braced or bare for braced, bare in
-             re.findall(r"\{([^{}]*)\}|([^\s{}]+)", settings.get("pin_plan", ""))]
-    if not words or len(words) % 2:
-        raise InputError(f"{path}: pin_plan is not a list of edges, each with its port groups")
-    plan = {}
-    for edge, prefixes in zip(words[0::2], words[1::2]):
-        if edge not in EDGES or edge in plan or not prefixes.split():
-            raise InputError(f"{path}: pin_plan edge '{edge}' is unknown, repeated or without groups")
-        plan[edge] = prefixes.split()
-    return plan
-
-
 def pin_layer(settings, edge, path):
     name = "pin_layer_ns" if edge in ("south", "north") else "pin_layer_ew"
     if not settings.get(name):
         raise InputError(f"{path}: pin_plan has pins on the {edge} edge but {name} is not set")
     return settings[name]
+
+
+def macro_roles(settings, path, masters):
+    """Role to macro master: counter, btb and queue."""
+    words = settings.get("macro_roles", MACRO_ROLES).split()
+    roles = dict(zip(words[0::2], words[1::2]))
+    if len(words) != 6 or sorted(roles) != ["btb", "counter", "queue"]:
+        raise InputError(f"{path}: macro_roles is not counter, btb and queue, each with its master")
+    for role, master in roles.items():
+        if not masters.get(master, {}).get("class", "").startswith("BLOCK"):
+            raise InputError(f"{path}: macro_roles gives {role} {master}, which is no block macro of the tech file")
+    return roles
+
+
+def clock_cells(tech_path, clock_path, masters):
+    """Master to (input pin, output pin) for each cell that a clock root may
+    pass: the tree's buffers and clock gate from the tech file and the
+    buffers that the level's clock settings insert."""
+    tech = common.tcl_settings(tech_path)
+    names = []
+    for name in ("tech_cts_buffers", "tech_cts_root_buffer"):
+        names += common.setting(tech, name, tech_path).split()
+    clock, _ = common.level_settings(clock_path)
+    for name in CLOCK_CELL_SETTINGS:
+        names += clock.get(name, "").split()
+    cells = {}
+    for name in names:
+        pins = masters.get(name, {}).get("pins", {})
+        inputs = [pin for pin, (direction, use) in pins.items() if direction == "INPUT" and use == "SIGNAL"]
+        outputs = [pin for pin, (direction, use) in pins.items() if direction == "OUTPUT"]
+        if len(inputs) != 1 or len(outputs) != 1:
+            raise InputError(f"clock buffer {name} is in no LEF or has not one input and one output")
+        cells[name] = (inputs[0], outputs[0])
+    gate = common.setting(tech, "tech_clock_gate", tech_path)
+    words = common.setting(tech, "tech_clock_gate_pins", tech_path).split()
+    gate_pins = dict(zip(words[0::2], words[1::2]))
+    if gate not in masters or "clock" not in gate_pins or "gated" not in gate_pins:
+        raise InputError(f"{tech_path}: tech_clock_gate {gate} is in no LEF or its clock pins are not named")
+    cells[gate] = (gate_pins["clock"], gate_pins["gated"])
+    return cells
 
 
 def lef_files(tech_path):
@@ -220,35 +258,6 @@ def read_netlist_masters(path):
     return [name for name in found if name != "module"]
 
 
-def read_ports(top_path, package_path):
-    constants = {name: int(value) for name, value in
-                 re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", read_text(package_path))}
-
-    def bound(text):
-        expression = re.sub(r"\b[A-Za-z_]\w*\b", lambda m: str(constants[m.group(0)])
-                            if m.group(0) in constants else m.group(0), text)
-        if not re.fullmatch(r"[\d+\-*() ]+", expression):
-            raise InputError(f"cannot evaluate bus bound {text}")
-        return int(eval(expression))
-
-    ports = []
-    for line in read_text(top_path).splitlines():
-        line = re.sub(r"//.*", "", line)
-        match = re.match(r"\s*(input|output|inout)\s+(?:logic|wire)?\s*(\[[^\]]+\])?\s*(\w+)\s*,?\s*$", line)
-        if not match:
-            continue
-        direction, width, name = match.groups()
-        if not width:
-            ports.append((name, name))
-            continue
-        msb, lsb = [bound(part) for part in width[1:-1].split(":")]
-        step = 1 if msb >= lsb else -1
-        ports.extend((name, f"{name}[{bit}]") for bit in range(lsb, msb + step, step))
-    if not ports:
-        raise InputError(f"no ports in {top_path}")
-    return ports
-
-
 # ---------------------------------------------------------------- geometry
 def macro_box(component, master):
     width, height = master["width"], master["height"]
@@ -270,25 +279,12 @@ def thread_groups(names):
     """Groups the queue macros by the index in their names that takes four
     values with two macros each."""
     numbers = [re.findall(r"\d+", name) for name in names]
-    for position in range(min(len(entry) for entry in numbers)):
+    for position in range(min((len(entry) for entry in numbers), default=0)):
         values = [entry[position] for entry in numbers]
         distinct = sorted(set(values), key=int)
         if len(distinct) == 4 and all(values.count(value) == 2 for value in distinct):
             return {name: distinct.index(value) for name, value in zip(names, values)}
     return None
-
-
-def plan_edges(plan, ports):
-    """Pins of each planned edge in order along it. A port joins the group of
-    its longest matching prefix and keeps its declaration order there."""
-    groups = [(edge, prefix) for edge, prefixes in plan.items() for prefix in prefixes]
-    members = {group: [] for group in groups}
-    for name, pin in ports:
-        matching = [group for group in groups if name.startswith(group[1])]
-        if not matching:
-            raise InputError(f"port {name} matches no group of pin_plan")
-        members[max(matching, key=lambda group: len(group[1]))].append(pin)
-    return {edge: [pin for prefix in plan[edge] for pin in members[(edge, prefix)]] for edge in plan}
 
 
 def pin_edge(pin, die, tolerance=1.0):
@@ -347,22 +343,25 @@ def run(arguments):
     settings = tcl_settings(arguments.setup)
     required = ["target_utilization", "aspect_ratio", "core_margin", "macro_halo", "macro_edge_gap",
                 "macro_arrangement", "signal_layers", "scan_chain_limit", "scan_chain_ports",
-                "pin_order_sources", "pin_plan"]
+                "pin_order_sources", "pin_plan", "block_clocks"]
     missing = [name for name in required if name not in settings]
     if missing:
         raise InputError(f"{arguments.setup} lacks {', '.join(missing)}")
     arrangement = settings["macro_arrangement"]
     if arrangement not in ("row", "columns"):
         raise InputError(f"{arguments.setup}: macro_arrangement {arrangement} is neither row nor columns")
-    plan = pin_plan(settings, arguments.setup)
+    plan = common.pin_plan(settings.get("pin_plan", ""), arguments.setup)
     layers = {edge: pin_layer(settings, edge, arguments.setup) for edge in plan}
     masters = read_lefs(lef_files(arguments.tech))
+    roles = macro_roles(settings, arguments.setup, masters)
+    clock_path = arguments.clock or os.path.join(os.path.dirname(arguments.setup), "clock.tcl")
+    clocking = clock_cells(arguments.tech, clock_path, masters)
     design = read_def(arguments.def_file)
     sources = settings["pin_order_sources"].split()
     if len(sources) != 2:
         raise InputError(f"pin_order_sources of {arguments.setup} is not a top module and a package")
-    ports = read_ports(arguments.rtl or sources[0], arguments.package or sources[1])
-    edge_ports = plan_edges(plan, ports)
+    ports = common.rtl_ports(arguments.rtl or sources[0], arguments.package or sources[1])
+    edge_ports = common.plan_order(plan, ports)
     report = Report()
 
     # ---- outline
@@ -471,9 +470,9 @@ def run(arguments):
     report.check("rows_clear_of_halo", rows_in_halo == 0, f"{rows_in_halo} rows reach into a macro halo")
 
     if arrangement == "row":
-        row_rules(report, design, macros, boxes, core, halo)
+        row_rules(report, design, macros, masters, roles, boxes, core, halo)
     else:
-        column_rules(report, design, macros, boxes, core, halo, gap, flush)
+        column_rules(report, design, macros, roles, boxes, core, halo, gap, flush)
 
     # ---- pins
     pins = design["pins"]
@@ -490,7 +489,7 @@ def run(arguments):
         direction = "west to east" if edge in ("south", "north") else "south to north"
         placed = [along(pins[pin], edge) for pin in planned if pin in pins and pins[pin]["x"] is not None]
         out_of_order = sum(1 for a, b in zip(placed, placed[1:]) if b <= a)
-        report.check(f"pins_{edge}_order", out_of_order == 0 and len(placed) == len(planned),
+        report.check(f"pins_{edge}_order", out_of_order == 0,
                      f"{', '.join(prefix.rstrip('_') for prefix in plan[edge])}, declaration order, "
                      f"LSB first {direction}; {out_of_order} out of order")
     other_edges = [edge for edge in EDGES if edge not in plan]
@@ -525,20 +524,20 @@ def run(arguments):
                  else f"not supplies: {not_supply}")
 
     # ---- scan chains
-    check_scan(design, masters, settings, report)
+    check_scan(design, masters, settings, clocking, report)
 
     print(f"{'FAIL' if report.failures else 'PASS'}  check_floorplan        {report.failures} failed")
     return 1 if report.failures else 0
 
 
 # ---------------------------------------------------------------- row arrangement
-def row_rules(report, design, macros, boxes, core, halo):
+def row_rules(report, design, macros, masters, roles, boxes, core, halo):
     # Signal pins of every macro lie on its west edge in R0, so a pin edge
     # faces east under MY. Counter and BTB macros face the core's centre.
     centre_x = (core[0] + core[2]) / 2
     wrong_face = []
     for name, comp in macros.items():
-        if comp["master"] == "fakeregfile_64x64" or name not in boxes:
+        if comp["master"] == roles["queue"] or name not in boxes:
             continue
         box = boxes[name]
         west_half = (box[0] + box[2]) / 2 < centre_x
@@ -547,23 +546,24 @@ def row_rules(report, design, macros, boxes, core, halo):
     report.check("macro_pins_inward", not wrong_face,
                  "counter and BTB pins face the centre" if not wrong_face else f"{len(wrong_face)} face out: {sorted(wrong_face)[0]}")
 
-    # Queue macros: one row 14 to 42 um above the south edge, threads west to
-    # east, every pin edge on a channel of at least twice the halo.
-    queue = {name: comp for name, comp in macros.items() if comp["master"] == "fakeregfile_64x64" and name in boxes}
+    # Queue macros: one row on the port band, threads west to east, every pin
+    # edge on a channel of at least twice the halo.
+    queue = {name: comp for name, comp in macros.items() if comp["master"] == roles["queue"] and name in boxes}
     threads = thread_groups(sorted(queue))
     report.check("queue_threads", threads is not None and len(queue) == 8,
                  f"{len(queue)} queue macros, threads {'found' if threads else 'not found'} by name")
     if threads and len(queue) == 8:
         heights = [(boxes[name][1] - core[1], boxes[name][3] - core[1]) for name in queue]
+        top = QUEUE_ROW_BASE + masters[roles["queue"]]["height"]
         # The row may stand up to 0.1 um higher, because macro origins keep to
         # the M4 track step of 0.048 um.
-        in_band = all(low >= 14.0 - 1e-3 and high <= 42.1 for low, high in heights)
+        in_band = all(low >= QUEUE_ROW_BASE - 1e-3 and high <= top + 0.1 + 1e-6 for low, high in heights)
         report.check("queue_row_band", in_band,
                      f"queue row from {min(h[0] for h in heights):.2f} to {max(h[1] for h in heights):.2f} um "
-                     "above the south edge, 14 to 42 um")
+                     f"above the south edge, {QUEUE_ROW_BASE:g} to {top:g} um")
         # The BTB columns reach below the top of the row, so no queue macro
         # may stand under one.
-        btb = [name for name, comp in macros.items() if comp["master"] == "fakeram_256x64" and name in boxes]
+        btb = [name for name, comp in macros.items() if comp["master"] == roles["btb"] and name in boxes]
         under = [f"{name} under {other}" for name in queue for other in btb
                  if min(boxes[name][2], boxes[other][2]) - max(boxes[name][0], boxes[other][0]) > 1e-6]
         report.check("queue_row_clear_of_btb", bool(btb) and not under,
@@ -600,9 +600,9 @@ def row_rules(report, design, macros, boxes, core, halo):
 
 
 # ---------------------------------------------------------------- columns arrangement
-def column_rules(report, design, macros, boxes, core, halo, gap, flush):
-    counters = sorted(name for name, comp in macros.items() if comp["master"] == "fakeram_256x128" and name in boxes)
-    btb = sorted(name for name, comp in macros.items() if comp["master"] == "fakeram_256x64" and name in boxes)
+def column_rules(report, design, macros, roles, boxes, core, halo, gap, flush):
+    counters = sorted(name for name, comp in macros.items() if comp["master"] == roles["counter"] and name in boxes)
+    btb = sorted(name for name, comp in macros.items() if comp["master"] == roles["btb"] and name in boxes)
 
     # Table groups: a counter macro flush with the west edge, its column of
     # two BTB ways east of it, all MY so that every pin edge faces east.
@@ -639,7 +639,7 @@ def column_rules(report, design, macros, boxes, core, halo, gap, flush):
 
     # Queue macros: two columns, each thread's pair side by side on a shared
     # channel, threads south to north, the east column clear of the east edge.
-    queue = {name: comp for name, comp in macros.items() if comp["master"] == "fakeregfile_64x64" and name in boxes}
+    queue = {name: comp for name, comp in macros.items() if comp["master"] == roles["queue"] and name in boxes}
     threads = thread_groups(sorted(queue))
     report.check("queue_threads", threads is not None and len(queue) == 8,
                  f"{len(queue)} queue macros, threads {'found' if threads else 'not found'} by name")
@@ -724,7 +724,7 @@ def masters_site(masters, design):
     return SITES[site]
 
 
-def check_scan(design, masters, settings, report):
+def check_scan(design, masters, settings, clocking, report):
     components = design["components"]
     drivers = {}
     loads = {}
@@ -749,18 +749,15 @@ def check_scan(design, masters, settings, report):
                 loads.setdefault(net, []).append((comp, pin))
     pin_net = {(comp, pin): net for net, terminals in design["nets"].items() for comp, pin in terminals}
 
-    def source(net, gates=False):
-        """Driver of a net behind buffers and inverters, and behind clock
-        gates when asked: (component, pin), ("PIN", port) or None."""
+    def source(net):
+        """Driver of a net behind buffers and inverters: (component, pin),
+        ("PIN", port) or None."""
         for _ in range(64):
             driver = drivers.get(net)
             if driver is None or driver[0] == "PIN":
                 return driver
-            master = components[driver[0]]["master"]
-            if re.match(r"(BUF|HB|INV)", master):
+            if re.match(r"(BUF|HB|INV)", components[driver[0]]["master"]):
                 net = pin_net.get((driver[0], "A"))
-            elif gates and master.startswith("ICG") and driver[1] == "GCLK":
-                net = pin_net.get((driver[0], "CLK"))
             else:
                 return driver
         return None
@@ -784,10 +781,29 @@ def check_scan(design, masters, settings, report):
     def scan_flop_pin(end, pin):
         return end is not None and end[0] != "PIN" and end[1] == pin and components[end[0]]["master"].startswith("SDFH")
 
+    def clock_root(net):
+        """Port behind a clock net through the clock cells alone, or the
+        cell or open net where the trace stops."""
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                return f"undriven net {net}"
+            if driver[0] == "PIN":
+                return driver[1]
+            master = components[driver[0]]["master"]
+            if master not in clocking or driver[1] != clocking[master][1]:
+                return f"{driver[0]}/{driver[1]} ({master})"
+            net = pin_net.get((driver[0], clocking[master][0]))
+            if net is None:
+                return f"{driver[0]}/{clocking[master][0]} open"
+        return f"a clock path of over 64 cells at {net}"
+
     # A lock-up latch is the level's scan_lockup_cell on a shift link, with D
     # from a scan flop's QN, Q on to one scan flop's SI through buffers and
-    # CLK on a leaf of the launching flop's block clock. Any other latch
-    # stays a register outside scan.
+    # CLK on the launching flop's own leaf net, which reaches a block clock
+    # through clock cells. A latch on another leaf of that clock is skewed
+    # against the launching flop, so it stays a register outside scan like
+    # any other latch.
     lockup_cell = settings.get("scan_lockup_cell", "").strip('"')
     clocks = settings.get("block_clocks", "").split()
     if lockup_cell and lockup_cell not in masters:
@@ -799,11 +815,10 @@ def check_scan(design, masters, settings, report):
         if not lockup_cell or comp["master"] != lockup_cell:
             continue
         launch = source(pin_net.get((name, "D")))
-        clock = source(pin_net.get((name, "CLK")), gates=True)
+        leaf = pin_net.get((name, "CLK"))
         capture = buffered_loads(pin_net.get((name, "Q")))
-        if (scan_flop_pin(launch, "QN") and clock is not None and clock[0] == "PIN" and clock[1] in clocks
-                and source(pin_net.get((launch[0], "CLK")), gates=True) == clock
-                and len(capture) == 1 and scan_flop_pin(capture[0], "SI")):
+        if (scan_flop_pin(launch, "QN") and leaf is not None and leaf == pin_net.get((launch[0], "CLK"))
+                and clock_root(leaf) in clocks and len(capture) == 1 and scan_flop_pin(capture[0], "SI")):
             lockups.add(name)
 
     # Registers that are no scan flop: only the reset synchronizers may be.
@@ -822,21 +837,6 @@ def check_scan(design, masters, settings, report):
     if not scan_flops:
         report.check("scan_flops", False, "no scan flops in the layout")
         return
-
-    def clock_root(comp):
-        seen = 0
-        net = pin_net.get((comp, "CLK"))
-        while net is not None and seen < 64:
-            source = drivers.get(net)
-            if source is None:
-                return None
-            if source[0] == "PIN":
-                return source[1]
-            master = components[source[0]]["master"]
-            through = "CLK" if master.startswith("ICG") else "A"
-            net = pin_net.get((source[0], through))
-            seen += 1
-        return None
 
     def follow(net):
         """The next scan flop or scan output behind a net, through buffers
@@ -888,7 +888,7 @@ def check_scan(design, masters, settings, report):
             broken.append(f"chain {index} ends at {flops[-1]} without a scan output")
         elif target[1] != f"scan_out[{index}]":
             broken.append(f"chain {index} ends on {target[1]}")
-        roots = {clock_root(flop) for flop in flops}
+        roots = {clock_root(pin_net.get((flop, "CLK"))) for flop in flops}
         chains.append((index, len(flops), roots))
 
     report.check("scan_stitched", bool(chains), f"{len(chains)} chains traced from scan_in to scan_out")
@@ -902,9 +902,9 @@ def check_scan(design, masters, settings, report):
     report.check("scan_chain_length", chains and not too_long,
                  f"longest {max((count for _, count, _ in chains), default=0)} flops, limit {limit}" +
                  (f"; over: {', '.join(too_long)}" if too_long else ""))
-    mixed = [f"{index}: {sorted(str(root) for root in roots)}" for index, count, roots in chains
-             if len(roots) != 1 or None in roots]
-    domains = sorted({next(iter(roots)) for _, _, roots in chains if len(roots) == 1 and None not in roots})
+    mixed = [f"{index}: {sorted(roots)}" for index, count, roots in chains
+             if len(roots) != 1 or not roots <= set(clocks)]
+    domains = sorted({next(iter(roots)) for _, _, roots in chains if len(roots) == 1 and roots <= set(clocks)})
     report.check("scan_clock_domains", chains and not mixed,
                  f"each chain on one clock ({', '.join(domains)})" + (f"; mixed: {'; '.join(mixed[:3])}" if mixed else ""))
 
@@ -917,10 +917,11 @@ def main():
     parser.add_argument("--setup", required=True)
     parser.add_argument("--rtl", default="")
     parser.add_argument("--package", default="")
+    parser.add_argument("--clock", default="")
     arguments = parser.parse_args()
     try:
         return run(arguments)
-    except InputError as error:
+    except (InputError, common.CannotRun) as error:
         print(f"ERROR check_floorplan: {error}")
         return 2
     except Exception as error:

@@ -113,7 +113,7 @@ class Copy:
 
 
 def derive(arguments):
-    settings, texts = spare_set.level_settings(arguments.setup)
+    settings, texts = common.level_settings(arguments.setup)
     max_distance = float(common.setting(settings, "spare_max_distance", arguments.setup))
     lockup_cell = settings.get("scan_lockup_cell", "").strip('"')
     lefs = common.lef_files(arguments.tech)
