@@ -121,24 +121,38 @@ set group_w    [expr {2 * $queue_w + $queue_channel}]
 set row_w      [expr {4 * $group_w}]
 set row_span_x [list [expr {$btb_west_x + $btb_w}] $btb_east_x]
 set row_side   [expr {([lindex $row_span_x 1] - [lindex $row_span_x 0] - $row_w) / 2.0}]
-puts [format "floorplan: queue row %.3f um wide between BTB columns %.3f um apart, %.3f um each side" \
-  $row_w [expr {[lindex $row_span_x 1] - [lindex $row_span_x 0]}] $row_side]
-if {$row_side < 2 * $macro_halo} {
-  error "floorplan: queue row does not fit between the BTB columns ($row_side um a side)"
-}
 set queue_x [snap [expr {[lindex $row_span_x 0] + $row_side}] 0.054]
+
+# A level may hold the row at a fixed phase against the M5 straps, so that
+# no strap stands just inside a macro's pin edge.
+if {[info exists queue_strap_phase]} {
+  set strap_pitch [lindex $grid_straps [expr {[lsearch -exact $grid_straps M5] + 2}]]
+  set steps [expr {round(($queue_x - $core_lx - $queue_strap_phase) / $strap_pitch)}]
+  set queue_x [expr {$core_lx + $queue_strap_phase + $steps * $strap_pitch}]
+}
+set side_west [expr {$queue_x - [lindex $row_span_x 0]}]
+set side_east [expr {[lindex $row_span_x 1] - $queue_x - $row_w}]
+puts [format "floorplan: queue row %.3f um wide between BTB columns %.3f um apart, %.3f um west and %.3f um east" \
+  $row_w [expr {[lindex $row_span_x 1] - [lindex $row_span_x 0]}] $side_west $side_east]
+
+# Each side gap holds two halos and 1 um between them for the lower ways'
+# pin wires. Release 1.0 routed clean with 1.09 um.
+if {min($side_west, $side_east) < 2 * $macro_halo + 1.0} {
+  error "floorplan: queue row does not fit between the BTB columns ($side_west and $side_east um)"
+}
 set queue_y [expr {ceil(($core_ly + $macro_edge_gap) / 0.048 - 1e-9) * 0.048}]
 
-# The row may rise beside the lower ways, whose pins the side gaps serve,
-# but must stay below the upper ways, so that the middle band keeps its
-# full width under them.
+# The row may rise beside the lower ways over at most half their height,
+# so that most of their pins face the side gaps and the middle band, and
+# must stay clear of the upper ways.
 set queue_top [expr {$queue_y + $queue_h}]
 set upper_ways_y [expr {$core_uy - $btb_h}]
-puts [format "floorplan: queue row %.3f to %.3f um, lower ways from %.3f um, upper ways from %.3f um, middle band %.3f um" \
-  [expr {$queue_y - $core_ly}] [expr {$queue_top - $core_ly}] [expr {$btb_lower_y - $core_ly}] \
+set beside_ways [expr {$queue_top - $btb_lower_y}]
+puts [format "floorplan: queue row %.3f to %.3f um, %.3f um beside the lower ways, upper ways from %.3f um, middle band %.3f um" \
+  [expr {$queue_y - $core_ly}] [expr {$queue_top - $core_ly}] $beside_ways \
   [expr {$upper_ways_y - $core_ly}] [expr {$core_uy - $queue_top}]]
-if {$queue_top > $upper_ways_y - 2 * $macro_halo} {
-  error "floorplan: queue row reaches the upper BTB ways ([format %.3f $queue_top] against [format %.3f $upper_ways_y] um)"
+if {$beside_ways > $btb_h / 2.0 || $queue_top > $upper_ways_y - 2 * $macro_halo} {
+  error "floorplan: queue row too tall for the middle band ([format %.3f $beside_ways] um beside the lower ways)"
 }
 lappend channel_boxes \
   [list [lindex $row_span_x 0] $queue_y $queue_x [expr {$queue_y + $queue_h}]] \

@@ -28,6 +28,10 @@ set macro_edge_gap     14.0
 set macro_arrangement  row
 # Masters by role in the arrangement
 set macro_roles        {counter fakeram_256x128 btb fakeram_256x64 queue fakeregfile_128x64}
+# The queue row keeps release 1.0's phase against the 2.7 um M5 straps.
+# Centred, it put a strap 0.27 um inside a macro's pin edge, and the router
+# left 226 violations at those pins.
+set queue_strap_phase  0.648
 set tap_distance       25
 
 # ---------------------------------------------------------------- layers
