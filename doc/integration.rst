@@ -120,8 +120,8 @@ This is the extraction that sign-off makes. The router's own extraction
 reads more capacitance and is used only for the final stage's timing
 report.
 
-Both extractions of the ``6_final.def`` of the last full build, written on
-2026-12-20 at 02:52, were compared with sign-off's SS extraction of the
+Both extractions of release 1.0's ``6_final.def`` (run place_4) were
+compared with sign-off's SS extraction of the
 same layout. The table gives the ratio of net capacitance over the 28,423
 nets that all three files hold.
 

@@ -47,7 +47,7 @@ layout a first trial had rerouted a clock trunk beside the touched nets
 (design review SR-3), and the stage now records any such net.
 
 The picture shows ECO 2's cells without wires, every spare highlighted in
-green and the 16 spares used in yellow (``make eco2-picture``). Cluster 33
+green and the 16 spares used in red (``make eco2-picture``). Cluster 33
 lies by ``CONTROL`` in the north, cluster 29 by the read data registers
 below it, and cluster 06 on the south edge between the two branch-valid
 registers.

@@ -7,8 +7,8 @@
 # optional. With PICTURE_GLOBAL_ROUTE the die is first routed globally with
 # the block's layers and adjustments (FLOW_BLOCK), for the congestion map.
 # PICTURE_HIGHLIGHT, a list of instance name patterns, highlights those
-# instances, such as the cells of an ECO, PICTURE_HIGHLIGHT_2 a second list
-# in another colour, and PICTURE_LAYERS names the layers drawn (M1 to M7 by
+# instances in green, such as the cells of an ECO, PICTURE_HIGHLIGHT_2 a
+# second list in red, and PICTURE_LAYERS names the layers drawn (M1 to M7 by
 # default, none for cells alone).
 
 source $::env(LAYOUT_TECH)
@@ -40,7 +40,9 @@ foreach layer $layers {
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
-foreach {variable group} {PICTURE_HIGHLIGHT 0 PICTURE_HIGHLIGHT_2 1} {
+# Highlight group 0 is drawn green and group 4 red. Group 1, yellow, was
+# hard to tell from green on cells a few pixels wide.
+foreach {variable group} {PICTURE_HIGHLIGHT 0 PICTURE_HIGHLIGHT_2 4} {
   if {![info exists ::env($variable)]} { continue }
   foreach pattern $::env($variable) {
     if {![select -type Inst -name $pattern -highlight $group]} {

@@ -100,7 +100,7 @@ proc spare_flop_clocks {points clocks sample minimum_name} {
 # and the flops are held by hold_spare_flops except while the tree is built
 # and the chains are reordered.
 proc insert_spares {} {
-  global spare_cells spare_pitch spare_max_distance spare_clock_sample spare_min_flops macro_halo block_clocks tech_tie_low tech_tie_high scan_enable_port
+  global spare_cells spare_pitch spare_max_distance spare_cover_margin spare_clock_sample spare_min_flops macro_halo block_clocks tech_tie_low tech_tie_high scan_enable_port
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -148,7 +148,12 @@ proc insert_spares {} {
   # ---------------------------------------------------------------- cover
   # A logic cell farther than spare_max_distance from every cluster, such as
   # one in a macro's pin channel, gets a cluster at the free site nearest it.
-  set limit [expr {$spare_max_distance * $dbu}]
+  # The cover measures placed cells to each strip's midpoint, but the spare
+  # set check measures the final layout to each cluster's median cell, which
+  # starts 1.1 um west of it and moves again later. spare_cover_margin in um,
+  # 0 when unset, is taken off the limit for that difference.
+  set margin [expr {[info exists spare_cover_margin] ? $spare_cover_margin : 0}]
+  set limit [expr {($spare_max_distance - $margin) * $dbu}]
   set cells {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
