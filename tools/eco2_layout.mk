@@ -168,8 +168,7 @@ equiv-$(ECO2_NAME)-held-high:
 	$(call equiv_spares,1,$(EQCHECK_DIR)/$(ECO2_NAME)_spares_bad)
 
 # ---------------------------------------------------------------- picture
-# ECO 2's layout without wires, spares in one colour and the used ones in
-# another
+# ECO 2's layout without wires, the spares in green and the used ones in red
 ECO2_PICTURE := doc/$(TOP)_$(ECO2_NAME).png
 
 $(ECO2_NAME)-picture: $(ECO2_PICTURE)
