@@ -650,3 +650,30 @@ held static while ``scan_en`` is high. Scan shift leaves every register with
 shifted data. Functional operation therefore starts with both
 resets asserted, and ``test_mode`` must be low for at least four rising edges
 of each clock before either reset is released.
+
+Release 4.0, 128-entry queues
+=============================
+
+The derivative ``frogfish_queue128`` gives each thread a queue of 128
+entries in two ``fakeregfile_128x64`` macros. Its interface is the one
+above except for the items in the table, which replace the figures of
+"Fetch port", "Redirect port", "Retire update port", "Thread states" and
+"Queue and fetch drain" for that release.
+
+=========================================== ========== ==========
+Item                                        64 entries 128 entries
+=========================================== ========== ==========
+``fetch_entry``, ``redirect_entry``,        6 bits     7 bits
+``update_entry``
+Queue index, entries written modulo         64         128
+Handed-over, unretired entries of a thread  62         126
+at most
+Unretired entries of a full queue           63         127
+Slot that keeps the newest retired entry    64th       128th
+=========================================== ========== ==========
+
+An entry is presented only while its thread has fewer than 126 handed-over,
+unretired entries, so a redirect at the last entry handed over always
+leaves the thread one free entry. A redirect or update that names an entry
+outside the handed-over range is a protocol violation at every index, as
+described under "Requests that meet".

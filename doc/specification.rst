@@ -1337,6 +1337,12 @@ of hold at global route. Spare cells, the port-buffer hold and the chains
 dealt out by clock leaf with lock-up latches are the east-facing
 derivative's.
 
+The derivative departs from one item of the block's requirements, which
+describe the 64-entry queue: its queues hold 128 entries in two 128x64
+two-port macros, not 64 entries in two 64x64 macros. The interface
+document gives the widths and limits that change with it, once, in its
+section on release 4.0.
+
 The settings are in ``flow/frogfish_queue128/``, the build folder is
 ``build/frogfish_queue128/`` and the sign-off configuration,
 ``signoff/frogfish_queue128.toml``, includes the locked
@@ -1444,8 +1450,9 @@ floorplan are given in the table.
 ====== ===== ===== ===========================================================
 Edge   Layer Pins  Span and spacing
 ====== ===== ===== ===========================================================
-South  M5    288   x = 3.372 to 182.940 um, 0.624 um apart: fetch to
-                   72.8 um, redirect 73.5 to 109.1 um, update from 109.7 um
+South  M5    288   x = 3.372 to 182.940 um, 0.624 um apart and 0.672 um
+                   at ten track snaps: fetch to 72.8 um, redirect 73.5 to
+                   109.1 um, update from 109.7 um
 North  M5    152   x = 44.844 to 141.516 um, at least 0.624 um apart
 ====== ===== ===== ===========================================================
 
@@ -1466,9 +1473,9 @@ Macro                                   Orient x (um)    y (um)
                                                          31.680
 ``u_btb.g_way[2]``, ``g_way[3]``        R0     143.834   74.640,
                                                          31.680
-``u_target_queue.g_thread[t].u_low``    MY     49.734 +  15.120
+``u_target_queue.g_thread[t].u_low``    MY     50.328 +  15.120
                                                21.72 t
-``u_target_queue.g_thread[t].u_high``   R0     63.094 +  15.120
+``u_target_queue.g_thread[t].u_high``   R0     63.688 +  15.120
                                                21.72 t
 ======================================= ====== ========= ==========
 
@@ -1476,16 +1483,24 @@ The counter macros stand at the west and east core edges and the BTB
 columns inboard behind 8 um channels, all flush north, so the counters end
 31.56 um and the BTB columns 30.60 um above the south edge. The queue row
 is 86.88 um wide (four threads of two 8.36 um macros and a 5 um channel)
-and stands between the BTB columns, which are 101.31 um apart, so 7.22 um
-are left on each side for the lower ways' pins, against the 4 um of two
-halos. The row starts 14.04 um above the south edge, on the M4 track
+and stands between the BTB columns, which are 101.31 um apart, with
+7.81 um on the west side and 6.63 um on the east side for the lower ways'
+pins. Centred, the row would leave 7.22 um a side, but the first layout
+showed that it then put an M5 strap 0.27 um inside a queue macro's pin
+edge, and the router left 226 violations at those pins. The row therefore
+keeps release 1.0's position against the 2.7 um strap pitch
+(``queue_strap_phase``, 0.648 um from the core edge), 0.594 um east of
+centre. The row starts 14.04 um above the south edge, on the M4 track
 step, and at 33.6 um tall reaches 47.64 um, 5.6 um higher than release
 1.0's row. It rises 17.0 um beside the lower ways and stays 25.9 um below
 the upper ways (73.56 um). The middle band for P1, P2 and the thread state
 is 67.92 um tall between the row and the north edge, against 71.35 um in
 release 1.0. The port band under the row keeps its 14 um. The floorplan
-script stops before placement if the row's sides fall under two halos or
-its top comes within two halos of the upper ways.
+script stops before placement if a side gap holds less than two halos and
+1 um for pin wires (release 1.0 has 5.06 um), or if the row rises beside
+the lower ways over more than half their height (release 1.0 13.60 um,
+the derivative 17.04 um of 42 um), so that most of their pins face the
+side gaps and the middle band.
 
 Macro masters
 -------------
@@ -1553,7 +1568,12 @@ queue-full compare feeds P0's thread pick and so ends on the table
 address pins, the P0 class. The handover-limit compare feeds the drain
 read request and ends on the queue macros' read enable and address. The
 redirect's offset arithmetic and its range compare end on the queue
-pointers. These classes, with the P0, table and port classes of the
+pointers, and the flush pointer that they give also feeds the update
+unit's own range check in the same cycle, so the chain from the redirect
+check in r1 to the update unit's busy and retire registers holds two
+8-bit subtract-and-compare steps in series. The first netlist's estimate
+gave it +23.8 ps and the queue-full compare into P0 +22.0 ps, under the
+placement margin. These classes, with the P0, table and port classes of the
 grade, are timed at placement against the placement margin and judged
 after hold repair at global route.
 

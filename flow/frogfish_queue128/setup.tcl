@@ -174,6 +174,10 @@ set spare_cells {
 # spare_max_distance from every cluster get clusters of their own.
 set spare_pitch         {20.0 16.0}
 set spare_max_distance  20.0
+# The cover step measures placed cells to each strip's midpoint, the spare
+# set check the final layout to each cluster's median cell, which starts
+# 1.1 um from it. With legalization moves the cover works 2.5 um inside.
+set spare_cover_margin  2.5
 # Cells that the flow inserts after the cover step (hold buffers, repair
 # buffers, clock buffers, port buffers) are left out of the distance rule,
 # which covers the logic that a change of function reconnects.
