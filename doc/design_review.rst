@@ -925,3 +925,139 @@ above.
        fit of the next two.
      - ``wire_cap_correlation`` on the derivative
        (``doc/layer_correlation_east.rst``)
+
+128-entry derivative review
+===========================
+
+The plan of the derivative with 128-entry queues (specification, section
+"Derivative with 128-entry fetch-target queues") was reviewed twice. Rows
+DQ-1 to DQ-3 come from a reading of the first plan. Rows QR-1 to QR-8
+come from a reading by a reviewer with no part in the work, who had the
+requirements, the specification with the derivative's section, the RTL
+patch, the settings, scripts and constraints and the first floorplan, and
+worked concrete cases through them. The columns are as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DQ-1
+     - With the retire pointer at slot 0 and a handover limit of 127,
+       entries 0 to 126 are written and handed over. A redirect at entry
+       126 moves the write pointer to 127, 127 + 1 equals the retire
+       slot, so the queue still reads full and the thread waits for an
+       update: the seven-cycle bound fails.
+     - high
+     - At most 127 unretired and 126 handed over, both from the package
+       (``QUEUE_ENTRIES`` - 1 and ``HANDOVER_LIMIT``), and the fill and
+       full-queue redirect tests are written against 126.
+     - The derivative's bench: the fill to the handover limit and the
+       redirect at the last entry handed over
+   * - DQ-2
+     - ``PAYLOAD_BITS`` is the literal 107, so with a 7-bit index the
+       field ``[PAYLOAD_INDEX_LSB +: ENTRY_BITS]`` reaches bit 107 of a
+       107-bit payload and entries 64 to 127 leave the fetch port with
+       bit 6 lost.
+     - high
+     - ``PAYLOAD_BITS`` is ``PAYLOAD_INDEX_LSB + ENTRY_BITS``, 108. The
+       RTL, model and testbench were searched for such literals before
+       the patch, and the specification lists what the patch changes.
+     - The derivative's bench: a fetch entry index above 63 against the
+       model, and an update naming it
+   * - DQ-3
+     - The technology set-up, the SRAM derate, the sign-off macro models
+       and the floorplan check named the three released masters, and the
+       pin order read the unpatched top. The queue macros would get 5%
+       derate (10.9 ps optimistic on every read arc), the check would
+       take them for table macros, and the pin order would hold 285 of
+       288 ports.
+     - medium
+     - Each takes its masters from the level's settings or its own
+       files, with the released lists as defaults, and the pin order
+       reads the settings' sources, the patched top. The released levels
+       rebuild to identical DEFs.
+     - Sign-off's timing report with the 10% derate on a queue read
+       arc; the floorplan and pin order checks on the derivative with
+       their bad cases
+   * - QR-1
+     - The interface document gives 6-bit entry ports, modulo 64 and the
+       limits 62 and 63, and the specification did not state that the
+       derivative departs from the requirements' 64-entry queue.
+     - medium
+     - The interface document has a section on release 4.0 with the
+       widths and limits that change, and the specification's scope names
+       the departure.
+     - The derivative's bench, which checks 7-bit indices and the limits
+       of 126 and 127
+   * - QR-2
+     - The specification named a spare cover margin that no setting
+       held, so the cover step still stopped at 20.0 um while the spare
+       set check measures to a cluster's median cell on the final layout.
+     - medium
+     - ``spare_cover_margin`` is 2.5 um in the derivative's settings: the
+       median cell starts 1.1 um from the strip's midpoint, and
+       legalization moved cells up to 0.72 um on the spare base and the
+       east-facing derivative. The middle of a queue channel lies 18.9 um
+       from the nearest site a cluster can take, so a cell there that has
+       no site within the shortened reach gets one within the limit
+       itself.
+     - ``spare_set`` on the derivative's final layout
+   * - QR-3
+     - The first netlist's estimate put the queue-full compare into P0 at
+       +22.0 ps and the chain from the redirect check in r1 to the update
+       unit's busy register at +23.8 ps, under the 50 ps placement
+       margin, and the plan named no class for that chain.
+     - medium
+     - The specification names the chain. No netlist change was made
+       ahead of layout, because placement was to judge it: every class
+       was timed there.
+     - Path classes at placement and on the final layout in
+       ``runs/queue128.rst``
+   * - QR-4
+     - The configuration and design file name the queue macro's model,
+       which the model patch had not yet made, and the patch left an
+       empty ``regfile_64x64.sv`` in the copy.
+     - medium
+     - The model and testbench patches are in place, and the copy is
+       patched with empty files removed.
+     - ``signoff run --only design,bench`` on the derivative
+   * - QR-5
+     - A mutant whose full compare takes the whole 8-bit pointers keeps
+       writing past 127 unretired entries, over the newest retired slot,
+       and a fill test with the fetch unit stalled shows nothing at the
+       port.
+     - low
+     - The fill test checks the ``PREDICTED`` count against the model and
+       redirects at the newest retired entry of a full queue.
+     - The derivative's bench and its mutants
+   * - QR-6
+     - The first floorplan logs 285 PDN-0110 warnings against 109 for
+       release 1.0, where M5 straps straddle queue macro edges, and the
+       east counter macro loses one of its seven VDD straps.
+     - low
+     - Every queue macro keeps at least three whole straps of each rail.
+       The drop is judged by sign-off's IR check on the layout handed
+       over.
+     - Sign-off ``ir``
+   * - QR-7
+     - The floorplan's new rule only bounded the row's top against the
+       upper BTB ways, which the row cannot reach sideways, and its side
+       gaps needed only two halos, which leave no room for the lower
+       ways' pin wires.
+     - low
+     - Each side gap must hold two halos and 1 um, and the row may rise
+       beside the lower ways over at most half their height.
+     - The floorplan log's queue row lines on every level with the row
+       arrangement; the floorplan check's ``queue_row_band`` with its bad
+       case
+   * - QR-8
+     - The specification gave the south pins as 0.624 um apart, while ten
+       of the 287 gaps are 0.672 um at track snaps.
+     - low
+     - The specification gives both spacings.
+     - The pin order check on the derivative

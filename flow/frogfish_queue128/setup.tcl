@@ -176,7 +176,9 @@ set spare_pitch         {20.0 16.0}
 set spare_max_distance  20.0
 # The cover step measures placed cells to each strip's midpoint, the spare
 # set check the final layout to each cluster's median cell, which starts
-# 1.1 um from it. With legalization moves the cover works 2.5 um inside.
+# 1.1 um from it. With legalization moves the cover works 2.5 um inside the
+# limit, except for cells in the middle of a queue channel, 18.9 um from
+# the nearest site a cluster can take.
 set spare_cover_margin  2.5
 # Cells that the flow inserts after the cover step (hold buffers, repair
 # buffers, clock buffers, port buffers) are left out of the distance rule,

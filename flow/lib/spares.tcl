@@ -152,7 +152,10 @@ proc insert_spares {} {
   # set check measures the final layout to each cluster's median cell, which
   # starts 1.1 um west of it and moves again later. spare_cover_margin in um,
   # 0 when unset, is taken off the limit for that difference.
+  # A cell with no free site within the shortened reach, such as one in the
+  # middle of a macro channel, gets the nearest site within the limit itself.
   set margin [expr {[info exists spare_cover_margin] ? $spare_cover_margin : 0}]
+  set full_limit [expr {$spare_max_distance * $dbu}]
   set limit [expr {($spare_max_distance - $margin) * $dbu}]
   set cells {}
   foreach inst [$block getInsts] {
@@ -160,9 +163,11 @@ proc insert_spares {} {
     if {[$master isBlock] || [$master getType] ne "CORE"} { continue }
     lappend cells [inst_xy $inst]
   }
+  set settled {}
   while 1 {
     set worst 0
     set worst_cell {}
+    set farthest 0
     foreach cell $cells {
       lassign $cell x y
       set nearest 1e30
@@ -171,6 +176,8 @@ proc insert_spares {} {
         set distance [expr {hypot($cx - $x, $cy - $y)}]
         if {$distance < $nearest} { set nearest $distance }
       }
+      if {$nearest > $farthest} { set farthest $nearest }
+      if {$nearest <= $full_limit && [dict exists $settled $cell]} { continue }
       if {$nearest > $worst} {
         set worst $nearest
         set worst_cell $cell
@@ -178,6 +185,10 @@ proc insert_spares {} {
     }
     if {$worst <= $limit} { break }
     set site [spare_site {*}$worst_cell $width [expr {round($limit)}] $blocked]
+    if {![llength $site] && $limit < $full_limit} {
+      set site [spare_site {*}$worst_cell $width [expr {round($full_limit)}] $blocked]
+      dict set settled $worst_cell 1
+    }
     if {![llength $site]} { error "spares: no free site within reach of a cell at $worst_cell" }
     lassign $site left bottom
     lappend points $site
@@ -186,7 +197,10 @@ proc insert_spares {} {
     puts [format "spares: cluster added at (%.1f, %.1f) for a cell %.1f um from the grid" \
       [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$worst / $dbu}]]
   }
-  puts [format "spares: every logic cell within %.1f um of a cluster" [expr {$worst / $dbu}]]
+  if {[dict size $settled]} {
+    puts "spares: [dict size $settled] cells covered within [format %.1f $spare_max_distance] um only"
+  }
+  puts [format "spares: every logic cell within %.1f um of a cluster" [expr {$farthest / $dbu}]]
   array set minimum [array get spare_min_flops]
   set clocks [spare_flop_clocks $centres $block_clocks $spare_clock_sample minimum]
 
