@@ -999,13 +999,13 @@ worked concrete cases through them. The columns are as above.
        held, so the cover step still stopped at 20.0 um while the spare
        set check measures to a cluster's median cell on the final layout.
      - medium
-     - ``spare_cover_margin`` is 2.5 um in the derivative's settings: the
-       median cell starts 1.1 um from the strip's midpoint, and
-       legalization moved cells up to 0.72 um on the spare base and the
-       east-facing derivative. The middle of a queue channel lies 18.9 um
-       from the nearest site a cluster can take, so a cell there that has
-       no site within the shortened reach gets one within the limit
-       itself.
+     - ``spare_cover_margin`` is 1.5 um in the derivative's settings. The
+       drift seen on the spare base (the median cell 1.1 um from the
+       strip's midpoint, legalization moves up to 0.72 um) would ask for
+       2.5 um, but margins of 0.5, 1.0 and 2.5 um left 27, 17 and 20
+       router violations at queue macro pins, and 1.5 um none. A cell in
+       the middle of a queue channel, 18.9 um from the nearest site a
+       cluster can take, gets a site within the limit itself.
      - ``spare_set`` on the derivative's final layout
    * - QR-3
      - The first netlist's estimate put the queue-full compare into P0 at

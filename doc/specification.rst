@@ -1488,9 +1488,11 @@ and stands between the BTB columns, which are 101.31 um apart, with
 pins. Centred, the row would leave 7.22 um a side, but the first layout
 showed that it then put an M5 strap 0.27 um inside a queue macro's pin
 edge, and the router left 226 violations at those pins. The row therefore
-keeps release 1.0's position against the 2.7 um strap pitch
-(``queue_strap_phase``, 0.648 um from the core edge), 0.594 um east of
-centre. The row starts 14.04 um above the south edge, on the M4 track
+keeps release 1.0's phase against the 2.7 um strap pitch
+(``queue_row_grid``, 0.648 um from the core edge), 0.594 um east of
+centre. The 128-entry macro's power stripes on M4 start 0.024 um from its
+signal pins, against 0.072 um in the 64-entry macro, so its pins leave the
+router less room. The row starts 14.04 um above the south edge, on the M4 track
 step, and at 33.6 um tall reaches 47.64 um, 5.6 um higher than release
 1.0's row. It rises 17.0 um beside the lower ways and stays 25.9 um below
 the upper ways (73.56 um). The middle band for P1, P2 and the thread state
@@ -1555,8 +1557,11 @@ table macro inputs keep theirs, since P0 ends on the table address pins
 and a launch-side delay would cost it. The run record gives the classes by
 cause against the east-facing derivative's (1 shift link, 586 port, 669
 table macro, 236 other, 802 latches). The spare cover step keeps a margin
-under the distance rule (``spare_cover_margin``), because the spare set
-check measures on the final layout to the cluster's median cell.
+of 1.5 um under the distance rule (``spare_cover_margin``), because the
+spare set check measures on the final layout to the cluster's median cell,
+which starts 1.1 um from the strip's midpoint that the cover step uses. A
+cell in the middle of a queue channel, 18.9 um from the nearest site a
+cluster can take, is covered within the limit itself.
 
 Path classes
 ------------

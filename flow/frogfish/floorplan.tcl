@@ -123,12 +123,12 @@ set row_span_x [list [expr {$btb_west_x + $btb_w}] $btb_east_x]
 set row_side   [expr {([lindex $row_span_x 1] - [lindex $row_span_x 0] - $row_w) / 2.0}]
 set queue_x [snap [expr {[lindex $row_span_x 0] + $row_side}] 0.054]
 
-# A level may hold the row at a fixed phase against the M5 straps, so that
-# no strap stands just inside a macro's pin edge.
-if {[info exists queue_strap_phase]} {
-  set strap_pitch [lindex $grid_straps [expr {[lsearch -exact $grid_straps M5] + 2}]]
-  set steps [expr {round(($queue_x - $core_lx - $queue_strap_phase) / $strap_pitch)}]
-  set queue_x [expr {$core_lx + $queue_strap_phase + $steps * $strap_pitch}]
+# A level may hold the row on a grid of its own, so that its pin edges
+# keep their place against the power straps and routing tracks.
+if {[info exists queue_row_grid]} {
+  lassign $queue_row_grid grid_pitch grid_offset
+  set steps [expr {round(($queue_x - $core_lx - $grid_offset) / $grid_pitch)}]
+  set queue_x [expr {$core_lx + $grid_offset + $steps * $grid_pitch}]
 }
 set side_west [expr {$queue_x - [lindex $row_span_x 0]}]
 set side_east [expr {[lindex $row_span_x 1] - $queue_x - $row_w}]

@@ -28,10 +28,13 @@ set macro_edge_gap     14.0
 set macro_arrangement  row
 # Masters by role in the arrangement
 set macro_roles        {counter fakeram_256x128 btb fakeram_256x64 queue fakeregfile_128x64}
-# The queue row keeps release 1.0's phase against the 2.7 um M5 straps.
-# Centred, it put a strap 0.27 um inside a macro's pin edge, and the router
-# left 226 violations at those pins.
-set queue_strap_phase  0.648
+# The queue row keeps release 1.0's phase against the 2.7 um M5 straps:
+# pitch and offset from the core's west edge. Centred, the row put a strap
+# 0.27 um inside a macro's pin edge, and the router left 226 violations
+# there. The 128-entry macro's power stripes start 0.024 um from its pins,
+# so the pins are sensitive to what surrounds them, and release 1.0's
+# absolute position, also on its track phase, left 1,671.
+set queue_row_grid     {2.7 0.648}
 set tap_distance       25
 
 # ---------------------------------------------------------------- layers
@@ -176,10 +179,12 @@ set spare_pitch         {20.0 16.0}
 set spare_max_distance  20.0
 # The cover step measures placed cells to each strip's midpoint, the spare
 # set check the final layout to each cluster's median cell, which starts
-# 1.1 um from it. With legalization moves the cover works 2.5 um inside the
-# limit, except for cells in the middle of a queue channel, 18.9 um from
-# the nearest site a cluster can take.
-set spare_cover_margin  2.5
+# 1.1 um from it and moves about 0.7 um more at legalization. Margins of 0,
+# 0.5, 1.0, 1.5 and 2.5 um left 0, 27, 17, 0 and 20 router violations, all
+# at queue macro pins, so the cover works 1.5 um inside the limit. Cells in
+# the middle of a queue channel lie 18.9 um from the nearest site a cluster
+# can take and are covered within the limit itself.
+set spare_cover_margin  1.5
 # Cells that the flow inserts after the cover step (hold buffers, repair
 # buffers, clock buffers, port buffers) are left out of the distance rule,
 # which covers the logic that a change of function reconnects.
