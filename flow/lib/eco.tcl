@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : port, hold and slew repair on the routed database
+# eco.tcl : port, hold, slew and violation repair when routed
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -33,14 +33,34 @@ proc buffer_bare_ports {cell} {
   return $index
 }
 
+# Signal nets named in the router's report of the routed database
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set stream [open $report]
+  set nets [dict create]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^\s*srcs:} $line]} { continue }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets $name $net }
+    }
+  }
+  close $stream
+  return $nets
+}
+
 # The repairs run in a proc so that an empty list can skip them.
 proc run_eco {} {
   global run_dir tech_platform_dir tech_fill_cells signal_layers eco_repairs eco_hold_margin tech_port_driver
   # ---------------------------------------------------------------- parasitics
-  extract_parasitics -for_timing -ext_model_file $tech_platform_dir/rcx_patterns.rules
-  read_constraints_on_wires
-  report_worst_slack -min
-  report_worst_slack -max
+  # A route with violations has no parasitics, and a repair of those alone
+  # needs none.
+  if {[llength [lsearch -all -inline -not -exact $eco_repairs drc]]} {
+    extract_parasitics -for_timing -ext_model_file $tech_platform_dir/rcx_patterns.rules
+    read_constraints_on_wires
+    report_worst_slack -min
+    report_worst_slack -max
+  }
 
   # ---------------------------------------------------------------- snapshot
   set block [ord::get_db_block]
@@ -91,6 +111,12 @@ proc run_eco {} {
   }
   set removed [expr {[dict size $before] + $added - [llength [lmap inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} { continue } ; set inst }]]}]
+  # The nets of the router's last violations are routed again from scratch.
+  if {"drc" in $eco_repairs} {
+    set violated [violation_nets $run_dir/5_route.drc]
+    puts "eco: [dict size $violated] nets in the router's violations"
+    set touched [dict merge $touched $violated]
+  }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
