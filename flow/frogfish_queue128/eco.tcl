@@ -4,6 +4,7 @@
 
 # ---------------------------------------------------------------- repairs
 # Placement holds the port buffers, so the routed layout needs no port
-# repair. Empty passes the route through unchanged.
-set eco_repairs     {}
+# repair. The queue macros' pins leave the router little room, and a route
+# can stop with a few violations there, whose nets are routed again.
+set eco_repairs     {drc}
 set eco_hold_margin 9
