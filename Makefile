@@ -71,11 +71,12 @@ ci:
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off on the rebuilt release layout, then on the ECO built on
-# it, on the 1.0 GHz grade, on the spare base, on ECO 2 built on it and on
-# the east-facing derivative, each followed by the project's own checks.
+# it, on the 1.0 GHz grade, on the spare base, on ECO 2 built on it, on the
+# east-facing derivative and on the 128-entry derivative, each followed by
+# the project's own checks.
 # Every step runs whatever the others give, and the target fails if any
 # fails.
-signoff: final $(ECO_NAME) grade spares $(ECO2_NAME) $(ECO2_NAME)-synth $(EAST_NAME)
+signoff: final $(ECO_NAME) grade spares $(ECO2_NAME) $(ECO2_NAME)-synth $(EAST_NAME) $(Q128_NAME)
 	status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -89,4 +90,6 @@ signoff: final $(ECO_NAME) grade spares $(ECO2_NAME) $(ECO2_NAME)-synth $(EAST_N
 	$(MAKE) --no-print-directory checks-$(ECO2_NAME) || status=1; \
 	signoff run $(EAST_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks-$(EAST_NAME) || status=1; \
+	signoff run $(Q128_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks-$(Q128_NAME) || status=1; \
 	exit $$status

@@ -38,7 +38,7 @@ $(Q128_SRC)/patched: $(BUILD)/$(Q128_NAME)/src.inputs
 	rm -rf $(Q128_SRC) && mkdir -p $(Q128_SRC)
 	tar cf - -C $(ECO2_SRC) $(ECO_COPIED) | tar xf - -C $(Q128_SRC)
 	for file in $(Q128_PATCHES); do \
-	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(Q128_SRC) -i $(abspath $$file) || exit 1; \
+	  patch --batch --forward --no-backup-if-mismatch --remove-empty-files -p1 -d $(Q128_SRC) -i $(abspath $$file) || exit 1; \
 	done
 	@if find $(Q128_SRC) -name '*.rej' | grep -q .; then echo "$(Q128_NAME): rejected hunks"; exit 1; fi
 	touch $@
