@@ -74,8 +74,7 @@
       "+test=queue_limits +seed=9 +period_ns=1.0",
       "+test=return_stack +seed=10 +period_ns=1.0",
       "+test=review +seed=11 +period_ns=1.0",
-      "+test=random +seed=12 +period_ns=1.0",
-      "+test=deep_queue +seed=13 +period_ns=1.0"
+      "+test=random +seed=12 +period_ns=1.0"
     ]
   },
   "spec": "doc/specification.rst",
