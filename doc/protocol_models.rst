@@ -231,6 +231,35 @@ run (125 s), so these are the variants a loaded machine can push past the
 time-out. A ``make model`` run with a 5 s time-out, and one on the copy of
 pipeline variant 8, were both seen to fail.
 
+Other depths
+============
+
+The queue and pipeline models are written over ``ENTRIES``, with the
+limits and the pointer range in the relation that every release keeps
+(``QUEUE_LIMIT`` = ``ENTRIES`` - 1, ``HANDOVER_LIMIT`` = ``ENTRIES`` - 2,
+``POINTERS`` = 2 x ``ENTRIES``): 64, 63 and 62 in releases 1.0 to 3.0 and
+128, 127 and 126 in the 128-entry derivative. No rule or invariant names a
+particular depth, so their results hold for both releases' queues as long
+as that relation holds, and the derivative needs no run of its own at 128
+entries, which explicit enumeration could not reach. ``make model-depth
+MODEL_DEPTH=N`` builds copies at N entries in ``build/model/depthN/`` with
+those relations, fails if any of the four size lines cannot be set, and
+runs each under a 1800 s time-out with the same pass rule as ``make
+model``. It was run once at 5 entries with rumur v2025.02.02-1, two
+checker threads each:
+
+=================== ========== ============ ==========
+Model at 5 entries  States     Rules fired  Time (s)
+=================== ========== ============ ==========
+queue_protocol      8,565,874  49,419,336   706
+prediction_pipeline 2,347,499  67,186,370   631
+=================== ========== ============ ==========
+
+A run at 3 entries also passed, and one with a 2 s time-out was seen to
+fail. The seeded variants were not run at 5 entries. Runs at 8 entries
+did not end within about 460 s of a first try and were stopped, so no
+result at 8 entries is claimed.
+
 What the models leave out
 =========================
 

@@ -1582,6 +1582,31 @@ placement margin. These classes, with the P0, table and port classes of the
 grade, are timed at placement against the placement margin and judged
 after hold repair at global route.
 
+Protocol models and queue depth
+-------------------------------
+
+The protocol models (``doc/protocol_models.rst``) do not depend on the
+queue depth as long as the limits keep their relation to it, and the
+derivative keeps that relation. The queue and pipeline models are written
+over ``ENTRIES`` with ``QUEUE_LIMIT`` = ``ENTRIES`` - 1, ``HANDOVER_LIMIT``
+= ``ENTRIES`` - 2 and pointers of ``2 x ENTRIES`` values. Every rule and
+invariant compares pointer distances with these constants or takes an
+index modulo ``ENTRIES``, and none names a particular depth, so the depth
+enters only as the modulus of the index and the length of a fill. The
+cycle bounds of the pipeline model (the redirect bound, the update's read
+and write slots) count stages and handshakes, not entries, and the slot
+wait model has no queue. Release 2.1 has 64, 63 and 62 with 7-bit
+pointers, the derivative 128, 127 and 126 with 8-bit pointers, and the
+models 4, 3 and 2 with pointers of 8 values.
+
+A run at 128 entries is out of reach of explicit state enumeration, and
+is not needed for that reason. As a check that the models' results do not
+hang on the depth of 4, ``make model-depth MODEL_DEPTH=5`` runs the queue
+and pipeline models at 5 entries (limits 4 and 3, pointers of 10 values),
+and both pass (``doc/protocol_models.rst``, other depths). Runs at 8
+entries did not end within 460 s of a first try and were stopped; they
+are not claimed.
+
 Verification and sign-off
 -------------------------
 

@@ -106,3 +106,42 @@ model-variants: | model-rumur
 	  fi; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------- other queue depths
+# The queue and pipeline models at another depth, with the limits in the
+# same relation as in every release (QUEUE_LIMIT = ENTRIES - 1,
+# HANDOVER_LIMIT = ENTRIES - 2, POINTERS = 2 x ENTRIES). A copy whose size
+# lines cannot all be set fails, as does a time-out or a missing summary.
+MODEL_DEPTH         ?= 5
+MODEL_DEPTH_SECONDS ?= 1800
+MODEL_DEPTH_MODELS  := queue_protocol prediction_pipeline
+
+.PHONY: model-depth
+model-depth: | model-rumur
+	@mkdir -p $(MODEL_BUILD)/depth$(MODEL_DEPTH)
+	@status=0; d=$(MODEL_DEPTH); \
+	for name in $(MODEL_DEPTH_MODELS); do \
+	  stem=$(MODEL_BUILD)/depth$$d/$$name; \
+	  sed -e "s/^  ENTRIES *: 4;/  ENTRIES : $$d;/" -e "s/^  POINTERS *: 8;/  POINTERS : $$((2 * d));/" \
+	      -e "s/^  QUEUE_LIMIT *: 3;/  QUEUE_LIMIT : $$((d - 1));/" -e "s/^  HANDOVER_LIMIT *: 2;/  HANDOVER_LIMIT : $$((d - 2));/" \
+	      $(MODEL_DIR)/$$name.m > $$stem.m; \
+	  if [ $$(grep -c -e "^  ENTRIES : $$d;" -e "^  POINTERS : $$((2 * d));" -e "^  QUEUE_LIMIT : $$((d - 1));" \
+	                 -e "^  HANDOVER_LIMIT : $$((d - 2));" $$stem.m) -ne 4 ]; then \
+	    echo "model: $$name at depth $$d FAIL, size lines not all set" >&2; status=1; continue; \
+	  fi; \
+	  rumur $(RUMUR_FLAGS) --quiet --output $$stem.c $$stem.m \
+	    && $(MODEL_CC) -o $$stem.checker $$stem.c || { status=1; continue; }; \
+	  start=$$(date +%s); \
+	  timeout $(MODEL_DEPTH_SECONDS) $$stem.checker > $$stem.log 2>&1; \
+	  code=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  states=$$(grep -A2 'State Space Explored' $$stem.log | tail -1 | sed -e 's/^[[:space:]]*//' -e 's/\.$$//'); \
+	  if [ $$code -eq 124 ]; then \
+	    echo "model: $$name at depth $$d FAIL, ran past $(MODEL_DEPTH_SECONDS) s" >&2; status=1; \
+	  elif [ $$code -ne 0 ] || ! grep -q 'No error found' $$stem.log || [ -z "$$states" ]; then \
+	    echo "model: $$name at depth $$d FAIL (exit $$code), see $$stem.log" >&2; status=1; \
+	  else \
+	    echo "model: $$name at depth $$d PASS, $$states, $$seconds s wall"; \
+	  fi; \
+	done; \
+	exit $$status
