@@ -68,6 +68,12 @@ check-$(Q128_NAME)-stage_margin:
 	  --cts-hold $(Q128_RUN)/4_cts.hold --grt-hold $(Q128_RUN)/5_grt.hold \
 	  --signoff-hold $(Q128_SIGNOFF)/timing/func/FF/sta.tsv --layout $(Q128_RUN)/6_final.def
 
+# The netlist and reset checks simulate the queue macros with the model that
+# the derivative's model patch makes in the patched copy, and the reset
+# check's testbench takes the 7-bit entry ports.
+check-$(Q128_NAME)-scan_shift check-$(Q128_NAME)-xprop_reset: CHECKS_MACRO_DIR := $(Q128_SRC)/model/macros
+check-$(Q128_NAME)-xprop_reset: CHECKS_XPROP_DEFINES := +define+XPROP_ENTRY_BITS=7
+
 check-$(Q128_NAME)-scan_shift:
 	$(call scan_shift_run,$(Q128_RUN)/6_final.v,$(Q128_RUN)/3_place.scan,$(CHECKS_BUILD)/$(Q128_NAME)/scan_shift)
 

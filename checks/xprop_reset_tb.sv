@@ -3,6 +3,12 @@
 // ============================================================================
 `timescale 1ps/1ps
 
+// Width of the queue entry ports: 6 in the released levels, set on the
+// command line by a level with other queues
+`ifndef XPROP_ENTRY_BITS
+`define XPROP_ENTRY_BITS 6
+`endif
+
 module xprop_reset_tb;
 
   // ---------------------------------------------------------------- ports
@@ -14,7 +20,7 @@ module xprop_reset_tb;
   wire          fetch_valid;
   logic         fetch_ready = 1'b1;
   wire  [1:0]   fetch_thread;
-  wire  [5:0]   fetch_entry;
+  wire  [`XPROP_ENTRY_BITS-1:0] fetch_entry;
   wire  [47:2]  fetch_start;
   wire  [47:2]  fetch_target;
   wire  [7:0]   fetch_slot_mask;
@@ -23,14 +29,14 @@ module xprop_reset_tb;
   logic         redirect_valid  = 1'b0;
   wire          redirect_ready;
   logic [1:0]   redirect_thread = '0;
-  logic [5:0]   redirect_entry  = '0;
+  logic [`XPROP_ENTRY_BITS-1:0] redirect_entry  = '0;
   logic [47:2]  redirect_target = '0;
   logic         redirect_taken  = 1'b0;
 
   logic         update_valid          = 1'b0;
   wire          update_ready;
   logic [1:0]   update_thread         = '0;
-  logic [5:0]   update_entry          = '0;
+  logic [`XPROP_ENTRY_BITS-1:0] update_entry          = '0;
   logic         update_train          = 1'b0;
   logic         update_branch0_valid  = 1'b0;
   logic [2:0]   update_branch0_slot   = '0;

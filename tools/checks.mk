@@ -11,7 +11,11 @@ CHECKS_CASES        := tests/cases
 CHECKS_THREADS      := 4
 CHECKS_CELL_DIR     ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_CELLS        ?= $(wildcard $(CHECKS_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
-CHECKS_MACRO_MODELS ?= $(sort $(wildcard model/macros/*.v))
+# Behavioural models of the macros; a level with other masters names its own folder
+CHECKS_MACRO_DIR    ?= model/macros
+CHECKS_MACRO_MODELS  = $(sort $(wildcard $(CHECKS_MACRO_DIR)/*.v))
+# Macro definitions for the reset check's testbench, such as its port widths
+CHECKS_XPROP_DEFINES ?=
 
 # Four-state, from X, kit cells without their specify blocks
 CHECKS_POPPY = poppy sim $(addprefix -v ,$(CHECKS_CELLS)) -nospecify --seed 1 \
@@ -50,11 +54,11 @@ scan-shift-bad-run:
 define xprop_reset_run
 	@mkdir -p $(2)
 	$(CHECKS_PYTHON) checks/sim_netlist.py --check xprop_reset --netlist $(1) --top $(TOP) --cells $(CHECKS_CELLS) --out $(2)/netlist
-	$(CHECKS_PYTHON) checks/xprop_reset.py files --design $(or $(3),design.json) --out $(2)
+	$(CHECKS_PYTHON) checks/xprop_reset.py files --design $(or $(3),design.json) --macros $(CHECKS_MACRO_DIR) --out $(2)
 	for order in core_first axi_first; do \
-	  $(call checks_simulate,$(2)/rtl_$$order.log,-f $(2)/rtl.f checks/xprop_reset_tb.sv \
+	  $(call checks_simulate,$(2)/rtl_$$order.log,$(CHECKS_XPROP_DEFINES) -f $(2)/rtl.f checks/xprop_reset_tb.sv \
 	    --top xprop_reset_tb +order=$$order); \
-	  $(call checks_simulate,$(2)/netlist_$$order.log,$(CHECKS_MACRO_MODELS) $(2)/netlist/netlist.v \
+	  $(call checks_simulate,$(2)/netlist_$$order.log,$(CHECKS_XPROP_DEFINES) $(CHECKS_MACRO_MODELS) $(2)/netlist/netlist.v \
 	    $(2)/netlist/delayed_cells.v checks/xprop_reset_tb.sv --top xprop_reset_tb +order=$$order); \
 	done
 	$(CHECKS_PYTHON) checks/xprop_reset.py judge --sources rtl=$(or $(3),design.json) netlist=$(1) \
