@@ -343,6 +343,53 @@ link between clock leaves, so a top that restitches or times the chains
 must take them as part of the shift path: each is open while its leaf's
 clock is low and drives one SI pin.
 
+128-entry derivative
+====================
+
+Release 4.0, ``frogfish_queue128``, serves a core with a longer fetch-ahead
+in the south-facing slot. It has release 2.1's function with 128-entry
+queues at the 1.0 GHz grade's clocks, port budgets and interface timing,
+with spare cells, in its own outline. Its pin plan is release 1.0's, but
+its die is wider, so it takes a slot of its own. The differences that the
+core sees are given in the table.
+
+=================================== ====================================== ======================================
+Item                                Releases 1.0 to 2.1                    Release 4.0
+=================================== ====================================== ======================================
+Die                                 182.088 x 115.560 um, long edge south  186.354 x 117.720 um, long edge south
+Queue entries of a thread           64                                     128
+Handed over, unretired at most      62, 63                                 126, 127
+Entry index ports                   6 bits                                 7 bits
+Bus pins (fetch, redirect, update)  south edge, M5, 285 pins               south edge, M5, 288 pins, from
+                                                                           x = 3.372 um, 0.624 um apart
+AXI4-Lite, clock, reset, test pins  north edge, M5                         north edge, M5, from x = 44.8 um
+Pin order within each group         declaration order, LSB first           the same
+``core_clk``, ``axi_clk`` pins      north edge                             north edge, x = 112.7 and 113.3 um
+Mean port register clock arrival,   250.5 ps (spare base)                  229.7 ps
+SS
+Timing views                        ``build/frogfish_1ghz_spares/``,       ``build/frogfish_queue128/``
+                                    ``build/frogfish_eco2/``
+Power, workload at TT               91.0 mW (2.1)                          92.9 mW
+Static drop, VDD and VSS            2.42% and 2.44% (2.1)                  1.93% and 2.03%
+=================================== ====================================== ======================================
+
+The register map, the counters and the reset and return-from-test rules
+are release 2.1's, and the interface document gives the widths and limits
+that change once, in its section on release 4.0. A fetch unit built for
+the 64-entry queue must widen its entry index (``fetch_entry``,
+``redirect_entry`` and ``update_entry``) to 7 bits and may hold up to
+126 handed-over, unretired entries of a thread.
+
+``make queue128`` builds the hand-off views with the same file names and
+by the same runs as the other levels, in ``build/frogfish_queue128/``,
+from ``constraints/frogfish_1ghz_views.sdc``, with the derivative's own
+technology set-up in ``build/tech_queue128/``. Feed points for the static
+drop follow the same assumed bump map on the derivative's die
+(``signoff/frogfish_queue128_power.toml``, 12 VDD and 6 VSS bumps over the
+core), and the SRAM power for the drop is 1.34 mW for each
+``fakeregfile_128x64``, an estimate. The scan chains carry lock-up latches
+on every link between clock leaves, as in release 3.0.
+
 Layout flow for other partitions
 ================================
 

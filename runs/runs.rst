@@ -46,6 +46,7 @@ east E1             final, GDS   +44.6     0        +10.6     0 / 0      0     2
 east E2             final, GDS   +41.1     0        +13.8     0 / 0      0     20,391.6    68,176
 east E3             final, GDS   +51.0     0        +5.9      0 / 0      0     20,391.6    68,608
 east E4             final, GDS   +19.0     0        +15.4     0 / 0      0     20,391.6    68,323
+queue128 L7         final, GDS   +42.7     0        +14.6     0 / 0      0     21,285.5    70,512
 =================== ============ ========= ======== ========= ========== ===== =========== ===========
 
 Notes
@@ -116,6 +117,19 @@ E4 is the layout handed over: its sign-off ended SIGNOFF PASS with 26.8 ps
 of setup slack and 15.0 ps of hold slack, and the project's checks passed.
 Its instance count differs from E1's by its 802 latches, 683 fewer hold
 buffers and the fill cells around them.
+
+``queue128`` is the 128-entry derivative of release 4.0: the patched RTL
+with 128-entry queues, synthesized at the grade's clocks and laid out in
+its own outline of 3,411 sites by 428 rows (``runs/queue128.rst``). Its
+layouts L1 to L6 tried the queue row's place against the M5 straps, the
+spare cover margin and the layer table, and were judged on the router's
+violations and single sign-off checks; their databases were not kept and
+only their violations and outcomes are recorded there. L7 is the layout
+handed over: its route stopped with 13 violations at queue macro pins,
+which its ECO stage's drc repair of four nets cleared, so its DRC figure
+is after that stage. Its sign-off ended SIGNOFF PASS with 49.7 ps of setup
+slack and 14.1 ps of hold slack, and the project's fourteen checks passed.
+The WNS and hold above are the flow's own at its final stage.
 
 Release 1.0
 ===========

@@ -95,3 +95,19 @@ frogfish_eco2,setup_slack_ns,0.073464
 frogfish_eco2,synth_cells,18789
 frogfish_eco2,timed_endpoints,31832
 frogfish_eco2,wire_length_um,286830
+frogfish_queue128,bench_cycles,19528
+frogfish_queue128,bench_throughput_pct,100
+frogfish_queue128,bench_throughput_trained_pct,100
+frogfish_queue128,cell_area_um2,4603.29
+frogfish_queue128,core_area_um2,21285.5
+frogfish_queue128,die_area_um2,21937.6
+frogfish_queue128,excepted_endpoints,10826
+frogfish_queue128,exceptions,8
+frogfish_queue128,hold_slack_ns,0.014138
+frogfish_queue128,max_delays_ns,13
+frogfish_queue128,period_ns,1
+frogfish_queue128,power_mw,92.8656
+frogfish_queue128,setup_slack_ns,0.049679
+frogfish_queue128,synth_cells,18927
+frogfish_queue128,timed_endpoints,33316
+frogfish_queue128,wire_length_um,293547

@@ -7,17 +7,20 @@ direction counters, and writes the predicted fetch block to that thread's
 64-entry queue, which the fetch unit drains. The block is one flat hard macro
 on ASAP7 with 14 SRAM macros, closing at 900 MHz at the slow corner, with a
 second grade of the same RTL at 1.0 GHz on the same outline and pins, a
-1.0 GHz layout with spare cells for changes by metal masks alone, and a
+1.0 GHz layout with spare cells for changes by metal masks alone, a
 derivative of it with its pin wall on the east edge for a second floorplan
-of the core.
+of the core, and a derivative with 128-entry queues for a core with a
+longer fetch-ahead.
 
-![Routed layout of release 3.0, the east-facing derivative](doc/frogfish_east_route.png)
+![Routed layout of release 4.0, the 128-entry derivative](doc/frogfish_queue128_route.png)
 
-The picture shows the routed layout of release 3.0, the derivative
-`frogfish_east` (layout E4, `runs/east.rst`): the two table groups at the
-west edge, the queue columns in the south-east, and the bus pins on the
-east edge from south to north. ECO 2's cells with its used spares are
-`doc/frogfish_eco2.png`, the 1.0 GHz grade's routed layout is
+The picture shows the routed layout of release 4.0, the derivative
+`frogfish_queue128` (layout L7, `runs/queue128.rst`): the counter macros
+at the west and east edges, the BTB columns inboard, the row of eight
+128-entry queue macros between them 14 um above the south edge, and the
+bus pins along the south edge. The east-facing derivative's routed layout
+is `doc/frogfish_east_route.png`, ECO 2's cells with its used spares in
+red are `doc/frogfish_eco2.png`, the 1.0 GHz grade's routed layout is
 `doc/frogfish_1ghz_route.png` and release 1.0's is `doc/frogfish_route.png`.
 
 ## Releases
@@ -33,6 +36,41 @@ of its commit.
 | 2.0 | `921390d` | `grade_1ghz`, trial E (`runs/grade_1ghz.rst`) | SIGNOFF PASS, `signoff/frogfish_1ghz.toml` |
 | 2.1 | `93bfb5e` | spare base S3 (`runs/spares.rst`) with ECO 2 (`runs/eco2.rst`) | SIGNOFF PASS, `signoff/frogfish_1ghz_spares.toml` and `signoff/frogfish_eco2.toml` |
 | 3.0 | `cc96f61` | `east` E4 (`runs/east.rst`) | SIGNOFF PASS, `signoff/frogfish_east.toml` |
+| 4.0 | see `runs/runs.rst` | `queue128` L7 (`runs/queue128.rst`) | SIGNOFF PASS, `signoff/frogfish_queue128.toml` |
+
+Release 4.0 is the derivative `frogfish_queue128` for a core with a
+longer fetch-ahead: release 2.1's function with each thread's fetch-target
+queue 128 entries deep in the kit's `fakeregfile_128x64` register files,
+at the 1.0 GHz grade's clocks, with spare cells, in its own outline for the
+south-facing slot (specification, derivative with 128-entry fetch-target
+queues; `doc/interface.rst`, release 4.0; `doc/integration.rst`, 128-entry
+derivative). A thread holds at most 127 unretired entries and hands over
+at most 126, and the entry ports are 7 bits wide. Its sources are ECO 2's
+with the patches in `derivatives/queue128/`, which make applies to a copy:
+the package sizes the queue, and the fetch payload's width, the one width
+that was a literal, now follows from it. Its outline is fixed from its
+first synthesized netlist, 3,411 sites by 428 rows, a die of 186.354 x
+117.720 um (21,937.6 um2) at 52.99%, with release 1.0's arrangement and
+the taller queue row checked against the BTB columns and the middle band
+before placement. The flow library, constraints, sign-off configuration
+and checks take the macro masters of each level from its settings, and
+the earlier levels keep theirs as defaults. The reviews of its plan are
+rows DQ-1 to DQ-3 and QR-1 to QR-8 of `doc/design_review.rst`. Its run
+record traces the router's violations at the 128-entry macro's pins,
+whose power stripes start 0.024 um from them, to the row's place against
+the M5 straps, and its ECO stage routes the last violations' nets again.
+Its testbench patch adds the deep-queue cases (a fill to 127 unretired and
+126 handed over while the other threads run, indices above 63, the wrap
+from 127 to 0, redirects at the last entry handed over in a full queue and
+violations at upper entries), which the queue-limits run takes after its
+own. The protocol models' results do not depend on the queue depth while
+the limits keep their relation to it, and `make model-depth` ran them at 5
+entries (`doc/protocol_models.rst`, other depths).
+The whole sign-off of layout L7 with `--record` gave SIGNOFF PASS
+(28 checks, setup +49.7 ps, hold +14.1 ps at 1000 ps, drop 2.03%,
+92.9 mW), its placed netlist is proved equal to the patched RTL, and its
+fourteen project checks passed. The release run, `make signoff` from a clean
+clone of the release commit, is recorded in `runs/runs.rst`, release 4.0.
 
 Release 3.0 is the derivative `frogfish_east` for a second floorplan of
 the core, which puts the fetch unit east of the predictor: release 2.1's
@@ -167,6 +205,31 @@ configuration, so that the ECO shares the block's settings
 highlight, and let the reset check's make rule take the design file of the
 patched sources.
 
+Closed in release 4.0: the 128-entry derivative, signed off, with the
+reviews of its plan (DQ-1 to DQ-3, QR-1 to QR-8) and the answer on the
+protocol models' depth; the macro masters of each level taken from its
+settings; the east-facing derivative's second reading under its own
+prefix, ES-1 to ES-6; a spare cover margin as a setting, used by the
+derivative alone; the floorplan check's clock-root trace limited to the
+settings' tree cells, the lock-up latch held to its launching flop's leaf,
+and the pin-plan grouping in one place, each with a bad case; ECO 2's
+picture with its used spares in red; the layer correlation documents,
+which name their inputs by SHA-256; and CI held near 20 minutes, with
+what it runs for each level in the table below. Open in release 4.0: the
+derivative's mutant 17 (thread 3's low queue macro's write clock
+inverted) survives, because its write lands half a cycle early and no
+entry is read in the cycle that writes it, so no zero-delay run sees it
+(`runs/queue128.rst`, function). The router's result at the 128-entry
+macro's pins moves with small changes elsewhere: the layout handed over
+routed with 13 violations there, which the ECO stage's drc repair of four
+nets cleared. Its M7 reads -7.4% against extraction, within the 8% rule
+but close to it. Its port-path hold buffers are 102 more than the
+east-facing derivative's, which was not traced. Its compares are read
+from each endpoint's worst path only. The floorplan check judges the
+placed database: on the final layout its chain trace stops at a lock-up
+latch behind which hold repair put cells, so it is not run there. The
+protocol models were not run at 128 entries (argued, and run at 5).
+
 Closed in release 3.0: the east-facing derivative, signed off, with the
 reviews of its plan; the flow library without block facts; the shift-link
 hold class, replaced by lock-up latches on chains dealt out by leaf; the
@@ -205,31 +268,32 @@ stand up to 33 um from a cluster, where no change could close in any case.
 ## Targets and results
 
 The table gives the specification's targets against the measured results
-of the five releases. Where the 1.0 GHz grade's target differs, it is given
+of the seven releases. Where the 1.0 GHz grade's target differs, it is given
 in its column, release 2.1's figures are those of ECO 2 on the spare base,
-with the spare base's where they differ, and release 3.0's are the
-derivative's layout E4. The runs are listed in `runs/runs.rst`.
+with the spare base's where they differ, release 3.0's are the east-facing
+derivative's layout E4 and release 4.0's the 128-entry derivative's layout
+L7 (`runs/queue128.rst`). The runs are listed in `runs/runs.rst`.
 
-| Target | Specification | Release 1.0 (`place_4`) | Release 1.1 (ECO 1) | Release 2.0 (1.0 GHz) | Release 2.1 (spare base, ECO 2) | Release 3.0 (derivative) |
-|---|---|---|---|---|---|---|
-| Clock, `core_clk` at SS 0.63 V 100 C | 1111 ps | setup +55.9 ps (func, SS), hold +10.2 ps (FF) | setup +55.9 ps, hold +10.2 ps | 1000 ps: setup +16.0 ps, hold +10.4 ps | 1000 ps: setup +73.5 ps, hold +10.9 ps (both levels) | 1000 ps: setup +26.8 ps, hold +15.0 ps |
-| Scan shift, both clocks | 10 ns | setup +5.589 ns | setup +5.588 ns | setup +5.596 ns | setup +5.662 ns | setup +4.704 ns, through the lock-up latches |
-| Setup and hold uncertainty | 33 ps, 8 ps | sdc check passed in both modes | sdc check passed in both modes | sdc check passed in both modes | sdc check passed in both modes | sdc check passed in both modes |
-| Port budgets: fetch 445 ps, redirect 610 ps, update 555 ps, AXI4-Lite 890 ps | as given | sdc and slack checks passed | sdc and slack checks passed | unchanged in ps; sdc and slack checks passed, port skew 21.8 ps (limit 50.0) | unchanged in ps; sdc and slack checks passed, port skew 14.7 ps (limit 50.0), `fetch_ready` paths +91.2 ps | unchanged in ps; sdc and slack checks passed, port skew 7.7 ps (limit 50.0) |
-| Die area, frozen at RTL freeze | at most 21,043 um2 | 21,042.1 um2 (182.088 x 115.560 um) | unchanged (frozen outline) | release 1.0's outline, pins and pin order, frozen check passed | release 1.0's outline, pins and pin order, frozen check passed on the spare base; ECO 2 frozen to the spare base | 21,029.6 um2 (115.560 x 181.980 um), long edge east, goal passed |
-| Starting utilization | 53% | 53.20% | base layout's | 53.28% on the fixed outline | 53.28% (release 2.0's netlist); placed density +0.44 points for the spares | 53.31% (ECO 2's netlist) on 2,100 sites by 666 rows |
-| SLVT share | at most 28% | 6.31% of 23,989 logic cells and macros | 6.30% of 24,024 | 4.61% of 24,360 | 6.78% of 24,918 | 4.42% of 25,074 |
-| Static IR drop | at most 3% per rail | 2.17% (VDD), 2.21% (VSS) | 2.17% (VDD), 2.21% (VSS) | 2.41% (VDD), 2.44% (VSS), SRAM power scaled by 1000/900 | 2.42% (VDD), 2.44% (VSS) | 2.38% (VDD), 2.49% (VSS), feed points of its own outline |
-| Pre-route wire capacitance | within 8% per layer | within 2.4% on M2 to M7 (M3 -2.4%, M2 -1.5%) | within 8% on the ECO's extraction (base layout's table) | within 2.6% on M2 to M7 with the grade's table (M4 -2.6%, M3 +2.5%) | within 3.6% on M2 to M7 with the grade's table (M7 -3.6%, M3 +3.5%) | within 3.3% on M2 to M7 with its own table (M3 +3.3%, M7 -2.5%) |
-| Pre-route wire resistance | fitted, no limit | within 0.4% on M2 to M7 | base layout's table | within 1.0% on M2 to M7 | within 1.2% on M2 to M7 | within 3.8% on M2 to M7 |
-| Stage margin to sign-off | no setup miss over 10 ps | no setup miss at placement, tree or global route (15,759 endpoints); hold at global route within 6.3 ps of sign-off on register paths (margin 9 ps) and 8.8 ps on port paths (margin 12 ps) | base layout's stages against the ECO's sign-off: no setup miss, hold within 6.3 and 8.7 ps | no setup miss (15,767 endpoints); hold at global route within 7.0 ps (register) and 3.5 ps (port) | no setup miss (15,806 endpoints); hold at global route within 9.9 ps (register, margin 10 ps) and 3.1 ps (port) on the spare base, 10.0 and 3.2 ps against ECO 2's sign-off | no setup miss (15,814 endpoints); hold at global route within 5.3 ps (register, margin 12 ps) and 5.7 ps (port, margin 15 ps) |
-| Throughput, four threads | at least 98% | 100% on the workload, 100% with every block trained | 100% on the workload, 100% with every block trained, in the same cycles as 1.0 | 100% on the workload, 100% with every block trained, at 1.0 ns | 100% on the workload with `TRAIN_OFF` clear, 100% with every block trained, at 1.0 ns | 100% on the workload, 100% with every block trained, at 1.0 ns |
-| Prediction loop | 4 cycles per thread | asserted in every bench run | asserted in every bench run, either bit set | asserted in every bench run | asserted in every bench run | asserted in every bench run |
-| Redirect to first new entry | 7 cycles | asserted at the port in every bench run, model-checked | asserted in every bench run | asserted in every bench run | asserted in every bench run | asserted in every bench run |
-| Wait for the prediction slot | 23 cycles, redirects at least 4 cycles apart | asserted at the port in every bench run, model-checked | asserted in every bench run | asserted in every bench run | asserted in every bench run | asserted in every bench run |
-| ECO: cells moved, added, nets rerouted | 0, at most 240, at most 505 (2%) | none | 0, 35, 88 | not an ECO; its own ECO stage added 2 port buffers | ECO 2: 0 added, removed, resized and moved, 30 nets rerouted (at most 516, 2%), 16 spares used | not an ECO |
-| Instances | about 48,000 | 18,907 synthesized; 23,975 standard cells placed, without fill, decap, taps and the 14 macros; 68,342 in the DEF | 24,010 placed without fill, decap and taps; 68,396 in the DEF | 18,769 synthesized; 24,346 placed without fill, decap and taps; 68,729 in the DEF | 18,769 synthesized; 24,904 placed without fill, decap and taps, among them the 429 spares and their 78 ties; 69,043 in the DEF | 18,789 synthesized; 25,060 placed without fill, decap and taps, among them 473 spares with 86 ties and 802 lock-up latches; 68,323 in the DEF |
-| Power, workload at TT | none given | 81.9 mW | 81.9 mW | 91.0 mW at 1 GHz | 91.0 mW at 1 GHz | 91.4 mW at 1 GHz |
+| Target | Specification | Release 1.0 (`place_4`) | Release 1.1 (ECO 1) | Release 2.0 (1.0 GHz) | Release 2.1 (spare base, ECO 2) | Release 3.0 (derivative) | Release 4.0 (128-entry derivative) |
+|---|---|---|---|---|---|---|---|
+| Clock, `core_clk` at SS 0.63 V 100 C | 1111 ps | setup +55.9 ps (func, SS), hold +10.2 ps (FF) | setup +55.9 ps, hold +10.2 ps | 1000 ps: setup +16.0 ps, hold +10.4 ps | 1000 ps: setup +73.5 ps, hold +10.9 ps (both levels) | 1000 ps: setup +26.8 ps, hold +15.0 ps | 1000 ps: setup +49.7 ps, hold +14.1 ps |
+| Scan shift, both clocks | 10 ns | setup +5.589 ns | setup +5.588 ns | setup +5.596 ns | setup +5.662 ns | setup +4.704 ns, through the lock-up latches | setup +4.731 ns, through the lock-up latches |
+| Setup and hold uncertainty | 33 ps, 8 ps | sdc check passed in both modes | sdc check passed in both modes | sdc check passed in both modes | sdc check passed in both modes | sdc check passed in both modes | sdc check passed in both modes |
+| Port budgets: fetch 445 ps, redirect 610 ps, update 555 ps, AXI4-Lite 890 ps | as given | sdc and slack checks passed | sdc and slack checks passed | unchanged in ps; sdc and slack checks passed, port skew 21.8 ps (limit 50.0) | unchanged in ps; sdc and slack checks passed, port skew 14.7 ps (limit 50.0), `fetch_ready` paths +91.2 ps | unchanged in ps; sdc and slack checks passed, port skew 7.7 ps (limit 50.0) | unchanged in ps; sdc and slack checks passed, port skew 8.5 ps (limit 50.0) |
+| Die area, frozen at RTL freeze | at most 21,043 um2 | 21,042.1 um2 (182.088 x 115.560 um) | unchanged (frozen outline) | release 1.0's outline, pins and pin order, frozen check passed | release 1.0's outline, pins and pin order, frozen check passed on the spare base; ECO 2 frozen to the spare base | 21,029.6 um2 (115.560 x 181.980 um), long edge east, goal passed | 21,937.6 um2 (186.354 x 117.720 um) against its own limit of 22,000 um2, long edge south |
+| Starting utilization | 53% | 53.20% | base layout's | 53.28% on the fixed outline | 53.28% (release 2.0's netlist); placed density +0.44 points for the spares | 53.31% (ECO 2's netlist) on 2,100 sites by 666 rows | 52.99% (its first netlist) on 3,411 sites by 428 rows |
+| SLVT share | at most 28% | 6.31% of 23,989 logic cells and macros | 6.30% of 24,024 | 4.61% of 24,360 | 6.78% of 24,918 | 4.42% of 25,074 | 5.73% of 25,266 |
+| Static IR drop | at most 3% per rail | 2.17% (VDD), 2.21% (VSS) | 2.17% (VDD), 2.21% (VSS) | 2.41% (VDD), 2.44% (VSS), SRAM power scaled by 1000/900 | 2.42% (VDD), 2.44% (VSS) | 2.38% (VDD), 2.49% (VSS), feed points of its own outline | 1.93% (VDD), 2.03% (VSS), 1.34 mW estimated for each queue macro |
+| Pre-route wire capacitance | within 8% per layer | within 2.4% on M2 to M7 (M3 -2.4%, M2 -1.5%) | within 8% on the ECO's extraction (base layout's table) | within 2.6% on M2 to M7 with the grade's table (M4 -2.6%, M3 +2.5%) | within 3.6% on M2 to M7 with the grade's table (M7 -3.6%, M3 +3.5%) | within 3.3% on M2 to M7 with its own table (M3 +3.3%, M7 -2.5%) | within 7.4% on M2 to M7 with its own table (M7 -7.4%, M2 -4.6%) |
+| Pre-route wire resistance | fitted, no limit | within 0.4% on M2 to M7 | base layout's table | within 1.0% on M2 to M7 | within 1.2% on M2 to M7 | within 3.8% on M2 to M7 | within 1.3% on M2 to M7 |
+| Stage margin to sign-off | no setup miss over 10 ps | no setup miss at placement, tree or global route (15,759 endpoints); hold at global route within 6.3 ps of sign-off on register paths (margin 9 ps) and 8.8 ps on port paths (margin 12 ps) | base layout's stages against the ECO's sign-off: no setup miss, hold within 6.3 and 8.7 ps | no setup miss (15,767 endpoints); hold at global route within 7.0 ps (register) and 3.5 ps (port) | no setup miss (15,806 endpoints); hold at global route within 9.9 ps (register, margin 10 ps) and 3.1 ps (port) on the spare base, 10.0 and 3.2 ps against ECO 2's sign-off | no setup miss (15,814 endpoints); hold at global route within 5.3 ps (register, margin 12 ps) and 5.7 ps (port, margin 15 ps) | no setup miss (16,550 endpoints); hold at global route within 6.6 ps (register, margin 12 ps) and 0.6 ps (port, margin 15 ps) |
+| Throughput, four threads | at least 98% | 100% on the workload, 100% with every block trained | 100% on the workload, 100% with every block trained, in the same cycles as 1.0 | 100% on the workload, 100% with every block trained, at 1.0 ns | 100% on the workload with `TRAIN_OFF` clear, 100% with every block trained, at 1.0 ns | 100% on the workload, 100% with every block trained, at 1.0 ns | 100% on the workload, 100% with every block trained, at 1.0 ns, with 128-entry queues |
+| Prediction loop | 4 cycles per thread | asserted in every bench run | asserted in every bench run, either bit set | asserted in every bench run | asserted in every bench run | asserted in every bench run | asserted in every bench run |
+| Redirect to first new entry | 7 cycles | asserted at the port in every bench run, model-checked | asserted in every bench run | asserted in every bench run | asserted in every bench run | asserted in every bench run | asserted in every bench run; first new entry presented in r8 (bound r9) after a redirect at the last entry handed over in a full 128-entry queue |
+| Wait for the prediction slot | 23 cycles, redirects at least 4 cycles apart | asserted at the port in every bench run, model-checked | asserted in every bench run | asserted in every bench run | asserted in every bench run | asserted in every bench run | asserted in every bench run |
+| ECO: cells moved, added, nets rerouted | 0, at most 240, at most 505 (2%) | none | 0, 35, 88 | not an ECO; its own ECO stage added 2 port buffers | ECO 2: 0 added, removed, resized and moved, 30 nets rerouted (at most 516, 2%), 16 spares used | not an ECO | not an ECO |
+| Instances | about 48,000 | 18,907 synthesized; 23,975 standard cells placed, without fill, decap, taps and the 14 macros; 68,342 in the DEF | 24,010 placed without fill, decap and taps; 68,396 in the DEF | 18,769 synthesized; 24,346 placed without fill, decap and taps; 68,729 in the DEF | 18,769 synthesized; 24,904 placed without fill, decap and taps, among them the 429 spares and their 78 ties; 69,043 in the DEF | 18,789 synthesized; 25,060 placed without fill, decap and taps, among them 473 spares with 86 ties and 802 lock-up latches; 68,323 in the DEF | 18,927 synthesized; 25,252 placed without fill, decap and taps, among them 55 spare clusters and 653 lock-up latches; 70,512 in the DEF |
+| Power, workload at TT | none given | 81.9 mW | 81.9 mW | 91.0 mW at 1 GHz | 91.0 mW at 1 GHz | 91.4 mW at 1 GHz | 92.9 mW at 1 GHz |
 
 Release 1.0's figures come from its sign-off with `--record` and `make
 checks`, and release 1.1's from `signoff run signoff/frogfish_eco1.toml`
@@ -252,7 +316,8 @@ final database. `make eco1` builds the same views of release 1.1 in
 `build/frogfish_1ghz/`, and `make spares` and `make eco2` those of the
 spare base and of release 2.1 in `build/frogfish_1ghz_spares/` and
 `build/frogfish_eco2/`, and `make east` those of release 3.0 in
-`build/frogfish_east/`, with the same file names. The integration notes
+`build/frogfish_east/`, and `make queue128` those of release 4.0 in
+`build/frogfish_queue128/`, with the same file names. The integration notes
 (`doc/integration.rst`) give their contents and compare the views with flat
 timing on `place_4`.
 
@@ -269,26 +334,18 @@ timing on `place_4`.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the sign-off command's lock, design, bench and mutants checks
-on release 1.0's sources, on ECO 1's patched copy and on ECO 2's, the lock,
-design and bench checks of the 1.0 GHz grade, release 1.0's flow through
-global placement with an equivalence proof and an early sign-off of the
-placed database, and the floorplan, project and hand-off view checks on
-their bad inputs. For the newest level, the derivative, it runs the bench
-on its design file, the flow through global placement with its spare step,
-the equivalence proof of the placed netlist, the early sign-off of the
-placed database, and the floorplan, pin order and start utilization checks
-with their bad cases. It ends with a line `N passed, N failed`, in about 20
-minutes.
+needs. It keeps near 20 minutes by running each level's bench once and the
+flow only for the newest level:
 
-CI leaves to `make signoff` everything after global placement: the tree,
-the lock-up latches, routing, extraction, GDS and views of every level,
-the 1.0 GHz grade's and the spare base's own layouts (the spare base shares
-the derivative's spare step), the metal-only ECO 2 and its held-register
-proof, the whole sign-offs with drop, power, DRC, LVS and gate-level
-simulation, the planted faults of both ECOs, and the project checks on the
-final layouts, among them the spare set and mask layer checks and their
-bad cases.
+| Level | What CI runs | Left to `make signoff` |
+|---|---|---|
+| Release 1.0 | lock check; design, bench and coverage checks on `rtl/` | mutants, the flow, the whole sign-off, the project checks |
+| ECO 1 (1.1) and the 1.0 GHz grade (2.0) | the patched copy; design and bench checks (the grade has ECO 1's sources and bench) | mutants, planted faults, the flows, sign-offs and checks |
+| ECO 2 (2.1), spare base and east-facing derivative (3.0) | the patched copy; design and bench checks (the derivative has ECO 2's sources and bench) | mutants, planted faults, the metal-only ECO, the flows, sign-offs and checks |
+| 128-entry derivative (4.0) | the patched copy; design, bench and mutants checks on its patched bench; its flow through global placement with the spare step; the equivalence proof of the placed netlist; the early sign-off of the placed database; its floorplan, pin order and start utilization checks with their bad cases | the tree, lock-up latches, routing, extraction, GDS and views; the whole sign-off with drop, power, DRC, LVS and gate-level simulation; the project checks on its final layout |
+| Project checks | the floorplan, project and hand-off view checks on their bad inputs | the checks on each final layout, among them the spare set and mask layer checks with their bad cases |
+
+It ends with a line `N passed, N failed`.
 
 Other targets:
 
@@ -301,7 +358,7 @@ Other targets:
 | `make eco-trial` | the release flow's ECO stage with its repairs on, on a copy of the routed database |
 | `make eco1` | ECO 1 on the released database, to GDS and hand-off views (`make eco1-src` makes the patched sources alone) |
 | `make eco1-picture` | the picture of the ECO layout with its new cells highlighted, `doc/frogfish_eco1.png` |
-| `make signoff` | the whole sign-off of release 1.0 on a rebuilt layout, then of ECO 1 built on it, of the 1.0 GHz grade, of the spare base, of ECO 2 built on it and of the derivative, each followed by the project's own checks |
+| `make signoff` | the whole sign-off of release 1.0 on a rebuilt layout, then of ECO 1 built on it, of the 1.0 GHz grade, of the spare base, of ECO 2 built on it, of the east-facing derivative and of the 128-entry derivative, each followed by the project's own checks |
 | `make checks`, `make checks-eco1` | the project's own checks on the release layout or on the ECO layout |
 | `make equiv-eco1-release` | proof that the ECO netlist with the new bits at 0 equals release 1.0's |
 | `make grade` | the 1.0 GHz grade, from synthesis to GDS with its hand-off views, in `build/frogfish_1ghz/` (`make grade-place` stops at placement) |
@@ -319,7 +376,13 @@ Other targets:
 | `make checks-east-floorplan-early` | the derivative's floorplan, pin order and start utilization checks after placement, with their bad cases |
 | `make east-classes-place`, `make east-classes` | the derivative's path classes on its placed and on its final database |
 | `make east-picture` | the derivative's placement, estimated congestion, routed layout and congestion map, `doc/frogfish_east_*.png` |
-| `make power-sources` | the IR feed points of each outline under the assumed bump map, `signoff/frogfish_power.toml` and `signoff/frogfish_east_power.toml` |
+| `make queue128` | the 128-entry derivative, its patched RTL synthesized at the grade's clocks and laid out in its own outline, to GDS with its hand-off views, in `build/frogfish_queue128/` (`make queue128-src`, `make queue128-synth`, `make queue128-place` stop earlier) |
+| `make checks-queue128`, `make equiv-queue128-place` | the project's checks on the 128-entry derivative with the spare set, floorplan and pin order checks, and the proof that its placed netlist equals its patched RTL |
+| `make checks-queue128-floorplan-early` | its floorplan, pin order and start utilization checks after placement, with their bad cases |
+| `make queue128-classes-place`, `make queue128-classes` | its path classes on its placed and on its final database |
+| `make queue128-picture` | its placement, estimated congestion, routed layout and congestion map, `doc/frogfish_queue128_*.png` |
+| `make model-depth MODEL_DEPTH=N` | the queue and pipeline protocol models at N entries with the limits in the releases' relation (needs rumur, outside CI) |
+| `make power-sources` | the IR feed points of each outline under the assumed bump map, `signoff/frogfish_power.toml`, `signoff/frogfish_east_power.toml` and `signoff/frogfish_queue128_power.toml` |
 | `make picture` | the layout pictures and congestion maps in `doc/` |
 
 A clean `make signoff` of the six levels took 134 minutes on this machine
