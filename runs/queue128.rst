@@ -217,7 +217,34 @@ Lock-up latches     802       653
 
 The chains dealt out by clock leaf keep the shift links free of hold
 buffers, with one latch for each link between leaves. Port paths grew by
-102, which was not traced further. The table macros keep
+102. ``tools/port_hold.tcl`` on both routed databases (``5_route.odb`` of
+L7 and of E4 in the development build, whose final DEFs equal those of
+the release run) sorts them by bus:
+
+===================== ==== ==== =============== ===============
+Bus                   E4   L7   E4 pin to       L7 pin to
+                                register (um)   register (um)
+===================== ==== ==== =============== ===============
+``redirect_target``   193  227  4.8             4.2
+``update_branch0_*``  133  176  18.3 (target)   9.3 (target)
+``update_branch1_*``  141  176  21.7 (target)   31.4 (target)
+``redirect_entry``    24   23   10.6            63.1
+``update_entry``      24   18   18.1            72.0
+``scan_in``           44   47   86.1            64.6
+others                27   21
+total                 586  688
+===================== ==== ==== =============== ===============
+
+The growth is on the three 46-bit target inputs, not on the widened entry
+ports, whose registers stand 63 to 72 um from their pins and need fewer.
+The target registers stand as close to their pins as in E4, and their
+fast-corner clock arrival sits as near the mean port arrival from which
+the budgets count (``redirect_target`` +1.2 ps in L7 against +0.6 ps in
+E4, from the ``sink`` rows of sign-off's fast-corner timing in the
+release run). The difference is in the repair's cells: L7's
+port hold buffers are all ``BUFx2``, while E4's repair took ``BUFx4`` for
+121 of the 437 on the target inputs. Why the repair chose other cells was
+not traced further. The table macros keep
 their registers' clock arrival for P0, and hold repair pads their inputs.
 P0 kept +117.7 ps at placement, +58.7 ps after the tree and +59.6 ps at
 global route after hold repair (``u_direction_table.g_macro[1]``,
@@ -367,7 +394,10 @@ update, redirect and training registers    825       +69.2
 ========================================== ========= =========
 
 P0, +117.7 ps at placement and +59.6 ps at global route after hold repair,
-reads +70.2 ps on the final layout. Of the compares, the queue-full path
+reads +70.2 ps on the final layout, and sign-off's own slack of each
+endpoint (``timing/func/SS/sta.tsv`` of the run) gives the same +70.2 ps
+at ``u_direction_table.g_macro[1]``'s ``ce_in``, from
+``u_target_queue.write_pointer[8]``. Of the compares, the queue-full path
 into P0 reads +70.2 ps and the handover limit into the drain read
 +132.2 ps. The two redirect compares are no endpoint's worst path on the
 final layout, so they are not read there.
@@ -436,5 +466,6 @@ What failed or went unchecked
   entries, and the first runs at 8 entries were stopped unfinished.
 - Only L7's database is kept. L1 to L6 are described from their reports
   at the time, and their figures beyond those above were not recorded.
-- The port-path hold buffers (688 against E4's 586) were not traced to a
-  cause.
+- The port-path hold buffers (688 against E4's 586) were traced to the
+  target inputs and to the repair's choice of cells, and no further
+  (section 6).

@@ -280,3 +280,49 @@ The CI steps (``.ci/run``) ran from a clean clone of the release commit
 ``cc96f61``, with an empty home folder, beside the release run: 19 passed,
 0 failed, in 22 minutes 3 seconds.
 
+
+Release 4.0
+===========
+
+Release 4.0 is the 128-entry derivative ``queue128`` L7, at commit
+``1fc3360``. ``make signoff`` was run once from a clean clone of that
+commit, with an empty home folder and an empty build folder. It built all
+seven levels first, from synthesis to GDS and the hand-off views, then
+signed each off and ran its project checks:
+
+- release 1.0: SIGNOFF PASS with 28 checks passed and ``record`` 18 of 18,
+  and its six project checks passed;
+- ECO 1: SIGNOFF PASS with 30 checks passed, all 16 faults caught and
+  ``record`` 18 of 18, and its seven project checks passed;
+- release 2.0: SIGNOFF PASS with 29 checks passed and ``record`` 18 of 18,
+  and its six project checks passed;
+- the spare base: SIGNOFF PASS with 29 checks passed and ``record`` 18 of
+  18, and its eight project checks passed;
+- ECO 2: SIGNOFF PASS with 30 checks passed, all 13 faults caught and
+  ``record`` 18 of 18, and its ten project checks passed;
+- the east-facing derivative: SIGNOFF PASS with 28 checks passed and
+  ``record`` 18 of 18, and its thirteen project checks passed;
+- the 128-entry derivative: SIGNOFF PASS with 28 checks passed and
+  ``record`` 18 of 18 (setup +49.7 ps, hold +14.1 ps, 92.9 mW), and its
+  fourteen project checks passed.
+
+The lock check had nothing to judge in a clone with no locked copy beside
+it. The run took 92 minutes 41 seconds and ended with exit 0. The seven
+layouts with their views were built in the first 15 minutes; the
+sign-offs and project checks took the rest.
+The released levels' final DEFs and LEF views were compared by SHA-256
+with those that ``make final eco1 grade spares eco2 eco2-synth east``
+built from a clean clone of release 3.0's commit ``cc96f61`` on the same
+machine: all twelve files were identical. The 128-entry derivative's DEF
+and LEF were identical to those of the build that was signed off with
+``--record``. The run changed no file in the clone, so the layer
+correlation documents, which now name their inputs by SHA-256, stayed as
+committed.
+
+The disk was sampled every 30 seconds. At its peak, during ECO 2's sign-off,
+the run used 17.5 GB more than at its start: 15.9 GB of build folder and
+2.0 GB in ``/var/tmp``. The build folder ended at 17 GB.
+
+The CI steps (``.ci/run``) ran from a clean clone of the release commit
+``1fc3360``, with an empty home folder, beside the release run: 15 passed,
+0 failed, in 9 minutes 5 seconds.

@@ -36,7 +36,7 @@ of its commit.
 | 2.0 | `921390d` | `grade_1ghz`, trial E (`runs/grade_1ghz.rst`) | SIGNOFF PASS, `signoff/frogfish_1ghz.toml` |
 | 2.1 | `93bfb5e` | spare base S3 (`runs/spares.rst`) with ECO 2 (`runs/eco2.rst`) | SIGNOFF PASS, `signoff/frogfish_1ghz_spares.toml` and `signoff/frogfish_eco2.toml` |
 | 3.0 | `cc96f61` | `east` E4 (`runs/east.rst`) | SIGNOFF PASS, `signoff/frogfish_east.toml` |
-| 4.0 | see `runs/runs.rst` | `queue128` L7 (`runs/queue128.rst`) | SIGNOFF PASS, `signoff/frogfish_queue128.toml` |
+| 4.0 | `1fc3360` | `queue128` L7 (`runs/queue128.rst`) | SIGNOFF PASS, `signoff/frogfish_queue128.toml` |
 
 Release 4.0 is the derivative `frogfish_queue128` for a core with a
 longer fetch-ahead: release 2.1's function with each thread's fetch-target
@@ -69,8 +69,13 @@ entries (`doc/protocol_models.rst`, other depths).
 The whole sign-off of layout L7 with `--record` gave SIGNOFF PASS
 (28 checks, setup +49.7 ps, hold +14.1 ps at 1000 ps, drop 2.03%,
 92.9 mW), its placed netlist is proved equal to the patched RTL, and its
-fourteen project checks passed. The release run, `make signoff` from a clean
-clone of the release commit, is recorded in `runs/runs.rst`, release 4.0.
+fourteen project checks passed. `make signoff` from a clean clone of
+`1fc3360`, with an empty home folder and an empty build folder, rebuilt
+all seven levels, the six released ones to DEFs and views identical to
+release 3.0's and the derivative to the one recorded, and gave SIGNOFF
+PASS with `record` 18 of 18 on each, all faults of both ECOs caught, and
+every project check passing, in 93 minutes with exit 0; it left the clone
+unchanged (`runs/runs.rst`, release 4.0).
 
 Release 3.0 is the derivative `frogfish_east` for a second floorplan of
 the core, which puts the fetch unit east of the predictor: release 2.1's
@@ -224,7 +229,9 @@ macro's pins moves with small changes elsewhere: the layout handed over
 routed with 13 violations there, which the ECO stage's drc repair of four
 nets cleared. Its M7 reads -7.4% against extraction, within the 8% rule
 but close to it. Its port-path hold buffers are 102 more than the
-east-facing derivative's, which was not traced. Its compares are read
+east-facing derivative's, all on the 46-bit target inputs, where its repair
+used only `BUFx2` and the east-facing derivative's took `BUFx4` for a
+quarter; why the repair chose so was not traced. Its compares are read
 from each endpoint's worst path only. The floorplan check judges the
 placed database: on the final layout its chain trace stops at a lock-up
 latch behind which hold repair put cells, so it is not run there. The
@@ -345,7 +352,8 @@ flow only for the newest level:
 | 128-entry derivative (4.0) | the patched copy; design, bench and mutants checks on its patched bench; its flow through global placement with the spare step; the equivalence proof of the placed netlist; the early sign-off of the placed database; its floorplan, pin order and start utilization checks with their bad cases | the tree, lock-up latches, routing, extraction, GDS and views; the whole sign-off with drop, power, DRC, LVS and gate-level simulation; the project checks on its final layout |
 | Project checks | the floorplan, project and hand-off view checks on their bad inputs | the checks on each final layout, among them the spare set and mask layer checks with their bad cases |
 
-It ends with a line `N passed, N failed`.
+It ends with a line `N passed, N failed`. From a clean clone of the release
+commit it passed 15 of 15 steps in 9 minutes (`runs/runs.rst`, release 4.0).
 
 Other targets:
 
@@ -385,12 +393,13 @@ Other targets:
 | `make power-sources` | the IR feed points of each outline under the assumed bump map, `signoff/frogfish_power.toml`, `signoff/frogfish_east_power.toml` and `signoff/frogfish_queue128_power.toml` |
 | `make picture` | the layout pictures and congestion maps in `doc/` |
 
-A clean `make signoff` of the six levels took 134 minutes on this machine
-and needs about 55 GB of free disk: at its peak, during ECO 1's faults
-check, it used 53.0 GB more than at its start, 43.4 GB of copies in
-`/var/tmp` (the faults checks copy the whole project once for each fault,
-at the same time) and 9.5 GB of build folder, which ends at 14.5 GB
-(`runs/runs.rst`, release 3.0).
+A clean `make signoff` of the seven levels took 93 minutes on this machine
+and needs about 20 GB of free disk: at its peak, during ECO 2's sign-off,
+it used 17.5 GB more than at its start, 15.9 GB of build folder and 2.0 GB
+in `/var/tmp`, and the build folder ends at 17 GB (`runs/runs.rst`,
+release 4.0). Release 3.0's run of six levels had taken 134 minutes and
+peaked at 53.0 GB, most of it copies that the faults checks made in
+`/var/tmp` (`runs/runs.rst`, release 3.0).
 
 `build/` is a link to a folder outside the checkout, made by hand:
 `mkdir -p /var/cache/frogfish/build && ln -s /var/cache/frogfish/build build`.
