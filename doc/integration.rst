@@ -105,7 +105,7 @@ cell libraries loaded. With several corners in one session the model writer
 merges the outputs' arrivals over all of them, so that the fast view would
 carry the slow clock-to-output and hide hold misses at the top. The slow
 view uses the SS libraries (0.63 V, 100 C) that setup repair uses, and the
-fast view the FF libraries (0.77 V, 25 C) used for hold. The SRAMs have one
+fast view the FF libraries (0.77 V, 0 C) used for hold. The SRAMs have one
 typical view, which both corners read. The kit's extraction rules hold a
 single nominal model, so both views use the parasitics of ``6_final.spef``.
 Wire delay is therefore nominal at both corners.

@@ -154,12 +154,13 @@ training update can therefore be accepted every third cycle, and updates
 without the train flag are accepted one per cycle while no training update
 waits for its read slot.
 
-The AXI4-Lite slave accepts one write (address and data together) and one
-read at a time. ``axi_awready`` and ``axi_wready`` rise together when both
-``axi_awvalid`` and ``axi_wvalid`` are high and no write response is waiting.
-``axi_arready`` rises when ``axi_arvalid`` is high and no read response is
-waiting. A response is presented no later than the second ``axi_clk`` cycle
-after its request is accepted.
+The AXI4-Lite slave accepts one write (address and data together) and one read
+at a time. ``axi_awready`` and ``axi_wready`` rise together for one
+``axi_clk`` cycle, the cycle after both ``axi_awvalid`` and ``axi_wvalid`` are
+first seen high with no write response waiting. ``axi_arready`` rises for one
+``axi_clk`` cycle, the cycle after ``axi_arvalid`` is first seen high with no
+read response waiting. A response is presented no later than the second
+``axi_clk`` cycle after its request is accepted.
 
 Prediction
 ==========
@@ -343,12 +344,12 @@ Each thread has a retire pointer (oldest unretired entry), a fetch pointer
 (next entry to hand over) and a write pointer (next entry to write). The fetch
 port hands over a thread's entries in queue order. The order between threads
 is free, and the bench must accept any interleaving. The fetch port never
-holds more than 62 handed-over, unretired entries of one thread, and an entry
-is presented only while its thread has fewer than 62 such entries, so that a
-presented entry can always be taken. A thread whose queue holds 63 unretired
-entries is full and is not predicted. The 64th slot keeps the thread's newest
-retired entry (the one before the retire pointer), which a redirect can
-name.
+holds more than 62 handed-over, unretired entries of one thread (the hand-over
+limit), and an entry is presented only while its thread has fewer than 62 such
+entries, so that a presented entry can always be taken. A thread whose queue
+holds 63 unretired entries is full and is not predicted. The 64th slot keeps
+the thread's newest retired entry (the one before the retire pointer), which a
+redirect can name.
 
 An entry can be presented no earlier than the third cycle after the cycle in
 which it is written. With ``fetch_ready`` high and entries waiting in every
@@ -369,10 +370,16 @@ address. Counting the handshake cycle as r0:
   from entry *R*.
 * The first entry from the new address, at index *R* + 1, is written no later
   than the end of r6 when *T*'s enable bit in ``CONTROL`` is set in every
-  cycle from r0 to r6. Under the same condition, and with ``fetch_ready`` held
-  high from r0, it is presented no later than r13. A thread that is disabled
-  after r0 loses this bound and is predicted in turn with the other threads
-  once it is enabled again.
+  cycle from r0 to r6. Under the same condition, with ``fetch_ready`` held
+  high from r0, and while *T* holds fewer handed-over, unretired entries than
+  the hand-over limit of "Queue and fetch drain", it is presented no later
+  than r13. A thread that is disabled after r0 loses this bound and is
+  predicted in turn with the other threads once it is enabled again.
+
+A thread takes no P0 (the prediction pipeline's thread pick) in the r1 of any
+redirect of it. A violating redirect of *T* accepted before the first new
+prediction's P0 therefore delays that P0, and both bounds, by up to one
+cycle.
 
 *R* is either an entry that was handed over and not retired, or the
 thread's newest retired entry. Naming the newest retired entry flushes every
@@ -398,14 +405,16 @@ index follows *R*. The fetch unit sees the same redirect and drops it; the
 block counts it as handed over.
 
 When redirects of one thread are accepted in consecutive cycles, the later one
-wins, and the first one's prediction is squashed.
+wins, and the first one takes no P0.
 
 Retire update
 =============
 
 An update names entry *U* of thread *T* and retires every entry of *T* up to
-and including *U*, so that the retire pointer moves to *U* + 1. An update
-without the train flag does nothing else.
+and including *U*, so that the retire pointer moves to *U* + 1. Counting the
+handshake cycle as u0, the retire pointer moves in u1, so a thread whose queue
+was full can take P0 from u2. An update without the train flag does nothing
+else.
 
 A training update also trains the tables from entry *U*. It reads *U*'s start
 address ``a`` and history ``h`` from the queue and forms the BTB set, tag and
@@ -424,7 +433,9 @@ counter group as a prediction does. For each present branch *N*, in order
   counter, which then advances by one. The victim counter is shared by all
   sets and is zero after reset. When the allocated way is also the matching
   way of the other branch, the allocation wins. When both branches match one
-  way (two branches in one slot), branch 1's fields are written.
+  way (two branches in one slot), branch 1's fields are written. Matches are
+  formed from the ways as read, so when two taken branches in one slot match
+  no way, the allocated way takes branch 0's fields.
 * A branch that is not taken changes no BTB entry.
 
 The tables are read at the update's read slot and written at its write slot,
@@ -536,13 +547,15 @@ An update of an active thread is a protocol violation when its entry is not
 between the thread's retire pointer and its last handed-over entry, inclusive,
 after any redirect accepted in the same cycle. A redirect of an active thread
 is a violation when its entry is neither in that range nor the entry just
-before the retire pointer. An update to an idle thread is also a violation. The block accepts the request, changes no pointer,
-history or table, and sets the thread's bit in ``STATUS.REDIRECT_ERROR`` or
-``STATUS.UPDATE_ERROR``. An entry handed over in the cycle of a redirect's or
-update's handshake counts as handed over for that request. A violating
-redirect still withdraws the thread's
-presented entry in r1, and the entry is presented again from r2. A violating
-training update holds ``update_ready`` low for one cycle only.
+before the retire pointer. An update to an idle thread is also a violation.
+The block accepts the request, changes no pointer, history or table, and sets
+the thread's bit in ``STATUS.REDIRECT_ERROR`` or ``STATUS.UPDATE_ERROR``. An
+entry handed over in the cycle of a redirect's or update's handshake counts as
+handed over for that request. A violating redirect still withdraws the
+thread's presented entry in r1, and the entry is presented again from r2. A
+violating redirect of an active thread still reads the queue in r1, ahead of a
+training update of the thread. A violating training update holds
+``update_ready`` low for one cycle only.
 
 Reset
 =====
@@ -566,7 +579,8 @@ of 256 cycles, with both ready outputs still low. Every thread is then idle,
 every queue is empty, every return-stack pointer is zero, and the event
 counters and the status error bits are zero. A reset of the core domain alone
 leaves the AXI4-Lite slave and ``CONTROL`` running, and reads of counters
-return zero while the core domain is in reset.
+return zero while the core domain is in reset. A write to ``STATUS`` or
+``COUNTER_CLEAR`` meanwhile gets OKAY and changes nothing.
 
 While the AXI domain is in reset, ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low, and a response that
@@ -599,7 +613,8 @@ Offset        Name           Access Contents
 0x000         ID             RO     ``0x46465451``
 0x004         CONTROL        RW     see below, reset ``0x0F``
 0x008         STATUS         RO/W1C see below
-0x00C         COUNTER_CLEAR  WO     write 1 to bit 0 to clear every counter
+0x00C         COUNTER_CLEAR  WO     write 1 to bit 0 to clear every counter;
+                                    reads as zero
 0x100 + 16t   PREDICTED      RO     entries written to thread *t*'s queue
 0x104 + 16t   FETCHED        RO     entries of thread *t* handed over
 0x108 + 16t   REDIRECTS      RO     redirects of thread *t* applied
@@ -635,10 +650,14 @@ Bits   Field            Access Meaning
 16     TABLES_READY     RO     the table sweep has ended
 ====== ================ ====== ================================================
 
+Other bits read as zero.
+
 The counters are 32 bits and wrap. Only applied requests count, not
 violations. ``PREDICTED`` counts entries that were written, including those
-later flushed. A counter read while traffic runs returns a value between the
-count at the read's address handshake and the count at its data handshake. A
+later flushed. Each event counts at the end of the cycle that applies it: the
+hand-over, the queue write, r1 of a redirect and u1 of a training update. A
+counter read while traffic runs returns a value between the count at the
+read's address handshake and the count at its data handshake. A
 clear or a W1C write is seen by every read whose address handshake follows
 the write's response.
 

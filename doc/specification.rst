@@ -122,10 +122,13 @@ ECO 1 on the released layout (``doc/eco1.rst``).
 The arbiter serves, in this order, a training update's write slot (two
 cycles after its read slot), threads restored by a redirect in handshake
 order, a training update's read slot, and the round-robin choice among
-eligible threads. A thread is eligible when it is enabled, active, has no
-prediction in flight and its queue has room. A restored thread that is disabled
-leaves the restored order and is served round-robin once it is enabled
-again.
+eligible threads. The round robin takes the first eligible thread after the
+one that it granted last, in index order, wrapping from 3 to 0, and starts at
+thread 0 after reset. Restores and training slots do not move it. A thread is
+eligible when it is enabled, active, has no prediction in flight, its queue
+has room and it is not in the r1 of a redirect of it. A restored thread that
+is disabled leaves the restored order and is served round-robin once it is
+enabled again.
 
 An eligible thread is granted P0 no later than 23 cycles after it becomes
 eligible, as long as redirects are accepted at least four cycles apart. The
@@ -548,8 +551,10 @@ below.
   restored stack pointer shows only through later returns.
 - The seven-cycle bound is checked at the port, not at the queue write in
   r6, and only with the thread enabled and fewer than 62 entries handed
-  over. The write in r6 and the restored order are seen at the port only in
-  ``restore_order_at_port``, where the port holds nothing else.
+  over. A violating redirect of the thread inside the window, which can
+  delay the entry by a cycle, does not end the check. The write in r6 and
+  the restored order are seen at the port only in ``restore_order_at_port``,
+  where the port holds nothing else.
 - The reset tests take the first clock edge after a reset pin falls as the
   edge at which it is seen, which holds only in zero-delay simulation. The
   requesters drop their valid signals when the pin falls, so no transfer is

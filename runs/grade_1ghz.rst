@@ -30,7 +30,7 @@ sign-off were timed by ``signoff run signoff/frogfish_1ghz.toml --only
 parasitics,slack -j 4 --out FOLDER``, each into a folder of its own.
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
-corner (FF, 0.77 V, 25 C) for hold, with the constraints' 33 ps and 8 ps of
+corner (FF, 0.77 V, 0 C) for hold, with the constraints' 33 ps and 8 ps of
 uncertainty.
 
 Synthesis

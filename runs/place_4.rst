@@ -35,7 +35,7 @@ The layout was built and signed off with::
     make checks
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast
-corner (FF, 0.77 V, 25 C) for hold, with the constraints' 33 ps and 8 ps of
+corner (FF, 0.77 V, 0 C) for hold, with the constraints' 33 ps and 8 ps of
 uncertainty.
 
 Trials

@@ -6,7 +6,7 @@ set design_name  frogfish
 set thread_count 4
 
 # ---------------------------------------------------------------- corners
-# slow is SS 0.63 V 100 C, fast is FF 0.77 V 25 C
+# slow is SS 0.63 V 100 C, fast is FF 0.77 V 0 C
 set corner_names {slow fast}
 set corner_tag(slow) SS
 set corner_tag(fast) FF
