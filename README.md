@@ -237,6 +237,11 @@ placed database: on the final layout its chain trace stops at a lock-up
 latch behind which hold repair put cells, so it is not run there. The
 protocol models were not run at 128 entries (argued, and run at 5).
 
+Not built: the low-power revision with gated SRAM clocks (release 5.0).
+Its locked limits, `signoff/frogfish_low_power.limits.toml`, are in
+`signoff/` so that the lock compares whole, but no configuration includes
+them yet, and no level, layout or sign-off of that revision exists.
+
 Closed in release 3.0: the east-facing derivative, signed off, with the
 reviews of its plan; the flow library without block facts; the shift-link
 hold class, replaced by lock-up latches on chains dealt out by leaf; the
